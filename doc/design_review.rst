@@ -1,0 +1,150 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it and read only the requirements and the plan. They worked concrete cases through it and reported faults they could show, each with its failing case. The plan was then fixed, with no requirement eased. A second review of the plan added cases R1 to R4. Each finding names the bench run (``+test=NAME`` of the top-level testbench) or the flow run that covers it.
+
+Recomputed and found to hold: the cost bounds, the bit lengths, window coverage (offsets 0 to 134 of 136 columns), tie handling, one row of line-buffer storage, the cell estimate at LANES = 8, the SRAM row against the die width, pins per edge, the port budgets, the running-best loop at SS, the SRAM read path, static IR drop with M8 straps at most about 10 um apart over the SRAMs, and one-level sign-off at this size.
+
+Serious findings
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 36 24
+
+   * - id
+     - failing case
+     - fix
+     - covered by
+   * - S1
+     - Sustained write-back at one beat a cycle. A block needs 16 single-SRAM writes and one all-SRAM read, so a FIFO that drains one beat a cycle falls a beat behind every block and overflows, since the write-back has no ready.
+     - A pending-write register for each SRAM; every SRAM that is not being read writes in the same cycle. Consecutive beats go to different SRAMs, so the backlog stays at about ten beats after the nine row-end reads.
+     - ``workload`` and ``long_line`` (one beat a cycle over several rows at 16 and 256 blocks a row)
+   * - S2
+     - Two current-block buffers at LANES = 8. Block b+2 starts to overwrite block b's buffer one cycle before the lanes finish reading it, so P0 and shared-01 costs of v = 120 to 127 go wrong, or the input slows to 16.5 cycles a block.
+     - A third copy, the current-block register on the broadcast spine, loaded from the full fill buffer when candidate cycle 0 reaches the lanes.
+     - ``workload`` (cases whose best P0 vector lies in 120 to 127, at full throughput)
+   * - S3
+     - Row-end refill at LANES = 8 needs 17 groups in 16 shift edges; at LANES = 4 the tap rule of groups c and c+1 scores 124 of 128 vectors against the wrong pixels.
+     - Old group 16 (past the line end) becomes the invalid group 0, then 7 invalid groups and groups 0 to 8 follow. At LANES = 4 the taps take 11 columns from groups c/2 and c/2 + 1 at offset 0 or 4, and the last block shifts every second cycle.
+     - ``workload``, ``long_line`` (best vectors near both window ends at row changes); the same runs on a LANES = 4 build
+   * - S4
+     - A late write-back at a row end: group g of the written row is needed inside the row's last block, where the engine cannot wait, so the window takes stale pixels.
+     - The last block of a row starts only when blocks 0 to 7 of its row are written back, and group 8 is checked at the row boundary. The specification states the write-back deadline under which throughput and latency hold; past it the engine waits and stays exact.
+     - ``deadline`` (write-back at the deadline and beyond it at 16 blocks a row)
+   * - S5
+     - The write-back position counted from the search side goes one block off for a whole frame after a frame-size change, an ENABLE toggle or a core reset.
+     - A queue of the positions of decisions that have left; each 16-beat write-back block takes the head entry; beats with no entry are dropped and flagged. The reconstruction neighbour is reset with ``rst_core_n``.
+     - ``frame_change`` (200 to 16 blocks a row with a write-back lag of 60 cycles), ``restart``, ``reset_core``
+   * - S6
+     - Synchronized resets act and release late: the first AHB transfer after ``hresetn`` is dropped, and ``pix_ready`` and ``dec_valid`` stay high for up to three cycles after ``rst_core_n`` falls.
+     - ``hresetn`` is the fabric domain's synchronous reset directly. The raw ``rst_core_n`` gates ``pix_ready`` and ``dec_valid``, bounded by a maximum-delay constraint.
+     - ``reset_core``, ``reset_fabric`` (a transfer in the first cycle after each reset, the ports checked in the cycle the reset pin falls)
+   * - S7
+     - A reset of one side of the configuration crossing resent reset values to the core, or let the core take an abandoned request.
+     - After its reset the core reports that it holds no configuration; the fabric side sends its image when it sees that, never because of its own reset. The image register has no reset and is held until the acknowledge has been seen low again.
+     - ``reset_core``, ``reset_fabric`` (each reset alone in each cycle of a transfer, at its minimum length)
+   * - S8
+     - In R0, the SRAM clock, enable and address pins sit 43 um from the logic below and the clock-pin slew fails 60 ps.
+     - The SRAMs are flipped top to bottom (MX and R180), so those pins lie within about 6 um of the window band.
+     - The floorplan check (orientation); the clock-pin slew measurement on the final layout
+   * - S9
+     - At LANES = 4 a block accepted early waits 16 cycles for the lanes, so latency reaches about 59 cycles against 48.
+     - ``pix_ready`` for the next block rises no earlier than ``128 / LANES - 16`` cycles after the current search starts.
+     - ``workload`` latency figure on the LANES = 4 build
+
+Minor findings
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 36 24
+
+   * - id
+     - failing case
+     - fix
+     - covered by
+   * - M1
+     - Parity checked on never-written words flags random errors once memories start random.
+     - Parity is checked only on valid groups in rows 1 and later.
+     - Gate-level runs from random starts (sign-off gate simulation) with no parity flag
+   * - M2
+     - Gated registers with a reset stay uncleared when the gate is shut during reset; row 0 taken from valid bits uses random ones.
+     - Clock gates are open during reset; row 0 is forced constant from the row count.
+     - Random-start gate-level runs; the four-state reset simulation
+   * - M3
+     - One captured QP and lambda register gives block b the wrong lambda when QP changes during block b+1's search.
+     - QP and lambda are captured at the search start and travel with the block.
+     - ``qp_change``
+   * - M4
+     - The Gray block count changes many bits at one edge under a core reset.
+     - The fabric side holds the last count while it sees the core in reset.
+     - ``reset_core`` (BLOCKS read during and after a core reset)
+   * - M5
+     - A window read issued before a boundary that then stalls leaves X on the SRAM output when the shift happens.
+     - The read is issued only once the boundary is certain, and repeated after a gap.
+     - ``stalls`` (gaps on ``pix_valid`` at block boundaries)
+   * - M6
+     - A configuration write that waits for ``clk_core`` hangs the fabric if ``clk_core`` stops.
+     - Writes complete into the register file at once; the crossing sends the newest image when free.
+     - ``regs`` (back-to-back writes)
+   * - M7
+     - The pipeline has about 9 stages, not 6, so latency is about 30 of 32 cycles at LANES = 8.
+     - The latency budget is split between the units in the plan; any added stage must be paid for elsewhere.
+     - ``workload`` latency figure
+   * - M8
+     - Insertion is estimated at 340 to 370 ps against 380, and SLVT flip-flops alone would break the 25% cap.
+     - A planned tree with clock wires estimated on M5; flip-flops are never SLVT.
+     - The insertion, skew and Vt-share scripts on the final layout
+   * - M9
+     - About 16,000 cells are added after synthesis (SRAM-input hold buffers, scan hold, broadcast buffers).
+     - Room is left in the outline for them.
+     - Placed cell count in the run table
+   * - M10
+     - Every vertical cut through the lane array carries about 1,056 broadcast wires.
+     - The spine is spread over the lane array rather than packed into one band.
+     - Global-route congestion map of the first routed run
+   * - M11
+     - "Nearest 80,000 cells" picks LANES = 4 once LANES = 8 synthesizes above about 91,000 cells, and the die then narrows against the SRAM row.
+     - The rule stands; at LANES = 4 the SRAM arrangement is redesigned.
+     - The trial synthesis record
+   * - M12
+     - The first outline figure of 210 x 130 um gives 65.9%, not 63%.
+     - The outline is recomputed from the first synthesis with scan flip-flops.
+     - The floorplan record and the floorplan check
+   * - M13
+     - Which decisions a parity error marks, and when error injection takes effect, was open.
+     - The interface specification states both.
+     - ``parity``
+   * - M14
+     - A frame's last row refilled the window with real rows, while row 0 of the next frame must read the constant pixel.
+     - A frame end takes in only invalid groups, and row 0 is also forced from the row count.
+     - ``workload`` (two frames back to back)
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 36 24
+
+   * - id
+     - failing case
+     - fix
+     - covered by
+   * - R1
+     - A core reset while a configuration request is high: the core waits for the request to fall, the fabric side waits for the acknowledge, and the crossing hangs. The same happens when ``hresetn`` ends first and the request rises while the core is still in reset.
+     - The core takes a request that is already high when its reset ends. The image is held until the acknowledge has been seen low, so the capture is safe.
+     - ``reset_core`` (asserted in each cycle of a transfer), ``reset_both``
+   * - R2
+     - After a core reset alone, the engine starts at row 0 while the pixel source continues in mid-frame, and every later block is shifted without an error.
+     - The interface specification and the integration notes require the pixel source, like the reconstruction neighbour, to be reset with ``rst_core_n`` and to start with the first pixel of a frame.
+     - ``reset_core`` (source restarted at a frame start, results exact)
+   * - R3
+     - An asynchronous ``hresetn`` edge near the clock can clear some image bits while the request still rises, so the core takes a mixed image.
+     - The image register has no reset and is loaded only while the crossing is idle, one cycle before the request rises; ``hresetn`` clears only the handshake control.
+     - ``reset_fabric`` (hresetn in each cycle of a transfer, the core keeping its configuration)
+   * - R4
+     - ENABLE cleared and set again in consecutive transfers merges in the crossing, so the core never sees the clear and the frame does not restart.
+     - Once ENABLE has been written 0, the outgoing image keeps it at 0 until one transfer has carried it to the core.
+     - ``restart`` (ENABLE cleared and set in consecutive AHB transfers)
