@@ -1,0 +1,100 @@
+# Synthesis (gatesyn), place and route (laypnr) and equivalence (eqcheck)
+GATESYN ?= gatesyn
+LAYPNR ?= laypnr
+EQCHECK ?= eqcheck
+FLOW_HOME ?= /opt/orfs/flow
+export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+export FLOW_HOOKS := $(CURDIR)/tools/hooks
+
+# A LANES other than the package's own builds from a copy of the package.
+BLOCK_DIR := build/bp_search$(if $(LANES),_lanes$(LANES))
+SYNTH_DIR := $(BLOCK_DIR)/synth
+FLOORPLAN_DIR := $(BLOCK_DIR)/floorplan
+PLACE_DIR := $(BLOCK_DIR)/place
+EQUIV_DIR := $(BLOCK_DIR)/equiv
+
+SYNTH_NETLIST := $(SYNTH_DIR)/bp_search.v
+FLOORPLAN_DB := $(FLOORPLAN_DIR)/bp_search.odb
+PLACE_DB := $(PLACE_DIR)/bp_search.odb
+PLACE_DEF := $(PLACE_DIR)/bp_search.def
+LAST_NETLIST := $(PLACE_DIR)/bp_search.v
+FUNC_SDC := constraints/bp_search_func.sdc
+
+STAGE_SCRIPTS := flow/setup.tcl flow/report.tcl flow/bp_search.cfg $(FUNC_SDC) $(wildcard tools/hooks/*.tcl)
+
+# $(call stamp,FILE,INPUTS): FILE lists the inputs' hashes and is rewritten
+# only when one of them changes, so a stage reruns on content, not on dates.
+define stamp
+	@mkdir -p $(dir $1)
+	@{ sha256sum $2; echo "$(LANES)"; } > $1.new
+	@cmp -s $1.new $1 && rm -f $1.new || mv $1.new $1
+endef
+
+# $(call run_stage,DIR,SCRIPT,VARIABLES)
+define run_stage
+	@echo "laypnr: $2 -> $1"
+	@STAGE_DIR=$1 SDC=$(FUNC_SDC) $3 $(LAYPNR) -exit $2 > $1/log.txt 2>&1 \
+		|| { tail -40 $1/log.txt; echo "laypnr failed in $2, log in $1/log.txt"; exit 1; }
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# file list
+$(SYNTH_DIR)/files.txt: FORCE
+	@test -f design.json || { echo "design.json is missing: no file list to synthesize"; exit 1; }
+	@mkdir -p $(@D)
+	@python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))' > $@.new
+	@if [ -n "$(LANES)" ]; then \
+		sed -E 's/(localparam int LANES = )[0-9]+;/\1$(LANES);/' rtl/bp_search_pkg.sv > $(SYNTH_DIR)/bp_search_pkg.sv; \
+		grep -q "LANES = $(LANES);" $(SYNTH_DIR)/bp_search_pkg.sv || { echo "LANES not found in the package"; exit 1; }; \
+		sed -i 's|^rtl/bp_search_pkg.sv$$|$(SYNTH_DIR)/bp_search_pkg.sv|' $@.new; \
+	fi
+	@cmp -s $@.new $@ && rm -f $@.new || mv $@.new $@
+
+# synthesis
+$(SYNTH_DIR)/inputs.sha: $(SYNTH_DIR)/files.txt FORCE
+	$(call stamp,$@,$(SYNTH_DIR)/files.txt $$(cat $(SYNTH_DIR)/files.txt) tools/synth.tcl flow/bp_search.cfg $(FUNC_SDC))
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
+	@echo "gatesyn: $(SYNTH_DIR)"
+	@rm -rf $(SYNTH_DIR)/stages
+	@$(GATESYN) tools/synth.tcl $(SYNTH_DIR) $(SYNTH_DIR)/files.txt $(FUNC_SDC) > $(SYNTH_DIR)/log.txt 2>&1 \
+		|| { tail -40 $(SYNTH_DIR)/log.txt; echo "gatesyn failed, log in $(SYNTH_DIR)/log.txt"; exit 1; }
+	@grep -h "FLOW-040" $(SYNTH_DIR)/log.txt || true
+
+# floorplan
+$(FLOORPLAN_DIR)/inputs.sha: $(SYNTH_NETLIST) FORCE
+	$(call stamp,$@,$(SYNTH_NETLIST) flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl $(STAGE_SCRIPTS))
+
+$(FLOORPLAN_DB): $(FLOORPLAN_DIR)/inputs.sha
+	$(call run_stage,$(FLOORPLAN_DIR),flow/floorplan.tcl,NETLIST=$(SYNTH_NETLIST))
+
+# placement
+$(PLACE_DIR)/inputs.sha: $(FLOORPLAN_DB) FORCE
+	$(call stamp,$@,$(FLOORPLAN_DB) flow/place.tcl flow/scan_stitch.tcl $(STAGE_SCRIPTS))
+
+$(PLACE_DB) $(PLACE_DEF) $(LAST_NETLIST): $(PLACE_DIR)/inputs.sha
+	$(call run_stage,$(PLACE_DIR),flow/place.tcl,INPUT_DB=$(FLOORPLAN_DB))
+
+# equivalence of the flow's last netlist with the RTL
+# eqcheck refuses paths through links and inputs in its own folder, so it runs
+# in the real folder with its inputs one level down. The scan outputs are taken
+# off both sides and scan_en is held low.
+EQUIV_LIBS = $(foreach vt,LVT SLVT,$(foreach group,AO_211120 INVBUF_220122 OA_211120 SIMPLE_211120,\
+	$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(word 1,$(subst _, ,$(group)))_$(vt)_SS_nldm_$(word 2,$(subst _, ,$(group))).lib.gz)) \
+	$(foreach vt,LVT SLVT,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
+	$(PLATFORM_DIR)/lib/NLDM/fakeram7_256x34.lib
+
+$(EQUIV_DIR)/pass: $(LAST_NETLIST) $(SYNTH_NETLIST)
+	@rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/inputs/stages
+	@cp -r $(SYNTH_DIR)/stages/. $(EQUIV_DIR)/inputs/stages/
+	@$(GATESYN) ref --top bp_search $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out \
+		-o $(EQUIV_DIR)/inputs/reference.v $$(cat $(SYNTH_DIR)/files.txt) > $(EQUIV_DIR)/ref.log 2>&1 \
+		|| { tail -20 $(EQUIV_DIR)/ref.log; exit 1; }
+	@python3 tools/drop_port.py scan_out < $(LAST_NETLIST) > $(EQUIV_DIR)/inputs/netlist.v
+	@python3 tools/eqcheck_job.py $(EQUIV_LIBS) > $(EQUIV_DIR)/job.yaml
+	@cd $$(readlink -f $(EQUIV_DIR)) && $(EQCHECK) --config job.yaml > log.txt 2>&1; \
+		status=$$?; tail -5 log.txt; \
+		if [ $$status -ne 0 ]; then echo "eqcheck: exit $$status, not proved equal"; exit 1; fi
+	@touch $@
