@@ -65,7 +65,7 @@ module bp_search
   logic                       fill_error;
   logic                       bound_read;
   logic [COL_W-1:0]           bound_col;
-  logic [COL_W-1:0]           next_last_col;
+  logic [COL_W-1:0]           last_col;
   logic                       fill_read;
   logic [2:0]                 fill_col;
   logic [16*PIX_W-1:0]        read_data;
@@ -154,7 +154,7 @@ module bp_search
     .fill_error   (fill_error),
     .bound_read   (bound_read),
     .bound_col    (bound_col),
-    .next_last_col(next_last_col),
+    .last_col     (last_col),
     .info_load    (info_load),
     .blk_row_zero (blk_row_zero),
     .blk_row_end  (blk_row_end),
@@ -174,7 +174,7 @@ module bp_search
     .dec_left     (dec_left),
     .dec_col      (dec_data[DEC_COL_LSB +: COL_W]),
     .blk_start    (blk_start),
-    .next_last_col(next_last_col),
+    .last_col     (last_col),
     .rows_written (rows_written),
     .queue_room   (queue_room),
     .bound_read   (bound_read),

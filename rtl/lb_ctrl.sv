@@ -23,7 +23,7 @@ module lb_ctrl
 
   // sequencer
   input  logic                 blk_start,
-  input  logic [COL_W-1:0]     next_last_col,
+  input  logic [COL_W-1:0]     last_col,
   output logic                 rows_written,
   output logic                 queue_room,
   input  logic                 bound_read,
@@ -50,9 +50,7 @@ module lb_ctrl
   logic [3:0]               beat;
   logic [COL_W-1:0]         block_col;
   logic                     block_inject;
-  logic                     left;
-  logic                     left_restart;
-  logic                     queue_empty;
+  logic                     head_valid;
   logic                     head_restart;
   logic                     first_beat;
   logic                     pop;
@@ -69,6 +67,7 @@ module lb_ctrl
   logic [15:0][WORD_W-1:0]  read_word;
   logic                     check_bound;
   logic                     check_fill;
+  logic [15:0][1:0]         word_parity;
   logic [15:0]              word_bad;
   logic                     block_written;
   logic [LAG_W-1:0]         lag;
@@ -86,31 +85,22 @@ module lb_ctrl
     beat_data <= rec_data;
 
   // position queue
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      left <= 1'b0;
-    else
-      left <= dec_left;
-  end
-
-  always_ff @(posedge clk)
-    left_restart <= dec_col == '0;
-
   pos_queue queue (
     .clk         (clk),
     .rst_n       (rst_n),
-    .push        (left),
-    .push_restart(left_restart),
+    .push        (dec_left),
+    .push_restart(dec_col == '0),
     .pop         (pop),
-    .empty       (queue_empty),
+    .head_valid  (head_valid),
     .head_restart(head_restart)
   );
 
-  // Each group of 16 beats takes the head position at its first beat, and a
-  // first beat that finds the queue empty is dropped.
+  // Each group of 16 beats takes the head position at its first beat. A first
+  // beat without a valid head is dropped: the queue is empty, or the block's
+  // decision left in the same cycle as the beat was sent.
   assign first_beat = beat == '0;
-  assign pop = beat_valid && first_beat && !queue_empty;
-  assign drop = beat_valid && first_beat && queue_empty;
+  assign pop = beat_valid && first_beat && head_valid;
+  assign drop = beat_valid && first_beat && !head_valid;
   assign take = beat_valid && !drop;
   assign beat_col = first_beat ? (head_restart ? '0 : block_col + 1'b1) : block_col;
   assign beat_inject = first_beat ? par_inject : block_inject;
@@ -189,10 +179,17 @@ module lb_ctrl
     assign read_data[s*PIX_W +: PIX_W] = read_word[s][PIX_W-1:0];
   end
 
-  // parity of the words read
+  // Parity of the words read, in two halves to keep the SRAM output path short
   always_ff @(posedge clk) begin
+    for (int s = 0; s < 16; s++) begin
+      word_parity[s][0] <= ^read_word[s][WORD_W/2-1:0];
+      word_parity[s][1] <= ^read_word[s][WORD_W-1:WORD_W/2];
+    end
+  end
+
+  always_comb begin
     for (int s = 0; s < 16; s++)
-      word_bad[s] <= ^read_word[s];
+      word_bad[s] = ^word_parity[s];
   end
 
   always_ff @(posedge clk) begin
@@ -226,7 +223,7 @@ module lb_ctrl
     end
     else begin
       lag <= next_lag;
-      rows_written <= next_lag <= {1'b0, next_last_col} - LAG_W'(8);
+      rows_written <= next_lag <= {1'b0, last_col} - LAG_W'(8);
       queue_room <= !next_lag[LAG_W-1];
     end
   end

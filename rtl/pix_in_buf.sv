@@ -34,6 +34,7 @@ module pix_in_buf
   logic [1:0]           full;
   logic [1:0]           restart_flag;
   logic                 restart;
+  logic                 next_head;
   logic [3:0]           next_index;
   logic                 next_fill;
   logic [1:0]           next_full;
@@ -73,20 +74,23 @@ module pix_in_buf
   assign next_fill = block_done ? !fill : fill;
 
   // search side
+  assign next_head = blk_start ? !head : head;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       head <= 1'b0;
       full <= '0;
+      blk_ready <= 1'b0;
     end
     else begin
-      if (blk_start)
-        head <= !head;
+      head <= next_head;
       full <= next_full;
+      blk_ready <= next_full[next_head];
     end
   end
 
-  assign blk_ready = full[head];
-  assign blk_restart = restart_flag[head];
+  always_ff @(posedge clk)
+    blk_restart <= restart_flag[next_head];
 
   // The buffer being searched is freed by the copy, one edge after info_load
   // falls. The sequencer toggled head at blk_start, so it is the other one.

@@ -51,7 +51,7 @@ module ref_window
   logic                           row_zero;
   logic                           row_end;
   logic                           fill;
-  logic [CYCLES_PER_BLOCK-1:0]    select;
+  logic [7:0][CYCLES_PER_BLOCK-1:0] select;
   logic                           refill_shift;
   logic                           shift;
   logic [CYCLE_W:0]               cycle_ahead;
@@ -92,12 +92,15 @@ module ref_window
   end
 
   // Row 0 takes no tap from the window, so its select stays empty and the
-  // constant pixel is added after the select.
+  // constant pixel is added after the select. Each tap column has its own copy
+  // of the select, because one copy would drive every tap bit.
   always_ff @(posedge clk) begin
-    if (block_shift ? blk_row_zero : row_zero)
-      select <= '0;
-    else
-      select <= CYCLES_PER_BLOCK'(1) << next_index;
+    for (int x = 0; x < 8; x++) begin
+      if (block_shift ? blk_row_zero : row_zero)
+        select[x] <= '0;
+      else
+        select[x] <= CYCLES_PER_BLOCK'(1) << next_index;
+    end
   end
 
   // shifts
@@ -150,7 +153,7 @@ module ref_window
     for (int l = 0; l < 2; l++) begin
       for (int t = 0; t < TAPS; t++) begin
         for (int c = 0; c < CYCLES_PER_BLOCK; c++) begin
-          tap_next[(l*TAPS + t)*PIX_W +: PIX_W] |= {PIX_W{select[c]}} & window_pix[(l*COLUMNS + LANES*c + t)*PIX_W +: PIX_W];
+          tap_next[(l*TAPS + t)*PIX_W +: PIX_W] |= {PIX_W{select[t%8][c]}} & window_pix[(l*COLUMNS + LANES*c + t)*PIX_W +: PIX_W];
         end
         tap_next[(l*TAPS + t)*PIX_W +: PIX_W] |= row_zero ? CONST_PIX : '0;
       end

@@ -26,7 +26,7 @@ module seq_ctrl
   input  logic             fill_error,
   output logic             bound_read,
   output logic [COL_W-1:0] bound_col,
-  output logic [COL_W-1:0] next_last_col,
+  output logic [COL_W-1:0] last_col,
 
   // window
   input  logic             info_load,
@@ -40,7 +40,6 @@ module seq_ctrl
 
   logic [COL_W-1:0]    col;
   logic [ROW_W-1:0]    row;
-  logic [COL_W-1:0]    last_col;
   logic [ROW_W-1:0]    last_row;
   logic                frame_odd;
   logic                row_end;
@@ -54,6 +53,7 @@ module seq_ctrl
   logic                new_frame;
   logic [COL_W-1:0]    next_col;
   logic [ROW_W-1:0]    next_row;
+  logic [COL_W-1:0]    next_last_col;
   logic [ROW_W-1:0]    next_last_row;
   logic                next_frame_odd;
   logic                next_row_end;
@@ -74,18 +74,21 @@ module seq_ctrl
 
   assign config_last_row = (core_cfg.frame_rows == '0) ? '0 : core_cfg.frame_rows - 1'b1;
 
-  // position of the next block
+  // Position of the next block. A frame starts at row 0, column 0, and a row
+  // has at least 16 blocks, so the first block of a frame neither ends its row
+  // nor reads the row above, and only the geometry registers see the
+  // configuration.
   assign new_frame = blk_restart || frame_end;
   assign next_col = (new_frame || row_end) ? '0 : col + 1'b1;
   assign next_row = new_frame ? '0 : (row_end ? row + 1'b1 : row);
   assign next_last_col = new_frame ? config_last_col : last_col;
   assign next_last_row = new_frame ? config_last_row : last_row;
   assign next_frame_odd = new_frame ? !blk_restart && !frame_odd : frame_odd;
-  assign next_row_end = next_col == next_last_col;
-  assign next_frame_end = next_row_end && next_row == next_last_row;
+  assign next_row_end = !new_frame && !row_end && col + 1'b1 == last_col;
+  assign next_frame_end = next_row_end && row == last_row;
 
   // window reads of the next block
-  assign next_bound_read = next_row != '0 && {1'b0, next_col} + 9'd8 <= {1'b0, next_last_col};
+  assign next_bound_read = !new_frame && next_row != '0 && {1'b0, next_col} + 9'd8 <= {1'b0, last_col};
   assign next_fill_read = next_row_end && !next_frame_end;
 
   // search start
