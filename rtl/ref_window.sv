@@ -136,13 +136,15 @@ module ref_window
     for (genvar l = 0; l < 2; l++) begin : line
       logic [GROUPS-1:0][PIX_W-1:0] column;
 
+      // Odd groups hold their pixels inverted. The kit's flip-flops have only an
+      // inverted output, so every shift then takes it as it is.
       always_ff @(posedge slice_clk) begin
-        column[GROUPS-2:0] <= column[GROUPS-1:1];
+        column[GROUPS-2:0] <= ~column[GROUPS-1:1];
         column[GROUPS-1] <= read_valid ? read_data[(8*l + x)*PIX_W +: PIX_W] : CONST_PIX;
       end
 
       for (genvar g = 0; g < GROUPS; g++) begin : group
-        assign window_pix[(l*COLUMNS + 8*g + x)*PIX_W +: PIX_W] = column[g];
+        assign window_pix[(l*COLUMNS + 8*g + x)*PIX_W +: PIX_W] = (g % 2 == 1) ? ~column[g] : column[g];
       end
     end
   end
