@@ -40,7 +40,9 @@ module cfg_cdc
   // status from the core
   // The acknowledge and the ready flag cross with the same number of stages,
   // so a completed transfer is never seen together with 'not ready' from
-  // before it, and no image is sent twice.
+  // before it, and no image is sent twice. Neither synchronizer has a reset,
+  // because after hresetn they must already show the core as it is, or the
+  // fabric side would resend its reset values to a running core.
   sync_2ff ack_sync (
     .clk(hclk),
     .rst_n(1'b1),
