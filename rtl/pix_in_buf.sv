@@ -92,8 +92,8 @@ module pix_in_buf
   always_ff @(posedge clk)
     blk_restart <= restart_flag[next_head];
 
-  // The buffer being searched is freed by the copy, one edge after info_load
-  // falls. The sequencer toggled head at blk_start, so it is the other one.
+  // The copy at the end of the info_load cycle frees the searched buffer, which
+  // is the one behind head, since head moved on at blk_start.
   always_comb begin
     next_full = full;
     if (info_load)
@@ -106,7 +106,8 @@ module pix_in_buf
   if (CYCLES_PER_BLOCK > 16) begin : pacing
     // Below LANES = 8 a block takes longer to search than to receive, so the
     // next block's first pixel is held until CYCLES_PER_BLOCK - 16 cycles after
-    // blk_start. Its last pixel then meets the lanes without a wait.
+    // blk_start. Its last pixel then meets the lanes without a wait. The count
+    // starts a cycle after blk_start and ready is a register, hence 19.
     localparam int PACE = CYCLES_PER_BLOCK - 19;
     localparam int PACE_W = $clog2(PACE + 1);
 

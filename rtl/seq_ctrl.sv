@@ -94,6 +94,8 @@ module seq_ctrl
   // search start
   assign start = blk_ready && gap == '0 && dec_room && queue_room && (rows_written || !needs_written);
 
+  // After reset the last block seems to have ended an odd frame, so the first
+  // block starts frame 0 even without its restart flag.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       blk_start <= 1'b0;
