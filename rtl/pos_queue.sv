@@ -18,26 +18,22 @@ module pos_queue (
   localparam int DEPTH = 256;
   localparam int PTR_W = $clog2(DEPTH);
 
+  // The pointers carry one bit more than the index, which tells a full
+  // queue from an empty one.
   logic [DEPTH-1:0] restart;
-  logic [PTR_W-1:0] write_ptr;
-  logic [PTR_W-1:0] read_ptr;
-  logic [PTR_W:0]   count;
-  logic [PTR_W:0]   count_popped;
-
-  // The push comes late in its cycle, so it only selects between two sums.
-  assign count_popped = count - (PTR_W+1)'(pop);
+  logic [PTR_W:0]   write_ptr;
+  logic [PTR_W:0]   read_ptr;
 
   always_ff @(posedge clk) begin
     if (push)
-      restart[write_ptr] <= push_restart;
-    head_restart <= restart[read_ptr];
+      restart[write_ptr[PTR_W-1:0]] <= push_restart;
+    head_restart <= restart[read_ptr[PTR_W-1:0]];
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_ptr <= '0;
       read_ptr <= '0;
-      count <= '0;
       head_valid <= 1'b0;
     end
     else begin
@@ -45,8 +41,7 @@ module pos_queue (
         write_ptr <= write_ptr + 1'b1;
       if (pop)
         read_ptr <= read_ptr + 1'b1;
-      count <= push ? count_popped + 1'b1 : count_popped;
-      head_valid <= count != '0 && !pop;
+      head_valid <= write_ptr != read_ptr && !pop;
     end
   end
 
