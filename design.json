@@ -5,12 +5,15 @@
     "rtl/sync_2ff.sv",
     "rtl/clk_gate.sv",
     "rtl/cfg_cdc.sv",
+    "rtl/block_count_cdc.sv",
     "rtl/ahb_regs.sv",
     "rtl/lb_sram.sv",
+    "rtl/pos_queue.sv",
     "rtl/lb_ctrl.sv",
     "rtl/ref_window.sv",
     "rtl/pix_in_buf.sv",
     "rtl/seq_ctrl.sv",
+    "rtl/vector_bits.sv",
     "rtl/sad_lane.sv",
     "rtl/best_tree.sv",
     "rtl/best_select.sv",
@@ -21,17 +24,48 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 0.7407, "target_ns": 0.7407},
-    {"port": "hclk", "period_ns": 2.5, "target_ns": 2.5}
+    {
+      "port": "clk_core",
+      "period_ns": 0.7407,
+      "target_ns": 0.7407
+    },
+    {
+      "port": "hclk",
+      "period_ns": 2.5,
+      "target_ns": 2.5
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": true},
-  "more_resets": [{"port": "hresetn", "active": "low", "sync": true}],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": true
+    }
+  ],
   "bench": null,
   "spec": "doc/plan.rst",
   "model": "model/bp_model.py",
-  "macros": ["fakeram7_256x34"],
+  "macros": [
+    "fakeram7_256x34"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/bp_search.cfg", "sdc": ["constraints/bp_search_func.sdc"]},
-  "goal": {"figure": "block_throughput", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/bp_search.cfg",
+    "sdc": [
+      "constraints/bp_search_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "block_throughput",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
