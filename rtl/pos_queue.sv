@@ -18,8 +18,7 @@ module pos_queue (
   localparam int DEPTH = 256;
   localparam int PTR_W = $clog2(DEPTH);
 
-  // The pointers carry one bit more than the index, which tells a full
-  // queue from an empty one.
+  // pointers with a wrap bit
   logic [DEPTH-1:0] restart;
   logic [PTR_W:0]   write_ptr;
   logic [PTR_W:0]   read_ptr;

@@ -1,5 +1,4 @@
-// Behavioural model of the kit's fakeram7_256x34 for our own simulations.
-// Unlike the kit's model, a write replaces the word.
+// Simulation model of the kit's fakeram7_256x34, whose writes replace the word
 module fakeram7_256x34 (
   output logic [33:0] rd_out,
   input  logic [7:0]  addr_in,
