@@ -28,6 +28,60 @@ The signaled length of vector v comes from the signed offset ``d = v - 64``, map
 
 Six running bests (P0 to P3, shared 01, shared 23) each keep the lowest cost over the 128 vectors, ties to the lower v. The merge of each pair then compares ``cost_a + cost_b + lambda`` (separate, bits ``bits(va) + bits(vb) + 1``) against ``cost_shared + lambda`` (shared, bits ``bits(v) + 1``) and picks the lower, ties to shared. All figures fit 16 unsigned bits, and nothing is rounded or saturated.
 
+Throughput and latency
+----------------------
+
+With L = LANES, a block takes ``128 / L`` candidate cycles: in cycle c, lane j evaluates ``v = L * c + j`` for all four partitions at once and forms the six costs. At L = 8 that is 16 cycles a block, one pixel a cycle, which covers a 4K panel at 120 Hz. The engine never stalls inside a block. A block's search starts only when all its pixels are in, the window groups it reads are written back, and the decision buffer has room for its two beats, so back pressure on ``dec_ready`` stops ``pix_ready`` at a block boundary.
+
+Two 16-pixel fill buffers take the input, and a third copy, the current-block register on the broadcast spine, is loaded from the full fill buffer when candidate cycle 0 reaches the lanes. Two buffers alone are one cycle short at L = 8, because block b+2 would start to overwrite block b's buffer while the lanes still read its last candidates.
+
+The latency limit is ``128 / L + 16`` cycles from the edge that accepts a block's last pixel to its second decision beat, 32 at L = 8. We split it as follows (cycle 0 is the accepting edge):
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - cycles at L = 8
+     - budget
+   * - sequencer, window read and tap select, to ``cand_first`` at the lanes
+     - 4
+     - 4
+   * - candidate cycles 0 to 15
+     - 15
+     - ``128 / L - 1``
+   * - lanes (3 stages), candidate trees (2), running best, merge, beat 0, beat 1
+     - 8
+     - 12
+   * - total
+     - 27
+     - 32
+
+The spare cycles are the margin for a stage that timing closure may still need. At L = 4 the candidate trees lose a stage and the total is 42 of 48. At L = 4 the input is also paced: ``pix_ready`` for block b+1 rises no earlier than ``128 / L - 16`` cycles after block b's search starts, so a block that arrives early does not wait 16 cycles for the lanes.
+
+Memories and the reference window
+---------------------------------
+
+The line buffer is 16 fakeram7_256x34 macros (8.93 x 42 um each). Pixel x of line l lives in SRAM ``8l + (x mod 8)`` at address ``x / 8``, as 33 bits plus even parity, so 256 words hold a line of 2,048 pixels. The SRAMs always hold the latest written row for every column. A column of row r-1 is read into the window before the write-back of row r reaches it, so one row of storage is enough.
+
+The window is a shift register of 17 groups, each 8 columns of both lines with a valid bit (8,976 data bits). For the block at column X it holds columns ``X - 64`` to ``X + 71``. It shifts one group at a block boundary, taking the new group from one read of all 16 SRAMs, and it is clock gated otherwise. Because the macro's output is unknown in any cycle after one without a read, the read is issued only once the boundary is certain. Odd groups hold their pixels inverted: the kit's flip-flops have only an inverted output, and this lets each shift take it directly, which saved about 5,700 cells in synthesis.
+
+At L = 8, candidate cycle c takes groups c and c+1 (the 15 tap columns of that cycle) into 990 tap registers. At L = 4 it takes 11 columns from groups ``c / 2`` and ``c / 2 + 1`` at a column offset of 0 or 4. Invalid groups, and every group in row 0 of a frame (from the row count, not from the valid bits), are replaced by the constant pixel. The tap registers and the current-block register feed every lane, so each reference pixel fans out across the whole lane array.
+
+Row change. The last block of a row refills the window for the next row without a bubble. It shifts at every one of its 16 cycle ends at L = 8 (every second one at L = 4), while the tap select compensates and stays on groups 0 and 1. Its old group 16 lies beyond the line end, so it becomes the invalid group 0 of the next row's first block. Seven invalid groups follow it in, then groups 0 to 8 of the row being written back. That block starts only when blocks 0 to 7 of its own row are written back, and group 8 is checked at the row boundary, so every wait on the write-back falls at a block boundary. A frame end takes in only invalid groups.
+
+Write-back. A write-back beat writes one SRAM, a window read takes all 16, and a block needs 16 writes and one read (nine at a row end). Each SRAM has its own pending-write register, and every SRAM that is not being read writes its pending beat in the same cycle. Consecutive beats go to different SRAMs, so the backlog after the nine row-end reads stays at about ten beats and no beat is ever lost. The write-back carries no position: a queue of the decisions that have left gives each 16-beat block its place. Successive decisions either continue along the row or restart at column 0 (a new row or frame), so each queue entry holds only that restart bit, and 256 entries cost 256 flip-flops.
+
+Deadline. The window reads group g of row r for the block g - 8 of row r+1, and the last block of row r needs groups 0 to 8 of row r itself. Counting from a block's decision, the time to the first of these reads is ``16 * LINE_BLOCKS`` cycles less the eight blocks by which the window leads the search (128 cycles) and the decision latency and refill lead (42 cycles). That gives the write-back deadline of ``16 * LINE_BLOCKS - 170`` cycles, 86 cycles at 16 blocks a row.
+
+Clocks, resets and crossings
+----------------------------
+
+Every flip-flop is a scan flip-flop, and ASAP7 has no scan flip-flop with an asynchronous reset, so both domains reset synchronously and each clock must run during its reset. ``hresetn`` is the fabric domain's synchronous reset directly, so the first AHB transfer after its release is served. ``rst_core_n`` reaches the core through a two-stage register pipeline, and its raw level also gates ``pix_ready`` and ``dec_valid`` so that no port offers or takes a transfer while the pin is low. That gate is a path from an asynchronous input, bounded by a maximum-delay constraint. A decision beat that the core retires in the two cycles before its reset arrives is lost with the rest of the core's state, which the reset clears anyway.
+
+The configuration crosses by a four-phase request and acknowledge, carrying the whole image (154 bits). The fabric-side image register has no reset and is loaded one cycle before the request rises, so an ``hresetn`` edge near the clock cannot tear the image. Its synchronizers have no reset either: after ``hresetn`` the fabric side must not mistake a stale acknowledge or ready level for a new one and resend reset values to a running core. The core takes any request that it sees high while its acknowledge is low, including one that is already high when its reset ends, so a core reset during a transfer cannot hang the crossing. Status comes back through two-stage synchronizers, and the block count in Gray code, held on the fabric side while the core is not ready.
+
+The window, the fill buffers, the current-block register and the lane pipeline are clock gated through ``clk_gate``, whose test enable is ``scan_en``. The gates are open during reset, so gated registers with a reset are cleared.
+
 Internal interfaces
 -------------------
 
