@@ -15,7 +15,7 @@ coarse_cells: true
 clock: ['clk_core', 'hclk']
 control_rule: off
 constants: {{scan_en: 0}}
-hints: ['inputs/stages']
+hints: ['inputs/hints']
 threads: 8
 budget_wall_s: 3600
 report_json: report.json

@@ -58,7 +58,7 @@ $(SYNTH_DIR)/inputs.sha: $(SYNTH_DIR)/files.txt FORCE
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
 	@echo "gatesyn: $(SYNTH_DIR)"
-	@rm -rf $(SYNTH_DIR)/stages
+	@rm -rf $(SYNTH_DIR)/stages $(SYNTH_DIR)/hints
 	@$(GATESYN) tools/synth.tcl $(SYNTH_DIR) $(SYNTH_DIR)/files.txt $(FUNC_SDC) > $(SYNTH_DIR)/log.txt 2>&1 \
 		|| { tail -40 $(SYNTH_DIR)/log.txt; echo "gatesyn failed, log in $(SYNTH_DIR)/log.txt"; exit 1; }
 	@grep -h "FLOW-040" $(SYNTH_DIR)/log.txt || true
@@ -87,8 +87,8 @@ EQUIV_LIBS = $(foreach vt,LVT SLVT,$(foreach group,AO_211120 INVBUF_220122 OA_21
 	$(PLATFORM_DIR)/lib/NLDM/fakeram7_256x34.lib
 
 $(EQUIV_DIR)/pass: $(LAST_NETLIST) $(SYNTH_NETLIST)
-	@rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/inputs/stages
-	@cp -r $(SYNTH_DIR)/stages/. $(EQUIV_DIR)/inputs/stages/
+	@rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/inputs/hints
+	@cp -r $(SYNTH_DIR)/hints/. $(EQUIV_DIR)/inputs/hints/
 	@$(GATESYN) ref --top bp_search $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out \
 		-o $(EQUIV_DIR)/inputs/reference.v $$(cat $(SYNTH_DIR)/files.txt) > $(EQUIV_DIR)/ref.log 2>&1 \
 		|| { tail -20 $(EQUIV_DIR)/ref.log; exit 1; }

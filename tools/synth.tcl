@@ -50,6 +50,7 @@ set_clock_latency 0 [all_clocks]
 
 # build
 synthesize -stages $out_dir/stages
+write_hints $out_dir/hints
 write_netlist $out_dir/bp_search.v
 write_register_record -flat $out_dir/registers.tsv
 
