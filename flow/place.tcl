@@ -1,0 +1,38 @@
+# Placement: scan chains, pins, timing-driven placement and repair
+source flow/setup.tcl
+
+# first global placement, for the scan chains
+global_placement -skip_io -density $place_density -random_seed $place_seed
+source flow/scan_stitch.tcl
+
+# pins
+# The placement above gives the pins their best spots on their own edge.
+foreach {edge patterns} [list left $pins_west right $pins_east bottom $pins_south] {
+    set names [lmap port [get_ports $patterns] { get_full_name $port }]
+    set_io_pin_constraint -pin_names $names -region $edge:*
+}
+place_pins -hor_layers $pin_layer_west_east -ver_layers $pin_layer_south
+run_hook after_pins
+
+# timing-driven placement
+global_placement -timing_driven -density $place_density -random_seed $place_seed
+
+# ports and electrical limits
+# scan_en is held by case analysis in the functional constraints, so its net is
+# buffered only on request; it reaches every flip-flop and needs a tree.
+estimate_parasitics -placement
+buffer_ports -buffer_cell $port_buffer
+repair_design -case_ports
+detailed_placement
+
+# setup
+repair_timing -setup
+detailed_placement
+check_placement
+
+run_hook after_place
+source flow/report.tcl
+report_stage place
+write_db $stage_dir/$block.odb
+write_def $stage_dir/$block.def
+write_verilog -remove_cells [list $tap_cell] $stage_dir/$block.v

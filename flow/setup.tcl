@@ -1,0 +1,54 @@
+# Libraries, technology and design of one flow stage
+source flow/bp_search.cfg
+set block bp_search
+set stage_dir $::env(STAGE_DIR)
+file mkdir $stage_dir
+set_thread_count $threads
+
+# hooks of the place-and-route tool, if it has any for this point
+proc run_hook {name} {
+    if {[info exists ::env(FLOW_HOOKS)]} {
+        set hook [file join $::env(FLOW_HOOKS) $name.tcl]
+        if {[file exists $hook]} { uplevel #0 [list source $hook] }
+    }
+}
+
+# technology and cells
+read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+read_lef $platform_dir/lef/asap7sc7p5t_28_${vt_base}_1x_220121a.lef
+read_lef $platform_dir/lef/asap7sc7p5t_28_${vt_fast}_1x_220121a.lef
+read_lef $platform_dir/lef/$sram_cell.lef
+
+# slow corner Liberty
+foreach vt [list $vt_base $vt_fast] {
+    set flavour [dict get {L LVT SL SLVT} $vt]
+    foreach group $lib_groups {
+        lassign [split $group _] kind date
+        set suffix [expr {$kind eq "SEQ" ? "" : ".gz"}]
+        read_liberty $lib_dir/asap7sc7p5t_${kind}_${flavour}_SS_nldm_$date.lib$suffix
+    }
+}
+lassign [split $port_driver_group _] kind date
+read_liberty $lib_dir/asap7sc7p5t_${kind}_RVT_SS_nldm_$date.lib.gz
+read_liberty $lib_dir/$sram_cell.lib
+
+# design
+if {[info exists ::env(INPUT_DB)]} {
+    read_db $::env(INPUT_DB)
+} else {
+    read_verilog $::env(NETLIST)
+    link_design $block
+}
+read_sdc $::env(SDC)
+set_dont_use $layout_dont_use
+
+# wires
+source $platform_dir/setRC.tcl
+# The platform estimates clock wires at 51 ohm/um, which is nearer M2 than the
+# M5 that the tree is routed on (19 ohm/um).
+set_wire_rc -clock -layer $clock_wire_layer
+if {[info exists ::env(INPUT_DB)]} {
+    set_routing_layers -signal $signal_layers -clock $clock_layers
+}
+
+run_hook after_setup
