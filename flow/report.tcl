@@ -53,7 +53,17 @@ proc report_stage {name} {
     puts $summary [format "slvt_pct %.2f" [expr {100.0 * [dict get $counts slvt] / max(1, [dict get $counts cells])}]]
 
     # constraints
+    # Endpoints that only a set_max_delay times (the raw reset's first stage)
+    # count as unconstrained to check_setup but not to sign-off.
     check_setup -verbose > $stage_dir/check_setup.txt
+    with_output_to_variable text { check_setup -verbose -unconstrained_endpoints }
+    set untimed 0
+    foreach line [split $text "\n"] {
+        if {![string match "  *" $line]} continue
+        set pin [get_pins -quiet [string trim $line]]
+        if {![llength $pin] || ![llength [find_timing_paths -to $pin -path_delay max]]} { incr untimed }
+    }
+    puts $summary "unconstrained_endpoints $untimed"
     report_check_types -max_slew -max_capacitance -max_fanout -violators > $stage_dir/limits.txt
 
     # timing
