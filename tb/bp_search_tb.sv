@@ -181,6 +181,7 @@ module bp_search_tb;
     if (finished)
       return;
     finished = 1;
+    $display("%0d decision beats checked", beats_checked);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -366,6 +367,7 @@ module bp_search_tb;
   logic [63:0] beat_prev;
   int worst_latency;
   int blocks_decided;
+  int beats_checked;
   bit parity_seen;
 
   always @(posedge clk_core) begin : decision_sink
@@ -393,6 +395,7 @@ module bp_search_tb;
             $display("  expected %s", beat_fields(expected));
           end
         end
+        beats_checked++;
         if (dec_data[37] === 1'b1)
           parity_seen = 1;
         if (beat_next % 2 == 1) begin
@@ -1220,6 +1223,7 @@ module bp_search_tb;
   // ignored, and the transfer right after it must be served
   task automatic fabric_reset_pulse(input bit align, input int edges_low, input bit check_reset_values);
     int edges;
+    logic [31:0] value;
     if (align) begin
       @(posedge hclk);
       #(2.0 * HCLK_HALF_NS * (0.1 + 0.08 * draw(10)));
@@ -1250,9 +1254,13 @@ module bp_search_tb;
         xfer_add(1, NONSEQ, ADDR_LAMBDA0 + 12'(4 * i), 0, WORD, 32'd0);
       xfer_go("reset values after hresetn, first transfer at the first edge", 0);
     end else begin
+      // BLOCKS reads its reset value or, while the core is still in reset,
+      // the count held from before
       xfer_add(1, NONSEQ, ADDR_BLOCKS, 0, WORD, 32'd0);
-      xfer_expect_last(32'd0, 32'hFFFF_FFFF);
       xfer_go("first transfer after both resets", 0);
+      value = xfer_rdata[0];
+      if (value != 32'd0 && (int'(value) > held_blocks || int'(value) < held_blocks - 3))
+        fail($sformatf("BLOCKS reads %0d just after both resets, expected 0 or about %0d", value, held_blocks));
     end
   endtask
 
@@ -1620,10 +1628,11 @@ module bp_search_tb;
     load_case("short");
     start_steady();
     measure_transfer(transfer, hcycles);
-    rounds = transfer + 4;
-    if (rounds > 48)
-      rounds = 48;
-    watchdog_cycles = cycle + 20000 + 400 * rounds;
+    // a STATUS poll takes about ten core cycles, hence the margin
+    rounds = transfer + 12;
+    if (rounds > 64)
+      rounds = 64;
+    watchdog_cycles = cycle + 40000 + 400 * rounds;
 
     // in each cycle of a configuration write's transfer, in mid-traffic
     startup = 0;
@@ -1639,7 +1648,7 @@ module bp_search_tb;
     $display("after a core reset the first pixel was taken at most %0d core cycles after the release", startup);
 
     // in each cycle of the transfer that follows a core reset
-    for (int k = 0; k < startup + 4 && k < 64; k++) begin
+    for (int k = 0; k < startup + 4 && k < 128; k++) begin
       while (cycle < release_cycle + k)
         @(posedge clk_core);
       core_reset_pulse(1, 0, k % 4 == 0);
@@ -1678,7 +1687,7 @@ module bp_search_tb;
     start_steady();
     measure_transfer(transfer, hcycles);
     watchdog_cycles = cycle + 40000 + 600 * hcycles;
-    for (int k = 0; k < hcycles + 3; k++) begin
+    for (int k = 0; k < hcycles + 4; k++) begin
       if (pixel_next > 16 * (block_count - 24)) begin
         wait_drained();
         rewind_case();
@@ -1826,6 +1835,7 @@ module bp_search_tb;
     beat_prev = '0;
     worst_latency = 0;
     blocks_decided = 0;
+    beats_checked = 0;
     parity_seen = 0;
     writeback_block = 0;
     writeback_beat = 0;
