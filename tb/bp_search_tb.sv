@@ -1169,45 +1169,97 @@ module bp_search_tb;
     first_accept_cycle = -1;
   endtask
 
+  // The callers assert the reset pins, and these two processes hold them
+  // for their length and release them, so that the caller can use the
+  // bus in the meantime.
+  int core_hold_edges;
+  bit core_hold_active = 0;
+  realtime core_assert_time;
+  int fabric_hold_edges;
+  bit fabric_hold_active = 0;
+  bit fabric_try_write;
+
+  initial begin : core_reset_holder
+    int edges;
+    int hclk_start;
+    forever begin
+      wait (core_hold_active);
+      edges = 0;
+      hclk_start = core_reset_hclk_edges;
+      do begin
+        @(posedge clk_core);
+        edges++;
+      end while (edges < core_hold_edges || core_reset_hclk_edges - hclk_start < CORE_RESET_HCLK_EDGES
+                 || $realtime - core_assert_time < CORE_RESET_HCLK_EDGES * 2.0 * HCLK_HALF_NS);
+      core_release();
+      core_hold_active = 0;
+    end
+  end
+
+  // a write tried during the reset, which must be ignored
+  initial begin : fabric_reset_holder
+    int edges;
+    forever begin
+      wait (fabric_hold_active);
+      edges = 0;
+      do begin
+        @(posedge hclk);
+        #(HOLD_NS);
+        edges++;
+        if (fabric_try_write && edges == 1) begin
+          ahb_hsel = 1'b1;
+          ahb_htrans = NONSEQ;
+          ahb_haddr = ADDR_QP;
+          ahb_hwrite = 1'b1;
+          ahb_hsize = WORD;
+        end else if (fabric_try_write) begin
+          ahb_hwdata = 32'h0000_000F;
+        end
+      end while (edges < fabric_hold_edges);
+      hresetn = 1'b1;
+      fabric_hold_active = 0;
+    end
+  end
+
+  task automatic assert_core_reset(input int edges);
+    rst_core_n = 1'b0;
+    core_assert_time = $realtime;
+    core_hold_edges = edges;
+    core_rewind();
+    core_hold_active = 1;
+  endtask
+
+  task automatic assert_fabric_reset(input int edges, input bit try_write);
+    hresetn = 1'b0;
+    shadow_reset();
+    fabric_hold_edges = edges;
+    fabric_try_write = try_write;
+    fabric_hold_active = 1;
+  endtask
+
   // rst_core_n low for its minimum length, asserted between clock edges
   task automatic core_reset_pulse(input bit align, input bit read_during, input bit read_after,
                                   input int low_edges = CORE_RESET_EDGES);
-    real start;
-    int edges;
-    int hclk_edges_start;
     logic [31:0] value;
     if (align) begin
       @(posedge clk_core);
       #(core_period_ns * (0.1 + 0.08 * draw(10)));
     end
-    rst_core_n = 1'b0;
-    start = $realtime;
-    hclk_edges_start = core_reset_hclk_edges;
-    core_rewind();
+    assert_core_reset(low_edges);
     #(0.02);
     if (pix_ready !== 1'b0 || dec_valid !== 1'b0)
       fail($sformatf("pix_ready %b, dec_valid %b just after rst_core_n fell", pix_ready, dec_valid));
-    fork
-      begin
-        edges = 0;
-        do begin
-          @(posedge clk_core);
-          edges++;
-        end while (edges < low_edges || core_reset_hclk_edges - hclk_edges_start < CORE_RESET_HCLK_EDGES
-                   || $realtime - start < CORE_RESET_HCLK_EDGES * 2.0 * HCLK_HALF_NS);
-        core_release();
-      end
-      if (read_during) begin
-        // as many reads as end before the release
-        @(posedge hclk);
-        do begin
-          reg_read(ADDR_BLOCKS, value);
-          if (int'(value[15:0]) > held_blocks || int'(value[15:0]) < held_blocks - 3)
-            fail($sformatf("BLOCKS reads %0d during the core reset, %0d blocks were decided before it",
-                           value[15:0], held_blocks));
-        end while ($realtime - start + 4.0 * 2.0 * HCLK_HALF_NS < low_edges * core_period_ns);
-      end
-    join
+    if (read_during) begin
+      // as many reads as end before the release
+      @(posedge hclk);
+      do begin
+        reg_read(ADDR_BLOCKS, value);
+        if (int'(value[15:0]) > held_blocks || int'(value[15:0]) < held_blocks - 3)
+          fail($sformatf("BLOCKS reads %0d during the core reset, %0d blocks were decided before it",
+                         value[15:0], held_blocks));
+      end while ($realtime - core_assert_time + 4.0 * 2.0 * HCLK_HALF_NS < low_edges * core_period_ns);
+    end
+    wait (!core_hold_active);
     if (read_after) begin
       // sampled at the first hclk edge after the release
       xfer_add(1, NONSEQ, ADDR_BLOCKS, 0, WORD, 32'd0);
@@ -1219,49 +1271,19 @@ module bp_search_tb;
     end
   endtask
 
-  // hresetn low for its minimum length; a write tried during it must be
-  // ignored, and the transfer right after it must be served
-  task automatic fabric_reset_pulse(input bit align, input int edges_low, input bit check_reset_values);
-    int edges;
-    logic [31:0] value;
-    if (align) begin
-      @(posedge hclk);
-      #(2.0 * HCLK_HALF_NS * (0.1 + 0.08 * draw(10)));
-    end
-    hresetn = 1'b0;
-    shadow_reset();
-    edges = 0;
-    do begin
-      @(posedge hclk);
-      #(HOLD_NS);
-      edges++;
-      if (edges == 1) begin
-        ahb_hsel = 1'b1;
-        ahb_htrans = NONSEQ;
-        ahb_haddr = ADDR_QP;
-        ahb_hwrite = 1'b1;
-        ahb_hsize = WORD;
-      end else begin
-        ahb_hwdata = 32'h0000_000F;
-      end
-    end while (edges < edges_low);
-    hresetn = 1'b1;
-    if (check_reset_values) begin
-      xfer_add(1, NONSEQ, ADDR_FRAME, 0, WORD, 32'd0);
-      xfer_add(1, NONSEQ, ADDR_QP, 0, WORD, 32'd0);
-      xfer_add(1, NONSEQ, ADDR_CTRL, 0, WORD, 32'd0);
-      for (int i = 0; i < 4; i++)
-        xfer_add(1, NONSEQ, ADDR_LAMBDA0 + 12'(4 * i), 0, WORD, 32'd0);
-      xfer_go("reset values after hresetn, first transfer at the first edge", 0);
-    end else begin
-      // BLOCKS reads its reset value or, while the core is still in reset,
-      // the count held from before
-      xfer_add(1, NONSEQ, ADDR_BLOCKS, 0, WORD, 32'd0);
-      xfer_go("first transfer after both resets", 0);
-      value = xfer_rdata[0];
-      if (value != 32'd0 && (int'(value) > held_blocks || int'(value) < held_blocks - 3))
-        fail($sformatf("BLOCKS reads %0d just after both resets, expected 0 or about %0d", value, held_blocks));
-    end
+  // hresetn low for its minimum length; the transfer right after it must be
+  // served
+  task automatic fabric_reset_pulse();
+    @(posedge hclk);
+    #(2.0 * HCLK_HALF_NS * (0.1 + 0.08 * draw(10)));
+    assert_fabric_reset(FABRIC_RESET_EDGES, 1);
+    wait (!fabric_hold_active);
+    xfer_add(1, NONSEQ, ADDR_FRAME, 0, WORD, 32'd0);
+    xfer_add(1, NONSEQ, ADDR_QP, 0, WORD, 32'd0);
+    xfer_add(1, NONSEQ, ADDR_CTRL, 0, WORD, 32'd0);
+    for (int i = 0; i < 4; i++)
+      xfer_add(1, NONSEQ, ADDR_LAMBDA0 + 12'(4 * i), 0, WORD, 32'd0);
+    xfer_go("reset values after hresetn, first transfer at the first edge", 0);
   endtask
 
   // ------------------------------------------------------------------
@@ -1698,7 +1720,7 @@ module bp_search_tb;
       random_main = xorshift(random_main);
       reg_write(spare_lambda(), random_main);
       repeat (k) @(posedge hclk);
-      fabric_reset_pulse(1, FABRIC_RESET_EDGES, 1);
+      fabric_reset_pulse();
       wait_status(1, 1, "CORE_READY after hresetn");
       check_blocks_near("BLOCKS after hresetn");
       restore_registers();
@@ -1709,26 +1731,32 @@ module bp_search_tb;
 
   // both resets, asserted delta_ns apart (positive: core first)
   task automatic both_reset(input real delta_ns, input int fabric_edges);
+    logic [31:0] value;
     @(posedge clk_core);
     #(core_period_ns * (0.1 + 0.08 * draw(10)));
-    fork
-      begin
-        if (delta_ns < 0.0)
-          #(-delta_ns);
-        core_reset_pulse(0, 0, 0);
-      end
-      begin
-        if (delta_ns > 0.0)
-          #(delta_ns);
-        fabric_reset_pulse(0, fabric_edges, 0);
-      end
-      begin
-        // the core may take no pixel until ENABLE is written again
-        if (delta_ns < 0.0)
-          #(-delta_ns);
-        no_accept = 1;
-      end
-    join
+    if (delta_ns >= 0.0) begin
+      assert_core_reset(CORE_RESET_EDGES);
+      no_accept = 1;
+      #(delta_ns);
+      assert_fabric_reset(fabric_edges, 1);
+    end else begin
+      assert_fabric_reset(fabric_edges, 1);
+      #(-delta_ns);
+      assert_core_reset(CORE_RESET_EDGES);
+      no_accept = 1;
+    end
+
+    // BLOCKS reads its reset value or, while the core is still in reset,
+    // the count held from before
+    wait (!fabric_hold_active);
+    xfer_add(1, NONSEQ, ADDR_BLOCKS, 0, WORD, 32'd0);
+    xfer_go("first transfer after both resets", 0);
+    value = xfer_rdata[0];
+    if (value != 32'd0 && (int'(value) > held_blocks || int'(value) < held_blocks - 3))
+      fail($sformatf("BLOCKS reads %0d just after both resets, expected 0 or about %0d", value, held_blocks));
+
+    // the core may take no pixel until ENABLE is written again
+    wait (!core_hold_active);
     restart_frame(0);
   endtask
 
@@ -1757,33 +1785,40 @@ module bp_search_tb;
   // main
 
   task automatic initial_reset();
-    int edges;
-    rst_core_n = 1'b0;
-    hresetn = 1'b0;
-    fork
-      begin
-        repeat (2) @(posedge hclk);
-        judge_fabric = 1;
-        @(posedge hclk);
-        #(HOLD_NS);
-        hresetn = 1'b1;
-      end
-      begin
-        repeat (3) @(posedge clk_core);
-        judge_core = 1;
-        edges = 3;
-        while (edges < 20 || core_reset_hclk_edges < 5) begin
-          @(posedge clk_core);
-          edges++;
-        end
-        #(HOLD_NS);
-        rst_core_n = 1'b1;
-        source_hold = 0;
-        writeback_hold = 0;
-      end
-    join
+    core_assert_time = 0.0;
+    core_hold_edges = 20;
+    core_hold_active = 1;
+    fabric_hold_edges = 3;
+    fabric_try_write = 0;
+    fabric_hold_active = 1;
+    repeat (3) @(posedge clk_core);
+    judge_core = 1;
+    wait (hclk_cycle >= 2);
+    judge_fabric = 1;
+    wait (!core_hold_active && !fabric_hold_active);
     repeat (2) @(posedge hclk);
   endtask
+
+  // clk_core from +period_ns, hclk at 2.5 ns with its own phase
+  bit clocks_on = 0;
+
+  initial begin : core_clock
+    wait (clocks_on);
+    forever begin
+      #(core_low_ns) clk_core = 1'b1;
+      #(core_high_ns) clk_core = 1'b0;
+    end
+  end
+
+  initial begin : fabric_clock
+    wait (clocks_on);
+    #(HCLK_PHASE_NS);
+    forever begin
+      hclk = 1'b1;
+      #(HCLK_HALF_NS) hclk = 1'b0;
+      #(HCLK_HALF_NS);
+    end
+  end
 
   initial begin : main
     // defined start for every bench variable
@@ -1878,24 +1913,10 @@ module bp_search_tb;
       random_writeback = xorshift(random_writeback);
     end
 
-    // clk_core from +period_ns, hclk at 2.5 ns with its own phase
     core_high_ns = real'(int'(core_period_ns * 500.0)) / 1000.0;
     core_low_ns = core_period_ns - core_high_ns;
     $display("run %s, seed %0d, clk_core period %.4f ns", test_name, seed, core_period_ns);
-    fork
-      forever begin
-        #(core_low_ns) clk_core = 1'b1;
-        #(core_high_ns) clk_core = 1'b0;
-      end
-      begin
-        #(HCLK_PHASE_NS);
-        forever begin
-          hclk = 1'b1;
-          #(HCLK_HALF_NS) hclk = 1'b0;
-          #(HCLK_HALF_NS);
-        end
-      end
-    join_none
+    clocks_on = 1;
 
     initial_reset();
 
