@@ -11,13 +11,18 @@ BLOCK_DIR := build/bp_search$(if $(LANES),_lanes$(LANES))
 SYNTH_DIR := $(BLOCK_DIR)/synth
 FLOORPLAN_DIR := $(BLOCK_DIR)/floorplan
 PLACE_DIR := $(BLOCK_DIR)/place
+CTS_DIR := $(BLOCK_DIR)/cts
+ROUTE_DIR := $(BLOCK_DIR)/route
 EQUIV_DIR := $(BLOCK_DIR)/equiv
 
 SYNTH_NETLIST := $(SYNTH_DIR)/bp_search.v
 FLOORPLAN_DB := $(FLOORPLAN_DIR)/bp_search.odb
 PLACE_DB := $(PLACE_DIR)/bp_search.odb
 PLACE_DEF := $(PLACE_DIR)/bp_search.def
-LAST_NETLIST := $(PLACE_DIR)/bp_search.v
+CTS_DB := $(CTS_DIR)/bp_search.odb
+ROUTE_DB := $(ROUTE_DIR)/bp_search.odb
+ROUTE_DEF := $(ROUTE_DIR)/bp_search.def
+LAST_NETLIST := $(ROUTE_DIR)/bp_search.v
 FUNC_SDC := constraints/bp_search_func.sdc
 
 STAGE_SCRIPTS := flow/setup.tcl flow/report.tcl flow/bp_search.cfg $(FUNC_SDC) $(wildcard tools/hooks/*.tcl)
@@ -74,8 +79,22 @@ $(FLOORPLAN_DB): $(FLOORPLAN_DIR)/inputs.sha
 $(PLACE_DIR)/inputs.sha: $(FLOORPLAN_DB) FORCE
 	$(call stamp,$@,$(FLOORPLAN_DB) flow/place.tcl flow/scan_stitch.tcl $(STAGE_SCRIPTS))
 
-$(PLACE_DB) $(PLACE_DEF) $(LAST_NETLIST): $(PLACE_DIR)/inputs.sha
+$(PLACE_DB) $(PLACE_DEF) $(PLACE_DIR)/bp_search.v: $(PLACE_DIR)/inputs.sha
 	$(call run_stage,$(PLACE_DIR),flow/place.tcl,INPUT_DB=$(FLOORPLAN_DB))
+
+# clock tree
+$(CTS_DIR)/inputs.sha: $(PLACE_DB) FORCE
+	$(call stamp,$@,$(PLACE_DB) flow/cts.tcl $(STAGE_SCRIPTS))
+
+$(CTS_DB): $(CTS_DIR)/inputs.sha
+	$(call run_stage,$(CTS_DIR),flow/cts.tcl,INPUT_DB=$(PLACE_DB))
+
+# routing
+$(ROUTE_DIR)/inputs.sha: $(CTS_DB) FORCE
+	$(call stamp,$@,$(CTS_DB) flow/route.tcl $(STAGE_SCRIPTS))
+
+$(ROUTE_DB) $(ROUTE_DEF) $(LAST_NETLIST): $(ROUTE_DIR)/inputs.sha
+	$(call run_stage,$(ROUTE_DIR),flow/route.tcl,INPUT_DB=$(CTS_DB))
 
 # equivalence of the flow's last netlist with the RTL
 # eqcheck refuses paths through links and inputs in its own folder, so it runs
