@@ -54,13 +54,16 @@ proc report_stage {name} {
 
     # constraints
     # Endpoints that only a set_max_delay times (the raw reset's first stage)
-    # count as unconstrained to check_setup but not to sign-off.
+    # count as unconstrained to check_setup but not to sign-off, nor does an
+    # input that nothing reads, which is the structure check's business.
     check_setup -verbose > $stage_dir/check_setup.txt
     with_output_to_variable text { check_setup -verbose -unconstrained_endpoints }
     set untimed 0
     foreach line [split $text "\n"] {
         if {![string match "  *" $line]} continue
-        set pin [get_pins -quiet [string trim $line]]
+        set name [string trim $line]
+        if {[llength [get_ports -quiet $name]]} continue
+        set pin [get_pins -quiet $name]
         if {![llength $pin] || ![llength [find_timing_paths -to $pin -path_delay max]]} { incr untimed }
     }
     puts $summary "unconstrained_endpoints $untimed"

@@ -19,18 +19,24 @@ read_lef $platform_dir/lef/asap7sc7p5t_28_${vt_base}_1x_220121a.lef
 read_lef $platform_dir/lef/asap7sc7p5t_28_${vt_fast}_1x_220121a.lef
 read_lef $platform_dir/lef/$sram_cell.lef
 
-# slow corner Liberty
-foreach vt [list $vt_base $vt_fast] {
-    set flavour [dict get {L LVT SL SLVT} $vt]
-    foreach group $lib_groups {
-        lassign [split $group _] kind date
-        set suffix [expr {$kind eq "SEQ" ? "" : ".gz"}]
-        read_liberty $lib_dir/asap7sc7p5t_${kind}_${flavour}_SS_nldm_$date.lib$suffix
+# Liberty, the slow corner alone until the clock tree, then slow and fast
+set stage [file tail $stage_dir]
+set corners [dict get $stage_corners $stage]
+if {[llength $corners] > 1} { define_corners {*}$corners }
+foreach corner $corners {
+    set scope [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+    foreach vt [list $vt_base $vt_fast] {
+        set flavour [dict get {L LVT SL SLVT} $vt]
+        foreach group $lib_groups {
+            lassign [split $group _] kind date
+            set suffix [expr {$kind eq "SEQ" ? "" : ".gz"}]
+            read_liberty {*}$scope $lib_dir/asap7sc7p5t_${kind}_${flavour}_${corner}_nldm_$date.lib$suffix
+        }
     }
+    lassign [split $port_driver_group _] kind date
+    read_liberty {*}$scope $lib_dir/asap7sc7p5t_${kind}_RVT_${corner}_nldm_$date.lib.gz
+    read_liberty {*}$scope $lib_dir/$sram_cell.lib
 }
-lassign [split $port_driver_group _] kind date
-read_liberty $lib_dir/asap7sc7p5t_${kind}_RVT_SS_nldm_$date.lib.gz
-read_liberty $lib_dir/$sram_cell.lib
 
 # design
 if {[info exists ::env(INPUT_DB)]} {
@@ -39,7 +45,11 @@ if {[info exists ::env(INPUT_DB)]} {
     read_verilog $::env(NETLIST)
     link_design $block
 }
+# Behind the tree the port budgets count from the clock's mean arrival, which
+# the constraints read only once clock_tree_built is set.
+if {$stage ni {floorplan place cts}} { set ::clock_tree_built 1 }
 read_sdc $::env(SDC)
+if {[info exists ::clock_tree_built]} { set_propagated_clock [all_clocks] }
 set_dont_use $layout_dont_use
 
 # wires

@@ -1,0 +1,35 @@
+# Routing: global route, repair on routed estimates, detailed route and fill
+source flow/setup.tcl
+
+# global route
+set_global_routing_layer_adjustment $signal_layers $route_adjustment
+global_route -congestion_report_file $stage_dir/congestion.txt
+estimate_parasitics -global_routing
+repair_timing -setup -skip_vt_swap
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -congestion_report_file $stage_dir/congestion.txt
+
+# detailed route
+detailed_route -output_drc $stage_dir/drc.txt
+set router_violations [detailed_route_num_drvs]
+
+# fill
+filler_placement $fill_cells
+global_connect
+check_placement
+
+run_hook after_route
+write_db $stage_dir/$block.odb
+write_def $stage_dir/$block.def
+write_verilog -remove_cells [concat [list $tap_cell] $fill_cells] $stage_dir/$block.v
+
+# timing on extracted wires
+extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+source flow/report.tcl
+report_stage route
+set summary [open $stage_dir/summary.txt a]
+puts $summary "router_violations $router_violations"
+close $summary
+report_clock_skew > $stage_dir/clock_skew.txt
+report_clock_latency > $stage_dir/clock_latency.txt
