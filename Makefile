@@ -5,6 +5,15 @@ SIGNOFF_CONFIG := signoff/bp_search.toml
 include tools/flow.mk
 -include tools/sim.mk
 
+# GDS, merged by KLayout from the routed DEF and the cells' layouts; the SRAMs
+# are abstracts without layout. The technology file names its LEFs relative to
+# the DEF's folder, or the GDS loses its vias.
+GDS_DIR := $(BLOCK_DIR)/gds
+GDS_FILE := $(GDS_DIR)/bp_search.gds
+GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	$(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeram7_256x34.lef
+GDS_CELLS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+
 .PHONY: all synth floorplan place cts route gds flow early check-floorplan flow-gate equiv image \
 	test ci signoff clean
 
@@ -14,12 +23,22 @@ all: flow
 synth: $(SYNTH_NETLIST)
 floorplan: $(FLOORPLAN_DB)
 place: $(PLACE_DB)
-flow: place
+cts: $(CTS_DB)
+route: $(ROUTE_DB)
+flow: route
 
-cts route gds:
-	@echo "make $@: the flow ends at placement for now"; exit 1
+gds: $(GDS_FILE)
 
 equiv: $(EQUIV_DIR)/pass
+
+$(GDS_FILE): $(ROUTE_DEF)
+	@mkdir -p $(GDS_DIR)
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+		--output $(GDS_DIR)/bp_search.lyt --lef-files $(GDS_LEFS) --reference-dir $(ROUTE_DIR)
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=bp_search -rd in_def=$(ROUTE_DEF) \
+		-rd in_files="$(GDS_CELLS)" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(GDS_DIR)/bp_search.lyt \
+		-rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(GDS_DIR)/log.txt 2>&1 \
+		|| { tail -20 $(GDS_DIR)/log.txt; exit 1; }
 
 # picture of the placed design, drawn by OpenROAD and shrunk to a few colors
 image: doc/layout_placed.png
