@@ -64,8 +64,8 @@ set_output_delay {*}$fabric -min 0 $fabric_outputs
 # core reset
 # rst_core_n is asserted asynchronously. Its raw level feeds the two-stage reset
 # pipeline and gates pix_ready and dec_valid, so every path from the pin is held
-# to the functional core period (output budgets included) and has no hold check.
-set_max_delay -ignore_clock_latency 740.7 -from [get_ports rst_core_n]
+# to one shift period (the 4 ns output budgets included) and has no hold check.
+set_max_delay -ignore_clock_latency 10000 -from [get_ports rst_core_n]
 set_false_path -hold -from [get_ports rst_core_n]
 
 # crossings
