@@ -57,6 +57,7 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_ce
 
 # power grid
 source flow/pdn.tcl
+foreach net {VDD VSS} { check_power_grid -net $net -floorplanning -error_file $stage_dir/grid_$net.txt }
 
 run_hook after_floorplan
 source flow/report.tcl

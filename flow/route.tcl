@@ -18,6 +18,7 @@ set router_violations [detailed_route_num_drvs]
 filler_placement $fill_cells
 global_connect
 check_placement
+foreach net {VDD VSS} { check_power_grid -net $net -error_file $stage_dir/grid_$net.txt }
 
 run_hook after_route
 write_db $stage_dir/$block.odb
