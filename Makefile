@@ -56,9 +56,9 @@ check-floorplan: $(PLACE_DEF)
 		--floorplan $(FLOORPLAN_DIR)/bp_search.def --placed $(PLACE_DEF) \
 		--chains $(PLACE_DIR)/scan_chains.txt
 
-flow-gate: $(PLACE_DB)
-	python3 scripts/check_flow.py --summary $(PLACE_DIR)/summary.txt \
-		--check-setup $(PLACE_DIR)/check_setup.txt --pending signoff/pending
+flow-gate: $(ROUTE_DB)
+	python3 scripts/check_flow.py --summary $(ROUTE_DIR)/summary.txt \
+		--check-setup $(ROUTE_DIR)/check_setup.txt --pending signoff/pending
 
 # model tests, then the testbench
 test:
