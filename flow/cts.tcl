@@ -15,9 +15,12 @@ foreach inst [$block_db getInsts] {
 }
 
 # tree
+# A hook may add the tool's own limits (skew, slew) to the options.
+set tree_options {}
+run_hook before_tree
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
     -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
-    -max_skew $max_clock_skew
+    {*}$tree_options
 
 # SRAM clock pins on the nearest leaf of their own clock, behind no clock gate
 set tree_cells [concat $clock_buffers $clock_root_buffer]
@@ -55,6 +58,7 @@ foreach {pin net} $sram_clocks {
     if {$best eq ""} { error "no leaf of [$net getName] for [[$pin getInst] getName]" }
     $pin connect $best
 }
+run_hook after_tree
 
 # timing with the tree
 # The port budgets count from the mean clock arrival, which the constraints take
