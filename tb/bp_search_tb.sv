@@ -1272,12 +1272,14 @@ module bp_search_tb;
   endtask
 
   // hresetn low for its minimum length; the transfer right after it must be
-  // served
-  task automatic fabric_reset_pulse();
+  // served, and may be a write that clears ENABLE
+  task automatic fabric_reset_pulse(input bit clear_enable);
     @(posedge hclk);
     #(2.0 * HCLK_HALF_NS * (0.1 + 0.08 * draw(10)));
     assert_fabric_reset(FABRIC_RESET_EDGES, 1);
     wait (!fabric_hold_active);
+    if (clear_enable)
+      xfer_add(1, NONSEQ, ADDR_CTRL, 1, WORD, 32'd0);
     xfer_add(1, NONSEQ, ADDR_FRAME, 0, WORD, 32'd0);
     xfer_add(1, NONSEQ, ADDR_QP, 0, WORD, 32'd0);
     xfer_add(1, NONSEQ, ADDR_CTRL, 0, WORD, 32'd0);
@@ -1702,14 +1704,18 @@ module bp_search_tb;
     pixel_stop = 16 * block_count;
   endtask
 
+  // In the second half of the run the pixels stop at a block boundary, and
+  // the first transfer after the reset clears ENABLE. A transfer lost in
+  // the crossing then shows as a frame that goes on.
   task automatic run_reset_fabric();
     int transfer;
     int hcycles;
+    int stop;
     load_case("sustained");
     start_steady();
     measure_transfer(transfer, hcycles);
-    watchdog_cycles = cycle + 40000 + 600 * hcycles;
-    for (int k = 0; k < hcycles + 4; k++) begin
+    watchdog_cycles = cycle + 60000 + 1200 * hcycles;
+    for (int round = 0; round < 2 * (hcycles + 4); round++) begin
       if (pixel_next > 16 * (block_count - 24)) begin
         wait_drained();
         rewind_case();
@@ -1717,13 +1723,29 @@ module bp_search_tb;
         pixel_stop = 16 * block_count;
       end
       wait_traffic(2, 4);
+      if (round >= hcycles + 4) begin
+        stop = pixel_next / 16 + 1;
+        pixel_stop = 16 * stop;
+        wait_pixels(16 * stop);
+        ready_rule = 0;
+        ready_rearm = 0;
+      end
       random_main = xorshift(random_main);
       reg_write(spare_lambda(), random_main);
-      repeat (k) @(posedge hclk);
-      fabric_reset_pulse();
+      repeat (round % (hcycles + 4)) @(posedge hclk);
+      fabric_reset_pulse(round >= hcycles + 4);
       wait_status(1, 1, "CORE_READY after hresetn");
       check_blocks_near("BLOCKS after hresetn");
-      restore_registers();
+      if (round < hcycles + 4) begin
+        restore_registers();
+      end else begin
+        cfg_wait_idle();
+        wait_beats(2 * stop);
+        wait_writeback(stop);
+        rewind_case();
+        restart_frame(0);
+        pixel_stop = 16 * block_count;
+      end
     end
     wait_drained();
     final_status(0);
