@@ -47,7 +47,32 @@
       "sync": true
     }
   ],
-  "bench": null,
+  "bench": {
+    "top": "bp_search_tb",
+    "files": [
+      "tb/bp_search_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 4,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=long_line",
+      "+test=frame_change",
+      "+test=stalls +seed=1",
+      "+test=qp_change",
+      "+test=parity",
+      "+test=restart +seed=2",
+      "+test=regs +seed=3",
+      "+test=reset_core +seed=4",
+      "+test=reset_fabric +seed=5",
+      "+test=reset_both +seed=6",
+      "+test=deadline"
+    ]
+  },
   "spec": "doc/plan.rst",
   "model": "model/bp_model.py",
   "macros": [
