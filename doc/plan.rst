@@ -82,6 +82,22 @@ The configuration crosses by a four-phase request and acknowledge, carrying the 
 
 The window, the fill buffers, the current-block register and the lane pipeline are clock gated through ``clk_gate``, whose test enable is ``scan_en``. The gates are open during reset, so gated registers with a reset are cleared.
 
+Line-buffer control details
+---------------------------
+
+These rules were settled while the line-buffer controller and sequencer were built, and the testbench holds them at the ports.
+
+- Position queue. Successive decisions either continue along the row (column + 1) or restart at column 0, so each of the 256 entries holds only a restart bit, and the reader rebuilds the column. Searches wait while 256 blocks are outstanding, so the queue never overflows; a neighbour that never writes back stalls the input after 256 blocks. A first beat that arrives in the same cycle as its decision's transfer finds no entry and is dropped; a beat in the cycle after is taken.
+- Scoreboard. One count of blocks started and not yet written into the SRAMs (a block counts as written once its last beat reaches SRAM 15). A block that reads the row above starts only when that count is at most ``LINE_BLOCKS - 9``. This stays exact across ENABLE changes and geometry changes.
+- Reads. Each window read is issued exactly two cycles before the shift that takes it, never ahead of a boundary that is not yet certain, so a repeated read is never needed. Row 0 and a frame's last row issue no reads and never wait on the write-back.
+- Parity. The stored word is the pixel in bits 32:0 and its parity in bit 33. Errors from the row-end reads go to the next started block if it is column 0 of row 1 or later, and are lost for an abandoned frame. The block's ``parity_err`` settles one cycle after ``cand_first``.
+- Frame start. A frame starts with the first block taken after reset or after ENABLE was seen clear, or with the block after a frame end. LINE_BLOCKS and FRAME_ROWS are read at the frame's first search start, and QP and lambda when the block's first candidate cycle is loaded, three cycles after its search start. When LINE_BLOCKS falls between frames (200 to 16, say), the old frame's write-back still arrives in order, so the deadline of the new frame's first rows counts with the new, shorter LINE_BLOCKS.
+- Pacing at LANES = 4. ``pix_ready`` rises 15 cycles after the search start edge, so the next block's first pixel is taken ``128 / L - 16`` cycles after its predecessor's search start.
+
+Decision buffer. ``dec_out`` holds three blocks at L = 8 (two at L = 4). A block holds its room from ``blk_start`` until its second beat leaves; with a start allowed up to 20 cycles ahead of its first candidate cycle and starts every ``128 / L`` cycles, three blocks are in flight at most. The head beat sits in flip-flops that drive ``dec_data`` directly, and ``dec_ready`` reaches only clock-gate enables and control flip-flops.
+
+Search pipeline. The lanes take three stages: the absolute differences summed per pixel, the four partition SADs, and the six costs with ``lambda * bits(v)``. Each absolute difference enters the adder as a one's-complement term and a carry, which saves a second carry chain. The candidate trees take two compare-select levels a stage (two stages at L = 8, one at L = 4), ties to the lower lane. The running best is one 16-bit compare and a 23-bit select in its own module. The merge compares ``cost_a + cost_b`` with the shared cost, since the flag bit's lambda is on both sides, and writes both beats into the decision buffer in the cycle in which the running bests hold the block's result.
+
 Internal interfaces
 -------------------
 
@@ -176,3 +192,164 @@ Register file (``ahb_regs``, with ``cfg_cdc`` and the status synchronizers insid
      - one-cycle pulse for each decided block (``dec_left``)
 
 Wrappers: ``clk_gate (clk, enable, test_enable, gated_clk)`` holds the ICG cell, ``sync_2ff (clk, rst_n, d, q)`` the two-stage synchronizer, and ``lb_sram (clk, ce, we, addr, wdata, rdata)`` one fakeram7_256x34.
+
+Reference model and test cases
+------------------------------
+
+The reference model (``model/bp_model.py``) computes every decision beat of a run from the configuration, the pixel stream and the write-back stream, bit-exactly and without any notion of time. We treat the line buffer as holding exactly the previous block row of the current frame: the reference of a block in row r > 0 is the write-back of row r - 1 of the same frame, and row 0 and every column outside 0 to ``8 * LINE_BLOCKS - 1`` read the constant pixel. The RTL reaches the same result whatever the write-back timing, because a late write-back makes the search wait. The register limits are applied as in doc/interface.rst (LINE_BLOCKS 16 to 256, FRAME_ROWS 0 taken as 1), and frame_odd counts frames from 0 at each restart.
+
+The model is a plain Python 3.11 module with no packages beyond the standard library. Its main entries are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - function
+     - result
+   * - ``run(frames, qps, pixels, recs, parities)``
+     - the list of 64-bit decision beats, two a block, pair 0 first. ``frames`` is a list of ``Frame(line_blocks, frame_rows, lambda_words, nblocks, restart)``, the other arguments are flat lists in block order (pixels and write-back 16 a block as 33-bit words)
+   * - ``search(current, window, lam)``
+     - the running bests of one block (four partitions and two shared vectors) and its two pair choices, with the SAD of every candidate
+   * - ``bits(v)``, ``pack_beat(...)``, ``unpack_beat(word)``
+     - the vector length and the beat layout of doc/interface.rst
+   * - ``load_case(folder)``, ``run_case(case)``
+     - read a case folder and run it
+
+From the command line, ``python3 model/bp_model.py tests/cases/NAME`` reruns a case and compares the result with its ``dec.hex``, ``--show N`` prints the first N beats field by field, and ``--decode WORD...`` decodes beats given in hex. ``python3 -m pytest model`` runs the unit tests, and ``python3 model/gen_cases.py`` writes every case again (the output is identical from run to run, because the seeds are fixed).
+
+Case format
+~~~~~~~~~~~
+
+A case is a folder ``tests/cases/NAME`` of ``$readmemh`` files: one hex value a line, no prefix, and lines starting with ``//`` are comments. Every file begins with a comment that says it is generated. A case holds at most 4,096 blocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - width
+     - contents
+   * - ``frames.hex``
+     - 32
+     - the number of frames F, then eight words for each frame: LINE_BLOCKS and FRAME_ROWS as written to FRAME (before the limits), LAMBDA0 to LAMBDA3 as written to 0x010 to 0x01C, NBLOCKS and RESTART
+   * - ``qp.hex``
+     - 4
+     - the QP of each block
+   * - ``pix.hex``
+     - 33
+     - the input pixels, 16 a block in port order
+   * - ``rec.hex``
+     - 33
+     - the write-back pixels, 16 a block in the same order
+   * - ``par.hex``
+     - 1
+     - 1 for a block whose write-back is stored with PAR_INJECT set
+   * - ``dec.hex``
+     - 64
+     - the expected decision beats, two a block, pair 0 first
+   * - ``counts.hex``
+     - 32
+     - total blocks, total pixels, total beats
+
+NBLOCKS is the number of blocks sent in the frame. It equals LINE_BLOCKS times FRAME_ROWS (after the limits) for a whole frame, and is smaller for a frame that the testbench abandons by clearing ENABLE after that many blocks. RESTART is 1 when ENABLE is cleared and set again before the frame, so frame_odd starts again at 0. It is always 1 for frame 0 and for every frame after an abandoned one.
+
+The testbench must send the write-back of every decided block, abandoned frames included, because the position queue holds them. The QP of a block, the lambda table of its frame and the PAR_INJECT value of its write-back must be in the core when that block's search starts (or its write-back's first beat is accepted), which can need a pause in the input at that block. A parity flag appears on both beats of the block that loads the corrupted group in the next row of the same frame: block 0 for groups 0 to 8, block g - 8 for group g. A corrupted group in a frame's last row, or one whose loading block is never reached, flags nothing.
+
+.. list-table:: Cases
+   :header-rows: 1
+
+   * - case
+     - frames (LINE_BLOCKS x FRAME_ROWS)
+     - blocks
+     - purpose
+   * - ``sustained``
+     - 16 x 6, twice
+     - 192
+     - full-throughput run; P0 and shared vectors in 120 to 127, window ends at row edges, shared and separate choices
+   * - ``long_line``
+     - 256 x 3
+     - 768
+     - the longest line and its row changes
+   * - ``frame_change``
+     - 200 x 2, then 16 x 3
+     - 448
+     - frame size change with the old frame's write-back late
+   * - ``qp_change``
+     - 16 x 3, twice
+     - 96
+     - QP changed between consecutive blocks, 16 distinct lambdas
+   * - ``parity``
+     - 16 x 4, then 16 x 2
+     - 96
+     - injected parity on groups 0 to 8 and 9 and above, and on last rows
+   * - ``restart``
+     - 301 (taken as 256) x 2 abandoned after 262 blocks, 16 x 3, 16 x 2, 16 x 2, 24 x 2 abandoned after 5, 20 x 2
+     - 419
+     - abandoned frames, restarts after them and between whole frames
+   * - ``ties``
+     - six frames of 16 or 20 blocks
+     - 264
+     - flat content at lambda 0, 1 to 3 and 255, and the largest differences (cost 49,638)
+   * - ``short``
+     - 16 x 2
+     - 32
+     - reset and register runs
+   * - ``mixed``
+     - five frames, 16 to 33 blocks a row, 1 to 4 rows, including raw values 5 and 0
+     - 252
+     - back pressure and gaps over varied geometry and QP
+
+Verification
+------------
+
+The testbench (``tb/bp_search_tb.sv``) is written from doc/interface.rst and this plan, without reading the RTL. It reaches the block only through its ports. It plays the model's cases from ``tests/cases`` and compares every decision beat with the model's vectors, all 64 bits. A run is chosen with ``+test`` (and ``+seed`` where it draws random timing). ``clk_core`` runs at the period given by ``+period_ns`` and ``hclk`` at 2.5 ns with a phase of its own. A passing run ends with the line ``BENCH PASS``, and any mismatch prints the two beats field by field, then ``BENCH FAIL``. ``make bench`` runs every run in the simulator, and ``make bench-run TEST=stalls SEED=1`` runs one (tools/ holds the commands).
+
+The bench models the neighbours as the interface describes them. The pixel source holds a pixel until it is taken. The decision sink takes beats with ``dec_ready``, and the reconstruction neighbour sends each block's 16 write-back beats after its second decision beat, in decision order. Register writes go where the interface lets them take effect exactly:
+
+- QP and lambda at a block boundary, once the block before it has started its search. Where back pressure or a late write-back can delay that search, the bench waits for that block's first beat.
+- A new geometry during the frame before it, once that frame's first beat has left and before its last block is sent.
+- PAR_INJECT before the first write-back beat of the block that needs it.
+- ENABLE cleared and set again before every frame that the case restarts.
+
+Every run also checks the following: the AHB rules visible at the port, ``pix_ready`` falling only at block boundaries outside reset and ENABLE changes, decision beats held until taken, a watchdog, and at the end BLOCKS, WB_DROP, PARITY_ERR and CORE_READY. A reset run checks again from the start of the frame that it restarts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - case
+     - what it checks
+   * - ``workload``
+     - sustained
+     - Full throughput: a pixel every cycle, ``dec_ready`` high, each write-back starting two cycles after its decision. It prints ``FIGURE block_cycles``, ``FIGURE lanes`` and ``FIGURE latency_cycles`` and fails unless the mean block interval is ``128 / LANES`` and the worst latency at most ``128 / LANES + 16``. It is also the power workload.
+   * - ``long_line``
+     - long_line
+     - Three rows of 256 blocks at full throughput.
+   * - ``frame_change``
+     - frame_change
+     - A frame of 200 blocks a row followed by one of 16, with every write-back 60 cycles after its decision.
+   * - ``stalls``
+     - mixed
+     - Random gaps in the pixels, random ``dec_ready``, write-back gaps and lags past the deadline, QP changes inside frames, and geometries that the block clamps (5 blocks a row, 0 rows).
+   * - ``qp_change``
+     - qp_change
+     - QP changed between consecutive blocks, the write landing while the block before it is still in the search pipeline, and a new lambda table at a frame change.
+   * - ``parity``
+     - parity
+     - PAR_INJECT set and cleared per write-back block, the ``parity_err`` bits, STATUS.PARITY_ERR low before the first injected block, set after the run and cleared by ENABLE.
+   * - ``restart``
+     - restart
+     - Frames abandoned after a partial block, ENABLE cleared and set in consecutive transfers and with the crossing idle in between, and the old frame's write-back after the restart. WB_DROP must stay low.
+   * - ``regs``
+     - ties
+     - Reset values, write and read back with a read in the next transfer, the two-cycle ERROR response for unmapped, misaligned, sub-word and read-only accesses (alone and between good transfers, with no effect), unselected, IDLE, BUSY and SEQ transfers, an address phase held by ``hready``, CFG_BUSY in the transfer after a write, CORE_READY without a write, WB_DROP from an early write-back and its clearing, and writes that merge in the crossing. The ties case follows, with BLOCKS read during the traffic.
+   * - ``reset_core``
+     - short
+     - ``rst_core_n`` alone for 16 cycles in mid-traffic, asserted in each core cycle of a configuration transfer and of the transfer after a core reset. ``pix_ready`` and ``dec_valid`` must be low while the pin is low, BLOCKS must hold its count, and a pixel and an AHB transfer come in the first cycle after the release. The core must get its configuration back without a write.
+   * - ``reset_fabric``
+     - sustained
+     - ``hresetn`` alone for 2 cycles in mid-traffic, in each hclk cycle of a configuration transfer. The core must keep deciding on its last configuration. Half of the rounds clear ENABLE in the first transfer after the reset, so a configuration transfer lost in the crossing shows as a frame that goes on. A write tried during the reset must be ignored, and the transfer in the first cycle after it must read the reset values.
+   * - ``reset_both``
+     - short
+     - Both resets together, each one first, and one inside the other, with and without a transfer in flight. BLOCKS must read 0 or the held count, and no pixel may be taken until ENABLE is written again.
+   * - ``deadline``
+     - sustained
+     - Each write-back ending exactly ``16 * LINE_BLOCKS - 170`` cycles after its decision, then three times as late. Results must be exact in both. The bench prints the worst latency for both and holds the first to the latency bound.
