@@ -22,7 +22,10 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
     -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
     {*}$tree_options
 
-# SRAM clock pins on the nearest leaf of their own clock, behind no clock gate
+# SRAM clock pins on the register tree
+# Each SRAM gets a buffer of its own beside the nearest leaf buffer of its
+# clock, driven from the same net, so it sees the leaves' latency and no leaf
+# carries the SRAM's pin and wire on top of its registers.
 set tree_cells [concat $clock_buffers $clock_root_buffer]
 proc under_root {net root} {
     global tree_cells
@@ -47,17 +50,26 @@ foreach {pin net} $sram_clocks {
         foreach load [$leaf getITerms] {
             if {[[$load getMTerm] getSigType] eq "CLOCK"} { incr sinks }
         }
-        if {$sinks && [under_root $leaf $net]} { dict lappend leaves $net [list $leaf {*}[$inst getLocation]] }
+        if {$sinks && [under_root $leaf $net]} { dict lappend leaves $net [list $inst {*}[$inst getLocation]] }
     }
 }
+set count 0
 foreach {pin net} $sram_clocks {
     lassign [$pin getAvgXY] found x y
-    set best [lindex [lsort -real -index 0 [lmap leaf [dict get $leaves $net] {
+    set nearest [lindex [lsort -real -index 0 [lmap leaf [dict get $leaves $net] {
         list [expr {abs([lindex $leaf 1] - $x) + abs([lindex $leaf 2] - $y)}] [lindex $leaf 0]
     }]] 0 1]
-    if {$best eq ""} { error "no leaf of [$net getName] for [[$pin getInst] getName]" }
-    $pin connect $best
+    if {$nearest eq ""} { error "no leaf of [$net getName] for [[$pin getInst] getName]" }
+    set buffer [odb::dbInst_create $block_db [$nearest getMaster] "sram_clock_buffer_$count"]
+    [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
+    set sram_net [odb::dbNet_create $block_db "sram_clock_$count"]
+    [$buffer findITerm Y] connect $sram_net
+    $pin connect $sram_net
+    $buffer setLocation $x [expr {$y - [ord::microns_to_dbu [expr {$sram_halo + 1.0}]]}]
+    $buffer setPlacementStatus PLACED
+    incr count
 }
+detailed_placement
 run_hook after_tree
 
 # timing with the tree

@@ -74,6 +74,14 @@ proc report_stage {name} {
         puts $summary [format "setup_wns_ps %.1f" [worst_slack -max]]
         puts $summary [format "setup_tns_ps %.1f" [total_negative_slack -max]]
         puts $summary [format "hold_wns_ps %.1f" [worst_slack -min]]
+        if {[info exists ::clock_tree_built]} {
+            set worst 0.0
+            foreach pin [all_registers -edge_triggered -clock_pins] {
+                if {[get_property [get_property $pin instance] is_macro]} continue
+                set worst [expr {max($worst, [get_property $pin slew_max])}]
+            }
+            puts $summary [format "clock_pin_slew_ps %.1f" $worst]
+        }
         set loop [get_cells -hierarchical $loop_registers]
         set ends [find_timing_paths -from $loop -to $loop -path_delay max -group_path_count 1]
         puts $summary [format "loop_slack_ps %.1f" [get_property [lindex $ends 0] slack]]
