@@ -96,6 +96,23 @@ $(ROUTE_DIR)/inputs.sha: $(CTS_DB) FORCE
 $(ROUTE_DB) $(ROUTE_DEF) $(LAST_NETLIST): $(ROUTE_DIR)/inputs.sha
 	$(call run_stage,$(ROUTE_DIR),flow/route.tcl,INPUT_DB=$(CTS_DB))
 
+# hand-off views, a session for each corner, from constraints without the
+# port driver, which a timing model would count into every arc
+VIEWS_SDC := $(BLOCK_DIR)/views_sdc/bp_search.sdc
+VIEW_DIRS := $(foreach corner,ss tt ff,$(BLOCK_DIR)/views_$(corner))
+
+$(VIEWS_SDC): $(FUNC_SDC)
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+$(BLOCK_DIR)/views_%/bp_search.lib: $(ROUTE_DB) $(VIEWS_SDC) flow/views.tcl
+	@mkdir -p $(@D)
+	@echo "laypnr: flow/views.tcl -> $(@D)"
+	@STAGE_DIR=$(@D) SDC=$(VIEWS_SDC) INPUT_DB=$(ROUTE_DB) $(LAYPNR) -exit flow/views.tcl > $(@D)/log.txt 2>&1 \
+		|| { tail -40 $(@D)/log.txt; echo "laypnr failed in flow/views.tcl, log in $(@D)/log.txt"; exit 1; }
+
+VIEWS := $(addsuffix /bp_search.lib,$(VIEW_DIRS))
+
 # equivalence of the flow's last netlist with the RTL
 # eqcheck refuses paths through links and inputs in its own folder, so it runs
 # in the real folder with its inputs one level down. The scan outputs are taken
