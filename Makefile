@@ -14,7 +14,7 @@ GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asa
 	$(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeram7_256x34.lef
 GDS_CELLS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
 
-.PHONY: all synth floorplan place cts route gds flow early check-floorplan flow-gate equiv image \
+.PHONY: all synth floorplan place cts route gds views flow early check-floorplan flow-gate equiv image \
 	test ci signoff clean
 
 all: flow
@@ -28,6 +28,9 @@ route: $(ROUTE_DB)
 flow: route
 
 gds: $(GDS_FILE)
+
+# hand-off: GDS, LEF, Liberty and SPEF at each corner, netlist and constraints
+views: $(GDS_FILE) $(VIEWS)
 
 equiv: $(EQUIV_DIR)/pass
 
