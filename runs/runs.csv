@@ -1,0 +1,15 @@
+run,id,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2
+search-pipe-default-price,module,synthesis,,,,,,44503,6059.6
+search-pipe-price-0.3,module,synthesis,,,,,,47227,6319.8
+lanes8,9708c79e,synthesis,,,,,,80843,12126.6
+lanes4,b249dcf5,synthesis,,,,,,61036,9485.0
+place-0,not kept,placement,9.7,0.0,7.3,,,84976,13817.0
+place-1,41a0e365,placement,7.4,0.0,7.5,42,,85799,13918.2
+cts-0,not kept,clock tree,4.5,0.0,10.0,,,91457,14547.8
+cts-1,1e307e9f,clock tree,0.2,0.0,10.0,,,92560,14577.2
+route-1,302236e6,routing,9.0,0.0,9.3,68,0,97002,15167.9
+cts-2,3e55fe26,clock tree,-40.1,-9114.0,1.4,,,94614,14650.8
+route-2,e399591f,routing,9.9,0.0,7.7,57,0,100415,15482.9
+route-2b,not kept,routing,-1.6,-1.6,7.1,,0,99067,
+cts-3,4219f978,clock tree,-2.1,-42.3,10.0,,,92079,14553.1
+route-3,64a9a651,routing,15.2,0.0,7.1,78,0,100066,15595.3
