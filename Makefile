@@ -77,7 +77,7 @@ ci: test
 	$(MAKE) check-floorplan
 	$(MAKE) flow-gate
 
-signoff: flow
+signoff: flow gds
 	signoff run $(SIGNOFF_CONFIG)
 
 clean:
