@@ -1,5 +1,4 @@
-# Clock tree: one tree for each clock over flip-flops and clock gates, with the
-# SRAM clock pins hung on the register tree of their slice, then hold repair
+# Clock tree, SRAM clock pins and hold repair
 source flow/setup.tcl
 set block_db [ord::get_db_block]
 

@@ -1,8 +1,4 @@
 # Scan chains, stitched by location after the first global placement
-# Chain scan_fabric_chain holds every hclk flip-flop, and the other chains share
-# the clk_core flip-flops by columns from west to east. A chain runs north in the
-# west half of its column and back south in the east half, so both of its ends
-# lie near the scan pins on the south edge.
 set block_db [ord::get_db_block]
 
 proc clock_port {net} {
@@ -23,7 +19,8 @@ proc clock_port {net} {
     return ""
 }
 
-# the order of one chain: {inst x y} in, instances out
+# A chain runs north in the west half of its cells and back south in the east
+# half, so both of its ends lie near the scan pins on the south edge.
 proc chain_order {cells} {
     set band [ord::microns_to_dbu 1.08]
     set xs [lsort -integer [lmap cell $cells { lindex $cell 1 }]]
@@ -69,6 +66,8 @@ foreach inst [$block_db getInsts] {
 }
 
 # chains
+# One chain takes every hclk flip-flop; the others share the clk_core
+# flip-flops by columns from west to east.
 set chains [dict create $scan_fabric_chain [chain_order $fabric]]
 set core_chains {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {

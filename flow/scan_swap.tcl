@@ -1,10 +1,11 @@
-# Scan flip-flops: each DFFHQNxN becomes its scan twin SDFHxN, with SE on scan_en
-# The twin has two more pins, so it is made anew under the same name and takes
-# over D, CLK and QN. SI stays open until the chains are stitched after the
-# first global placement.
+# Scan flip-flops: each DFFHQNxN becomes its scan twin SDFHxN
 set block_db [ord::get_db_block]
 set enable_net [[$block_db findBTerm scan_en] getNet]
 set swapped 0
+
+# The twin has two more pins, so it is made anew under the same name and takes
+# over D, CLK and QN; SE goes to scan_en, and SI stays open until the chains
+# are stitched.
 foreach inst [$block_db getInsts] {
     set master [[$inst getMaster] getName]
     if {![regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} $master -> size vt]} continue

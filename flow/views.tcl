@@ -1,8 +1,8 @@
-# Hand-off views of the routed block at one corner: Liberty, SPEF and SDC, and the LEF once
-# Each corner is written in a session of its own, since with several corners
-# loaded the fast view takes the slow clock-to-output times.
+# Hand-off views of the routed block at one corner
 source flow/setup.tcl
 
+# A session holds one corner, since with several loaded the fast view takes
+# the slow clock-to-output times.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $stage_dir/$block.spef
 read_spef $stage_dir/$block.spef
