@@ -298,3 +298,30 @@ def test_generator_reproduces_cases(tmp_path):
         names = [path.name for path in (CASES / name).glob("*.hex")]
         match, mismatch, errors = filecmp.cmpfiles(CASES / name, tmp_path / name, names, shallow=False)
         assert not mismatch and not errors, (name, mismatch, errors)
+
+
+def tall_beats(beats, rows):
+    """The beats of the tall frame as the testbench builds them from the tall case."""
+    row_beats = len(beats) // 3
+    expanded = []
+    for row in range(rows):
+        source = 0 if row == 0 else 2 if row == rows - 1 else 1
+        for word in beats[row_beats * source:row_beats * (source + 1)]:
+            expanded.append(word & ~(0x7FF << 50) | row << 50)
+    return expanded
+
+
+def test_tall_frame_from_one_row():
+    case = model.load_case(CASES / "tall")
+    (frame,) = case.frames
+    row_blocks = frame.line_blocks
+    row_pixels = model.BLOCK_PIXELS * row_blocks
+    assert frame.frame_rows == 3 and frame.nblocks == 3 * row_blocks
+    assert case.pixels == case.pixels[:row_pixels] * 3 and case.recs == case.recs[:row_pixels] * 3
+    assert set(case.parities) == {0} and len(set(case.qps)) == 1
+
+    rows = gen_cases.TALL_ROWS
+    tall = model.Frame(row_blocks, rows, frame.lambda_words, row_blocks * rows, True)
+    beats = model.run([tall], case.qps[:row_blocks] * rows, case.pixels[:row_pixels] * rows,
+                      case.recs[:row_pixels] * rows, [0] * (row_blocks * rows))
+    assert beats == tall_beats(model.read_hex(CASES / "tall" / "dec.hex"), rows)
