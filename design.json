@@ -56,7 +56,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 4,
+    "seconds": 5,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",

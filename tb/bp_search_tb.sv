@@ -9,9 +9,11 @@ module bp_search_tb;
   localparam int WRITEBACK_LAG = 0;
   localparam int WRITEBACK_DEADLINE = 1;
   localparam int WRITEBACK_RANDOM = 2;
+  localparam int WRITEBACK_HELD = 3;
 
-  // case storage
-  localparam int MAX_BLOCKS = 2048;
+  // case storage, with room for the tall frame
+  localparam int TALL_ROWS = 520;
+  localparam int MAX_BLOCKS = 16 * TALL_ROWS;
   localparam int MAX_FRAMES = 32;
   localparam int MAX_XFERS = 64;
   localparam int MAX_ERRORS = 10;
@@ -19,6 +21,9 @@ module bp_search_tb;
   // fabric clock
   localparam real HCLK_HALF_NS = 1.25;
   localparam real HCLK_PHASE_NS = 1.13;
+
+  // a core clock below the fabric clock, for the crossing
+  localparam real SLOW_CORE_NS = 6.1;
 
   // Processes other than the always blocks drive the ports this long after
   // a clock edge. Simulators differ in whether such a process runs before
@@ -105,6 +110,7 @@ module bp_search_tb;
   string case_name;
   int seed;
   real core_period_ns;
+  real nominal_period_ns;
   real core_high_ns;
   real core_low_ns;
 
@@ -155,6 +161,7 @@ module bp_search_tb;
   bit toggle_mix;
   bit full_rate;
   bit blocks_reads;
+  bit decoy_writes;
 
   // random streams, one per process
   logic [31:0] random_pixel;
@@ -206,10 +213,11 @@ module bp_search_tb;
   endtask
 
   function automatic string beat_fields(input logic [63:0] beat);
-    return $sformatf({"cost %0d bits %0d vec_left %0d vec_right %0d shared %0d pair %0d parity_err %0d qp %0d",
-                      " col %0d row %0d frame_odd %0d row_end %0d frame_end %0d"},
-                     beat[15:0], beat[20:16], beat[34:28], beat[27:21], beat[35], beat[36], beat[37],
-                     beat[41:38], beat[49:42], beat[60:50], beat[61], beat[62], beat[63]);
+    // two formats, since one simulator misreads a format built by concatenation
+    return {$sformatf("cost %0d bits %0d vec_left %0d vec_right %0d shared %0d pair %0d parity_err %0d qp %0d",
+                      beat[15:0], beat[20:16], beat[34:28], beat[27:21], beat[35], beat[36], beat[37], beat[41:38]),
+            $sformatf(" col %0d row %0d frame_odd %0d row_end %0d frame_end %0d", beat[49:42], beat[60:50], beat[61],
+                      beat[62], beat[63])};
   endfunction
 
   // clocks and cycle counts
@@ -230,9 +238,6 @@ module bp_search_tb;
   // case loading
   task automatic load_case(input string name);
     string dir;
-    int f;
-    int b;
-    int first;
     dir = {"tests/cases/", name};
     $readmemh({dir, "/frames.hex"}, frames_mem);
     $readmemh({dir, "/counts.hex"}, counts_mem);
@@ -242,10 +247,17 @@ module bp_search_tb;
     $readmemh({dir, "/rec.hex"}, rec_mem);
     $readmemh({dir, "/dec.hex"}, dec_mem);
     case_name = name;
+    index_frames();
+  endtask
 
+  // frame tables from frames.hex
+  task automatic index_frames();
+    int f;
+    int b;
+    int first;
     frame_count = int'(frames_mem[0]);
     if (frame_count < 1 || frame_count > MAX_FRAMES)
-      fatal($sformatf("case %s: %0d frames, the bench takes 1 to %0d", name, frame_count, MAX_FRAMES));
+      fatal($sformatf("case %s: %0d frames, the bench takes 1 to %0d", case_name, frame_count, MAX_FRAMES));
     first = 0;
     for (f = 0; f < frame_count; f++) begin
       frame_geometry[f] = {5'd0, frames_mem[8*f+2][10:0], 7'd0, frames_mem[8*f+1][8:0]};
@@ -264,15 +276,58 @@ module bp_search_tb;
     end
     block_count = first;
     if (block_count > MAX_BLOCKS)
-      fatal($sformatf("case %s: %0d blocks, the bench takes %0d", name, block_count, MAX_BLOCKS));
+      fatal($sformatf("case %s: %0d blocks, the bench takes %0d", case_name, block_count, MAX_BLOCKS));
     if (counts_mem[0] != 32'(block_count) || counts_mem[1] != 32'(16 * block_count)
         || counts_mem[2] != 32'(2 * block_count))
-      fatal($sformatf("case %s: counts.hex does not match frames.hex (%0d blocks)", name, block_count));
+      fatal($sformatf("case %s: counts.hex does not match frames.hex (%0d blocks)", case_name, block_count));
     for (f = 0; f < frame_count; f++)
       for (b = frame_first[f]; b < frame_first[f] + frame_blocks[f]; b++)
         block_frame[b] = f;
     watchdog_cycles = cycle + 30000 + 10 * 16 * block_count;
-    $display("case %s: %0d frames, %0d blocks", name, frame_count, block_count);
+    $display("case %s: %0d frames, %0d blocks", case_name, frame_count, block_count);
+  endtask
+
+  // The tall frame is the tall case's 16 x 3 frame stretched to the given rows.
+  // Every row of that case holds the same pixels and write-back, so every
+  // row after the first searches the same blocks against the same row above.
+  // Rows 1 to rows - 2 then decide as case row 1, the last row as case row 2,
+  // and only the row field of the beats changes.
+  task automatic load_tall(input int rows);
+    int source;
+    int block;
+    int from;
+    logic [63:0] beat;
+    load_case("tall");
+    if (frame_count != 1 || frames_mem[1] != 32'd16 || frames_mem[2] != 32'd3)
+      fatal("bench: the tall case must be one frame of 16 x 3 blocks");
+
+    // from the last row up, so that case rows 1 and 2 are read before they are overwritten
+    for (int r = rows - 1; r >= 0; r--) begin
+      source = r == 0 ? 0 : (r == rows - 1 ? 2 : 1);
+      for (int c = 0; c < 16; c++) begin
+        block = 16 * r + c;
+        from = 16 * source + c;
+        qp_mem[block] = qp_mem[from];
+        par_mem[block] = par_mem[from];
+        for (int i = 0; i < 16; i++) begin
+          pix_mem[16 * block + i] = pix_mem[16 * from + i];
+          rec_mem[16 * block + i] = rec_mem[16 * from + i];
+        end
+        for (int k = 0; k < 2; k++) begin
+          beat = dec_mem[2 * from + k];
+          beat[60:50] = 11'(r);
+          dec_mem[2 * block + k] = beat;
+        end
+      end
+    end
+
+    frames_mem[2] = 32'(rows);
+    frames_mem[7] = 32'(16 * rows);
+    counts_mem[0] = 32'(16 * rows);
+    counts_mem[1] = 32'(256 * rows);
+    counts_mem[2] = 32'(32 * rows);
+    case_name = $sformatf("tall (%0d rows)", rows);
+    index_frames();
   endtask
 
   // deadline of a block's write-back, from its second decision beat
@@ -465,7 +520,8 @@ module bp_search_tb;
         writeback_gap_left = 10 + int'(random_writeback[20:15]);
     end
 
-    if (!writeback_hold && writeback_block < beat_next / 2) begin
+    if (!writeback_hold && writeback_block < beat_next / 2
+        && (writeback_mode != WRITEBACK_HELD || beat_next == 2 * block_count)) begin
       if (writeback_beat == 0) begin
         if (par_mem[writeback_block] !== parity_core) begin
           if (!parity_request) begin
@@ -1018,8 +1074,12 @@ module bp_search_tb;
       for (int i = 0; i < 4; i++)
         if (shadow_lambda[i] != frame_lambda[f][i])
           xfer_add(1, NONSEQ, ADDR_LAMBDA0 + 12'(4 * i), 1, WORD, frame_lambda[f][i]);
-    if (shadow_qp != 32'(qp_mem[block]))
+    if (shadow_qp != 32'(qp_mem[block])) begin
+      // a decoy first, so that the real value lands while a transfer is in flight
+      if (decoy_writes)
+        xfer_add(1, NONSEQ, ADDR_QP, 1, WORD, 32'(~qp_mem[block]));
       xfer_add(1, NONSEQ, ADDR_QP, 1, WORD, 32'(qp_mem[block]));
+    end
     if (xfer_count > 0) begin
       xfer_go("configuration at a block boundary");
       cfg_wait_idle();
@@ -1303,6 +1363,14 @@ module bp_search_tb;
     toggle_mix = 0;
     full_rate = LANES == 8;
     blocks_reads = 0;
+    decoy_writes = 0;
+  endtask
+
+  // takes effect from the next clock phase
+  task automatic set_core_period(input real period_ns);
+    core_period_ns = period_ns;
+    core_high_ns = real'(int'(period_ns * 500.0)) / 1000.0;
+    core_low_ns = period_ns - core_high_ns;
   endtask
 
   task automatic print_figures();
@@ -1332,14 +1400,47 @@ module bp_search_tb;
     final_status(0);
   endtask
 
+  task automatic check_latency(input string what);
+    if (worst_latency > 128 / LANES + 16)
+      fail($sformatf("%s: worst latency %0d cycles, allowed %0d", what, worst_latency, 128 / LANES + 16));
+  endtask
+
   task automatic run_plain(input string name, input int lag);
     load_case(name);
     traffic_defaults();
     writeback_lag = lag;
     run_case();
-    if (worst_latency > 128 / LANES + 16)
-      fail($sformatf("worst latency %0d cycles, allowed %0d", worst_latency, 128 / LANES + 16));
+    check_latency(name);
     final_status(parity_seen);
+  endtask
+
+  // three rows of the longest line, then a frame tall enough to set bit 9 of
+  // the row field, which also takes BLOCKS past 2,048
+  task automatic run_long_line();
+    run_plain("long_line", 4);
+    rewind_case();
+    load_tall(TALL_ROWS);
+    run_case();
+    check_latency("tall frame");
+    final_status(0);
+  endtask
+
+  // The second pass runs clk_core slower than hclk and writes a decoy QP just
+  // before every real one. The real QP then needs a transfer of its own right
+  // after the decoy's, and every block searched after CFG_BUSY has fallen
+  // must use it. At this clock a write can reach the core before the block
+  // ahead of the stop has started, so the bench waits for that block's first
+  // beat.
+  task automatic run_qp_change();
+    run_plain("qp_change", 2);
+    rewind_case();
+    set_core_period(SLOW_CORE_NS);
+    $display("clk_core period %.1f ns, with a decoy QP written before every QP", SLOW_CORE_NS);
+    safe_config = 1;
+    decoy_writes = 1;
+    run_case();
+    final_status(parity_seen);
+    set_core_period(nominal_period_ns);
   endtask
 
   task automatic run_stalls();
@@ -1402,6 +1503,17 @@ module bp_search_tb;
     run_case();
     $display("write-back ending %0d cycles after the decision (beyond the deadline): worst latency %0d cycles",
              3 * writeback_deadline(0), worst_latency);
+    final_status(0);
+
+    // One-row frames read only the constant pixel, so no search waits on the
+    // write-back. It is held back until the last decision has left, with all
+    // 192 blocks in the position queue, and the run must stay at full rate.
+    rewind_case();
+    load_case("one_row");
+    writeback_mode = WRITEBACK_HELD;
+    full_rate = LANES == 8;
+    run_case();
+    check_latency("one-row frames with the write-back held back");
     final_status(0);
   endtask
 
@@ -1924,6 +2036,7 @@ module bp_search_tb;
       seed = 1;
     if (!$value$plusargs("period_ns=%f", core_period_ns))
       core_period_ns = 0.7407;
+    nominal_period_ns = core_period_ns;
     random_main = 32'h9E37_79B9 ^ 32'(seed);
     random_pixel = 32'h85EB_CA6B ^ (32'(seed) << 8);
     random_decision = 32'hC2B2_AE35 ^ (32'(seed) << 16);
@@ -1944,10 +2057,10 @@ module bp_search_tb;
 
     case (test_name)
       "workload": run_workload();
-      "long_line": run_plain("long_line", 4);
+      "long_line": run_long_line();
       "frame_change": run_plain("frame_change", 60);
       "stalls": run_stalls();
-      "qp_change": run_plain("qp_change", 2);
+      "qp_change": run_qp_change();
       "parity": run_parity();
       "restart": run_restart();
       "regs": run_regs();
