@@ -25,7 +25,7 @@ Clocks and resets
      - in
      - fabric reset, active low. Asserted asynchronously, released synchronously to ``hclk``.
 
-Every flip-flop is a scan flip-flop without an asynchronous reset, so both resets act synchronously and each clock must run while its reset is low.
+``clk_core`` may run at any frequency up to 1.35 GHz, in any ratio to ``hclk``, and ``hclk`` at any frequency up to 400 MHz. Every flip-flop is a scan flip-flop without an asynchronous reset, so both resets act synchronously and each clock must run while its reset is low.
 
 Minimum reset lengths:
 

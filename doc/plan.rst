@@ -293,9 +293,17 @@ The testbench must send the write-back of every decided block, abandoned frames 
      - 32
      - reset and register runs
    * - ``mixed``
-     - five frames, 16 to 33 blocks a row, 1 to 4 rows, including raw values 5 and 0
-     - 252
-     - back pressure and gaps over varied geometry and QP
+     - six frames, 16 to 40 blocks a row and one of 256 x 2, 1 to 4 rows, including raw values 5 and 0
+     - 764
+     - back pressure and gaps over varied geometry and QP, the longest line under back pressure
+   * - ``tall``
+     - 16 x 3, every row alike
+     - 48
+     - the rows of the 16 x 520 frame of the long_line run
+   * - ``one_row``
+     - 16 x 1, twelve times
+     - 192
+     - frames that never read the row above, with the write-back held back
 
 Verification
 ------------
@@ -322,16 +330,16 @@ Every run also checks the following: the AHB rules visible at the port, ``pix_re
      - Full throughput: a pixel every cycle, ``dec_ready`` high, each write-back starting two cycles after its decision. It prints ``FIGURE block_cycles``, ``FIGURE lanes`` and ``FIGURE latency_cycles`` and fails unless the mean block interval is ``128 / LANES`` and the worst latency at most ``128 / LANES + 16``. It is also the power workload.
    * - ``long_line``
      - long_line
-     - Three rows of 256 blocks at full throughput.
+     - Three rows of 256 blocks at full throughput, then a frame of 16 x 520 blocks, which sets bit 9 of the row field and takes BLOCKS past 2,048. The testbench builds that frame from the tall case, whose rows all hold the same pixels and write-back. Row 0 gives the beats of case row 0, rows 1 to 518 those of case row 1 and the last row those of case row 2, each with its own row field.
    * - ``frame_change``
      - frame_change
      - A frame of 200 blocks a row followed by one of 16, with every write-back 60 cycles after its decision.
    * - ``stalls``
      - mixed
-     - Random gaps in the pixels, random ``dec_ready``, write-back gaps and lags past the deadline, QP changes inside frames, and geometries that the block clamps (5 blocks a row, 0 rows).
+     - Random gaps in the pixels, random ``dec_ready``, write-back gaps and lags past the deadline, QP changes inside frames, and geometries that the block clamps (5 blocks a row, 0 rows). The last frame has 256 blocks a row, so that blocks of every column wait in the decision buffer.
    * - ``qp_change``
      - qp_change
-     - QP changed between consecutive blocks, the write landing while the block before it is still in the search pipeline, and a new lambda table at a frame change.
+     - QP changed between consecutive blocks, the write landing while the block before it is still in the search pipeline, and a new lambda table at a frame change. A second pass runs ``clk_core`` at 6.1 ns, slower than ``hclk``, and writes a decoy QP just before every QP, so that the real value needs a transfer of its own. Every block must still carry its own QP.
    * - ``parity``
      - parity
      - PAR_INJECT set and cleared per write-back block, the ``parity_err`` bits, STATUS.PARITY_ERR low before the first injected block, set after the run and cleared by ENABLE.
@@ -352,4 +360,4 @@ Every run also checks the following: the AHB rules visible at the port, ``pix_re
      - Both resets together, each one first, and one inside the other, with and without a transfer in flight. BLOCKS must read 0 or the held count, and no pixel may be taken until ENABLE is written again.
    * - ``deadline``
      - sustained
-     - Each write-back ending exactly ``16 * LINE_BLOCKS - 170`` cycles after its decision, then three times as late. Results must be exact in both. The bench prints the worst latency for both and holds the first to the latency bound.
+     - Each write-back ending exactly ``16 * LINE_BLOCKS - 170`` cycles after its decision, then three times as late. Results must be exact in both. The bench prints the worst latency for both and holds the first to the latency bound. It ends with twelve one-row frames whose write-back is held back until the last decision has left. No block reads the row above, so the input must stay at full rate with every block within the latency bound.
