@@ -54,9 +54,9 @@ doc/layout_placed.png: $(PLACE_DEF) flow/image.tcl
 early: $(PLACE_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DEF) --out $(BLOCK_DIR)/early
 
-check-floorplan: $(PLACE_DEF)
+check-floorplan: $(ROUTE_DEF)
 	python3 scripts/check_floorplan.py --config flow/bp_search.cfg \
-		--floorplan $(FLOORPLAN_DIR)/bp_search.def --placed $(PLACE_DEF) \
+		--floorplan $(FLOORPLAN_DIR)/bp_search.def --placed $(ROUTE_DEF) \
 		--chains $(PLACE_DIR)/scan_chains.txt
 
 flow-gate: $(ROUTE_DB)
