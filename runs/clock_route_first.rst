@@ -70,4 +70,27 @@ route-1 also had four register clock pins at 63.9 ps at TT, on leaves of the tre
 
 Hold repair adds about 4,500 LVT buffers after the tree and 1,950 after global routing, most of them on the short scan paths and at the SRAM inputs. The routed netlist of each run was proved equal to the RTL with scan_en held low.
 
-Not checked here: IR drop, power, DRC and LVS of the GDS, and the gate-level testbench.
+Sign-off of route-3
+-------------------
+
+Beside slack and clocks, the layout and logic checks were run on route-3 and its GDS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - placement, macros, grid, routing
+     - pass
+   * - size, structure, crossings
+     - pass (one listed unread input, ``ahb_htrans[0]``)
+   * - equiv, rtl
+     - pass, with scan_en held low and the scan outputs left out
+   * - drc
+     - pass on 65 of 322 windows; 52,586 markers in 13 rules that stock blocks also break are not judged
+   * - lvs
+     - pass; the SRAMs are black boxes taken as their LEF pins
+   * - antenna
+     - not applicable (the kit has no antenna rules)
+
+Not run: power and IR drop, which need the testbench's workload, and the function checks (bench, gate simulation, coverage, mutants).
