@@ -70,7 +70,7 @@ test:
 	$(MAKE) bench
 
 ci: test
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
 	$(MAKE) flow
 	$(MAKE) early
 	$(MAKE) equiv

@@ -98,6 +98,89 @@ Decision buffer. ``dec_out`` holds three blocks at L = 8 (two at L = 4). A block
 
 Search pipeline. The lanes take three stages: the absolute differences summed per pixel, the four partition SADs, and the six costs with ``lambda * bits(v)``. Each absolute difference enters the adder as a one's-complement term and a carry, which saves a second carry chain. The candidate trees take two compare-select levels a stage (two stages at L = 8, one at L = 4), ties to the lower lane. The running best is one 16-bit compare and a 23-bit select in its own module. The merge compares ``cost_a + cost_b`` with the shared cost, since the flag bit's lambda is on both sides, and writes both beats into the decision buffer in the cycle in which the running bests hold the block's result.
 
+Floorplan and clocking
+----------------------
+
+Data flows from west to east, and the floorplan follows it. The outline was sized once from the first synthesis with scan flip-flops and is fixed at RTL freeze.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - standard cells with scan flip-flops (first synthesis, LANES = 8)
+     - 13,394.8 um2
+   * - 16 SRAMs, 8.93 x 42 um each
+     - 6,001.0 um2
+   * - core at 63% utilization
+     - 30,787 um2
+   * - core (513 rows of 4,116 sites)
+     - 222.264 x 138.51 um
+   * - die, with 0.54 um between core and die
+     - 223.344 x 139.59 um, aspect 1.600
+
+The die height H solves ``(1.6 H - 1.08)(H - 1.08) = 30,787``, which gives H = 139.6 um before rounding to whole rows (0.27 um) and sites (0.054 um). The first estimate of about 214 x 134 um left out about 1,260 um2 of scan flip-flop area.
+
+SRAM row. The 16 SRAMs stand in one row along the north edge, ordered by column slice ``s = x mod 8`` from west to east. Slice s keeps SRAM s (line 0) on the left in R180 and SRAM 8 + s (line 1) on the right in MX, so the two pin edges face one 6 um channel, and pairs stand back to back. The flip puts the clock, enable, write-enable and address pins at the bottom of each macro, 2.6 um from the first row of logic including the 2 um halo. In R0 the clock pin would lie 43 um from the window band and fail the 60 ps clock-pin slew. The row is 8 x (2 x 8.93 + 6) = 190.9 um long and centred, which leaves about 15.7 um at each end. The read data leaves the macros 25 to 42 um up the pin edge, which the read path can afford.
+
+Below the SRAMs lie the window band (window slice s under SRAM pair s), then the lane array with the broadcast spine of 990 tap bits and 528 current-block bits spread over it rather than packed into one band. The register file and crossings sit in the south-west near the AHB pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins
+     - count
+   * - west
+     - ``pix_*``, ``rec_*`` (M4)
+     - 69
+   * - east
+     - ``dec_*`` (M4)
+     - 66
+   * - south
+     - ``ahb_*``, ``scan_*``, ``rst_core_n``, ``hresetn``, ``hclk`` (M5), ``clk_core`` at the middle
+     - 123
+
+Power grid. M1 and M2 carry the rails. Straps run on M5 (0.12 um every 5.4 um), M6 (0.288 um every 5.4 um), M7 (0.544 um every 10.8 um), M8 (1.6 um every 10.8 um) and M9 (1.6 um every 21.6 um). M8 and M9 carry only power, and the M9 straps are the block's supply pins. The SRAMs' M4 supply stripes are strapped on M5 every 2.16 um. Via arrays between M6 and M7 and between M8 and M9 use a wider cut pitch (0.078 and 0.114 um), because the default arrays break the via spacing rules. Signals route on M2 to M7, clocks on M4 to M7. The static drop limit is 3% of the rail at TT (21 mV at 0.7 V), with each SRAM counted at 2 mW, an estimate because the SRAM has a typical view only.
+
+Clock tree. The ``clk_core`` tree rises from the middle of the south edge and is built over the flip-flops and clock gates with SLVT buffers, clock wires estimated on M5 and the skew bounded in the builder. The SRAM clock pins are taken off the net while the tree is built, and each is then driven by a buffer of its own from the input net of the nearest leaf buffer, placed just below the SRAM. So the SRAMs are clocked with the registers around them rather than from a macro tree, and each leaf keeps the load it was built for. The caps are 380 ps of insertion and 60 ps of skew over every flip-flop and SRAM clock pin, at every corner and mode. Flip-flops are never SLVT (they are about a fifth of the cells), and SLVT goes only to clock buffers and to setup repair that the tree needs, with the share held at 25% of cells.
+
+Scan. Every flip-flop is swapped for its scan twin after the floorplan and stitched by location into 16 chains after a first global placement. Chain 0 holds the 394 ``hclk`` flip-flops and chains 1 to 15 about 1,134 ``clk_core`` flip-flops each, so no chain mixes clocks. No chain ends on a synchronizer's first stage. ``scan_en`` gets a buffer tree and is the test enable of every clock gate. ASAP7's scan flip-flop has only an inverted output, so a chain may invert.
+
+Sizes and margins
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+     - margin
+   * - cells at the first synthesis, LANES = 8 (LANES = 4)
+     - 80,843 (61,036)
+     - LANES = 8 is within 1% of 80,000
+   * - flip-flops
+     - 17,397
+     -
+   * - clock period and setup budget
+     - 740.7 ps, less 22 ps uncertainty and 5% derate
+     - about 680 ps of path a stage at SS
+   * - running-best loop at placement
+     - +94.5 ps slack
+     - one cycle, never split
+   * - decision latency at LANES = 8
+     - 28 cycles (testbench, sustained run)
+     - 4 cycles against 32
+   * - write-back deadline at 16 blocks a row
+     - 86 cycles
+     - full throughput held to 4 cycles past it in unit tests
+   * - position queue
+     - 256 blocks
+     - the longest line
+   * - decision buffer
+     - 3 blocks
+     - blocks in flight at most
+
 Internal interfaces
 -------------------
 
