@@ -1,0 +1,50 @@
+# Own checks on the routed layout, beside the sign-off command
+include tools/checks.mk
+
+# The checks read the route stage's outputs and never rebuild them, so a
+# missing file fails its check.
+CHECKS_DIR ?= $(BLOCK_DIR)/checks
+CHECK_KIT_MODELS = $(PLATFORM_DIR)/verilog/stdcell
+CHECK_SRAM_MODEL := tb/models/fakeram7_256x34.sv
+CHECK_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
+	$(sort $(wildcard tb/models/*.sv))
+CHECK_LEFS = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+	$(PLATFORM_DIR)/lef/fakeram7_256x34.lef
+CHECK_SPEF = $(CHECKS_DIR)/clock_tree/route.spef
+
+OWN_CHECKS := scan-flush clock-tree vt-share floorplan-final reset-x
+
+.PHONY: own-checks $(OWN_CHECKS)
+
+# every check runs, and the target fails if any one does
+own-checks:
+	@failed=""; \
+	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
+	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
+	echo "own checks: PASS"
+
+scan-flush:
+	@python3 scripts/scan_flush.py --netlist $(LAST_NETLIST) --chains $(PLACE_DIR)/scan_chains.txt \
+		--kit $(CHECK_KIT_MODELS) --sources scripts/scan_flush_tb.sv $(CHECK_SRAM_MODEL) \
+		--simulator '$(call CHECK_SIM,scan_flush_tb)' --work $(CHECKS_DIR)/scan_flush
+
+# Parasitics are extracted afresh on every run, so they always match the DEF.
+clock-tree:
+	@mkdir -p $(CHECKS_DIR)/clock_tree
+	@rm -f $(CHECK_SPEF)
+	@DEF=$(ROUTE_DEF) SPEF=$(CHECK_SPEF) openroad -no_splash -threads 4 -exit scripts/extract_parasitics.tcl \
+		> $(CHECKS_DIR)/clock_tree/extract.log 2>&1 && test -s $(CHECK_SPEF) \
+		|| { tail -5 $(CHECKS_DIR)/clock_tree/extract.log; echo "clock_tree: FAIL, no parasitics from $(ROUTE_DEF)"; exit 1; }
+	@python3 scripts/clock_tree.py --def $(ROUTE_DEF) --spef $(CHECK_SPEF) \
+		--sdc func=constraints/bp_search_func.sdc shift=constraints/bp_search_shift.sdc --work $(CHECKS_DIR)/clock_tree
+
+vt-share:
+	@python3 scripts/vt_share.py --def $(ROUTE_DEF)
+
+floorplan-final:
+	@python3 scripts/floorplan_final.py --def $(ROUTE_DEF) --lef $(CHECK_LEFS)
+
+reset-x:
+	@python3 scripts/reset_x.py --rtl $(CHECK_RTL) --netlist $(LAST_NETLIST) --kit $(CHECK_KIT_MODELS) \
+		--sram $(CHECK_SRAM_MODEL) --testbench scripts/reset_x_tb.sv \
+		--simulator '$(call CHECK_SIM,reset_x_tb)' --work $(CHECKS_DIR)/reset_x
