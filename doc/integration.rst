@@ -13,7 +13,7 @@ The macro's clock tree is built to an insertion delay of at most 380 ps on ``clk
 Resets
 ------
 
-The chip's reset controller asserts ``rst_core_n`` and ``hresetn`` asynchronously and releases each synchronously to its own clock. Each clock must run while its reset is low, because every flip-flop resets synchronously. The minimum lengths are 16 ``clk_core`` cycles and 4 ``hclk`` cycles for ``rst_core_n`` (12 ns at the nominal clocks), and 2 ``hclk`` cycles for ``hresetn``.
+The chip's reset controller asserts ``rst_core_n`` and ``hresetn`` asynchronously and releases each synchronously to its own clock. Each clock must run while its reset is low, because every flip-flop resets synchronously. The minimum lengths are 16 ``clk_core`` cycles and 4 ``hclk`` cycles for ``rst_core_n`` (12 ns at the nominal clocks), and 4 ``hclk`` cycles for ``hresetn``. At power-up ``hresetn`` must also last until 4 ``hclk`` cycles after the core reset has acted, 3 ``clk_core`` cycles after ``rst_core_n`` falls.
 
 ``rst_core_n`` must also reset the pixel source (the color converter) and the reconstruction neighbour. After a core reset the macro expects the first pixel of a frame, and it drops write-back beats until decisions have left again. A source that carries on in mid-frame shifts every later block with no error reported.
 

@@ -437,7 +437,7 @@ Every run also checks the following: the AHB rules visible at the port, ``pix_re
      - ``rst_core_n`` alone for 16 cycles in mid-traffic, asserted in each core cycle of a configuration transfer and of the transfer after a core reset. ``pix_ready`` and ``dec_valid`` must be low while the pin is low, BLOCKS must hold its count, and a pixel and an AHB transfer come in the first cycle after the release. The core must get its configuration back without a write.
    * - ``reset_fabric``
      - sustained
-     - ``hresetn`` alone for 2 cycles in mid-traffic, in each hclk cycle of a configuration transfer. The core must keep deciding on its last configuration. Half of the rounds clear ENABLE in the first transfer after the reset, so a configuration transfer lost in the crossing shows as a frame that goes on. A write tried during the reset must be ignored, and the transfer in the first cycle after it must read the reset values.
+     - ``hresetn`` alone for 4 cycles (its minimum) in mid-traffic, in each hclk cycle of a configuration transfer. The core must keep deciding on its last configuration. Half of the rounds clear ENABLE in the first transfer after the reset, so a configuration transfer lost in the crossing shows as a frame that goes on. A write tried during the reset must be ignored, and the transfer in the first cycle after it must read the reset values.
    * - ``reset_both``
      - short
      - Both resets together, each one first, and one inside the other, with and without a transfer in flight. BLOCKS must read 0 or the held count, and no pixel may be taken until ENABLE is written again.

@@ -7,7 +7,7 @@ module reset_x_tb;
   localparam real FABRIC_PERIOD = 2.5;
   localparam int CORE_RESET_CYCLES = 16;
   localparam int CORE_RESET_FABRIC_CYCLES = 4;
-  localparam int FABRIC_RESET_CYCLES = 2;
+  localparam int FABRIC_RESET_CYCLES = 4;
   localparam int RESET_PIPELINE = 2;
 
   logic clk_core = 1'b0;

@@ -33,7 +33,7 @@ module bp_search_tb;
   // minimum reset lengths
   localparam int CORE_RESET_EDGES = 16;
   localparam int CORE_RESET_HCLK_EDGES = 4;
-  localparam int FABRIC_RESET_EDGES = 2;
+  localparam int FABRIC_RESET_EDGES = 4;
 
   // register map
   localparam logic [11:0] ADDR_CTRL = 12'h000;
