@@ -4,6 +4,7 @@ SIGNOFF_CONFIG := signoff/bp_search.toml
 
 include tools/flow.mk
 -include tools/sim.mk
+include scripts/checks.mk
 
 # GDS, merged by KLayout from the routed DEF and the cells' layouts; the SRAMs
 # are abstracts without layout. The technology file names its LEFs relative to
@@ -77,8 +78,10 @@ ci: test
 	$(MAKE) check-floorplan
 	$(MAKE) flow-gate
 
+# The sign-off command and the project's own checks both run, and either one
+# failing fails the target.
 signoff: flow gds
-	signoff run $(SIGNOFF_CONFIG)
+	@status=0; signoff run $(SIGNOFF_CONFIG) || status=1; $(MAKE) --no-print-directory own-checks || status=1; exit $$status
 
 clean:
 	rm -rf build/bp_search build/bp_search_lanes* build/signoff
