@@ -13,4 +13,4 @@ route-2,e399591f,routing,9.9,0.0,7.7,57,0,100415,15482.9
 route-2b,not kept,routing,-1.6,-1.6,7.1,,0,99067,
 cts-3,4219f978,clock tree,-2.1,-42.3,10.0,,,92079,14553.1
 route-3,64a9a651,routing,15.2,0.0,7.1,78,0,100066,15595.3
-signoff-route3,7c6221a2,sign-off,21.6,0.0,7.8,0,0,100066,15595.3
+signoff-route3,7c6221a2,sign-off,21.6,0.0,7.8,,0,100066,15595.3
