@@ -65,4 +65,4 @@ The supply pins are the M9 straps of VDD and VSS. Signals use M1 to M7, and M8 a
 Hand-off views
 --------------
 
-``make views`` builds the hand-off set from the routed database: the merged GDS (``build/bp_search/gds``), and for each of the SS, TT and FF corners a folder ``build/bp_search/views_CORNER`` with the Liberty timing view, the LEF abstract, the routed netlist, the SPEF and the SDC. Each corner's views are written in a session of their own, from the functional constraints without the port driver, so that a timing model does not count the driver into every arc and the fast view keeps its own clock-to-output delays. Figures that rest on the SRAM's typical-only view are estimates.
+``make views`` builds the hand-off set from the routed database: the merged GDS (``build/bp_search/gds``), and for each of the SS, TT and FF corners a folder ``build/bp_search/views_CORNER`` with the Liberty timing view, the LEF abstract, the SPEF and the SDC. The routed netlist is ``build/bp_search/route/bp_search.v``. Each corner's views are written in a session of their own, from the functional constraints without the port driver, so that a timing model does not count the driver into every arc and the fast view keeps its own clock-to-output delays. Figures that rest on the SRAM's typical-only view are estimates.

@@ -181,6 +181,11 @@ Sizes and margins
      - 3 blocks
      - blocks in flight at most
 
+RTL freeze
+----------
+
+The RTL is frozen at commit d0c011b, after the first full pass through scan, clock tree, routing, GDS and sign-off. The outline is fixed with it: die 223.344 x 139.59 um (31,176.6 um2), core 222.264 x 138.51 um (30,785.8 um2), aspect 1.600, and 63.00% starting utilization of the core counting standard cells and SRAMs. A later RTL change needs a reason from a report, a review finding or a failing test.
+
 Internal interfaces
 -------------------
 
