@@ -15,6 +15,8 @@ GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asa
 	$(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeram7_256x34.lef
 GDS_CELLS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
 
+
+.PHONY: bench-lanes4
 .PHONY: all synth floorplan place cts route gds views flow early check-floorplan flow-gate equiv image \
 	test ci signoff clean
 
@@ -77,6 +79,16 @@ ci: test
 	$(MAKE) equiv
 	$(MAKE) check-floorplan
 	$(MAKE) flow-gate
+
+# The testbench on a LANES = 4 build, from a build-folder copy of the package,
+# since the review's row-end and input-pacing findings differ at four lanes.
+LANES4_DIR := build/bench_lanes4
+bench-lanes4:
+	@mkdir -p $(LANES4_DIR)
+	sed -E 's/(localparam int LANES = )[0-9]+;/\14;/' rtl/bp_search_pkg.sv > $(LANES4_DIR)/bp_search_pkg.sv
+	@grep -q "LANES = 4;" $(LANES4_DIR)/bp_search_pkg.sv || { echo "LANES not found in the package"; exit 1; }
+	$(MAKE) --no-print-directory bench SIM_DIR=$(LANES4_DIR) \
+		RTL_FILES="$(LANES4_DIR)/bp_search_pkg.sv $$(python3 -c 'import json; print(" ".join(f for f in json.load(open("design.json"))["files"] if not f.endswith("_pkg.sv")))')"
 
 # The sign-off command and the project's own checks both run, and either one
 # failing fails the target.

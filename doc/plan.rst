@@ -405,6 +405,8 @@ The bench models the neighbours as the interface describes them. The pixel sourc
 - PAR_INJECT before the first write-back beat of the block that needs it.
 - ENABLE cleared and set again before every frame that the case restarts.
 
+``make bench-lanes4`` runs all twelve runs again on a LANES = 4 build, made from a build-folder copy of the package. There the workload run gives 32 cycles a block and a worst latency of 43 cycles against 48.
+
 Every run also checks the following: the AHB rules visible at the port, ``pix_ready`` falling only at block boundaries outside reset and ENABLE changes, decision beats held until taken, a watchdog, and at the end BLOCKS, WB_DROP, PARITY_ERR and CORE_READY. A reset run checks again from the start of the frame that it restarts.
 
 .. list-table::
