@@ -9,4 +9,4 @@ CI gate on the routed stage
     router_violations set to 4  check_flow: FAIL 4 router violations, not listed as flow_router_drc
     setup_wns_ps line removed   check_flow: ... has no setup slack
 
-Each of these exits 1. The floorplan check (``make check-floorplan``) failed on a real input before it passed: on place-0 it found chain 0 ending on a synchronizer's first stage (runs/place_first.rst), and with one SRAM turned to N it reports the slice and exits 1 (runs/floorplan_outline.rst).
+Each of these exits 1. The floorplan check (``make check-floorplan``) failed on a real input before it passed: on place-0 it found chain 0 ending on a synchronizer's first stage (runs/place_first.rst), and with one SRAM turned to N it reports ``FAIL slice 3: line 0 in R180 and line 1 in MX (found N, FS)`` and exits 1.
