@@ -451,3 +451,5 @@ Every run also checks the following: the AHB rules visible at the port, ``pix_re
    * - ``deadline``
      - sustained
      - Each write-back ending exactly ``16 * LINE_BLOCKS - 170`` cycles after its decision, then three times as late. Results must be exact in both. The bench prints the worst latency for both and holds the first to the latency bound. It ends with twelve one-row frames whose write-back is held back until the last decision has left. No block reads the row above, so the input must stay at full rate with every block within the latency bound.
+
+Known gaps. One control mutant survives: with the reset term of the running-best load enable inverted, the best registers load in idle cycles instead of during reset. The running best has no reset, every block's first candidate overwrites it, and in an idle cycle the tree output still holds the last candidate, whose cost is never below the running best, so no port shows the change. Bit 10 of the row field is reached by no test, since that needs a frame of more than 1,024 rows. The configuration crossing's wait for the old acknowledge is reached only with ``clk_core`` slower than ``hclk``, which the second pass of ``qp_change`` covers.

@@ -4,34 +4,36 @@ bp_search is the block-prediction vector search engine of a VDC-M display encode
 
 ![placed bp_search](doc/layout_placed.png)
 
-Status: **not signed off**. The full-size design is routed, and its first full sign-off run (route-3) passed every check except the figure record, which needs a first recorded run. The project's own checks found the clock skew over flip-flops and SRAM clock pins over its cap and an unknown control output in a four-state reset run of the netlist; both are being fixed and stand in signoff/pending. The RTL is frozen (see below).
+Status: **SIGNOFF PASS** on route-4 with every own check passing (runs/signoff_route4.rst). The RTL is frozen (see below). A clean-checkout run of `make signoff` is recorded in runs/runs.csv.
 
 ## Targets and results
 
-Figures are from the full sign-off run of route-3 (runs/signoff_route3.rst) and the project's own checks on the same layout (runs/own_checks.rst), unless named otherwise. Figures that rest on the SRAM's typical-only view are estimates.
+Figures are from the full sign-off run of route-4 (runs/signoff_route4.rst) and the project's own checks on the same layout, unless another run is named. Figures that rest on the SRAM's typical-only view are estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| decisions bit-exact against the model | every beat | 12 of 12 testbench runs, 7,100 beats checked | sign-off bench |
-| throughput | 128/L = 16 cycles a block | 16.0 cycles at L = 8 | bench `workload` |
-| decision latency | 128/L + 16 = 32 cycles | 28 cycles | bench `workload` |
-| clk_core setup at SS, 740.7 ps, 22 ps uncertainty, 5% OCV | >= 0 | +21.6 ps | route-3 sign-off |
-| hold at SS and FF, 8 ps uncertainty | >= 0 | +7.8 ps (FF) | route-3 sign-off |
-| shift mode setup and hold | >= 0 | +585 ps, +7.8 ps | route-3 sign-off |
-| running-best loop in one cycle | positive slack | +94.5 ps at placement | place-1 |
-| clk_core insertion delay, flip-flops and SRAM clock pins | <= 380 ps | 260.0 ps at SS (estimate) | own clock check |
-| clk_core skew, flip-flops and SRAM clock pins | <= 60 ps | 100.7 ps at SS (flip-flops alone 27.3 ps): **open** | own clock check |
-| clock-tree slew, every pin | <= 60 ps | 74.1 ps at SS at the SRAM clock buffers: **open** | own clock check |
-| port budgets (pix 300, rec 370, dec 335, AHB 1250 ps) | as stated | met; port register skew 13.9 ps | route-3 sign-off |
-| SLVT share | <= 25% of cells | 16.5% | own Vt check |
-| outline | rectangle 1.6:1 at 63% | 223.344 x 139.59 um, 1.600, 63.00% at the floorplan | floorplan check |
+| decisions bit-exact against the model | every beat | 12 of 12 testbench runs pass on the RTL, the synthesized and the routed netlist | route-4 sign-off (bench, gatesim) |
+| throughput | 128/L = 16 cycles a block | 16.0 cycles at L = 8 (32.0 at L = 4) | bench `workload` |
+| decision latency | 128/L + 16 = 32 cycles | 28 cycles (43 of 48 at L = 4) | bench `workload` |
+| clk_core setup at SS, 740.7 ps, 22 ps uncertainty, 5% OCV | >= 0 | +17.2 ps (TT +132.5, FF +172.0) | route-4 sign-off |
+| hold at SS and FF, 8 ps uncertainty | >= 0 | +6.6 ps (FF), +16.1 ps (SS) | route-4 sign-off |
+| shift mode setup and hold | >= 0 | +584.7 ps, +6.6 ps | route-4 sign-off |
+| running-best loop in one cycle | positive slack | +62.7 ps routed at SS | route-4 flow report |
+| clk_core insertion delay, flip-flops and SRAM clock pins | <= 380 ps | 250.3 ps at SS (estimate) | own clock check |
+| clk_core skew, flip-flops and SRAM clock pins | <= 60 ps | 34.8 ps SS, 27.2 TT, 24.2 FF (estimate) | own clock check |
+| clock-tree slew, every pin | <= 60 ps | 50.7 ps at SS | own clock check |
+| port budgets (pix 300, rec 370, dec 335, AHB 1250 ps) | as stated | met; port register skew 12.7 ps | route-4 sign-off |
+| SLVT share | <= 25% of cells | 14.13% | own Vt check |
+| outline | rectangle 1.6:1 at 63% | 223.344 x 139.59 um, 1.600, 63.00% at the floorplan (69.5% routed) | floorplan check |
 | pin edges | west pix/rec, east dec, south AHB, scan, resets | 258 of 258 | own floorplan check |
-| routing layers | signals M1 to M7, M8 and M9 power | no signal wire above M7; 0 router violations | route-3 sign-off |
-| static IR drop, 2 mW for each SRAM | <= 3% | 1.02% (7.2 mV, estimate) | route-3 sign-off |
-| DRC and LVS | clean | pass (65 of 322 windows; stock-block rules not judged) | route-3 sign-off |
+| routing layers | signals M1 to M7, M8 and M9 power | no signal wire above M7; 0 router violations | route-4 sign-off |
+| static IR drop, 2 mW for each SRAM | <= 3% | 1.02% (7.2 mV, estimate) | route-4 sign-off |
+| DRC and LVS | clean | pass (65 of 322 windows; rules that stock blocks break are not judged) | route-4 sign-off |
 | scan chains flush | all 16 | 16 of 16 | own scan check |
-| control outputs known after reset (four-state) | never unknown | RTL clean; netlist failed at a 2-cycle fabric reset, minimum raised to 4 cycles | own reset check |
-| coverage, mutants | 90%, 85% / 70% | 100% lines and branches; 30 of 30, 19 of 20 | route-3 sign-off |
+| control outputs known after reset (four-state) | never unknown | 0 unknown cycles, RTL and routed netlist | own reset check |
+| coverage, mutants | 90%, 85% / 70% | 100% lines and branches; 30 of 30, 19 of 20 | route-4 sign-off |
+
+Open and weak points: one control mutant survives: the reset term of the running-best load enable, inverted, changes nothing that the ports show (doc/plan.rst, section Verification). Bit 10 of the row field is reached by no test, since that needs a frame of more than 1,024 rows. The DRC deck judges only part of the die, and LVS traces metal to the cells' pins with the SRAMs as black boxes. Power and IR drop rest on the SRAM's typical-only view.
 
 ## RTL freeze
 
