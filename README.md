@@ -8,7 +8,7 @@ Status: **SIGNOFF PASS** on route-4 with every own check passing (runs/signoff_r
 
 ## Targets and results
 
-Figures are from the full sign-off run of route-4 (runs/signoff_route4.rst) and the project's own checks on the same layout, unless another run is named. Figures that rest on the SRAM's typical-only view are estimates.
+Figures are from the full sign-off run of route-4 (runs/signoff_route4.rst, recorded at commit dcd68d7, layout built from the frozen RTL d0c011b and the flow of commit 453202a) and the project's own checks on the same layout, unless another run is named. Figures that rest on the SRAM's typical-only view are estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
