@@ -17,3 +17,4 @@ signoff-route3,7c6221a2,sign-off,21.6,0.0,7.8,,0,100066,15595.3
 cts-4,12ecb8e7,clock tree,-38.3,-10362.7,1.2,,,92252,14489.2
 route-4,288594d8,routing,13.2,0.0,6.4,66,0,98229,15323.5
 signoff-route4,288594d8,sign-off,17.2,0.0,6.6,66,0,98229,15323.5
+signoff-clean,288594d8,sign-off (make signoff, clean checkout at ca31ebc),17.2,0.0,6.6,66,0,98229,15323.5

@@ -71,4 +71,12 @@ Report lines::
      - FAIL (record), own clock and reset checks failed
      - PASS, own checks pass
 
-Not judged or estimated: paths through the SRAMs, their power and the IR drop rest on the SRAM's typical-only view and are estimates. The DRC deck ran on 65 of the die's 322 windows, and 52,320 markers in 13 rules that stock blocks also break were not judged. LVS traced metal and vias to the cells' pins with the SRAMs as black boxes, since ASAP7 has no LVS deck. Global routing left 66 gcell edges over the adjusted capacity, all with free tracks, and detailed routing ended with no violation. This run started from the existing build folder, which the stage stamps had checked against the committed files; the clean-checkout run of ``make signoff`` is recorded in the run table.
+Not judged or estimated: paths through the SRAMs, their power and the IR drop rest on the SRAM's typical-only view and are estimates. The DRC deck ran on 65 of the die's 322 windows, and 52,320 markers in 13 rules that stock blocks also break were not judged. LVS traced metal and vias to the cells' pins with the SRAMs as black boxes, since ASAP7 has no LVS deck. Global routing left 66 gcell edges over the adjusted capacity, all with free tracks, and detailed routing ended with no violation. This run started from the existing build folder, which the stage stamps had checked against the committed files.
+
+``make signoff`` was then run on a clean checkout of commit ca31ebc with an empty HOME. It rebuilt every stage from the committed files to the GDS, ran the sign-off command and the own checks, and exited 0::
+
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS bp_search: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    own checks: PASS
+
+Its figures equal those recorded here (setup +17.2 ps, hold +6.6 ps, 98,229 cells, 145.06 mW), so the flow repeats exactly at its pinned thread count.

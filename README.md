@@ -4,7 +4,7 @@ bp_search is the block-prediction vector search engine of a VDC-M display encode
 
 ![placed bp_search](doc/layout_placed.png)
 
-Status: **SIGNOFF PASS** on route-4 with every own check passing (runs/signoff_route4.rst). The RTL is frozen (see below). A clean-checkout run of `make signoff` is recorded in runs/runs.csv.
+Status: **signed off**. `make signoff` on a clean checkout of commit ca31ebc rebuilt every stage to the GDS and gave SIGNOFF PASS, with every own check passing (runs/signoff_route4.rst). The RTL is frozen (see below).
 
 ## Targets and results
 
