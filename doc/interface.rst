@@ -75,9 +75,9 @@ Reconstructed write-back
      - in
      - reconstructed pixel, in the same format as ``pix_data``
 
-The write-back carries the reconstructed pixels of every decided block, 16 beats a block in the pixel input's order, blocks in the order of their decisions. Beats may come at any rate up to one a cycle, with any gaps. The block keeps a queue of the positions of the blocks whose decision has left (second beat transferred), and each group of 16 beats takes the head position. The queue holds the positions of at least 256 blocks.
+The write-back carries the reconstructed pixels of every decided block, 16 beats a block in the pixel input's order, blocks in the order of their decisions. Beats may come at any rate up to one a cycle, with any gaps. The block keeps a queue of the positions of the blocks whose decision has left (second beat transferred), and each group of 16 beats takes the head position. The queue holds the positions of 256 blocks. While 256 decided blocks wait for their write-back, no new search starts, so a neighbour that stops writing back stalls the pixel input after 256 blocks.
 
-A beat is dropped, and STATUS.WB_DROP set, when it arrives while the position queue is empty: after a core reset, or before the decision of its block has left. Beats are also dropped while ``rst_core_n`` is low. The reconstruction neighbour must be reset with ``rst_core_n``, since a partly sent block before a core reset is otherwise taken as the first beats of the next one.
+A beat is dropped, and STATUS.WB_DROP set, when it arrives while the position queue is empty: after a core reset, or before the decision of its block has left. A first beat in the same cycle as the transfer of its block's second decision beat is dropped too; one in the next cycle is taken. Beats are also dropped while ``rst_core_n`` is low. The reconstruction neighbour must be reset with ``rst_core_n``, since a partly sent block before a core reset is otherwise taken as the first beats of the next one.
 
 Deadline. Full throughput and the latency bound hold when the last beat of each block's write-back arrives within ``16 * LINE_BLOCKS - 170`` cycles of that block's second decision beat (86 cycles at 16 blocks a row). A later write-back is never lost: the search waits at a block boundary until the pixels it needs are written, and every decision stays exact.
 
@@ -241,14 +241,14 @@ Unlisted bits read as zero and ignore writes. Register fields:
 - ENABLE: while set, the core runs frames back to back. Setting it (a 0 to 1 change seen by the core) starts a frame at row 0, column 0. Clearing it abandons the frame: the core stops taking pixels at once and discards a partly received block, while every block whose 16th pixel was accepted is still searched and decided.
 - PAR_INJECT: while set in the core, write-back beats are stored with inverted parity (section Line buffer parity).
 - LINE_BLOCKS: blocks a row, 16 to 256. A value below 16 is taken as 16 and one above 256 as 256.
-- FRAME_ROWS: block rows a frame, 1 to 2047. Zero is taken as 1.
+- FRAME_ROWS: block rows a frame, 1 to 2047. Zero is taken as 1. FRAME reads back the values as written, before these limits.
 - LINE_BLOCKS and FRAME_ROWS take effect at the next frame start in the core. QP and the lambda table are read when a block's search starts, and that block keeps them to its decision.
 - QP: index into the lambda table. The block's lambda is LAMBDA[QP].
 - CFG_BUSY: a written value has not yet reached the core. It rises at the end of the write's data phase, and falls once the core holds the newest configuration.
 - CORE_READY: the core is out of reset and holds a configuration, seen through a synchronizer. Reset value 0.
 - WB_DROP: a write-back beat was dropped since the core last saw ENABLE clear or was reset.
 - PARITY_ERR: a window read found a parity error since the core last saw ENABLE clear or was reset.
-- BLOCKS: blocks whose second decision beat has left since the last core reset. While the core is in reset the register holds its last value. It counts in ``clk_core`` and crosses in Gray code, so a read may be a few blocks behind.
+- BLOCKS: blocks whose second decision beat has left since the last core reset. While the core is in reset or not yet configured, the register holds its last value, and after a fabric reset it reads 0 until CORE_READY is seen again. It counts in ``clk_core`` and crosses in Gray code, so a read may be a few blocks behind.
 
 Configuration crossing
 ----------------------
