@@ -72,3 +72,9 @@ max = 128
 figure = "decision_latency"
 value = "bench_latency_cycles - 128 / bench_lanes"
 max = 16
+
+# outline, fixed at RTL freeze: 1.6:1 at 63% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 31170
+max = 31180
