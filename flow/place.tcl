@@ -1,6 +1,8 @@
 # Placement: scan chains, pins, timing-driven placement and repair
 source flow/setup.tcl
 
+source flow/regions.tcl
+
 # first global placement, for the scan chains
 global_placement -skip_io -density $place_density -random_seed $place_seed
 source flow/scan_stitch.tcl

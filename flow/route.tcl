@@ -2,7 +2,11 @@
 source flow/setup.tcl
 
 # global route
-set_global_routing_layer_adjustment $signal_layers $route_adjustment
+# The tree stage's price of area is stored in the database. Routing starts
+# from a small miss and goes back to the usual price, since the higher one only
+# rebuilt logic there, for 3% more area.
+set_opt_config -area_per_period $route_area_per_period
+foreach {layer adjustment} $route_adjustments { set_global_routing_layer_adjustment $layer $adjustment }
 global_route -congestion_report_file $stage_dir/congestion.txt
 estimate_parasitics -global_routing
 repair_timing -setup -skip_vt_swap

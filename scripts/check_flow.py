@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
-"""Fail the flow's last stage on unconstrained endpoints, negative setup slack or router
-violations, unless signoff/pending lists the miss under the key given below."""
+"""Fail the flow on unconstrained endpoints after its last stage, on negative setup slack
+after any stage, on negative hold slack after any stage behind the clock tree, or on router
+violations and wiring faults, unless signoff/pending lists the miss under the key given below."""
 
 import argparse
 import os
@@ -9,6 +10,7 @@ import sys
 
 PENDING_KEYS = {
     "setup": "flow_setup_slack",
+    "hold": "flow_hold_slack",
     "drc": "flow_router_drc",
 }
 
@@ -33,12 +35,13 @@ def pending_keys(path):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--summary", required=True)
+    parser.add_argument("--summary", required=True, nargs="+", help="stage summaries, the last stage last")
     parser.add_argument("--check-setup", required=True)
     parser.add_argument("--pending", required=True)
     arguments = parser.parse_args()
 
-    figures = read_summary(arguments.summary)
+    stages = [read_summary(path) for path in arguments.summary]
+    figures = stages[-1]
     listed = pending_keys(arguments.pending)
     failures = []
 
@@ -50,26 +53,37 @@ def main():
         if match and int(match.group(1)):
             failures.append(f"{match.group(1)} {kind}s")
     if "unconstrained_endpoints" not in figures:
-        sys.exit(f"check_flow: {arguments.summary} has no count of unconstrained endpoints")
+        sys.exit(f"check_flow: {arguments.summary[-1]} has no count of unconstrained endpoints")
     untimed = int(figures["unconstrained_endpoints"][0])
     if untimed:
         failures.append(f"{untimed} unconstrained endpoints (list in {arguments.check_setup})")
 
-    stage = figures.get("stage", ["?"])[0]
-    if "setup_wns_ps" not in figures:
-        sys.exit(f"check_flow: {arguments.summary} has no setup slack")
-    wns = float(figures["setup_wns_ps"][0])
-    tns = float(figures["setup_tns_ps"][0])
-    if wns < 0:
-        if PENDING_KEYS["setup"] in listed:
-            print(f"check_flow: setup WNS {wns:.1f} ps (TNS {tns:.1f}) after {stage}, listed as {PENDING_KEYS['setup']}")
-        else:
-            failures.append(f"setup WNS {wns:.1f} ps (TNS {tns:.1f}) after {stage}, not listed as {PENDING_KEYS['setup']}")
-    if "router_violations" in figures:
-        count = int(figures["router_violations"][0])
-        if count and PENDING_KEYS["drc"] not in listed:
-            failures.append(f"{count} router violations, not listed as {PENDING_KEYS['drc']}")
+    # Hold is judged from the clock tree on, since the placement's ideal clocks
+    # say nothing of it.
+    for path, summary in zip(arguments.summary, stages):
+        if "stage" not in summary:
+            sys.exit(f"check_flow: {path} names no stage")
+        stage = summary["stage"][0]
+        checks = [("setup", "setup_wns_ps", "setup_tns_ps")]
+        if stage not in ("floorplan", "place"):
+            checks.append(("hold", "hold_wns_ps", None))
+        for kind, worst_key, total_key in checks:
+            if worst_key not in summary:
+                sys.exit(f"check_flow: {path} has no {kind} slack")
+            worst = float(summary[worst_key][0])
+            total = f" (TNS {float(summary[total_key][0]):.1f})" if total_key in summary else ""
+            line = f"{kind} WNS {worst:.1f} ps{total} after {stage}"
+            if worst >= 0:
+                print(f"check_flow: {line}")
+            elif PENDING_KEYS[kind] in listed:
+                print(f"check_flow: {line}, listed as {PENDING_KEYS[kind]}")
+            else:
+                failures.append(f"{line}, not listed as {PENDING_KEYS[kind]}")
+        for key in ("router_violations", "wiring_faults"):
+            if key in summary and int(summary[key][0]) and PENDING_KEYS["drc"] not in listed:
+                failures.append(f"{summary[key][0]} {key.replace('_', ' ')} after {stage}, not listed as {PENDING_KEYS['drc']}")
 
+    stage = figures["stage"][0]
     for failure in failures:
         print(f"check_flow: FAIL {failure}")
     print(f"check_flow: {'FAIL' if failures else 'PASS'} after {stage}")

@@ -32,17 +32,17 @@ scan-flush:
 clock-tree:
 	@mkdir -p $(CHECKS_DIR)/clock_tree
 	@rm -f $(CHECK_SPEF)
-	@DEF=$(ROUTE_DEF) SPEF=$(CHECK_SPEF) openroad -no_splash -threads 4 -exit scripts/extract_parasitics.tcl \
+	@DEF=$(FINAL_DEF) SPEF=$(CHECK_SPEF) openroad -no_splash -threads 4 -exit scripts/extract_parasitics.tcl \
 		> $(CHECKS_DIR)/clock_tree/extract.log 2>&1 && test -s $(CHECK_SPEF) \
-		|| { tail -5 $(CHECKS_DIR)/clock_tree/extract.log; echo "clock_tree: FAIL, no parasitics from $(ROUTE_DEF)"; exit 1; }
-	@python3 scripts/clock_tree.py --def $(ROUTE_DEF) --spef $(CHECK_SPEF) \
+		|| { tail -5 $(CHECKS_DIR)/clock_tree/extract.log; echo "clock_tree: FAIL, no parasitics from $(FINAL_DEF)"; exit 1; }
+	@python3 scripts/clock_tree.py --def $(FINAL_DEF) --spef $(CHECK_SPEF) \
 		--sdc func=constraints/bp_search_func.sdc shift=constraints/bp_search_shift.sdc --work $(CHECKS_DIR)/clock_tree
 
 vt-share:
-	@python3 scripts/vt_share.py --def $(ROUTE_DEF)
+	@python3 scripts/vt_share.py --def $(FINAL_DEF)
 
 floorplan-final:
-	@python3 scripts/floorplan_final.py --def $(ROUTE_DEF) --lef $(CHECK_LEFS)
+	@python3 scripts/floorplan_final.py --def $(FINAL_DEF) --lef $(CHECK_LEFS)
 
 reset-x:
 	@python3 scripts/reset_x.py --rtl $(CHECK_RTL) --netlist $(LAST_NETLIST) --kit $(CHECK_KIT_MODELS) \

@@ -2,7 +2,7 @@ include = "signoff/bp_search.limits.toml"
 design = "design.json"
 
 [vars]
-layout = "route"
+layout = "eco"
 
 [files]
 synth = "build/bp_search/synth/bp_search.v"
