@@ -13,6 +13,7 @@ FLOORPLAN_DIR := $(BLOCK_DIR)/floorplan
 PLACE_DIR := $(BLOCK_DIR)/place
 CTS_DIR := $(BLOCK_DIR)/cts
 ROUTE_DIR := $(BLOCK_DIR)/route
+ECO_DIR := $(BLOCK_DIR)/eco
 EQUIV_DIR := $(BLOCK_DIR)/equiv
 
 SYNTH_NETLIST := $(SYNTH_DIR)/bp_search.v
@@ -22,7 +23,16 @@ PLACE_DEF := $(PLACE_DIR)/bp_search.def
 CTS_DB := $(CTS_DIR)/bp_search.odb
 ROUTE_DB := $(ROUTE_DIR)/bp_search.odb
 ROUTE_DEF := $(ROUTE_DIR)/bp_search.def
-LAST_NETLIST := $(ROUTE_DIR)/bp_search.v
+ROUTE_NETLIST := $(ROUTE_DIR)/bp_search.v
+ECO_DB := $(ECO_DIR)/bp_search.odb
+ECO_DEF := $(ECO_DIR)/bp_search.def
+# the layout and netlist that the GDS, the views, the checks and the sign-off read
+FINAL_DIR := $(ECO_DIR)
+FINAL_DB := $(ECO_DB)
+FINAL_DEF := $(ECO_DEF)
+FINAL_NETLIST := $(ECO_DIR)/bp_search.v
+LAST_NETLIST := $(FINAL_NETLIST)
+SHIFT_SDC := constraints/bp_search_shift.sdc
 FUNC_SDC := constraints/bp_search_func.sdc
 
 STAGE_SCRIPTS := flow/setup.tcl flow/report.tcl flow/bp_search.cfg $(FUNC_SDC) $(wildcard tools/hooks/*.tcl)
@@ -77,7 +87,7 @@ $(FLOORPLAN_DB): $(FLOORPLAN_DIR)/inputs.sha
 
 # placement
 $(PLACE_DIR)/inputs.sha: $(FLOORPLAN_DB) FORCE
-	$(call stamp,$@,$(FLOORPLAN_DB) flow/place.tcl flow/scan_stitch.tcl $(STAGE_SCRIPTS))
+	$(call stamp,$@,$(FLOORPLAN_DB) flow/place.tcl flow/regions.tcl flow/scan_stitch.tcl $(STAGE_SCRIPTS))
 
 $(PLACE_DB) $(PLACE_DEF) $(PLACE_DIR)/bp_search.v: $(PLACE_DIR)/inputs.sha
 	$(call run_stage,$(PLACE_DIR),flow/place.tcl,INPUT_DB=$(FLOORPLAN_DB))
@@ -93,8 +103,21 @@ $(CTS_DB): $(CTS_DIR)/inputs.sha
 $(ROUTE_DIR)/inputs.sha: $(CTS_DB) FORCE
 	$(call stamp,$@,$(CTS_DB) flow/route.tcl $(STAGE_SCRIPTS))
 
-$(ROUTE_DB) $(ROUTE_DEF) $(LAST_NETLIST): $(ROUTE_DIR)/inputs.sha
+$(ROUTE_DB) $(ROUTE_DEF) $(ROUTE_NETLIST): $(ROUTE_DIR)/inputs.sha
 	$(call run_stage,$(ROUTE_DIR),flow/route.tcl,INPUT_DB=$(CTS_DB))
+
+# post-route ECO: scan shift first, then the functional mode, whose session
+# writes the stage's database, DEF and netlist
+$(ECO_DIR)/inputs.sha: $(ROUTE_DB) FORCE
+	$(call stamp,$@,$(ROUTE_DB) flow/eco.tcl $(SHIFT_SDC) $(STAGE_SCRIPTS))
+
+$(ECO_DB) $(ECO_DEF) $(FINAL_NETLIST): $(ECO_DIR)/inputs.sha
+	@rm -f $(ECO_DIR)/changes_*.txt
+	@echo "laypnr: flow/eco.tcl (shift) -> $(ECO_DIR)"
+	@STAGE_DIR=$(ECO_DIR) SDC=$(SHIFT_SDC) MODE=shift INPUT_DB=$(ROUTE_DB) $(LAYPNR) -exit flow/eco.tcl \
+		> $(ECO_DIR)/log_shift.txt 2>&1 \
+		|| { tail -40 $(ECO_DIR)/log_shift.txt; echo "laypnr failed in flow/eco.tcl, log in $(ECO_DIR)/log_shift.txt"; exit 1; }
+	$(call run_stage,$(ECO_DIR),flow/eco.tcl,MODE=func INPUT_DB=$(ECO_DIR)/shift.odb)
 
 # hand-off views, a session for each corner, from constraints without the
 # port driver, which a timing model would count into every arc
@@ -105,10 +128,10 @@ $(VIEWS_SDC): $(FUNC_SDC)
 	@mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
 
-$(BLOCK_DIR)/views_%/bp_search.lib: $(ROUTE_DB) $(VIEWS_SDC) flow/views.tcl
+$(BLOCK_DIR)/views_%/bp_search.lib: $(FINAL_DB) $(VIEWS_SDC) flow/views.tcl
 	@mkdir -p $(@D)
 	@echo "laypnr: flow/views.tcl -> $(@D)"
-	@STAGE_DIR=$(@D) SDC=$(VIEWS_SDC) INPUT_DB=$(ROUTE_DB) $(LAYPNR) -exit flow/views.tcl > $(@D)/log.txt 2>&1 \
+	@STAGE_DIR=$(@D) SDC=$(VIEWS_SDC) INPUT_DB=$(FINAL_DB) $(LAYPNR) -exit flow/views.tcl > $(@D)/log.txt 2>&1 \
 		|| { tail -40 $(@D)/log.txt; echo "laypnr failed in flow/views.tcl, log in $(@D)/log.txt"; exit 1; }
 
 VIEWS := $(addsuffix /bp_search.lib,$(VIEW_DIRS))
