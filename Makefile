@@ -5,6 +5,7 @@ SIGNOFF_CONFIG := signoff/bp_search.toml
 include tools/flow.mk
 -include tools/sim.mk
 include scripts/checks.mk
+include scripts/images.mk
 
 # GDS, merged by KLayout from the routed DEF and the cells' layouts; the SRAMs
 # are abstracts without layout. The technology file names its LEFs relative to
@@ -15,9 +16,11 @@ GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asa
 	$(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeram7_256x34.lef
 GDS_CELLS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
 
+include scripts/views.mk
+
 
 .PHONY: bench-lanes4
-.PHONY: all synth floorplan place cts route gds views flow early check-floorplan flow-gate equiv image \
+.PHONY: all synth floorplan place cts route eco gds views flow early check-floorplan flow-gate equiv image \
 	test ci signoff clean
 
 all: flow
@@ -28,43 +31,36 @@ floorplan: $(FLOORPLAN_DB)
 place: $(PLACE_DB)
 cts: $(CTS_DB)
 route: $(ROUTE_DB)
-flow: route
+eco: $(FINAL_DB)
+flow: eco
 
 gds: $(GDS_FILE)
 
-# hand-off: GDS, LEF, Liberty and SPEF at each corner, netlist and constraints
-views: $(GDS_FILE) $(VIEWS)
 
 equiv: $(EQUIV_DIR)/pass
 
-$(GDS_FILE): $(ROUTE_DEF)
+$(GDS_FILE): $(FINAL_DEF)
 	@mkdir -p $(GDS_DIR)
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
-		--output $(GDS_DIR)/bp_search.lyt --lef-files $(GDS_LEFS) --reference-dir $(ROUTE_DIR)
-	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=bp_search -rd in_def=$(ROUTE_DEF) \
+		--output $(GDS_DIR)/bp_search.lyt --lef-files $(GDS_LEFS) --reference-dir $(FINAL_DIR)
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=bp_search -rd in_def=$(FINAL_DEF) \
 		-rd in_files="$(GDS_CELLS)" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(GDS_DIR)/bp_search.lyt \
 		-rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(GDS_DIR)/log.txt 2>&1 \
 		|| { tail -20 $(GDS_DIR)/log.txt; exit 1; }
-
-# picture of the placed design, drawn by OpenROAD and shrunk to a few colors
-image: doc/layout_placed.png
-doc/layout_placed.png: $(PLACE_DEF) flow/image.tcl
-	DEF=$(PLACE_DEF) IMAGE=$(PLACE_DIR)/layout.png QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/image.tcl \
-		> $(PLACE_DIR)/image.log 2>&1 || { tail -20 $(PLACE_DIR)/image.log; exit 1; }
-	magick $(PLACE_DIR)/layout.png -resize 720x -colors 16 $@
 
 # checks on the placed design
 early: $(PLACE_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DEF) --out $(BLOCK_DIR)/early
 
-check-floorplan: $(ROUTE_DEF)
+check-floorplan: $(FINAL_DEF)
 	python3 scripts/check_floorplan.py --config flow/bp_search.cfg \
-		--floorplan $(FLOORPLAN_DIR)/bp_search.def --placed $(ROUTE_DEF) \
+		--floorplan $(FLOORPLAN_DIR)/bp_search.def --placed $(FINAL_DEF) \
 		--chains $(PLACE_DIR)/scan_chains.txt
 
-flow-gate: $(ROUTE_DB)
-	python3 scripts/check_flow.py --summary $(ROUTE_DIR)/summary.txt \
-		--check-setup $(ROUTE_DIR)/check_setup.txt --pending signoff/pending
+# every stage hands on met timing
+flow-gate: $(FINAL_DB)
+	python3 scripts/check_flow.py --summary $(foreach dir,$(PLACE_DIR) $(CTS_DIR) $(ROUTE_DIR) $(FINAL_DIR),$(dir)/summary.txt) \
+		--check-setup $(FINAL_DIR)/check_setup.txt --pending signoff/pending
 
 # model tests, then the testbench
 test:
@@ -92,7 +88,7 @@ bench-lanes4:
 
 # The sign-off command and the project's own checks both run, and either one
 # failing fails the target.
-signoff: flow gds
+signoff: flow gds views
 	@status=0; signoff run $(SIGNOFF_CONFIG) || status=1; $(MAKE) --no-print-directory own-checks || status=1; exit $$status
 
 clean:

@@ -1,0 +1,94 @@
+# Hand-off views: the folder that goes to chip integration, and the committed copies
+
+HANDOFF_DIR := $(BLOCK_DIR)/views
+CORNERS := ss tt ff
+MODES := func shift
+MODE_SDC_func := $(FUNC_SDC)
+MODE_SDC_shift := $(SHIFT_SDC)
+upper = $(shell echo $1 | tr a-z A-Z)
+
+HANDOFF_LIBS := $(foreach corner,$(CORNERS),$(HANDOFF_DIR)/bp_search_$(corner).lib)
+HANDOFF_SDCS := $(foreach corner,$(CORNERS),$(foreach mode,$(MODES),$(HANDOFF_DIR)/bp_search_$(mode)_$(corner).sdc))
+HANDOFF_CHECKS := $(foreach corner,$(CORNERS),$(foreach mode,$(MODES),$(HANDOFF_DIR)/check/$(mode)_$(corner).txt))
+HANDOFF_FILES := $(HANDOFF_DIR)/bp_search.gds $(HANDOFF_DIR)/bp_search.lef $(HANDOFF_LIBS) \
+	$(HANDOFF_DIR)/bp_search.v $(HANDOFF_DIR)/bp_search.spef $(HANDOFF_SDCS)
+
+# committed copies, compared with the built ones at every sign-off run
+COMMITTED_VIEWS := views/bp_search.lef $(foreach corner,$(CORNERS),views/bp_search_$(corner).lib)
+
+.PHONY: views views-check views-commit
+
+views: $(HANDOFF_FILES) $(HANDOFF_CHECKS)
+
+# The first line of a written view names the program that wrote it; the
+# hand-off copy names the make target instead.
+$(HANDOFF_DIR)/bp_search_%.lib: $(BLOCK_DIR)/views_%/bp_search.lib
+	@mkdir -p $(@D)
+	@head -1 $< | grep -q '^/\* generated-by: ' || { echo "views: $< has no first line to replace"; exit 1; }
+	@{ echo "/* Written by make views: timing model of the routed bp_search at the $(call upper,$*) corner */"; \
+		tail -n +2 $<; } > $@
+
+$(HANDOFF_DIR)/bp_search.lef: $(BLOCK_DIR)/views_ss/bp_search.lib
+	@mkdir -p $(@D)
+	@head -1 $(BLOCK_DIR)/views_ss/bp_search.lef | grep -q '^# generated-by: ' \
+		|| { echo "views: $(BLOCK_DIR)/views_ss/bp_search.lef has no first line to replace"; exit 1; }
+	@{ echo "# Written by make views: abstract of the routed bp_search"; \
+		tail -n +2 $(BLOCK_DIR)/views_ss/bp_search.lef; } > $@
+
+# ASAP7 has one extraction rule set, so the corners' parasitics are equal and
+# one SPEF serves them all. Sessions differ in the last digits of some
+# capacitances, so the rule compares each net's total and fails on a difference.
+$(HANDOFF_DIR)/bp_search.spef: $(VIEWS) scripts/spef_compare.py
+	@mkdir -p $(@D)
+	@for corner in tt ff; do \
+		python3 scripts/spef_compare.py $(BLOCK_DIR)/views_ss/bp_search.spef $(BLOCK_DIR)/views_$$corner/bp_search.spef \
+		|| { echo "views: the SS and $$corner parasitics differ, so one SPEF does not serve both"; exit 1; }; \
+	done
+	@cp $(BLOCK_DIR)/views_ss/bp_search.spef $@
+
+$(HANDOFF_DIR)/bp_search.v: $(FINAL_NETLIST)
+	@mkdir -p $(@D)
+	@cp $< $@
+
+$(HANDOFF_DIR)/bp_search.gds: $(GDS_FILE)
+	@mkdir -p $(@D)
+	@cp $< $@
+
+# hand-off constraints, port budgets resolved at each corner
+define handoff_sdc
+$(HANDOFF_DIR)/bp_search_$1_$2.sdc: $(MODE_SDC_$1) $(BLOCK_DIR)/views_$2/bp_search.lib scripts/handoff_sdc.py
+	@mkdir -p $$(@D)
+	@python3 scripts/handoff_sdc.py --sdc $(MODE_SDC_$1) --arrivals $(BLOCK_DIR)/views_$2/clock_arrival.txt \
+		--mode $1 --corner $(call upper,$2) --target views -o $$@
+endef
+$(foreach corner,$(CORNERS),$(foreach mode,$(MODES),$(eval $(call handoff_sdc,$(mode),$(corner)))))
+
+# Each hand-off SDC is read in a plain timing session with the corner's cell
+# libraries, the routed netlist and the SPEF. Any error or warning other than
+# the cell libraries' own fails it, and its slacks are recorded.
+view_libs = $(foreach vt,LVT SLVT,$(foreach group,AO_211120 INVBUF_220122 OA_211120 SIMPLE_211120,\
+	$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(word 1,$(subst _, ,$(group)))_$(vt)_$1_nldm_$(word 2,$(subst _, ,$(group))).lib.gz) \
+	$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_$1_nldm_220123.lib) \
+	$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_$1_nldm_220122.lib.gz $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x34.lib
+
+define handoff_check
+$(HANDOFF_DIR)/check/$1_$2.txt: $(HANDOFF_DIR)/bp_search_$1_$2.sdc $(HANDOFF_DIR)/bp_search.v $(HANDOFF_DIR)/bp_search.spef scripts/handoff_check.tcl
+	@mkdir -p $$(@D)
+	@rm -f $$@
+	@LIBERTY="$(call view_libs,$(call upper,$2))" NETLIST=$(HANDOFF_DIR)/bp_search.v SPEF=$(HANDOFF_DIR)/bp_search.spef \
+		SDC=$(HANDOFF_DIR)/bp_search_$1_$2.sdc REPORT=$$@.new sta -no_splash -exit scripts/handoff_check.tcl \
+		> $(HANDOFF_DIR)/check/$1_$2.log 2>&1 || { tail -5 $(HANDOFF_DIR)/check/$1_$2.log; echo "views: $1 $2 session failed"; exit 1; }
+	@! grep -E '^(Error|Warning)' $(HANDOFF_DIR)/check/$1_$2.log | grep -v '^Warning 1212: .*asap7sc7p5t_' \
+		|| { echo "views: bp_search_$1_$2.sdc does not read cleanly"; exit 1; }
+	@grep -q '^setup_wns_ps' $$@.new && grep -q '^hold_wns_ps' $$@.new || { echo "views: $1 $2 gave no slack"; exit 1; }
+	@mv $$@.new $$@
+	@echo "views: bp_search_$1_$2.sdc reads cleanly, $$$$(tr '\n' ' ' < $$@)"
+endef
+$(foreach corner,$(CORNERS),$(foreach mode,$(MODES),$(eval $(call handoff_check,$(mode),$(corner)))))
+
+views-check: $(HANDOFF_CHECKS)
+
+# renew the committed copies from the last build
+views-commit: $(HANDOFF_DIR)/bp_search.lef $(HANDOFF_LIBS)
+	@mkdir -p views
+	cp $(HANDOFF_DIR)/bp_search.lef $(HANDOFF_LIBS) views/
