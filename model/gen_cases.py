@@ -12,7 +12,7 @@ COMPONENT_MAX = 2047
 WINDOW_ENDS = (0, 1, 126, 127)
 
 # rows of the frame that the testbench builds from the tall case, enough to set bit 9 of the row field
-TALL_ROWS = 520
+TALL_ROWS = 1040
 
 # 192 blocks, all outstanding at once when the write-back is held back
 ONE_ROW_FRAMES = 12

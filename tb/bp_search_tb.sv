@@ -12,7 +12,7 @@ module bp_search_tb;
   localparam int WRITEBACK_HELD = 3;
 
   // case storage, with room for the tall frame
-  localparam int TALL_ROWS = 520;
+  localparam int TALL_ROWS = 1040;
   localparam int MAX_BLOCKS = 16 * TALL_ROWS;
   localparam int MAX_FRAMES = 32;
   localparam int MAX_XFERS = 64;
@@ -1414,8 +1414,9 @@ module bp_search_tb;
     final_status(parity_seen);
   endtask
 
-  // three rows of the longest line, then a frame tall enough to set bit 9 of
-  // the row field, which also takes BLOCKS past 2,048
+  // Three rows of the longest line, then a frame tall enough to set bits 9
+  // and 10 of the row field, which also takes BLOCKS past 16,384. Its last 16
+  // rows have bit 10 set, so a row change happens with the bit set as well.
   task automatic run_long_line();
     run_plain("long_line", 4);
     rewind_case();
