@@ -1,6 +1,7 @@
 # Placement regions
 # A region holds its unit's registers and clock gates, which synthesis names
-# by instance, and the logic between them follows. Other cells may share it.
+# by instance, and the logic between them follows. The placer keeps every
+# other cell out of it.
 set block_db [ord::get_db_block]
 foreach {name box patterns} $place_regions {
     set region [odb::dbRegion_create $block_db $name]
