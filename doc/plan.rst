@@ -123,7 +123,7 @@ The die height H solves ``(1.6 H - 1.08)(H - 1.08) = 30,787``, which gives H = 1
 
 SRAM row. The 16 SRAMs stand in one row along the north edge, ordered by column slice ``s = x mod 8`` from west to east. Slice s keeps SRAM s (line 0) on the left in R180 and SRAM 8 + s (line 1) on the right in MX, so the two pin edges face one 6 um channel, and pairs stand back to back. The flip puts the clock, enable, write-enable and address pins at the bottom of each macro, 2.6 um from the first row of logic including the 2 um halo. In R0 the clock pin would lie 43 um from the window band and fail the 60 ps clock-pin slew. The row is 8 x (2 x 8.93 + 6) = 190.9 um long and centred, which leaves about 15.7 um at each end. The read data leaves the macros 25 to 42 um up the pin edge, which the read path can afford.
 
-Below the SRAMs lie the window band (window slice s under SRAM pair s), then the lane array with the broadcast spine of 990 tap bits and 528 current-block bits spread over it rather than packed into one band. The register file and crossings sit in the south-west near the AHB pins.
+Below the SRAMs lie the window band (window slice s under SRAM pair s), then the lane array with the broadcast spine of 990 tap bits and 528 current-block bits spread over it rather than packed into one band. The cost trees, running bests, pair merge and decision buffer stand at the east end beside the ``dec_*`` pins. The register file and crossings sit in the south-east corner with the AHB pins beside them, for the reason given under Placement below.
 
 .. list-table::
    :header-rows: 1
@@ -146,6 +146,77 @@ Power grid. M1 and M2 carry the rails. Straps run on M5 (0.12 um every 5.4 um), 
 Clock tree. The ``clk_core`` tree rises from the middle of the south edge and is built over the flip-flops and clock gates with SLVT buffers, clock wires estimated on M5 and the skew bounded in the builder. The SRAM clock pins are taken off the net while the tree is built, and each is then driven by a buffer of its own from the input net of the nearest leaf buffer, placed just below the SRAM. So the SRAMs are clocked with the registers around them rather than from a macro tree, and each leaf keeps the load it was built for. The caps are 380 ps of insertion and 60 ps of skew over every flip-flop and SRAM clock pin, at every corner and mode. Flip-flops are never SLVT (they are about a fifth of the cells), and SLVT goes only to clock buffers and to setup repair that the tree needs, with the share held at 25% of cells.
 
 Scan. Every flip-flop is swapped for its scan twin after the floorplan and stitched by location into 16 chains after a first global placement. Chain 0 holds the 394 ``hclk`` flip-flops and chains 1 to 15 about 1,134 ``clk_core`` flip-flops each, so no chain mixes clocks. No chain ends on a synchronizer's first stage. ``scan_en`` gets a buffer tree and is the test enable of every clock gate. ASAP7's scan flip-flop has only an inverted output, so a chain may invert.
+
+Placement. The placer follows the plan in the north, the middle and the east, with one region to guide it. Every register, clock gate and SRAM takes its unit from its RTL name, and every other gate takes the unit of the registers that capture its result, by majority of its loads. The table gives the box that holds 90% of each unit's cells in the route-6 layout, in um from the south-west corner of the die. ``make images`` draws the figure and writes runs/unit_placement.rst, which also holds the full boxes, the wire of each unit and the window slices and lanes one by one. Slacks quoted here are the route-6 ECO stage's at SS.
+
+.. figure:: layout_units.png
+   :width: 100%
+
+   Cells of the route-6 layout by unit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - plan
+     - route-6, x and y (um)
+     - as built
+   * - SRAMs
+     - one row along the north edge
+     - 16.3 to 207.1, 97.1 to 139.1
+     - as planned
+   * - line-buffer control
+     - under the SRAMs
+     - 5.7 to 209.4, 89.1 to 126.9
+     - as planned, each SRAM's pending-write register just below it
+   * - window band
+     - under the SRAMs, slice s under pair s
+     - 3.5 to 217.9, 4.0 to 107.2
+     - a band under the SRAM row and a column down each side of the lanes
+   * - broadcast spine
+     - spread over the lane array
+     - 17.2 to 183.3, 7.6 to 81.0
+     - as planned
+   * - SAD lanes
+     - below the window band
+     - 31.2 to 170.7, 7.0 to 74.2
+     - as planned, with the eight lanes mixed rather than side by side
+   * - pixel input buffer
+     - west end, beside the ``pix_*`` pins
+     - 29.8 to 154.0, 1.9 to 79.4
+     - spread over the lane array beside the current-block register
+   * - cost trees
+     - along the bottom of the lanes
+     - 153.3 to 179.1, 3.2 to 52.1
+     - at the east end of the lanes
+   * - running best and pair merge
+     - east end, beside the ``dec_*`` pins
+     - 174.6 to 194.1, 1.6 to 21.6
+     - as planned
+   * - decision output
+     - east end, beside the ``dec_*`` pins
+     - 186.0 to 221.6, 1.1 to 38.6
+     - as planned
+   * - position queue
+     - in the line-buffer controller
+     - 193.6 to 222.0, 43.2 to 61.0
+     - at the east edge beside ``dec_ready``, in its region
+   * - sequencer
+     - not placed
+     - 200.0 to 215.0, 8.6 to 39.4
+     - south-east, beside the decision output
+   * - register file and crossings
+     - south-west, near the AHB pins
+     - 204.3 to 222.4, 0.8 to 32.1
+     - south-east corner, with the AHB pins beside it on the south edge
+
+Position queue. Its 256 restart bits are written when a decision beat leaves, so ``dec_ready`` reaches every write enable of the queue. Left to itself the placer put the queue beside the rest of the line-buffer controller in the north-west corner, 330 um of wire from ``dec_ready``, and behind the clock tree that path missed setup (runs/tree_stage_timing.rst). A region of 44.8 x 12 um at the east edge (``place_regions`` in the settings) now holds the queue's registers, and ``dec_ready`` reaches the queue with +87 ps. The queue's other side is read from registers only, so the move costs no timing there. The placer keeps every other cell out of a region, which is why the box is only about twice the queue's 204 um2.
+
+Register file. The plan put it in the south-west. Once the search back end moved east, the placer put the register file and crossings in the south-east corner, where their core-side half (the configuration image and the block count) meets the sequencer and the decision output, and the AHB pins follow it on the south edge (15.5 um of wire on average). Pinning the AHB pins to the west half of the edge did not move the register file and only lengthened the AHB wires, and the AHB paths have over 1 ns of slack, so we changed the plan rather than the layout.
+
+Window and pixel buffer. The window storage wraps the lane array, because its tap select registers are spread over the lanes. The SRAM read bits average 63 um of routed wire (171 um at most), and no read path is among the worst. The fill buffers stand beside the current-block register that they load, spread over the lanes rather than at the west end, so each ``pix_data`` bit fans out across the array (375 um of wire on average). The tightest input path is ``pix_valid`` to the fill-buffer clock gates at +55.6 ps. Both departures cost wire, not timing, so they stay.
+
+The broadcast spine carries 156 mm of the layout's 656 mm of signal wire, and its paths into the lanes are among the tightest (+17.1 ps from the current-block register, +24.0 ps from the tap registers). The worst path of the block runs from the running bests to the decision buffer at +16.1 ps, and the running-best loop has +101.6 ps.
 
 Sizes and margins
 -----------------
@@ -387,7 +458,7 @@ The testbench must send the write-back of every decided block, abandoned frames 
    * - ``tall``
      - 16 x 3, every row alike
      - 48
-     - the rows of the 16 x 520 frame of the long_line run
+     - the rows of the 16 x 1,040 frame of the long_line run
    * - ``one_row``
      - 16 x 1, twelve times
      - 192
@@ -420,7 +491,7 @@ Every run also checks the following: the AHB rules visible at the port, ``pix_re
      - Full throughput: a pixel every cycle, ``dec_ready`` high, each write-back starting two cycles after its decision. It prints ``FIGURE block_cycles``, ``FIGURE lanes`` and ``FIGURE latency_cycles`` and fails unless the mean block interval is ``128 / LANES`` and the worst latency at most ``128 / LANES + 16``. It is also the power workload.
    * - ``long_line``
      - long_line
-     - Three rows of 256 blocks at full throughput, then a frame of 16 x 520 blocks, which sets bit 9 of the row field and takes BLOCKS past 2,048. The testbench builds that frame from the tall case, whose rows all hold the same pixels and write-back. Row 0 gives the beats of case row 0, rows 1 to 518 those of case row 1 and the last row those of case row 2, each with its own row field.
+     - Three rows of 256 blocks at full throughput, then a frame of 16 x 1,040 blocks, which sets bits 9 and 10 of the row field and takes BLOCKS past 16,384. Rows 1,024 to 1,039 carry bit 10, so 15 row changes and the frame end happen with it set. The testbench builds that frame from the tall case, whose rows all hold the same pixels and write-back. Row 0 gives the beats of case row 0, rows 1 to 1,038 those of case row 1 and the last row those of case row 2, each with its own row field. Bit 10 needs a frame of more than 1,024 rows, and at 16 blocks a row this one takes about 266,000 core cycles, which is most of the bench's time.
    * - ``frame_change``
      - frame_change
      - A frame of 200 blocks a row followed by one of 16, with every write-back 60 cycles after its decision.
@@ -452,4 +523,6 @@ Every run also checks the following: the AHB rules visible at the port, ``pix_re
      - sustained
      - Each write-back ending exactly ``16 * LINE_BLOCKS - 170`` cycles after its decision, then three times as late. Results must be exact in both. The bench prints the worst latency for both and holds the first to the latency bound. It ends with twelve one-row frames whose write-back is held back until the last decision has left. No block reads the row above, so the input must stay at full rate with every block within the latency bound.
 
-Known gaps. One control mutant survives: with the reset term of the running-best load enable inverted, the best registers load in idle cycles instead of during reset. The running best has no reset, every block's first candidate overwrites it, and in an idle cycle the tree output still holds the last candidate, whose cost is never below the running best, so no port shows the change. Bit 10 of the row field is reached by no test, since that needs a frame of more than 1,024 rows. The configuration crossing's wait for the old acknowledge is reached only with ``clk_core`` slower than ``hclk``, which the second pass of ``qp_change`` covers.
+Two planted faults in ``tests/faults`` hold bit 10 at 0, one in the sequencer's row count and one in the row field as the decision buffer packs it. Only the tall frame of ``long_line`` reaches that bit, and it fails on both (runs/row_bit10.rst).
+
+Known gaps. One control mutant survives: with the reset term of the running-best load enable inverted, the best registers load in idle cycles instead of during reset. The running best has no reset, every block's first candidate overwrites it, and in an idle cycle the tree output still holds the last candidate, whose cost is never below the running best, so no port shows the change. Rows of 1,024 and above are tested only at 16 blocks a row, because a frame of that height at the longest line would take over 4 million core cycles. The configuration crossing's wait for the old acknowledge is reached only with ``clk_core`` slower than ``hclk``, which the second pass of ``qp_change`` covers.

@@ -18,3 +18,18 @@ cts-4,12ecb8e7,clock tree,-38.3,-10362.7,1.2,,,92252,14489.2
 route-4,288594d8,routing,13.2,0.0,6.4,66,0,98229,15323.5
 signoff-route4,288594d8,sign-off,17.2,0.0,6.6,66,0,98229,15323.5
 signoff-clean,288594d8,sign-off (make signoff, clean checkout at ca31ebc),17.2,0.0,6.6,66,0,98229,15323.5
+cts-5b,not kept,clock tree,-11.6,-484.6,10.0,,,92044,14612.3
+cts-5c,not kept,clock tree,-5.5,-438.9,10.0,,,,14725.7
+cts-5d,not kept,clock tree,-9.2,-862.2,10.0,,,,14637.8
+place-5,d1450a2,placement,24.2,0.0,7.3,,,85189,13846.0
+cts-5,d1450a2,clock tree,3.2,0.0,10.0,,,94252,14820.8
+route-5a,not kept,routing,14.8,0.0,7.0,7,0,,16154.8
+route-5b,not kept,routing,24.6,0.0,8.9,24,0,,15992.4
+route-5c,not kept,routing,16.9,0.0,7.7,16,0,,15520.3
+route-5,d1450a2,routing,9.6,0.0,8.8,0,0,99137,15439.1
+eco-5,d1450a2,ECO,9.6,0.0,8.8,0,0,99137,15439.1
+place-6,0e59019,placement,24.2,0.0,7.4,,,84891,13827.0
+cts-6,0e59019,clock tree,20.0,0.0,10.0,,,97314,15329.5
+route-6a,not kept,routing,13.5,0.0,8.6,4,0,,15395.5
+route-6,0e59019,routing,16.1,0.0,8.3,0,0,98808,15386.0
+eco-6,0e59019,ECO,16.1,0.0,8.3,0,0,98808,15386.0
