@@ -81,3 +81,22 @@ reason = "the configuration image is held from one hclk cycle before the request
 
 [power]
 mode = "func"
+
+# Bit 10 of the block row, held at 0 in the row count and dropped from the
+# decision beat. Only the 1,040-row frame of the long_line run reaches it.
+[[fault]]
+patch = "tests/faults/row_bit10.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/beat_row_bit10.patch"
+fails = "bench"
+
+# hand-off views, written by make views
+[[rebuilt]]
+committed = "views/bp_search.lef"
+built = "build/bp_search/views/bp_search.lef"
+
+[[rebuilt]]
+committed = "views/bp_search_*.lib"
+built = "build/bp_search/views/bp_search_*.lib"
