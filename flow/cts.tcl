@@ -169,11 +169,7 @@ set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 estimate_parasitics -placement
-# The core has room (about half the cells' area is free), so the repair may pay
-# more area for period than its default, and it goes on closing the ends within
-# reach when the worst one stays. At the default price the tree stage handed
-# on -38 ps.
-set_opt_config -close_reachable 1 -area_per_period $tree_area_per_period
+run_hook before_tree_repair
 repair_timing -setup -skip_vt_swap
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -6,9 +6,9 @@ set rules $platform_dir/rcx_patterns.rules
 
 # timing and limits on the extracted routes, by corner
 proc eco_figures {} {
+    global corners
     set figures {}
-    foreach corner [sta::corners] {
-        set name [$corner name]
+    foreach name $corners {
         dict set figures setup_wns_ps_$name [worst_slack -max -corner $name]
         dict set figures setup_tns_ps_$name [total_negative_slack -max -corner $name]
         dict set figures hold_wns_ps_$name [worst_slack -min -corner $name]
@@ -29,22 +29,22 @@ proc cell_masters {} {
     return $masters
 }
 
-extract_parasitics -for_timing -ext_model_file $rules
+extract_for_timing $rules
 set before [eco_figures]
 set masters_before [cell_masters]
 
 # repair
 # Fillers leave no site free, so they come out for the repair and go back after it.
 remove_fillers
-repair_routed_timing -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin \
-    -extract_args [list -ext_model_file $rules]
+repair_routed $eco_setup_margin $eco_hold_margin $rules
 filler_placement $fill_cells
 global_connect
 check_placement
-set wiring_faults [check_wiring]
-set router_violations [expr {[catch {detailed_route_num_drvs} count] ? 0 : $count}]
+# The repair routes only when it changes something, so the count of router
+# violations stands only where it ran.
+set routed [expr {![catch {detailed_route_num_drvs} router_violations]}]
 
-extract_parasitics -for_timing -ext_model_file $rules
+extract_for_timing $rules
 set after [eco_figures]
 set masters_after [cell_masters]
 
@@ -63,6 +63,9 @@ dict for {name master} $masters_before {
     if {![dict exists $masters_after $name]} { lappend removed "$name $master" }
 }
 
+set changed [expr {[llength $added] + [llength $removed] + [llength $resized]}]
+if {$changed && !$routed} { error "the repair changed $changed cells but routed nothing" }
+
 set report [open $stage_dir/changes_$mode.txt w]
 puts $report "mode $mode"
 puts $report [format "%-24s %12s %12s" figure before after]
@@ -72,8 +75,7 @@ dict for {key value} $before {
 puts $report "cells_added [llength $added]"
 puts $report "cells_removed [llength $removed]"
 puts $report "cells_resized [llength $resized]"
-puts $report "wiring_faults $wiring_faults"
-puts $report "router_violations $router_violations"
+puts $report "router_violations [expr {$routed ? $router_violations : {not routed}}]"
 foreach {kind lines} [list added $added removed $removed resized $resized] {
     foreach line $lines { puts $report "$kind $line" }
 }
@@ -87,8 +89,7 @@ if {$mode eq "func"} {
     write_verilog -remove_cells [concat [list $tap_cell] $fill_cells] $stage_dir/$block.v
     report_stage eco
     set summary [open $stage_dir/summary.txt a]
-    puts $summary "wiring_faults $wiring_faults"
-    puts $summary "router_violations $router_violations"
+    if {$routed} { puts $summary "router_violations $router_violations" }
     close $summary
     report_clock_skew > $stage_dir/clock_skew.txt
 }

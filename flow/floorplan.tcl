@@ -7,7 +7,10 @@ set row_height 0.27
 set site_width 0.054
 set rows [expr {int(floor(($die_height - 2 * $core_margin) / $row_height + 1e-6))}]
 set sites [expr {int(floor(($die_width - 2 * $core_margin) / $site_width + 1e-6))}]
-initialize_floorplan -site $site -rows $rows -sites $sites -core_space $core_margin
+set core_right [expr {$core_margin + $sites * $site_width}]
+set core_top [expr {$core_margin + $rows * $row_height}]
+initialize_floorplan -site $site -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $core_margin $core_margin $core_right $core_top]
 source $platform_dir/openRoad/make_tracks.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 lassign [ord::get_core_area] core_left core_bottom core_right core_top

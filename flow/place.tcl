@@ -4,7 +4,7 @@ source flow/setup.tcl
 source flow/regions.tcl
 
 # first global placement, for the scan chains
-global_placement -skip_io -density $place_density -random_seed $place_seed
+global_placement -skip_io -density $place_density
 source flow/scan_stitch.tcl
 
 # pins
@@ -17,14 +17,14 @@ place_pins -hor_layers $pin_layer_west_east -ver_layers $pin_layer_south
 run_hook after_pins
 
 # timing-driven placement
-global_placement -timing_driven -density $place_density -random_seed $place_seed
+global_placement -timing_driven -density $place_density
 
 # ports and electrical limits
 # scan_en is held by case analysis in the functional constraints, so its net is
 # buffered only on request; it reaches every flip-flop and needs a tree.
 estimate_parasitics -placement
 buffer_ports -buffer_cell $port_buffer
-repair_design -case_ports
+repair_design_case_ports
 detailed_placement
 
 # setup

@@ -2,10 +2,7 @@
 source flow/setup.tcl
 
 # global route
-# The tree stage's price of area is stored in the database. Routing starts
-# from a small miss and goes back to the usual price, since the higher one only
-# rebuilt logic there, for 3% more area.
-set_opt_config -area_per_period $route_area_per_period
+run_hook before_global_route
 foreach {layer adjustment} $route_adjustments { set_global_routing_layer_adjustment $layer $adjustment }
 global_route -congestion_report_file $stage_dir/congestion.txt
 estimate_parasitics -global_routing
@@ -30,7 +27,7 @@ write_def $stage_dir/$block.def
 write_verilog -remove_cells [concat [list $tap_cell] $fill_cells] $stage_dir/$block.v
 
 # timing on extracted wires
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+extract_for_timing $platform_dir/rcx_patterns.rules
 source flow/report.tcl
 report_stage route
 set summary [open $stage_dir/summary.txt a]

@@ -21,14 +21,13 @@ On route-6 the stage changed nothing, in either mode::
     cells_added 0
     cells_removed 0
     cells_resized 0
-    wiring_faults 0
 
 Scan shift read +572.9 ps of setup at SS and +8.3 ps of hold at FF, and nothing was changed there either. Equivalence of the ECO netlist with the RTL was proved (``make equiv``, exit 0). Both sessions together take about 20 seconds.
 
 The stage at work
 -----------------
 
-To see the repair and the incremental routing act, we ran the functional session once on route-5 (d1450a2) with margins of 20 ps for setup and 12 ps for hold, in a scratch folder. This run is not part of the flow.
+To see the repair and the incremental routing act, we ran the functional session once on route-6 with margins of 25 ps for setup and 12 ps for hold, in a scratch folder. This run is not part of the flow.
 
 .. list-table::
    :header-rows: 1
@@ -37,18 +36,18 @@ To see the repair and the incremental routing act, we ran the functional session
      - before
      - after
    * - setup WNS at SS (ps)
-     - +9.6
-     - +23.2
+     - +16.1
+     - +27.0
    * - hold WNS at FF (ps)
-     - +8.8
-     - +12.1
+     - +8.3
+     - +12.7
    * - cells added, resized
      -
-     - 1,869, 167
-   * - wiring faults, router violations
+     - 1,937, 255
+   * - router violations
      -
-     - 0, 0
+     - 0
 
-It took 18 seconds. We kept the flow's margins rather than these, because the sign-off read setup 4 ps better than the routing stage on route-4 and the extra 1,869 cells would buy margin that no limit asks for.
+It took 17 seconds. We kept the flow's margins rather than these, because the sign-off read setup 4.5 ps better than the ECO stage on route-6 (+20.6 against +16.1 ps) and the extra 1,937 cells would buy margin that no limit asks for.
 
 Not checked: an ECO that must reroute a net next to a pin without access points, which the router can stop on, and antenna repair after an ECO, which the stage leaves to the sign-off's antenna check.

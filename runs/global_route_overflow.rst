@@ -6,11 +6,7 @@ Routes 1 to 4 left 42 to 78 gcell edges over the adjusted capacity before detail
 Where the edges lay
 -------------------
 
-On route-4 the router reported, after the repair's second global route::
-
-    65 gcell edges exceed the adjusted capacity by 66 tracks; all have free tracks.
-
-All 63 edges in the congestion report were horizontal, each over by one or two tracks. They lay in two bands: 38 over the lane array (y 20 to 40 um, mostly in columns at x 92, 108 to 113 and 146 um) and 25 over the window band (y 70 to 82 um). Both bands lie under the broadcast spine, whose 990 tap bits and 528 current-block bits run east across the lanes, so every vertical cut there carries about 1,056 wires (see the unit picture, doc/layout_units.png). Horizontal demand is therefore highest exactly there. In those edges the usage stood 1 to 2 tracks over the adjusted capacity and often under the raw one (capacity 20, usage 17 is one of them). The overflow was real demand against the reserved capacity, not against the tracks.
+On route-4 the router reported 65 gcell edges over the adjusted capacity by 66 tracks after the repair's second global route, each with free tracks left. All 63 edges in the congestion report were horizontal, each over by one or two tracks. They lay in two bands: 38 over the lane array (y 20 to 40 um, mostly in columns at x 92, 108 to 113 and 146 um) and 25 over the window band (y 70 to 82 um). Both bands lie under the broadcast spine, whose 990 tap bits and 528 current-block bits run east across the lanes, so every vertical cut there carries about 1,056 wires (see the unit picture, doc/layout_units.png). Horizontal demand is therefore highest exactly there. In those edges the usage stood 1 to 2 tracks over the adjusted capacity and often under the raw one (capacity 20, usage 17 is one of them). The overflow was real demand against the reserved capacity, not against the tracks.
 
 Cause and fix
 -------------

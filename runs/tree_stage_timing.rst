@@ -20,8 +20,8 @@ Fix
 ---
 
 - A placement region at the east edge holds the queue's 276 registers (``place_regions`` in the settings, ``flow/regions.tcl``). Its other side is the line-buffer controller, reached only from registers, so the queue can move to the port that is tight. The first box (170 to 222.8 um by 0.54 to 50 um, cts-5) stood nearly empty, because the placer keeps every other cell out of a region. The box of cts-6 (178 to 222.8 um by 44 to 56 um) holds the queue at about 40%.
-- The tree stage's repair pays up to 30% of area for 1% of period and goes on closing the ends within reach when the worst end stays (``set_opt_config -close_reachable 1 -area_per_period 30``). Its own report said that room was not short, with about 7,800 um2 free, half the cells' area.
-- The price is stored in the database. The routing stage sets it back to 1.2, because at 30 it rebuilt logic for 3% more area from a miss of 11 ps.
+- The tree stage's repair pays up to 30% of area for 1% of period and goes on closing the ends within reach when the worst end stays. Its report showed about 7,800 um2 free, half the cells' area, so room was not short. The router takes these as settings of its own, so they stand in the tools folder as a hook before the tree stage's repair (tools/README.rst).
+- The price is stored in the database. The routing stage sets it back to the default of 1.2%, in a hook before global routing, because at 30% it rebuilt logic for 3% more area from a miss of 11 ps.
 
 Runs
 ----
