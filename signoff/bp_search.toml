@@ -100,3 +100,45 @@ built = "build/bp_search/views/bp_search.lef"
 [[rebuilt]]
 committed = "views/bp_search_*.lib"
 built = "build/bp_search/views/bp_search_*.lib"
+
+# Bad inputs for the project's own checks, planted in the copy's final layout
+# or netlist by tests/faults/damage.py; each check must fail on its own.
+[[fault]]
+name = "scan_chain_cut"
+build = "python3 tests/faults/damage.py scan"
+command = "make scan-flush"
+says = "scan_flush: FAIL"
+needs = ["build/bp_search/eco/bp_search.v"]
+release = true
+
+[[fault]]
+name = "sram_clock_on_port"
+build = "python3 tests/faults/damage.py clock"
+command = "make clock-tree"
+says = "clock_tree: FAIL"
+needs = ["build/bp_search/eco/bp_search.def"]
+release = true
+
+[[fault]]
+name = "logic_all_slvt"
+build = "python3 tests/faults/damage.py vt"
+command = "make vt-share"
+says = "vt_share: FAIL"
+needs = ["build/bp_search/eco/bp_search.def"]
+release = true
+
+[[fault]]
+name = "decision_pin_moved_west"
+build = "python3 tests/faults/damage.py floorplan"
+command = "make floorplan-final"
+says = "floorplan_final: FAIL"
+needs = ["build/bp_search/eco/bp_search.def"]
+release = true
+
+[[fault]]
+name = "pix_ready_unknown"
+build = "python3 tests/faults/damage.py reset"
+command = "make reset-x"
+says = "reset_x: FAIL"
+needs = ["build/bp_search/eco/bp_search.v"]
+release = true
