@@ -1,68 +1,246 @@
 Integration notes
 =================
 
-bp_search is a flat hard macro with one core clock, one fabric clock and a scan port. The chip carries two instances, one for each DSI pipe, and they share nothing: each has its own clocks, resets, AHB select and power pins. This page lists what the chip has to provide around the macro. The ports and registers are specified in doc/interface.rst.
+bp_search is a flat ASAP7 hard macro, 223.344 x 139.59 um, with a core clock, a fabric clock, an AHB-Lite register file and sixteen scan chains. It takes the current pixels of one DSI pipe, reads the reconstructed block row above from its own line buffer of sixteen SRAMs, and returns two decision beats a block. This page gives what the chip has to provide around the macro and what the hand-off views contain. The ports and registers are specified in doc/interface.rst.
+
+The tables taken from the views are written by ``make view-figures`` (scripts/view_figures.py) into doc/view_figures.rst and included here. They come from the views of the route-6 layout. Figures that rest on the SRAM's typical-only view are marked as estimates.
+
+Two instances
+-------------
+
+The chip carries two instances of bp_search, one for each DSI pipe. Both are the same macro with the same views. They share no logic and no state. Each instance searches its own pipe's blocks against its own line buffer and holds its own configuration, and what the two share is only what the chip drives into both of them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 58
+
+   * - ports
+     - between the instances
+     - rule
+   * - ``pix_*``, ``rec_*``, ``dec_*``
+     - never shared
+     - Each instance has its own pixel source (color converter), reconstruction neighbour and decision sink on its own pipe.
+   * - ``clk_core``
+     - one chip clock for both
+     - Each instance's pin is balanced on its own budget reference (table of clock arrival below). The two references are equal, since the instances are the same layout.
+   * - ``hclk``, ``ahb_*``
+     - one fabric clock and one AHB-Lite bus
+     - Each instance is a slave with its own ``ahb_hsel`` from the fabric's decoder. The address phase, ``ahb_hwdata`` and ``ahb_hready`` can go to both, and the fabric multiplexes ``ahb_hrdata``, ``ahb_hresp`` and ``ahb_hreadyout`` back. The macro decodes ``ahb_haddr[11:0]`` only, so each instance takes a 4 KB window.
+   * - ``rst_core_n``
+     - one for both, or one for each pipe
+     - It must also reset that pipe's pixel source and reconstruction neighbour, so a shared core reset restarts both pipes.
+   * - ``hresetn``
+     - the fabric reset, may be shared
+     - It resets the register file and the fabric side of the configuration crossing, and each core keeps running on its last configuration.
+   * - ``scan_en``
+     - one test enable for both
+     - Held low in functional mode.
+   * - ``scan_in[15:0]``, ``scan_out[15:0]``
+     - 16 chains for each instance
+     - Chain 0 holds the ``hclk`` flip-flops and chains 1 to 15 the ``clk_core`` ones. A chain may be joined only to a chain of the same clock, because the shift constraints do not take the tester's two clocks to be in phase.
+   * - ``VDD``, ``VSS``
+     - one chip grid
+     - Each instance has its own M9 straps, and the chip grid connects to both (section Power).
 
 Clocks
 ------
 
-``clk_core`` runs at 1.35 GHz (740.7 ps) and ``hclk`` at 400 MHz (2.5 ns). They are asynchronous to each other, and every path between them inside the macro goes through the configuration crossing or a synchronizer. In shift mode both are driven from the tester at 10 ns.
+``clk_core`` runs at up to 1.35 GHz (740.7 ps) and ``hclk`` at up to 400 MHz (2.5 ns). They are asynchronous to each other, and every path between them inside the macro goes through the configuration crossing or a synchronizer. In scan shift both are driven from the tester at 10 ns.
 
-The macro's clock tree is built to an insertion delay of at most 380 ps on ``clk_core`` with at most 60 ps of skew, measured from the ``clk_core`` pin to every flip-flop and SRAM clock pin. The neighbouring mode-decision and reconstruction blocks are balanced to the same insertion figure, so the pixel, write-back and decision ports can be timed against the mean clock arrival.
+The macro's ``clk_core`` tree is built to an insertion delay of at most 380 ps and a skew of at most 60 ps over every flip-flop and SRAM clock pin, at every corner and mode. The neighbouring mode-decision and reconstruction blocks are built to the same cap. The chip's tree balances each instance on its budget reference, the mean clock arrival over the macro's registers counted from its clock pin, because every port budget counts from it. The budget reference lies midway between the registers' early and late arrivals, and the early and late figures include the constraints' 5% derates.
+
+.. include:: view_figures.rst
+   :start-after: .. start insertion
+   :end-before: .. end insertion
 
 Resets
 ------
 
-The chip's reset controller asserts ``rst_core_n`` and ``hresetn`` asynchronously and releases each synchronously to its own clock. Each clock must run while its reset is low, because every flip-flop resets synchronously. The minimum lengths are 16 ``clk_core`` cycles and 4 ``hclk`` cycles for ``rst_core_n`` (12 ns at the nominal clocks), and 4 ``hclk`` cycles for ``hresetn``. At power-up ``hresetn`` must also last until 4 ``hclk`` cycles after the core reset has acted, 3 ``clk_core`` cycles after ``rst_core_n`` falls.
+Every flip-flop is a scan flip-flop without an asynchronous reset, so both resets act synchronously and each clock must run while its reset is low. The chip's reset controller asserts ``rst_core_n`` and ``hresetn`` asynchronously and releases each one synchronously to its own clock. A power-up goes as follows:
 
-``rst_core_n`` must also reset the pixel source (the color converter) and the reconstruction neighbour. After a core reset the macro expects the first pixel of a frame, and it drops write-back beats until decisions have left again. A source that carries on in mid-frame shifts every later block with no error reported.
+#. Start ``clk_core`` and ``hclk``.
+#. Assert ``rst_core_n`` and ``hresetn``, in either order. The pipe's pixel source and reconstruction neighbour are reset with ``rst_core_n``.
+#. Hold ``rst_core_n`` low for at least 16 ``clk_core`` cycles and at least 4 ``hclk`` cycles (12 ns at the nominal clocks). Hold ``hresetn`` low for at least 4 ``hclk`` cycles, and at power-up until 4 ``hclk`` cycles after the core reset has acted, which is 3 ``clk_core`` cycles after ``rst_core_n`` falls.
+#. Release both, in either order.
+#. Write FRAME, QP and LAMBDA0 to LAMBDA3, then set CTRL.ENABLE. The first AHB transfer after ``hresetn`` rises is served. The pixel source then starts with the first pixel of a frame, which the macro takes once ``pix_ready`` is high.
 
-A fabric reset alone leaves the core running on its last configuration. A core reset alone is followed by the newest configuration without any register write.
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - reset
+     - while low
+     - after release
+   * - ``rst_core_n``
+     - ``pix_ready`` and ``dec_valid`` are low (gated from the pin) and write-back beats are dropped.
+     - The core fetches the newest configuration from the register file without any register write, and expects the first pixel of a frame. Write-back beats are dropped until decisions have left again.
+   * - ``hresetn``
+     - The AHB port takes no transfer and ``ahb_hreadyout`` is high.
+     - The register file holds its reset values. The core keeps running on its last configuration until the next register write.
+
+Either reset may also be asserted alone, at any time, with the same minimum length.
 
 Port timing
 -----------
 
-Each budget is the external delay allowed at the macro pin, counted from the mean clock arrival at the macro's registers, with a BUFx2 driver and 4 fF of load.
+Each budget is the external delay allowed at the macro pin, counted from the budget reference of the pin's clock, with a BUFx2 driver and 4 fF of load. Every minimum budget is 0.
 
 .. list-table::
    :header-rows: 1
 
    * - interface
      - ports
-     - edge
      - budget
    * - pixel input
      - ``pix_valid``, ``pix_data``, ``pix_ready``
-     - west
      - 300 ps, inputs and output
    * - write-back
      - ``rec_valid``, ``rec_data``
-     - west
      - 370 ps
    * - decision output
      - ``dec_valid``, ``dec_data``, ``dec_ready``
-     - east
      - 335 ps, outputs and input
-   * - AHB-Lite
-     - ``ahb_*``
-     - south
+   * - AHB-Lite, ``hresetn``
+     - ``ahb_*``, ``hresetn``
      - 1.25 ns each direction, on ``hclk``
-   * - scan, clocks, resets
-     - ``scan_*``, ``clk_core``, ``hclk``, ``rst_core_n``, ``hresetn``
-     - south, ``clk_core`` at the middle
-     - shift mode only for scan
+   * - scan in functional mode
+     - ``scan_in``, ``scan_out``
+     - 300 ps on ``clk_core`` for chains 1 to 15, 1.25 ns on ``hclk`` for chain 0
+   * - scan in shift mode
+     - every port
+     - 4 ns
+   * - core reset
+     - ``rst_core_n``
+     - no budget. The macro holds every path from the pin to one core period.
+
+The timing models count every time from the edge at the macro's clock pin. An input's setup is therefore its internal path less the insertion to its register, and an input budget B holds at a corner when the model's setup, plus the driver's delay, the budget reference and the 22 ps setup uncertainty, is at most the period less B. Outputs and hold follow in the same way, and the tables give that margin beside each figure. In a one-off comparison on the route-6 views, which no make target repeats, we checked the margins port by port against flat timing of the hand-off SDCs. No flat margin was smaller than the table's (beyond 0.1 ps of rounding), and the flat input margins were up to 27 ps larger at SS, because a setup margin here charges the driver's delay into the whole pin capacitance and a hold margin none.
+
+.. include:: view_figures.rst
+   :start-after: .. start timing
+   :end-before: .. end timing
+
+``rst_core_n`` has a setup against ``clk_core`` in the models, which its synchronous release must meet, and no hold, since the pin is asserted asynchronously. Its combinational arcs are the reset gates of ``pix_ready`` and ``dec_valid``.
 
 Write-back rule
 ---------------
 
-The reconstruction neighbour sends the reconstructed pixels of every decided block, 16 beats in pixel order, blocks in decision order. For full throughput and the latency bound, each block's last beat must arrive within ``16 * LINE_BLOCKS - 170`` cycles of that block's second decision beat, 86 cycles at 16 blocks a row. A later write-back is still exact but slows the engine.
+The reconstruction neighbour sends the reconstructed pixels of every decided block, 16 beats a block in the pixel input's order, blocks in the order of their decisions, at up to one beat a cycle with any gaps. The write-back has no ready. For full throughput and the latency bound, the last beat of each block must arrive within ``16 * LINE_BLOCKS - 170`` cycles of that block's second decision beat, which is 86 cycles at 16 blocks a row. A later write-back is never lost: the search waits at a block boundary and every decision stays exact.
+
+A beat is dropped, and STATUS.WB_DROP set, when no decided block waits for it: after a core reset, before the block's second decision beat has left, or in the same cycle as that beat's transfer (a beat in the next cycle is taken). The macro holds the positions of 256 decided blocks, so a neighbour that stops writing back stalls the pixel input after 256 blocks.
+
+Pins
+----
+
+Every signal pin lies on the die edge, pixel and write-back pins on the west, decision pins on the east, and the AHB, scan, clock and reset pins on the south, with ``clk_core`` at the middle of the south edge. Signals route on M1 to M7 inside the macro. The table is read from the abstract.
+
+.. include:: view_figures.rst
+   :start-after: .. start pins
+   :end-before: .. end pins
 
 Power
 -----
 
-The supply pins are the M9 straps of VDD and VSS. Signals use M1 to M7, and M8 and M9 carry only the power mesh. The static IR drop inside the macro is held to 3% of each rail, with each SRAM counted at 2 mW (an estimate, since the SRAM has a typical view only). The chip's grid down to the M9 straps adds its own drop, so the chip budget must leave the macro its share.
+The macro's grid has rails on M1 and M2 and straps from M5 to M9, and M8 and M9 carry only power. The SRAMs' own M4 supply stripes are strapped on M5 every 2.16 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - width (um)
+     - pitch (um)
+   * - M1, M2
+     - rails
+     - 0.018
+     - every row
+   * - M5
+     - vertical
+     - 0.12
+     - 5.4
+   * - M6
+     - horizontal
+     - 0.288
+     - 5.4
+   * - M7
+     - vertical
+     - 0.544
+     - 10.8
+   * - M8
+     - horizontal
+     - 1.6
+     - 10.8
+   * - M9
+     - vertical
+     - 1.6
+     - 21.6
+
+The supply pins are the M9 straps, in VSS and VDD pairs every 21.6 um. The abstract obstructs every layer up to M9 over the whole outline, so no chip wire or strap on M9 or below may cross the macro. The chip grid connects from above, with V9 vias from its straps on the Pad layer (the only layer above M9) down to the macro's M9 straps along their whole length.
+
+.. include:: view_figures.rst
+   :start-after: .. start supplies
+   :end-before: .. end supplies
+
+The macro's static IR drop is held to 3% of each rail at TT, with each SRAM counted at 2 mW. The route-6 sign-off measured 7.16 mV on VSS (1.02% of 0.7 V) and 6.79 mV on VDD from the M9 straps to the cells, an estimate because the SRAM has a typical view only. The chip grid's drop down to the M9 straps adds to it, so the chip budget must leave the macro its 3%. The same run gave 145.9 mW in functional mode at TT over the sustained workload, 92.4 mW of it in the SRAMs (estimate).
 
 Hand-off views
 --------------
 
-``make views`` builds the hand-off set from the routed database: the merged GDS (``build/bp_search/gds``), and for each of the SS, TT and FF corners a folder ``build/bp_search/views_CORNER`` with the Liberty timing view, the LEF abstract, the SPEF and the SDC. The routed netlist is ``build/bp_search/route/bp_search.v``. Each corner's views are written in a session of their own, from the functional constraints without the port driver, so that a timing model does not count the driver into every arc and the fast view keeps its own clock-to-output delays. Figures that rest on the SRAM's typical-only view are estimates.
+``make views`` builds the hand-off folder ``build/bp_search/views`` from the final database, which is the routed layout after the post-route ECO stage. The timing models and the SPEF come from one router session for each corner (flow/views.tcl), which reads the functional constraints without the ``set_driving_cell`` line, extracts the routed wires and reads them back. Without the driver line a model does not count the driver into every arc, and with one corner a session the fast model keeps its own clock-to-output delays.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 40 32
+
+   * - file
+     - contents
+     - written by
+   * - ``bp_search.gds``
+     - layout, merged from the final DEF and the cells' layouts. The SRAM cells are empty.
+     - ``make gds``, KLayout's DEF to GDS merge
+   * - ``bp_search.lef``
+     - abstract, with pins and obstructions
+     - the router's ``write_abstract_lef -bloat_occupied_layers`` in the SS session
+   * - ``bp_search_ss.lib``, ``bp_search_tt.lib``, ``bp_search_ff.lib``
+     - timing models of the ports
+     - the router's ``write_timing_model``, one session for each corner
+   * - ``bp_search.v``
+     - netlist of the final layout
+     - the ECO stage's functional session
+   * - ``bp_search.spef``
+     - parasitics of the final layout, for every corner
+     - the router's ``extract_parasitics`` in the SS session
+   * - ``bp_search_func_ss.sdc`` and the other five of mode and corner
+     - the block's constraints with every port budget resolved to a number against the clock port: input delay is budget plus budget reference, output delay is budget less budget reference
+     - scripts/handoff_sdc.py
+   * - ``check/func_ss.txt`` and the other five
+     - worst setup and hold slack of each hand-off SDC
+     - scripts/handoff_check.tcl in a plain OpenSTA ``sta`` session with the corner's cell libraries, the netlist and the SPEF
+
+One SPEF serves every corner because ASAP7 has one extraction rule set, so the corners differ only in their cell libraries. ``make views`` compares each net's total capacitance in the three sessions' extractions and fails if they differ. The committed copies of the abstract and the timing models in views/ are compared with the built ones at every sign-off run.
+
+.. include:: view_figures.rst
+   :start-after: .. start corners
+   :end-before: .. end corners
+
+Each hand-off SDC reads without an error or warning beside the cell libraries' own, and gives these slacks. The hand-off SDCs keep the BUFx2 driver on every data input but not on the clock pins, since the clock arrivals count from the pins, so their input slacks differ from the margins of section Port timing by the driver's delay.
+
+.. include:: view_figures.rst
+   :start-after: .. start checks
+   :end-before: .. end checks
+
+What the views leave out
+------------------------
+
+- The SRAM has a typical Liberty view only, which every corner uses with a 10% derate in the constraints. No port path passes through an SRAM, so the port figures do not rest on it, but every path through the SRAMs inside the macro, the ``clk_core`` arrivals that count the SRAM clock pins, the power and the IR drop do, and they are estimates.
+- The models leave out the clock uncertainty (22 ps setup, 8 ps hold), which the chip's constraints must add. Their clock-to-output delays are nominal, and the chip's cell derates apply to them as to any cell. The setup and hold figures already contain the macro's 5% derates.
+- The models are built from the functional constraints. Scan shift is timed with the shift-mode SDC and the netlist, and ``scan_en`` has no timing in the models, since it is held constant in both modes.
+- The router leaves out of the models the exceptions with ``-to``. In the functional constraints those are the bounds between the two clocks inside the macro, and no port arc crosses between the clocks, so the port figures do not change.
+- There is no noise or crosstalk analysis. The SPEF holds coupling capacitance, but no view gives crosstalk delay or noise margins.
+- .. include:: view_figures.rst
+     :start-after: .. start power
+     :end-before: .. end power
+
+  The power and IR figures of section Power come from the sign-off run.
+- The LEF is an abstract. It carries the pins and obstructions on every metal layer and the threshold implant layers over the whole outline, and no antenna data.
+- The GDS holds no SRAM layout, because the kit's SRAMs are abstracts, and no metal fill.
+- LVS traced the GDS's metal and vias to the cells' pins with the SRAMs as black boxes, since the kit has no LVS deck. The DRC deck is the flow's own, the only one for the kit. In the route-6 sign-off it ran on 65 of the die's 322 windows, and 54,555 markers in 13 rules that stock blocks also break were not judged.

@@ -92,3 +92,21 @@ views-check: $(HANDOFF_CHECKS)
 views-commit: $(HANDOFF_DIR)/bp_search.lef $(HANDOFF_LIBS)
 	@mkdir -p views
 	cp $(HANDOFF_DIR)/bp_search.lef $(HANDOFF_LIBS) views/
+
+# figures of the hand-off views for the integration notes
+VIEW_FIGURES_RUN ?= route-6 layout
+VIEW_DRIVER_LIB = $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_$1_nldm_220122.lib.gz
+
+.PHONY: view-figures
+view-figures: doc/view_figures.rst
+
+# clock_arrival.txt is written beside each corner's bp_search.lib, so the rule waits on that
+doc/view_figures.rst: $(HANDOFF_LIBS) $(HANDOFF_DIR)/bp_search.lef $(HANDOFF_DIR)/bp_search.v $(HANDOFF_CHECKS) \
+		$(foreach corner,$(CORNERS),$(BLOCK_DIR)/views_$(corner)/bp_search.lib) $(FUNC_SDC) scripts/view_figures.py
+	python3 scripts/view_figures.py \
+		--lib $(foreach corner,$(CORNERS),$(call upper,$(corner))=$(HANDOFF_DIR)/bp_search_$(corner).lib) \
+		--arrivals $(foreach corner,$(CORNERS),$(call upper,$(corner))=$(BLOCK_DIR)/views_$(corner)/clock_arrival.txt) \
+		--driver $(foreach corner,$(CORNERS),$(call upper,$(corner))=$(call VIEW_DRIVER_LIB,$(call upper,$(corner)))) \
+		--checks $(HANDOFF_CHECKS) --sdc $(FUNC_SDC) --lef $(HANDOFF_DIR)/bp_search.lef \
+		--netlist $(HANDOFF_DIR)/bp_search.v --cells $(call view_libs,SS) \
+		--run "$(VIEW_FIGURES_RUN)" --target view-figures -o $@
