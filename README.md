@@ -6,11 +6,11 @@ bp_search is the block-prediction vector search engine of a VDC-M display encode
 
 The routed block (route-6), signal wires in colour and the power grid hidden. doc/plan.rst (section Floorplan and clocking) shows the same layout with its cells coloured by unit and says where each unit lies.
 
-Status: **signed off**. The full sign-off run of route-6 gave SIGNOFF PASS (30 passed), and every own check passed on the same layout.
+Status: **signed off, release 1.0** (commit e3c7940). On a clean checkout of that commit, `make signoff` gave SIGNOFF PASS (31 passed, record matched) with every own check passing, and `signoff run --release` gave SIGNOFF PASS with all seven planted faults caught (runs/release_1_0.rst). Nothing is open in signoff/pending.
 
 ## Targets and results
 
-Figures are from the full sign-off run of route-6 (runs/signoff.csv, recorded at commit 18c9bb4; layout built from the frozen RTL d0c011b and the flow of commit 0e59019, which later commits rebuild bit for bit) and the project's own checks on the same layout, unless another run is named. Figures that rest on the SRAM's typical-only view are estimates.
+Figures are from the full sign-off run of route-6 (runs/signoff.csv, recorded at commit 18c9bb4 and matched by the release run at e3c7940; layout built from the frozen RTL d0c011b and the flow of commit 0e59019, which later commits rebuild bit for bit) and the project's own checks on the same layout, unless another run is named. Figures that rest on the SRAM's typical-only view are estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
