@@ -143,7 +143,7 @@ Below the SRAMs lie the window band (window slice s under SRAM pair s), then the
 
 Power grid. M1 and M2 carry the rails. Straps run on M5 (0.12 um every 5.4 um), M6 (0.288 um every 5.4 um), M7 (0.544 um every 10.8 um), M8 (1.6 um every 10.8 um) and M9 (1.6 um every 21.6 um). M8 and M9 carry only power, and the M9 straps are the block's supply pins. The SRAMs' M4 supply stripes are strapped on M5 every 2.16 um. Via arrays between M6 and M7 and between M8 and M9 use a wider cut pitch (0.078 and 0.114 um), because the default arrays break the via spacing rules. Signals route on M2 to M7, clocks on M4 to M7. The static drop limit is 3% of the rail at TT (21 mV at 0.7 V), with each SRAM counted at 2 mW, an estimate because the SRAM has a typical view only.
 
-Clock tree. The ``clk_core`` tree rises from the middle of the south edge and is built over the flip-flops and clock gates with SLVT buffers, clock wires estimated on M5 and the skew bounded in the builder. The SRAM clock pins are taken off the net while the tree is built, and each is then driven by a buffer of its own from the input net of the nearest leaf buffer, placed just below the SRAM. So the SRAMs are clocked with the registers around them rather than from a macro tree, and each leaf keeps the load it was built for. The caps are 380 ps of insertion and 60 ps of skew over every flip-flop and SRAM clock pin, at every corner and mode. Flip-flops are never SLVT (they are about a fifth of the cells), and SLVT goes only to clock buffers and to setup repair that the tree needs, with the share held at 25% of cells.
+Clock tree. The ``clk_core`` tree rises from the middle of the south edge and is built over the flip-flops and clock gates with SLVT buffers, clock wires estimated on M5 and the skew bounded in the builder. The SRAM clock pins are taken off the net while the tree is built, and each is then driven by a buffer of its own, placed just below the SRAM, from the tree net within 40 um whose arrival plus the buffer's delay lands nearest the flip-flops' mean arrival (runs/clock_sram_balance.rst). So the SRAMs are clocked with the registers around them rather than from a macro tree, and each leaf keeps the load it was built for. The caps are 380 ps of insertion and 60 ps of skew over every flip-flop and SRAM clock pin, at every corner and mode. Flip-flops are never SLVT (they are about a fifth of the cells), and SLVT goes only to clock buffers and to setup repair that the tree needs, with the share held at 25% of cells.
 
 Scan. Every flip-flop is swapped for its scan twin after the floorplan and stitched by location into 16 chains after a first global placement. Chain 0 holds the 394 ``hclk`` flip-flops and chains 1 to 15 about 1,134 ``clk_core`` flip-flops each, so no chain mixes clocks. No chain ends on a synchronizer's first stage. ``scan_en`` gets a buffer tree and is the test enable of every clock gate. ASAP7's scan flip-flop has only an inverted output, so a chain may invert.
 
@@ -236,8 +236,8 @@ Sizes and margins
    * - clock period and setup budget
      - 740.7 ps, less 22 ps uncertainty and 5% derate
      - about 680 ps of path a stage at SS
-   * - running-best loop at placement
-     - +94.5 ps slack
+   * - running-best loop, route-6 after the ECO stage
+     - +101.6 ps slack
      - one cycle, never split
    * - decision latency at LANES = 8
      - 28 cycles (testbench, sustained run)
@@ -255,7 +255,7 @@ Sizes and margins
 RTL freeze
 ----------
 
-The RTL is frozen at commit d0c011b, after the first full pass through scan, clock tree, routing, GDS and sign-off. The outline is fixed with it: die 223.344 x 139.59 um (31,176.6 um2), core 222.264 x 138.51 um (30,785.8 um2), aspect 1.600, and 63.00% starting utilization of the core counting standard cells and SRAMs. A later RTL change needs a reason from a report, a review finding or a failing test.
+The RTL is frozen at commit d0c011b, after the first full pass through scan, clock tree, routing, GDS and sign-off. The outline is fixed with it: die 223.344 x 139.59 um (31,176.6 um2), core 222.264 x 138.51 um (30,785.8 um2), aspect 1.600, and 63.00% starting utilization of the core counting standard cells and SRAMs. The locked limits hold the outline as a goal on the die area, 31,170 to 31,180 um2. A later RTL change needs a reason from a report, a review finding or a failing test.
 
 Internal interfaces
 -------------------
