@@ -63,6 +63,11 @@ Each fault is planted in a copy of the project and its build, and must turn a pa
 
 Each own-check command also passed on the clean copy first, as the faults check requires.
 
+Closing check
+-------------
+
+After the release, commits a297d2b, fb0b261 and 60bdc72 added the run records, the README's release line and plan wording, and nothing that the flow reads. On a clean checkout of 60bdc72, ``make signoff`` again gave SIGNOFF PASS (31 passed, record 20 of 20) with every own check passing, in 23.7 minutes, and the final DEF had the same hash as the release build's.
+
 Closed and open
 ---------------
 

@@ -35,3 +35,4 @@ route-6,0e59019,routing,16.1,0.0,8.3,0,0,98808,15386.0
 eco-6,0e59019,ECO,16.1,0.0,8.3,0,0,98808,15386.0
 signoff-route6,0e59019,sign-off (recorded at 18c9bb4),20.6,0.0,7.9,0,0,98808,15386.0
 release-1.0,e3c7940,sign-off --release (clean checkout),20.6,0.0,7.9,0,0,98808,15386.0
+signoff-closing,60bdc72,make signoff (clean checkout),20.6,0.0,7.9,0,0,98808,15386.0

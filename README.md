@@ -6,7 +6,7 @@ bp_search is the block-prediction vector search engine of a VDC-M display encode
 
 The routed block (route-6), signal wires in colour and the power grid hidden. doc/plan.rst (section Floorplan and clocking) shows the same layout with its cells coloured by unit and says where each unit lies.
 
-Status: **signed off, release 1.0** (commit e3c7940). On a clean checkout of that commit, `make signoff` gave SIGNOFF PASS (31 passed, record matched) with every own check passing, and `signoff run --release` gave SIGNOFF PASS with all seven planted faults caught (runs/release_1_0.rst). Nothing is open in signoff/pending.
+Status: **signed off, release 1.0** (commit e3c7940). On a clean checkout of that commit, `make signoff` gave SIGNOFF PASS (31 passed, record matched) with every own check passing, and `signoff run --release` gave SIGNOFF PASS with all seven planted faults caught (runs/release_1_0.rst). `make signoff` on a clean checkout of 60bdc72, the last commit before this record, passed the same way with the same layout. Nothing is open in signoff/pending.
 
 ## Targets and results
 
