@@ -148,3 +148,49 @@ Second review
      - ENABLE cleared and set again in consecutive transfers merges in the crossing, so the core never sees the clear and the frame does not restart.
      - Once ENABLE has been written 0, the outgoing image keeps it at 0 until one transfer has carried it to the core.
      - ``restart`` (ENABLE cleared and set in consecutive AHB transfers)
+
+Release 1.1 review
+------------------
+
+Before the RTL change of release 1.1 (byte and halfword AHB transfers, doc/change_1_1.rst) was written, the requirements, the interface specification and the change plan were read by a reviewer with no part in the change, who worked AHB sequences through them. Checked and found to hold: the crossing loads the whole image at one edge, so no sub-word write can split it, and a write in the load cycle keeps the dirty flag; a sub-word clear and set of ENABLE in either order reaches the core as two transfers; a write to CTRL that misses lane 0 starts no hold; a transfer in the second ERROR cycle is taken; the lane mask without reset is read only behind the reset data-phase flag; the count of changed flip-flops (158) and chain 0's clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 36 24
+
+   * - id
+     - failing case
+     - fix
+     - covered by
+   * - E1
+     - LINE_BLOCKS changed from 256 to 255 by two byte writes while ENABLE is set: a frame can start between them with LINE_BLOCKS 0, taken as 16 (FRAME_ROWS likewise across lanes 2 and 3). The text left the outcome open.
+     - The interface specification says a frame takes the image held at its start, half-written fields included, and asks for one halfword or word write (or ENABLE clear) for these two fields.
+     - ``cfg_lanes`` (two byte writes to LINE_BLOCKS)
+   * - E2
+     - Proving the ECO netlist only against the resynthesized netlist from which its cones were copied would let a fault of that synthesis through.
+     - The ECO netlist is proved against the resynthesized netlist and against the patched RTL.
+     - sign-off ``equiv`` and ``rtl`` on the ECO configuration; ``make equiv-eco1``
+   * - E3
+     - The release 1.0 repair stage removes every filler and repairs without limits, so it may resize or shift release 1.0 cells and break the frozen placement.
+     - The ECO's repair holds every release 1.0 cell in place and size; only new cells and buffers move, and fillers give way only where new cells land.
+     - sign-off ``frozen`` (placement, cells_moved 0) on the ECO configuration
+   * - E4
+     - The plan named no clock leaf for the new flip-flops; extra sinks on an arbitrary leaf change its latency and risk hold on the address-phase paths.
+     - The lane mask flip-flops hang on the leaf that clocks ``phase_index``; the clock check and hold at FF in both modes are rerun on the ECO layout.
+     - own clock-tree check and sign-off timing on the ECO layout
+   * - E5
+     - A bench that drives bit 0 high on unwritten lanes would not see an ENABLE clear by a write that misses lane 0.
+     - The new runs drive the complement of the register value, or random data, on every unwritten lane.
+     - ``lanes``, ``enable_lanes``
+   * - E6
+     - BLOCKS read in two byte transfers can be torn (0x00FF, then 0x0100 gives 0x01FF).
+     - The specification asks for BLOCKS to be read in one halfword or word transfer.
+     - specification only
+   * - E7
+     - The plan promised more than 1 ns of setup on hclk paths, which AHB input paths with a 1.25 ns budget cannot have.
+     - The estimate separates register-to-register paths from port paths, which keep release 1.0's port slack less the lane decode.
+     - sign-off timing on the ECO configuration
+   * - E8
+     - The ENABLE clear rule stood in two sections of the specification.
+     - It stands once, under Transfer sizes and byte lanes; the crossing section refers to it.
+     - specification only

@@ -173,7 +173,7 @@ AHB-Lite slave
      - write
    * - ``ahb_hsize[2:0]``
      - in
-     - transfer size; only 3'b010 (word) is supported
+     - transfer size: 3'b000 byte, 3'b001 halfword, 3'b010 word
    * - ``ahb_hwdata[31:0]``
      - in
      - write data, in the data phase
@@ -190,9 +190,59 @@ AHB-Lite slave
      - out
      - read data
 
-An address phase is taken when ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` are high at a rising edge of ``hclk``. A word transfer to a mapped address ends with OKAY and no wait state. The slave treats IDLE and BUSY alike, and NONSEQ and SEQ alike, so ``ahb_htrans[0]`` is not used. Every other transfer (unmapped address, a write to a read-only register, ``haddr[1:0]`` not zero, or a size other than word) ends with a two-cycle ERROR response: ``ahb_hresp`` high with ``ahb_hreadyout`` low for one cycle, then both high. Such a write changes nothing. Read data is zero outside a read data phase and after an ERROR.
+An address phase is taken when ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` are high at a rising edge of ``hclk``. The slave treats IDLE and BUSY alike, and NONSEQ and SEQ alike, so ``ahb_htrans[0]`` is not used. A byte, halfword or word transfer to a mapped address, aligned to its size, ends with OKAY and no wait state. Every other transfer ends with a two-cycle ERROR response: ``ahb_hresp`` high with ``ahb_hreadyout`` low for one cycle, then both high. Such a transfer changes nothing. Read data is zero outside a read data phase and after an ERROR.
 
 A write takes effect at the end of its data phase, so a read in the next transfer returns the new value. Every write completes into the register file at once and never waits for ``clk_core``; the configuration reaches the core later (section Configuration crossing). While ``hresetn`` is low the slave takes no transfer and ``ahb_hreadyout`` is high.
+
+Transfer sizes and byte lanes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The byte lanes are little-endian: the byte at ``haddr[1:0]`` = n travels on bits [8n+7:8n] of ``ahb_hwdata`` and ``ahb_hrdata``. The outcome of a taken transfer depends on its size and on ``haddr[1:0]`` as follows; "mapped" means ``haddr[11:6]`` zero and ``haddr[5:2]`` one of the registers below, and a write to STATUS or BLOCKS is an ERROR whatever its size.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``hsize``
+     - ``haddr[1:0]``
+     - lanes written
+     - outcome at a mapped address
+   * - 3'b000 (byte)
+     - 0, 1, 2, 3
+     - lane ``haddr[1:0]`` alone
+     - OKAY
+   * - 3'b001 (halfword)
+     - 0
+     - lanes 0 and 1
+     - OKAY
+   * - 3'b001 (halfword)
+     - 2
+     - lanes 2 and 3
+     - OKAY
+   * - 3'b001 (halfword)
+     - 1, 3
+     - none
+     - ERROR (misaligned)
+   * - 3'b010 (word)
+     - 0
+     - lanes 0 to 3
+     - OKAY
+   * - 3'b010 (word)
+     - 1, 2, 3
+     - none
+     - ERROR (misaligned)
+   * - 3'b011 to 3'b111
+     - any
+     - none
+     - ERROR (larger than the bus)
+
+- A write changes only those bits of a read-write register that lie in the lanes it writes; every other bit keeps its value. A byte write to lane 1 of FRAME changes LINE_BLOCKS[8] alone, a byte write to lane 2 of FRAME changes FRAME_ROWS[7:0] alone, a halfword write to lanes 2 and 3 of FRAME changes FRAME_ROWS alone, and a byte write to lane n of LAMBDAk changes table entry 4k+n alone. Unlisted bits still read 0 and ignore writes, so a write that lies only in lanes without a listed bit (lanes 1 to 3 of CTRL or QP, say) changes no value.
+- A read of any size returns the whole word on all four lanes, and the master takes its lanes. BLOCKS must be read in one halfword or word transfer, because the count can move between two byte reads.
+- A write of any size that ends with OKAY counts as a write: CFG_BUSY rises at the end of its data phase, and the configuration crossing sends the newest image (section Configuration crossing), even when the write changed no value.
+- A write clears ENABLE only if it writes lane 0 of CTRL with bit 0 low, and only such a write starts the hold of ENABLE at 0 described in section Configuration crossing. A write that leaves lane 0 of CTRL out never clears or sets ENABLE.
+- LINE_BLOCKS and FRAME_ROWS each span two lanes. Two byte writes to one field may reach the core as two transfers, and a frame that starts between them runs with the half-written value, limited as the field description says. Change these fields with one halfword or word write, or while ENABLE is clear.
+- An unmapped address, a write to STATUS or BLOCKS, a misaligned halfword or word, and a size above word end with ERROR and change nothing, whatever the lanes. The address phase of the next transfer may come in the second cycle of the ERROR response, as AHB-Lite allows; it is taken and answered as any other.
+
+Release 1.0 took only word transfers at ``haddr[1:0]`` = 0 and answered every byte and halfword transfer with ERROR. Release 1.1 is the same block with the byte and halfword transfers above added; nothing else at the ports changed.
 
 Registers
 ---------
@@ -255,7 +305,7 @@ Configuration crossing
 
 The register file sends its whole configuration image (CTRL, FRAME, QP, LAMBDA) to the core by a four-phase request and acknowledge handshake. The image register on the fabric side is loaded one ``hclk`` cycle before the request rises and is held until the acknowledge has been seen low again; it has no reset. The core takes the image when it sees the request high and its own acknowledge low, including a request that is already high when its reset ends. The fabric side starts a transfer whenever the register file has changed since the last one, and also whenever it sees the core not ready, so a core reset alone is followed by the newest image without any register write. A fabric reset alone clears the register file and the handshake control only: the core keeps running on its last configuration until the next register write sends the new image.
 
-Writes that come faster than the crossing merge, and the core receives only the newest image, with one exception: once ENABLE has been written 0, the outgoing image keeps ENABLE at 0 until one transfer has carried it to the core, and a later 1 goes in the next transfer. So a clear and a set of ENABLE in quick succession always restart the frame.
+Writes that come faster than the crossing merge, and the core receives only the newest image, with one exception: once a write has cleared ENABLE, the outgoing image keeps ENABLE at 0 until one transfer has carried it to the core, and a later 1 goes in the next transfer. So a clear and a set of ENABLE in quick succession always restart the frame.
 
 Line buffer parity
 ------------------
@@ -265,11 +315,12 @@ Each write-back beat is stored with even parity over its 33 bits. While PAR_INJE
 Where requests meet
 -------------------
 
+- Configuration write against a frame start: the core takes LINE_BLOCKS and FRAME_ROWS from the image that it holds when the frame starts, so a field that two byte writes change may start a frame half-written (section Transfer sizes and byte lanes).
 - Configuration write against a block start: a block searched after CFG_BUSY has fallen uses the new QP and lambda. A block whose search starts while CFG_BUSY is high may use either; the two beats of one block always use the same values.
 - Write-back against a window read of the same SRAM: a window read takes all 16 SRAMs in one cycle, and a beat that wants the same SRAM waits in that SRAM's pending-write register. The window always reads the row above, because a word is read for the next row before that row's write-back reaches it.
 - Early write-back: dropped and flagged (above). Late write-back: the search waits at a block boundary and stays exact.
 - Parity error: flagged in the decision and in STATUS; the decision's cost uses the stored pixel as read.
-- AHB access that is unmapped, misaligned, sub-word, or writes a read-only register: ERROR, no effect.
+- AHB access that is unmapped, misaligned for its size, larger than a word, or writes a read-only register: ERROR, no effect. A byte or halfword write in the data phase of which a configuration transfer is under way changes only its lanes and leaves CFG_BUSY high until a later transfer has carried it.
 - Decision back pressure: the block stops taking pixels at a block boundary once the decision buffer has no room for another block's two beats.
 
 Scan
