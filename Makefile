@@ -17,6 +17,8 @@ GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asa
 GDS_CELLS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
 
 include scripts/views.mk
+include scripts/eco1.mk
+include tools/eco1.mk
 
 
 .PHONY: bench-lanes4

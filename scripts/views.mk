@@ -88,10 +88,12 @@ $(foreach corner,$(CORNERS),$(foreach mode,$(MODES),$(eval $(call handoff_check,
 
 views-check: $(HANDOFF_CHECKS)
 
-# renew the committed copies from the last build
+# renew the committed copies from the last build, named for their release
+VIEW_NAME ?= bp_search
 views-commit: $(HANDOFF_DIR)/bp_search.lef $(HANDOFF_LIBS)
 	@mkdir -p views
-	cp $(HANDOFF_DIR)/bp_search.lef $(HANDOFF_LIBS) views/
+	cp $(HANDOFF_DIR)/bp_search.lef views/$(VIEW_NAME).lef
+	@for corner in $(CORNERS); do cp $(HANDOFF_DIR)/bp_search_$$corner.lib views/$(VIEW_NAME)_$$corner.lib; done
 
 # figures of the hand-off views for the integration notes
 VIEW_FIGURES_RUN ?= route-6 layout
