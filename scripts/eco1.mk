@@ -64,12 +64,14 @@ endif
 # GDS, views, equivalence and own checks of the ECO layout, by the same rules
 # as release 1.0's with the build folder of release 1.1
 ECO1_MAKE = $(MAKE) --no-print-directory FLOW_RULES=none BLOCK_DIR=$(ECO1_DIR) PLACE_DIR=$(ECO1_EDIT_DIR) \
-	FLOORPLAN_DIR=$(FLOORPLAN_DIR) CHECK_RTL="$(ECO1_RTL) $(sort $(wildcard tb/models/*.sv))" VIEW_NAME=bp_search_eco1
+	FLOORPLAN_DIR=$(FLOORPLAN_DIR) CHECK_RTL="$(ECO1_RTL) $(sort $(wildcard tb/models/*.sv))" VIEW_DIR=views/release_1_1
 
 eco1-gds: $(ECO1_FINAL_DB)
 	$(ECO1_MAKE) gds
 eco1-views: $(ECO1_FINAL_DB) eco1-gds
 	$(ECO1_MAKE) views
+eco1-views-commit: eco1-views
+	$(ECO1_MAKE) views-commit
 eco1-equiv: $(ECO1_FINAL_DB)
 	$(ECO1_MAKE) equiv
 eco1-own-checks: $(ECO1_FINAL_DB) eco1-sources
@@ -89,9 +91,16 @@ eco1-bench: eco1-sources
 eco1-image: doc/layout_eco1.png
 doc/layout_eco1.png: $(ECO1_DIR)/eco/eco_report.txt $(ECO1_FINAL_DEF) scripts/eco_picture.py
 	@mkdir -p $(ECO1_DIR)/images
-	python3 scripts/eco_picture.py --def $(ECO1_FINAL_DEF) --report $(ECO1_DIR)/eco/eco_report.txt \
+	python3 scripts/eco_picture.py --start $(FINAL_DEF) --final $(ECO1_FINAL_DEF) --report $(ECO1_DIR)/eco/eco_report.txt \
 		--lef $(IMAGE_LEFS) --work $(ECO1_DIR)/images -o $@
 
 # sign-off of release 1.1, and its own checks
 eco1-signoff: eco1-views eco1-sources
 	@status=0; signoff run $(ECO1_CONFIG) || status=1; $(MAKE) --no-print-directory eco1-own-checks || status=1; exit $$status
+
+# the frozen comparison's except list, against the ECO report
+.PHONY: eco1-except eco1-except-check
+eco1-except: $(ECO1_DIR)/eco/eco_report.txt
+	python3 scripts/eco_except.py --report $< --config $(ECO1_CONFIG) --write
+eco1-except-check: $(ECO1_DIR)/eco/eco_report.txt
+	python3 scripts/eco_except.py --report $< --config $(ECO1_CONFIG)

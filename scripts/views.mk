@@ -88,12 +88,11 @@ $(foreach corner,$(CORNERS),$(foreach mode,$(MODES),$(eval $(call handoff_check,
 
 views-check: $(HANDOFF_CHECKS)
 
-# renew the committed copies from the last build, named for their release
-VIEW_NAME ?= bp_search
+# renew the committed copies from the last build, in the folder of their release
+VIEW_DIR ?= views
 views-commit: $(HANDOFF_DIR)/bp_search.lef $(HANDOFF_LIBS)
-	@mkdir -p views
-	cp $(HANDOFF_DIR)/bp_search.lef views/$(VIEW_NAME).lef
-	@for corner in $(CORNERS); do cp $(HANDOFF_DIR)/bp_search_$$corner.lib views/$(VIEW_NAME)_$$corner.lib; done
+	@mkdir -p $(VIEW_DIR)
+	cp $(HANDOFF_DIR)/bp_search.lef $(HANDOFF_LIBS) $(VIEW_DIR)/
 
 # figures of the hand-off views for the integration notes
 VIEW_FIGURES_RUN ?= route-6 layout
