@@ -25,7 +25,7 @@ include tools/eco1.mk
 .PHONY: all synth floorplan place cts route eco gds views flow early check-floorplan flow-gate equiv image \
 	test ci signoff clean
 
-all: flow
+all: flow eco1
 
 # flow stages
 synth: $(SYNTH_NETLIST)
@@ -77,6 +77,11 @@ ci: test
 	$(MAKE) equiv
 	$(MAKE) check-floorplan
 	$(MAKE) flow-gate
+	$(MAKE) eco1
+	$(MAKE) eco1-except-check
+	$(MAKE) eco1-equiv
+	$(MAKE) eco1-check-floorplan
+	signoff run $(ECO1_CONFIG) --only lock,design,bench,coverage,mutants
 
 # The testbench on a LANES = 4 build, from a build-folder copy of the package,
 # since the review's row-end and input-pacing findings differ at four lanes.
@@ -88,10 +93,11 @@ bench-lanes4:
 	$(MAKE) --no-print-directory bench SIM_DIR=$(LANES4_DIR) \
 		RTL_FILES="$(LANES4_DIR)/bp_search_pkg.sv $$(python3 -c 'import json; print(" ".join(f for f in json.load(open("design.json"))["files"] if not f.endswith("_pkg.sv")))')"
 
-# The sign-off command and the project's own checks both run, and either one
-# failing fails the target.
-signoff: flow gds views
-	@status=0; signoff run $(SIGNOFF_CONFIG) || status=1; $(MAKE) --no-print-directory own-checks || status=1; exit $$status
+# The sign-off command and the project's own checks run on release 1.0 and on
+# release 1.1, and any one failing fails the target.
+signoff: flow gds views eco1 eco1-views eco1-except-check
+	@status=0; signoff run $(SIGNOFF_CONFIG) || status=1; $(MAKE) --no-print-directory own-checks || status=1; \
+	signoff run $(ECO1_CONFIG) || status=1; $(MAKE) --no-print-directory eco1-own-checks || status=1; exit $$status
 
 clean:
 	rm -rf build/bp_search build/bp_search_lanes* build/signoff

@@ -104,3 +104,12 @@ eco1-except: $(ECO1_DIR)/eco/eco_report.txt
 	python3 scripts/eco_except.py --report $< --config $(ECO1_CONFIG) --write
 eco1-except-check: $(ECO1_DIR)/eco/eco_report.txt
 	python3 scripts/eco_except.py --report $< --config $(ECO1_CONFIG)
+
+# what changed in the views for the integrator, from the committed copies
+.PHONY: eco1-view-changes
+eco1-view-changes: doc/view_changes_1_1.rst
+doc/view_changes_1_1.rst: views/bp_search.lef views/release_1_1/bp_search.lef $(wildcard views/bp_search_*.lib) \
+		$(wildcard views/release_1_1/bp_search_*.lib) scripts/view_compare.py
+	python3 scripts/view_compare.py --lef views/bp_search.lef views/release_1_1/bp_search.lef \
+		$(foreach corner,ss tt ff,--lib $(call upper,$(corner)) views/bp_search_$(corner).lib views/release_1_1/bp_search_$(corner).lib) \
+		--target eco1-view-changes -o $@
