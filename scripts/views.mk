@@ -111,3 +111,18 @@ doc/view_figures.rst: $(HANDOFF_LIBS) $(HANDOFF_DIR)/bp_search.lef $(HANDOFF_DIR
 		--checks $(HANDOFF_CHECKS) --sdc $(FUNC_SDC) --lef $(HANDOFF_DIR)/bp_search.lef \
 		--netlist $(HANDOFF_DIR)/bp_search.v --cells $(call view_libs,SS) \
 		--run "$(VIEW_FIGURES_RUN)" --target view-figures -o $@
+
+# worst setup and hold of each clock, mode and corner, for the run records
+CLOCK_SLACKS := $(foreach corner,$(CORNERS),$(foreach mode,$(MODES),$(HANDOFF_DIR)/check/clocks_$(mode)_$(corner).txt))
+.PHONY: clock-slack
+clock-slack: $(CLOCK_SLACKS)
+define clock_slack
+$(HANDOFF_DIR)/check/clocks_$1_$2.txt: $(HANDOFF_DIR)/check/$1_$2.txt scripts/clock_slack.tcl
+	@LIBERTY="$(call view_libs,$(call upper,$2))" NETLIST=$(HANDOFF_DIR)/bp_search.v SPEF=$(HANDOFF_DIR)/bp_search.spef \
+		SDC=$(HANDOFF_DIR)/bp_search_$1_$2.sdc REPORT=$$@.new sta -no_splash -exit scripts/clock_slack.tcl \
+		> $(HANDOFF_DIR)/check/clocks_$1_$2.log 2>&1 || { tail -5 $(HANDOFF_DIR)/check/clocks_$1_$2.log; exit 1; }
+	@test $$$$(wc -l < $$@.new) -eq 4 || { echo "clock-slack: $1 $2 gave no four slacks"; exit 1; }
+	@mv $$@.new $$@
+	@sed 's/^/$1 $2 /' $$@
+endef
+$(foreach corner,$(CORNERS),$(foreach mode,$(MODES),$(eval $(call clock_slack,$(mode),$(corner)))))
