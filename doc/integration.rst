@@ -244,3 +244,26 @@ What the views leave out
 - The LEF is an abstract. It carries the pins and obstructions on every metal layer and the threshold implant layers over the whole outline, and no antenna data.
 - The GDS holds no SRAM layout, because the kit's SRAMs are abstracts, and no metal fill.
 - LVS traced the GDS's metal and vias to the cells' pins with the SRAMs as black boxes, since the kit has no LVS deck. The DRC deck is the flow's own, the only one for the kit. In the route-6 sign-off it ran on 65 of the die's 322 windows, and 54,555 markers in 13 rules that stock blocks also break were not judged.
+
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0 with byte and halfword AHB transfers (doc/interface.rst, Transfer sizes and byte lanes), made as a functional ECO on release 1.0's routed layout (doc/plan.rst, Release 1.1 ECO). For the integrator it is a drop-in replacement: the outline, every pin's place, layer and shape, the supply pins and the obstructions are the same, so a floorplan and power grid built for release 1.0 take release 1.1 unchanged. ``make eco1-views`` writes its hand-off folder, ``build/bp_search_eco1/views``, with the same files as release 1.0's, and views/release_1_1 holds the committed copies of its abstract and timing models, which sign-off compares with the built ones under its own configuration (signoff/bp_search_eco1.toml).
+
+What changed:
+
+- Function at the AHB port only. A master that used words alone sees no difference, and software may now write one lambda entry, CTRL or QP with a byte write.
+- Timing arcs of the AHB port. The lane decode lengthens the input paths, and the register outputs that the new cones also read drive more load, so the AHB setup figures rose by up to 49 ps and the clock-to-output of ``ahb_hrdata`` by up to 24 ps at SS. Every AHB margin stays above 800 ps for setup and 15 ps for hold at every corner. ``hresetn`` now reaches the new cones too, and its setup figure rose by 154 ps at SS, still 825 ps inside its budget. The figures for every interface are in the tables below, written by ``make eco1-view-figures``.
+- Arcs of other ports moved by a few picoseconds, from coupling to the new wires beside the south-east corner (``dec_data`` up to 7 ps at SS). No arc was added or removed, and no pin.
+- Scan chain 0, the hclk chain, holds 398 flip-flops instead of 394. The four new ones are the last of the chain, so a tester pattern for chain 0 is four bits longer.
+- The hclk tree has four more sinks on one leaf. Its arrival at the pins moved by under 1 ps; ``clk_core``'s tree is unchanged.
+
+.. include:: view_changes_1_1.rst
+
+.. include:: view_figures_1_1.rst
+   :start-after: .. start timing
+   :end-before: .. end timing
+
+.. include:: view_figures_1_1.rst
+   :start-after: .. start checks
+   :end-before: .. end checks

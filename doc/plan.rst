@@ -526,3 +526,58 @@ Every run also checks the following: the AHB rules visible at the port, ``pix_re
 Two planted faults in ``tests/faults`` hold bit 10 at 0, one in the sequencer's row count and one in the row field as the decision buffer packs it. Only the tall frame of ``long_line`` reaches that bit, and it fails on both (runs/row_bit10.rst).
 
 Known gaps. One control mutant survives: with the reset term of the running-best load enable inverted, the best registers load in idle cycles instead of during reset. The running best has no reset, every block's first candidate overwrites it, and in an idle cycle the tree output still holds the last candidate, whose cost is never below the running best, so no port shows the change. Rows of 1,024 and above are tested only at 16 blocks a row, because a frame of that height at the longest line would take over 4 million core cycles. The configuration crossing's wait for the old acknowledge is reached only with ``clk_core`` slower than ``hclk``, which the second pass of ``qp_change`` covers.
+
+Release 1.1 ECO
+---------------
+
+Release 1.1 takes byte and halfword AHB transfers (doc/interface.rst, Transfer sizes and byte lanes). It is release 1.0 changed by a functional ECO on its final routed database, so release 1.0's RTL, testbench, constraints and flow scripts are untouched and ``make`` still rebuilds release 1.0 exactly. The change plan, with its estimate, is doc/change_1_1.rst, and its review findings are E1 to E8 in doc/design_review.rst.
+
+The change. Only the register file changes. The address phase keeps a four-bit lane mask (``phase_lanes``) beside the register index, and in a write data phase each register bit loads only if its lane is in the mask. The legality test takes a byte at any alignment, a halfword at 0 or 2 and a word at 0. That changes the next state of 158 flip-flops (the three data-phase flags, ENABLE, PAR_INJECT, LINE_BLOCKS, FRAME_ROWS, QP, the 128 lambda bits and the ENABLE hold) and adds four.
+
+How it is made (``make eco1``):
+
+1. ``eco/rtl.patch`` and ``eco/tb.patch`` are applied to copies of rtl/ and tb/, and the patched RTL is synthesized with release 1.0's script.
+2. ``scripts/eco_cones.py`` compares the next-state function of every register, macro input and output port in the two synthesized netlists. Cones of up to 20 sources (31,728 ends) are compared over every value of their sources, and larger ones (4,062 ends, none in the register file) on 4,096 drawn values. 166 ends differ: the 158 data pins and the data and clock pins of the four new flip-flops. Their cones (414 cells) are copied from the new netlist and joined to the released registers' outputs and to the input nets behind the port buffers, the 158 data pins are rewired, and the 212 gates of the old cones that then drive nothing are removed.
+3. ``flow/eco1_edit.tcl`` applies these edits to release 1.0's final database, legalizes the new cells with every released cell locked (fill cells give way, the largest move is 10.8 um), and routes the changed nets incrementally with no router violation. The lane mask flip-flops hang on the hclk leaf of ``phase_index`` and are appended to scan chain 0, which grows from 394 to 398 flip-flops.
+4. ``flow/eco1_repair.tcl`` repairs setup, hold, slew and capacitance at SS and FF, in scan shift and then in the functional mode, with every released cell held in place and size. On this layout it found nothing to repair.
+
+The ECO's cells lie in the south-east corner, 204 to 223 um east and 0 to 27 um north, among the register file's own cells (doc/layout_eco1.png, new cells red and the places of removed ones blue).
+
+.. image:: layout_eco1.png
+   :width: 420
+
+.. list-table:: release 1.1 against release 1.0, sign-off figures of the eco1-1 layout (runs/eco1_1.rst)
+   :header-rows: 1
+
+   * - figure
+     - release 1.0
+     - release 1.1
+     - change plan
+   * - cells added, removed, resized, moved
+     - 
+     - 418, 212, 0, 0
+     - about 300, about 200, 0 moved (goal at most 800 added, 0 moved)
+   * - nets rerouted (sign-off's count: rewired, new and removed nets)
+     - 
+     - 1,047
+     - about 700 (goal at most 1,500)
+   * - setup at SS, functional mode
+     - +20.6 ps
+     - +20.6 ps
+     - release 1.0's limits
+   * - hold at FF, functional mode
+     - +7.9 ps
+     - +7.9 ps
+     - release 1.0's limits
+   * - placed cells, cell area
+     - 98,808, 15,386 um2
+     - 99,014, 15,398 um2
+     -
+   * - wire
+     - 655.6 mm
+     - 659.4 mm
+     -
+   * - clk_core insertion and skew at SS (own clock check)
+     - 243.7 ps, 41.7 ps
+     - 243.7 ps, 41.7 ps
+     - tree untouched

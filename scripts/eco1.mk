@@ -72,6 +72,9 @@ eco1-views: $(ECO1_FINAL_DB) eco1-gds
 	$(ECO1_MAKE) views
 eco1-views-commit: eco1-views
 	$(ECO1_MAKE) views-commit
+eco1-view-figures: eco1-views
+	$(ECO1_MAKE) view-figures VIEW_FIGURES_FILE=doc/view_figures_1_1.rst VIEW_FIGURES_TARGET=eco1-view-figures \
+		VIEW_FIGURES_RUN="eco1-1 layout"
 eco1-equiv: $(ECO1_FINAL_DB)
 	$(ECO1_MAKE) equiv
 eco1-own-checks: $(ECO1_FINAL_DB) eco1-sources

@@ -96,13 +96,15 @@ views-commit: $(HANDOFF_DIR)/bp_search.lef $(HANDOFF_LIBS)
 
 # figures of the hand-off views for the integration notes
 VIEW_FIGURES_RUN ?= route-6 layout
+VIEW_FIGURES_FILE ?= doc/view_figures.rst
+VIEW_FIGURES_TARGET ?= view-figures
 VIEW_DRIVER_LIB = $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_$1_nldm_220122.lib.gz
 
 .PHONY: view-figures
-view-figures: doc/view_figures.rst
+view-figures: $(VIEW_FIGURES_FILE)
 
 # clock_arrival.txt is written beside each corner's bp_search.lib, so the rule waits on that
-doc/view_figures.rst: $(HANDOFF_LIBS) $(HANDOFF_DIR)/bp_search.lef $(HANDOFF_DIR)/bp_search.v $(HANDOFF_CHECKS) \
+$(VIEW_FIGURES_FILE): $(HANDOFF_LIBS) $(HANDOFF_DIR)/bp_search.lef $(HANDOFF_DIR)/bp_search.v $(HANDOFF_CHECKS) \
 		$(foreach corner,$(CORNERS),$(BLOCK_DIR)/views_$(corner)/bp_search.lib) $(FUNC_SDC) scripts/view_figures.py
 	python3 scripts/view_figures.py \
 		--lib $(foreach corner,$(CORNERS),$(call upper,$(corner))=$(HANDOFF_DIR)/bp_search_$(corner).lib) \
@@ -110,7 +112,7 @@ doc/view_figures.rst: $(HANDOFF_LIBS) $(HANDOFF_DIR)/bp_search.lef $(HANDOFF_DIR
 		--driver $(foreach corner,$(CORNERS),$(call upper,$(corner))=$(call VIEW_DRIVER_LIB,$(call upper,$(corner)))) \
 		--checks $(HANDOFF_CHECKS) --sdc $(FUNC_SDC) --lef $(HANDOFF_DIR)/bp_search.lef \
 		--netlist $(HANDOFF_DIR)/bp_search.v --cells $(call view_libs,SS) \
-		--run "$(VIEW_FIGURES_RUN)" --target view-figures -o $@
+		--run "$(VIEW_FIGURES_RUN)" --target $(VIEW_FIGURES_TARGET) -o $@
 
 # worst setup and hold of each clock, mode and corner, for the run records
 CLOCK_SLACKS := $(foreach corner,$(CORNERS),$(foreach mode,$(MODES),$(HANDOFF_DIR)/check/clocks_$(mode)_$(corner).txt))
