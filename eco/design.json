@@ -65,15 +65,12 @@
       "+test=stalls +seed=1",
       "+test=qp_change",
       "+test=parity",
-      "+test=restart +seed=2",
-      "+test=regs +seed=3",
+      "+test=restart,enable_lanes +seed=2",
+      "+test=regs,lanes,cfg_lanes +seed=3",
       "+test=reset_core +seed=4",
       "+test=reset_fabric +seed=5",
       "+test=reset_both +seed=6",
-      "+test=deadline",
-      "+test=lanes +seed=7",
-      "+test=enable_lanes +seed=8",
-      "+test=cfg_lanes +seed=9"
+      "+test=deadline"
     ]
   },
   "spec": "doc/plan.rst",

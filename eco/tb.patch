@@ -1,6 +1,13 @@
 --- a/tb/bp_search_tb.sv
 +++ b/tb/bp_search_tb.sv
-@@ -48,6 +48,8 @@
+@@ -1,4 +1,5 @@
+-// Self-checking top-level testbench of bp_search, one scenario per +test run.
++// Self-checking top-level testbench of bp_search, one scenario per +test name;
++// a comma-separated list runs its scenarios in turn.
+ module bp_search_tb;
+   timeunit 1ns;
+   timeprecision 1ps;
+@@ -48,6 +49,8 @@
    localparam logic [1:0] BUSY = 2'b01;
    localparam logic [1:0] NONSEQ = 2'b10;
    localparam logic [1:0] SEQ = 2'b11;
@@ -9,7 +16,24 @@
    localparam logic [2:0] WORD = 3'b010;
  
    // ports
-@@ -162,6 +164,9 @@
+@@ -106,6 +109,8 @@
+   );
+ 
+   // run settings
++  string test_list;
++  string run_names [$];
+   string test_name;
+   string case_name;
+   int seed;
+@@ -140,6 +145,7 @@
+   int decided_cycle [0:MAX_BLOCKS-1];
+ 
+   // status of the run
++  string failed_runs;
+   int errors;
+   bit finished;
+   int cycle;
+@@ -162,6 +168,9 @@
    bit full_rate;
    bit blocks_reads;
    bit decoy_writes;
@@ -19,7 +43,24 @@
  
    // random streams, one per process
    logic [31:0] random_pixel;
-@@ -679,10 +684,19 @@
+@@ -189,11 +198,14 @@
+       return;
+     finished = 1;
+     $display("%0d decision beats checked", beats_checked);
+-    if (errors == 0) begin
++    if (errors == 0 && failed_runs == "") begin
+       $display("BENCH PASS");
+     end else begin
+       $display("BENCH FAIL");
+-      $error("%0d errors in run %s", errors, test_name);
++      if (errors != 0)
++        $error("%0d errors in run %s", errors, test_name);
++      else
++        $error("errors in earlier runs:%s", failed_runs);
+     end
+     $finish;
+   endtask
+@@ -679,10 +691,19 @@
      endcase
    endfunction
  
@@ -41,7 +82,7 @@
        ADDR_CTRL, ADDR_FRAME, ADDR_QP, 12'h010, 12'h014, 12'h018, 12'h01C: return 1;
        ADDR_STATUS, ADDR_BLOCKS: return !write;
        default: return 0;
-@@ -723,6 +737,8 @@
+@@ -723,6 +744,8 @@
    // expected answers, in bus order, and the register file after the writes
    task automatic xfer_prepare();
      logic [31:0] value;
@@ -50,7 +91,7 @@
      if (xfer_count > MAX_XFERS)
        fatal("bench: too many queued bus transfers");
      for (int i = 0; i < xfer_count; i++) begin
-@@ -733,20 +749,23 @@
+@@ -733,20 +756,23 @@
          xfer_mask[i] = 32'd0;
        end
        if (xfer_taken[i] && xfer_ok[i]) begin
@@ -80,7 +121,7 @@
            end
          end
        end
-@@ -917,6 +936,160 @@
+@@ -917,6 +943,160 @@
    endtask
  
    // ------------------------------------------------------------------
@@ -241,7 +282,7 @@
    // agent: configuration changes that traffic waits for
  
    bit parity_checked;
-@@ -994,12 +1167,12 @@
+@@ -994,12 +1174,12 @@
  
    task automatic write_changed(input int f, input int block, input bit all);
      if (all || shadow_frame != frame_geometry[f])
@@ -257,7 +298,7 @@
      if (xfer_count > 0)
        xfer_go("configuration");
    endtask
-@@ -1017,7 +1190,7 @@
+@@ -1017,7 +1197,7 @@
      bit consecutive;
      first = frame_first[f];
      drain = lambda_differs(f) || shadow_qp != 32'(qp_mem[first]);
@@ -266,7 +307,7 @@
      if (shadow_ctrl[0]) begin
        if (partial_blocks)
          send_partial();
-@@ -1027,18 +1200,20 @@
+@@ -1027,18 +1207,20 @@
          if (drain)
            wait_beats(2 * first);
          write_changed(f, first, 0);
@@ -291,7 +332,7 @@
        end
        restarts_done++;
      end else begin
-@@ -1048,7 +1223,8 @@
+@@ -1048,7 +1230,8 @@
        ready_rearm = 0;
        write_changed(f, first, write_all);
        block_fill = 0;
@@ -301,7 +342,7 @@
        no_accept = 0;
        write_all = 1;
      end
-@@ -1067,18 +1243,18 @@
+@@ -1067,18 +1250,18 @@
      if (safe_config)
        wait_beats(2 * block - 1);
      if (block == frame_first[f] && !geometry_done[f] && shadow_frame != frame_geometry[f]) begin
@@ -324,7 +365,7 @@
      end
      if (xfer_count > 0) begin
        xfer_go("configuration at a block boundary");
-@@ -1118,7 +1294,8 @@
+@@ -1118,7 +1301,8 @@
            g++;
          if (g < frame_count && frame_first[g] <= stop) begin
            if (beat_next > 2 * frame_first[g-1]) begin
@@ -334,7 +375,7 @@
              cfg_wait_idle();
              geometry_done[g] = 1;
              continue;
-@@ -1364,6 +1541,8 @@
+@@ -1364,6 +1548,8 @@
      full_rate = LANES == 8;
      blocks_reads = 0;
      decoy_writes = 0;
@@ -343,7 +384,7 @@
    endtask
  
    // takes effect from the next clock phase
-@@ -1698,6 +1877,240 @@
+@@ -1698,6 +1884,240 @@
    endtask
  
    // ------------------------------------------------------------------
@@ -584,21 +625,213 @@
    // reset runs
  
    // cases for the reset runs keep one configuration throughout
-@@ -2023,6 +2436,7 @@
+@@ -1920,7 +2340,7 @@
+   // main
+ 
+   task automatic initial_reset();
+-    core_assert_time = 0.0;
++    core_assert_time = $realtime;
+     core_hold_edges = 20;
+     core_hold_active = 1;
+     fabric_hold_edges = 3;
+@@ -1934,29 +2354,81 @@
+     repeat (2) @(posedge hclk);
+   endtask
+ 
+-  // clk_core from +period_ns, hclk at 2.5 ns with its own phase
++  // clk_core from +period_ns, hclk at 2.5 ns with its own phase. Both stop
++  // low at the end of a cycle when clocks_on falls, and start again with
++  // the phases of time zero.
+   bit clocks_on = 0;
+ 
+   initial begin : core_clock
+-    wait (clocks_on);
+     forever begin
+-      #(core_low_ns) clk_core = 1'b1;
+-      #(core_high_ns) clk_core = 1'b0;
++      wait (clocks_on);
++      while (clocks_on) begin
++        #(core_low_ns) clk_core = 1'b1;
++        #(core_high_ns) clk_core = 1'b0;
++      end
+     end
+   end
+ 
+   initial begin : fabric_clock
+-    wait (clocks_on);
+-    #(HCLK_PHASE_NS);
+     forever begin
+-      hclk = 1'b1;
+-      #(HCLK_HALF_NS) hclk = 1'b0;
+-      #(HCLK_HALF_NS);
++      wait (clocks_on);
++      #(HCLK_PHASE_NS);
++      while (clocks_on) begin
++        hclk = 1'b1;
++        #(HCLK_HALF_NS) hclk = 1'b0;
++        #(HCLK_HALF_NS);
++      end
+     end
+   end
+ 
+-  initial begin : main
+-    // defined start for every bench variable
++  // runs of a +test list, such as +test=regs,lanes
++  task automatic read_run_names(input string list);
++    int first;
++    first = 0;
++    for (int i = 0; i <= list.len(); i++) begin
++      if (i == list.len() || list.getc(i) == ",") begin
++        run_names.push_back(list.substr(first, i - 1));
++        first = i + 1;
++      end
++    end
++  endtask
++
++  // Both resets for their minimum lengths, the fabric reset also for 4 hclk
++  // cycles after the core reset has acted. They stay low while the clocks
++  // stop, so that the next run meets the clock phases of a run of its own,
++  // and that run's initial reset releases them.
++  task automatic reset_between_runs();
++    wait (!core_hold_active && !fabric_hold_active);
++    @(posedge clk_core);
++    #(HOLD_NS);
++    rst_core_n = 1'b0;
++    hresetn = 1'b0;
++    source_hold = 1;
++    writeback_hold = 1;
++    pix_valid = 1'b0;
++    rec_valid = 1'b0;
++    repeat (CORE_RESET_EDGES) @(posedge clk_core);
++    repeat (FABRIC_RESET_EDGES) @(posedge hclk);
++
++    // each clock ends its cycle within this time
++    clocks_on = 0;
++    #(core_low_ns + core_high_ns + 2.0 * HCLK_HALF_NS + HOLD_NS);
++  endtask
++
++  // the end of a run that another run follows
++  task automatic close_run();
++    $display("%0d decision beats checked", beats_checked);
++    if (errors != 0) begin
++      $display("%0d errors in run %s", errors, test_name);
++      failed_runs = {failed_runs, " ", test_name};
++    end
++  endtask
++
++  // The start of every run: ports, bench state and random streams as at
++  // time zero. Case tables and queued transfers are not cleared, since a
++  // run fills them before it reads them; only the pixel data held while
++  // pix_valid is low may come from the run before.
++  task automatic start_state();
+     rst_core_n = 1'b0;
+     hresetn = 1'b0;
+     clk_core = 1'b0;
+@@ -2021,23 +2493,23 @@
+     fabric_reset_edges = 0;
+     xfer_count = 0;
      master_state = MASTER_IDLE;
++    master_issued = 0;
++    master_done = 0;
++    master_current = 0;
++    master_waits = 0;
++    master_busy = 0;
      master_start_time = 0;
      restarts_done = 0;
 +    enable_pattern = 0;
      write_all = 1;
      held_blocks = 0;
      release_cycle = 0;
-@@ -2069,6 +2483,9 @@
-       "reset_fabric": run_reset_fabric();
-       "reset_both": run_reset_both();
-       "deadline": run_deadline();
-+      "lanes": run_lanes();
-+      "enable_lanes": run_enable_lanes();
-+      "cfg_lanes": run_cfg_lanes();
-       default: fatal($sformatf("unknown test %s", test_name));
-     endcase
++    case_name = "";
+     frame_count = 0;
+     block_count = 0;
+     shadow_reset();
+     traffic_defaults();
+-
+-    if (!$value$plusargs("test=%s", test_name))
+-      test_name = "workload";
+-    if (!$value$plusargs("seed=%d", seed))
+-      seed = 1;
+-    if (!$value$plusargs("period_ns=%f", core_period_ns))
+-      core_period_ns = 0.7407;
+-    nominal_period_ns = core_period_ns;
++    set_core_period(nominal_period_ns);
+     random_main = 32'h9E37_79B9 ^ 32'(seed);
+     random_pixel = 32'h85EB_CA6B ^ (32'(seed) << 8);
+     random_decision = 32'hC2B2_AE35 ^ (32'(seed) << 16);
+@@ -2048,31 +2520,51 @@
+       random_decision = xorshift(random_decision);
+       random_writeback = xorshift(random_writeback);
+     end
++  endtask
+ 
+-    core_high_ns = real'(int'(core_period_ns * 500.0)) / 1000.0;
+-    core_low_ns = core_period_ns - core_high_ns;
+-    $display("run %s, seed %0d, clk_core period %.4f ns", test_name, seed, core_period_ns);
+-    clocks_on = 1;
+-
+-    initial_reset();
+-
+-    case (test_name)
+-      "workload": run_workload();
+-      "long_line": run_long_line();
+-      "frame_change": run_plain("frame_change", 60);
+-      "stalls": run_stalls();
+-      "qp_change": run_qp_change();
+-      "parity": run_parity();
+-      "restart": run_restart();
+-      "regs": run_regs();
+-      "reset_core": run_reset_core();
+-      "reset_fabric": run_reset_fabric();
+-      "reset_both": run_reset_both();
+-      "deadline": run_deadline();
+-      default: fatal($sformatf("unknown test %s", test_name));
+-    endcase
+-
+-    repeat (20) @(posedge clk_core);
++  initial begin : main
++    if (!$value$plusargs("test=%s", test_list))
++      test_list = "workload";
++    if (!$value$plusargs("seed=%d", seed))
++      seed = 1;
++    if (!$value$plusargs("period_ns=%f", nominal_period_ns))
++      nominal_period_ns = 0.7407;
++    read_run_names(test_list);
++    failed_runs = "";
++
++    for (int r = 0; r < run_names.size(); r++) begin
++      test_name = run_names[r];
++      start_state();
++      $display("run %s, seed %0d, clk_core period %.4f ns", test_name, seed, core_period_ns);
++      clocks_on = 1;
++
++      initial_reset();
++
++      case (test_name)
++        "workload": run_workload();
++        "long_line": run_long_line();
++        "frame_change": run_plain("frame_change", 60);
++        "stalls": run_stalls();
++        "qp_change": run_qp_change();
++        "parity": run_parity();
++        "restart": run_restart();
++        "regs": run_regs();
++        "reset_core": run_reset_core();
++        "reset_fabric": run_reset_fabric();
++        "reset_both": run_reset_both();
++        "deadline": run_deadline();
++        "lanes": run_lanes();
++        "enable_lanes": run_enable_lanes();
++        "cfg_lanes": run_cfg_lanes();
++        default: fatal($sformatf("unknown test %s", test_name));
++      endcase
++
++      repeat (20) @(posedge clk_core);
++      if (r < run_names.size() - 1) begin
++        reset_between_runs();
++        close_run();
++      end
++    end
+     finish_run();
+   end
  
