@@ -256,7 +256,7 @@ What changed:
 - Timing arcs of the AHB port. The lane decode lengthens the input paths, and the register outputs that the new cones also read drive more load, so the AHB setup figures rose by up to 49 ps and the clock-to-output of ``ahb_hrdata`` by up to 24 ps at SS. Every AHB margin stays above 800 ps for setup and 15 ps for hold at every corner. ``hresetn`` now reaches the new cones too, and its setup figure rose by 154 ps at SS, still 825 ps inside its budget. The figures for every interface are in the tables below, written by ``make eco1-view-figures``.
 - Arcs of other ports moved by a few picoseconds, from coupling to the new wires beside the south-east corner (``dec_data`` up to 7 ps at SS). No arc was added or removed, and no pin.
 - Scan chain 0, the hclk chain, holds 398 flip-flops instead of 394. The four new ones are the last of the chain, so a tester pattern for chain 0 is four bits longer.
-- The hclk tree has four more sinks on one leaf. Its arrival at the pins moved by under 1 ps; ``clk_core``'s tree is unchanged.
+- The hclk tree has four more sinks on one leaf, which raised the latest hclk arrival by 2.0 ps at SS (own clock check) and the models' hclk tree figure by 0.7 ps. ``clk_core``'s tree is unchanged.
 
 .. include:: view_changes_1_1.rst
 

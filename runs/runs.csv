@@ -36,3 +36,6 @@ eco-6,0e59019,ECO,16.1,0.0,8.3,0,0,98808,15386.0
 signoff-route6,0e59019,sign-off (recorded at 18c9bb4),20.6,0.0,7.9,0,0,98808,15386.0
 release-1.0,e3c7940,sign-off --release (clean checkout),20.6,0.0,7.9,0,0,98808,15386.0
 signoff-closing,60bdc72,make signoff (clean checkout),20.6,0.0,7.9,0,0,98808,15386.0
+eco1-1-edit,86ea7ce,ECO edit (release 1.1),16.1,0.0,8.3,0,0,99014,15398.4
+eco1-1,86ea7ce,ECO repair (release 1.1),16.1,0.0,8.3,0,0,99014,15398.4
+signoff-eco1-1,86ea7ce,sign-off release 1.1 (recorded),20.6,0.0,7.9,0,0,99014,15398.4

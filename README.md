@@ -6,7 +6,7 @@ bp_search is the block-prediction vector search engine of a VDC-M display encode
 
 The routed block (route-6), signal wires in colour and the power grid hidden. doc/plan.rst (section Floorplan and clocking) shows the same layout with its cells coloured by unit and says where each unit lies.
 
-Status: **signed off, release 1.0** (commit e3c7940). On a clean checkout of that commit, `make signoff` gave SIGNOFF PASS (31 passed, record matched) with every own check passing, and `signoff run --release` gave SIGNOFF PASS with all seven planted faults caught (runs/release_1_0.rst). `make signoff` on a clean checkout of 60bdc72, the last commit before this record, passed the same way with the same layout. Nothing is open in signoff/pending.
+Status: **release 1.1 in sign-off** (see Release 1.1 below). Release 1.0 stays named and buildable: **signed off, release 1.0** (commit e3c7940). On a clean checkout of that commit, `make signoff` gave SIGNOFF PASS (31 passed, record matched) with every own check passing, and `signoff run --release` gave SIGNOFF PASS with all seven planted faults caught (runs/release_1_0.rst). `make signoff` on a clean checkout of 60bdc72, the last commit before this record, passed the same way with the same layout. Nothing is open in signoff/pending.
 
 ## Targets and results
 
@@ -47,6 +47,36 @@ Open and weak points:
 - The ECO stage changed nothing on route-6. It was seen to repair and route only in a scratch run with larger margins (runs/eco_stage.rst).
 - The register file lies in the south-east corner rather than the south-west, and the window and pixel buffers are spread over the lanes. Each costs wire, not timing (doc/plan.rst, Floorplan and clocking).
 
+## Release 1.1
+
+Release 1.1 takes byte and halfword AHB transfers, so that one lambda entry can be written alone and masters that read in bytes or halfwords are served (doc/interface.rst, Transfer sizes and byte lanes). Nothing else at the ports changed. It was made as a functional ECO on release 1.0's final routed database (doc/plan.rst, Release 1.1 ECO; the change plan in doc/change_1_1.rst): the RTL and testbench changes are the patches eco/rtl.patch and eco/tb.patch, the changed registers' cones are copied from a synthesis of the patched RTL into the layout by script, and release 1.0's RTL, testbench, constraints and flow scripts are untouched, so `make flow` still rebuilds release 1.0 exactly. Its sign-off configuration is signoff/bp_search_eco1.toml, with release 1.0's limits and a frozen comparison against release 1.0's final layout.
+
+![release 1.1 ECO](doc/layout_eco1.png)
+
+The ECO layout eco1-1, new cells red and the places of removed cells blue, with the south-east corner enlarged below.
+
+| figure | release 1.0 (route-6) | release 1.1 (eco1-1) |
+|---|---|---|
+| cells added, removed, resized, moved | | 418, 212, 0, 0 (goals: at most 800 added, 0 moved) |
+| nets rerouted (sign-off's count) | | 1,047 (goal: at most 1,500) |
+| frozen ports, pins, pin order, outline, placement, clock tree | | pass, with the 212 removed gates and the 4 new hclk sinks excepted |
+| setup at SS, functional / scan shift | +20.6 / +580.0 ps | +20.6 / +578.7 ps |
+| hold at FF, both modes | +7.9 ps | +7.9 ps |
+| hclk setup at SS (AHB paths) | +853.0 ps | +830.5 ps |
+| clk_core insertion, skew at SS | 243.7, 41.7 ps | 243.7, 41.7 ps |
+| hclk insertion, skew at SS | 88.6, 2.4 ps | 90.6, 3.6 ps |
+| power at TT, IR drop (estimates) | 145.9 mW, 1.02% | 146.0 mW, 1.02% |
+| bench, coverage, mutants | 12 runs, 100%, 30/30 and 19/20 | 12 entries holding 15 runs, 100%, 30/30 and 19/20 |
+
+Figures from the sign-off runs of both configurations and the own checks on both layouts (runs/eco1_1.rst). For the integrator nothing changed in the LEF (pins, shapes, obstructions); the AHB arcs moved by up to 49 ps and keep margins above 800 ps, scan chain 0 holds 398 flip-flops instead of 394, and the views are in views/release_1_1 (doc/integration.rst, Release 1.1).
+
+Open and weak points of release 1.1:
+
+- The change plan estimated about 300 added cells and 700 rerouted nets; the ECO added 418 cells and sign-off counts 1,047 nets (rewired, new and removed), both within the goals.
+- The repair after the edits had nothing to repair, so the repair with every released cell held was not seen to act on this layout.
+- The ECO's register comparison is exact for cones of up to 20 sources and sampled for the 4,062 larger ones; both equivalence proofs of the ECO netlist (against the resynthesized and against the patched RTL) passed.
+- The testbench does not start a frame between two byte writes of LINE_BLOCKS, whose outcome the specification leaves to the half-written value, and its master never changes its address phase during the second ERROR cycle. Its power-up reset holds ``hresetn`` for 3 hclk edges, below the 4-cycle minimum (release 1.0's bench; the reset between folded runs meets the minimums).
+
 ## RTL freeze
 
 The RTL is frozen at commit d0c011b. The outline is fixed with it: die 223.344 x 139.59 um (31,176.6 um2), core 222.264 x 138.51 um (30,785.8 um2), aspect 1.600, 63.00% starting utilization of the core counting standard cells and SRAMs. Later RTL changes need a reason from a report, a review finding or a failing test.
@@ -58,8 +88,11 @@ The RTL is frozen at commit d0c011b. The outline is fixed with it: die 223.344 x
 | doc/plan.rst | the specification: function, pipeline and latency, memories and window, clocks, floorplan and placement, sizes and margins, verification |
 | doc/interface.rst | ports, registers, resets and their lengths, the decision beat, where requests meet |
 | doc/integration.rst | what the chip integrator needs: the two instances, pins, supplies, clocks, resets, the write-back rule, the hand-off views and their figures |
-| doc/design_review.rst | the review findings, their fixes and the runs that cover them |
-| views/ | the committed LEF abstract and Liberty timing models, compared with the built ones at every sign-off run |
+| doc/design_review.rst | the review findings, their fixes and the runs that cover them, release 1.1's E1 to E8 included |
+| doc/change_1_1.rst | release 1.1's change plan: the change, how the ECO is made, its estimate and risks |
+| doc/view_changes_1_1.rst, doc/view_figures_1_1.rst | generated: what changed in the views from release 1.0, and the per-interface figures of release 1.1's views |
+| eco/ | release 1.1's RTL and testbench patches and its design file for sign-off |
+| views/ | the committed LEF abstract and Liberty timing models, compared with the built ones at every sign-off run; views/release_1_1 holds release 1.1's |
 | runs/ | the run table (runs.csv), the sign-off record (signoff.csv) and the records of the runs that decided something |
 | tools/README.rst | the synthesis, place-and-route, simulation and equivalence tools, their versions and the step each one runs |
 
@@ -76,7 +109,11 @@ The project needs the ASAP7 platform of OpenROAD-flow-scripts (`$FLOW_HOME`), Op
 | `make images` | the routed picture, the unit picture and runs/unit_placement.rst |
 | `make early` | `signoff run --early` on the placed design |
 | `make flow-gate`, `make check-floorplan`, `make equiv` | the stage-by-stage timing gate, the floorplan check and equivalence of the ECO netlist with the RTL |
-| `make ci` | what CI runs (`.ci/run` installs the packages and calls it) |
-| `make signoff` | every stage from a clean checkout, the views, the full `signoff run`, and the project's own checks |
+| `make eco1` | release 1.1: the patched sources, the synthesis of the patched RTL, the ECO edits, placement and incremental routing, the repair, and the report of cells and nets changed against release 1.0 |
+| `make eco1-gds`, `make eco1-views`, `make eco1-views-commit` | release 1.1's GDS, hand-off folder build/bp_search_eco1/views, and its committed copies in views/release_1_1 |
+| `make eco1-bench`, `make eco1-equiv`, `make eco1-own-checks` | release 1.1's testbench, equivalence of its ECO netlist with the patched RTL, and the own checks on its layout |
+| `make eco1-except`, `make eco1-image`, `make eco1-view-changes`, `make eco1-view-figures` | the frozen comparison's except list from the ECO report, the ECO picture, and the generated view documents |
+| `make ci` | what CI runs (`.ci/run` installs the packages and calls it), both releases |
+| `make signoff` | every stage of both releases from a clean checkout, their views, the full `signoff run` of both configurations, and the project's own checks on both layouts |
 
 `build/` holds every result and is never committed.
