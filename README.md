@@ -75,7 +75,7 @@ Open and weak points of release 1.1:
 - The change plan estimated about 300 added cells and 700 rerouted nets; the ECO added 418 cells and sign-off counts 1,047 nets (rewired, new and removed), both within the goals.
 - The repair after the edits had nothing to repair, so the repair with every released cell held was not seen to act on this layout.
 - The ECO's register comparison is exact for cones of up to 20 sources and sampled for the 4,062 larger ones; both equivalence proofs of the ECO netlist (against the resynthesized and against the patched RTL) passed.
-- The testbench does not start a frame between two byte writes of LINE_BLOCKS, whose outcome the specification leaves to the half-written value, and its master never changes its address phase during the second ERROR cycle. Its power-up reset holds ``hresetn`` for 3 hclk edges, below the 4-cycle minimum (release 1.0's bench; the reset between folded runs meets the minimums).
+- The testbench does not start a frame between two byte writes of LINE_BLOCKS, whose outcome the specification leaves to the half-written value, and its master never changes its address phase during the second ERROR cycle. Its power-up reset holds `hresetn` for 3 hclk edges, below the 4-cycle minimum (release 1.0's bench; the reset between folded runs meets the minimums).
 
 ## RTL freeze
 
