@@ -152,7 +152,7 @@ Second review
 Release 1.1 review
 ------------------
 
-Before the RTL change of release 1.1 (byte and halfword AHB transfers, doc/change_1_1.rst) was written, the requirements, the interface specification and the change plan were read by a reviewer with no part in the change, who worked AHB sequences through them. Checked and found to hold: the crossing loads the whole image at one edge, so no sub-word write can split it, and a write in the load cycle keeps the dirty flag; a sub-word clear and set of ENABLE in either order reaches the core as two transfers; a write to CTRL that misses lane 0 starts no hold; a transfer in the second ERROR cycle is taken; the lane mask without reset is read only behind the reset data-phase flag; the count of changed flip-flops (158) and chain 0's clock.
+Before the RTL change of release 1.1 (byte and halfword AHB transfers, doc/change_1_1.rst) was written, the requirements, the interface specification and the change plan were reviewed apart from the change itself, by working AHB sequences through them. Checked and found to hold: the crossing loads the whole image at one edge, so no sub-word write can split it, and a write in the load cycle keeps the dirty flag; a sub-word clear and set of ENABLE in either order reaches the core as two transfers; a write to CTRL that misses lane 0 starts no hold; a transfer in the second ERROR cycle is taken; the lane mask without reset is read only behind the reset data-phase flag; the count of changed flip-flops (158) and chain 0's clock.
 
 .. list-table::
    :header-rows: 1
