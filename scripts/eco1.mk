@@ -79,6 +79,12 @@ eco1-equiv: $(ECO1_FINAL_DB)
 	$(ECO1_MAKE) equiv
 eco1-own-checks: $(ECO1_FINAL_DB) eco1-sources
 	$(ECO1_MAKE) own-checks
+# one own check on the layout as built, for the planted bad inputs of the
+# release run
+ECO1_OWN_CHECKS := $(addprefix eco1-,$(OWN_CHECKS))
+.PHONY: $(ECO1_OWN_CHECKS)
+$(ECO1_OWN_CHECKS): eco1-%:
+	@$(ECO1_MAKE) $*
 eco1-check-floorplan: $(ECO1_FINAL_DB)
 	$(ECO1_MAKE) check-floorplan
 

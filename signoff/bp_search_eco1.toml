@@ -337,3 +337,46 @@ built = "build/bp_search_eco1/views/bp_search.lef"
 [[rebuilt]]
 committed = "views/release_1_1/bp_search_*.lib"
 built = "build/bp_search_eco1/views/bp_search_*.lib"
+
+# Bad inputs for the project's own checks, planted in the copy's ECO layout or
+# netlist by tests/faults/damage.py; each check must fail on its own. They
+# show that the checks of release 1.1 read its own layout.
+[[fault]]
+name = "eco1_scan_chain_cut"
+build = "python3 tests/faults/damage.py scan build/bp_search_eco1"
+command = "make eco1-scan-flush"
+says = "scan_flush: FAIL"
+needs = ["build/bp_search_eco1/eco/bp_search.v"]
+release = true
+
+[[fault]]
+name = "eco1_sram_clock_on_port"
+build = "python3 tests/faults/damage.py clock build/bp_search_eco1"
+command = "make eco1-clock-tree"
+says = "clock_tree: FAIL"
+needs = ["build/bp_search_eco1/eco/bp_search.def"]
+release = true
+
+[[fault]]
+name = "eco1_logic_all_slvt"
+build = "python3 tests/faults/damage.py vt build/bp_search_eco1"
+command = "make eco1-vt-share"
+says = "vt_share: FAIL"
+needs = ["build/bp_search_eco1/eco/bp_search.def"]
+release = true
+
+[[fault]]
+name = "eco1_decision_pin_moved_west"
+build = "python3 tests/faults/damage.py floorplan build/bp_search_eco1"
+command = "make eco1-floorplan-final"
+says = "floorplan_final: FAIL"
+needs = ["build/bp_search_eco1/eco/bp_search.def"]
+release = true
+
+[[fault]]
+name = "eco1_pix_ready_unknown"
+build = "python3 tests/faults/damage.py reset build/bp_search_eco1"
+command = "make eco1-reset-x"
+says = "reset_x: FAIL"
+needs = ["build/bp_search_eco1/eco/bp_search.v"]
+release = true
