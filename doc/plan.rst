@@ -541,7 +541,7 @@ How it is made (``make eco1``):
 3. ``flow/eco1_edit.tcl`` applies these edits to release 1.0's final database, legalizes the new cells with every released cell locked (fill cells give way, the largest move is 10.8 um), and routes the changed nets incrementally with no router violation. The lane mask flip-flops hang on the hclk leaf of ``phase_index`` and are appended to scan chain 0, which grows from 394 to 398 flip-flops.
 4. ``flow/eco1_repair.tcl`` repairs setup, hold, slew and capacitance at SS and FF, in scan shift and then in the functional mode, with every released cell held in place and size. On this layout it found nothing to repair.
 
-Verification. Release 1.1's bench is release 1.0's with ``eco/tb.patch``, written from the specification and not from the RTL change. It adds three runs: ``lanes`` (every size at every alignment on every register, unmapped word and alias, written and read, with the complement of the register on the lanes left out), ``enable_lanes`` (sub-word clears and sets of ENABLE back to back in every mix of sizes, and CTRL writes that miss lane 0 during traffic) and ``cfg_lanes`` (CFG_BUSY after every write of every size, a byte write in the second ERROR cycle, and cases configured in byte and halfword pieces while a transfer is under way). Sign-off allows twelve bench entries, so a run may name a list (``+test=regs,lanes,cfg_lanes``) whose runs follow each other from a clean state with both resets in between. A planted fault in the RTL change, a lane of FRAME_ROWS written under its neighbour's strobe (``tests/faults/eco1_lane_strobe.patch``), fails ``regs``, ``lanes`` and ``cfg_lanes``.
+Verification. Release 1.1's bench is release 1.0's with ``eco/tb.patch``, written from the specification and not from the RTL change. It adds three runs: ``lanes`` (every size at every alignment on every register, unmapped word and alias, written and read, with the complement of the register on the lanes left out), ``enable_lanes`` (sub-word clears and sets of ENABLE back to back in every mix of sizes, and CTRL writes that miss lane 0 during traffic) and ``cfg_lanes`` (CFG_BUSY after every write of every size, a byte write in the second ERROR cycle, and cases configured in byte and halfword pieces while a transfer is under way). Sign-off allows twelve bench entries, so a run may name a list (``+test=regs,lanes,cfg_lanes``) whose runs follow each other from a clean state with both resets in between. A planted fault in the RTL change, a lane of FRAME_ROWS written under its neighbour's strobe (``tests/faults/eco1_lane_strobe.patch``), fails ``regs``, ``lanes`` and ``cfg_lanes``. In release mode, sign-off also plants a bad input for each own check in release 1.1's final DEF or netlist (``tests/faults/damage.py`` with the ECO's build folder), and each check must fail on it.
 
 The ECO's cells lie in the south-east corner, 204 to 223 um east and 0 to 27 um north, among the register file's own cells (doc/layout_eco1.png, new cells red and the places of removed ones blue).
 

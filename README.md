@@ -6,11 +6,11 @@ bp_search is the block-prediction vector search engine of a VDC-M display encode
 
 The routed block (route-6), signal wires in colour and the power grid hidden. doc/plan.rst (section Floorplan and clocking) shows the same layout with its cells coloured by unit and says where each unit lies.
 
-Status: **release 1.1 in sign-off** (see Release 1.1 below). Release 1.0 stays named and buildable: **signed off, release 1.0** (commit e3c7940). On a clean checkout of that commit, `make signoff` gave SIGNOFF PASS (31 passed, record matched) with every own check passing, and `signoff run --release` gave SIGNOFF PASS with all seven planted faults caught (runs/release_1_0.rst). `make signoff` on a clean checkout of 60bdc72, the last commit before this record, passed the same way with the same layout. Nothing is open in signoff/pending.
+Status: **signed off, release 1.1** (commit 8ce04bb). On a clean checkout of that commit, `make signoff` gave SIGNOFF PASS for both configurations (release 1.0 31 passed, release 1.1 32 passed, records matched) with every own check passing on both layouts, and `signoff run signoff/bp_search_eco1.toml --release` gave SIGNOFF PASS with all six planted faults caught (runs/release_1_1.rst). Release 1.0 stays named and buildable: **signed off, release 1.0** (commit e3c7940), whose `make signoff` and `signoff run --release` passed with all seven planted faults caught (runs/release_1_0.rst); `make flow` still rebuilds its layout bit for bit. Nothing is open in signoff/pending.
 
 ## Targets and results
 
-Figures are from the full sign-off run of route-6 (runs/signoff.csv, recorded at commit 18c9bb4 and matched by the release run at e3c7940; layout built from the frozen RTL d0c011b and the flow of commit 0e59019, which later commits rebuild bit for bit) and the project's own checks on the same layout, unless another run is named. Figures that rest on the SRAM's typical-only view are estimates.
+Figures in this section are release 1.0's (release 1.1's are in Release 1.1 below, and moved little). They are from the full sign-off run of route-6 (runs/signoff.csv, recorded at commit 18c9bb4 and matched by the release run at e3c7940; layout built from the frozen RTL d0c011b and the flow of commit 0e59019, which later commits rebuild bit for bit) and the project's own checks on the same layout, unless another run is named. Figures that rest on the SRAM's typical-only view are estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -68,7 +68,7 @@ The ECO layout eco1-1, new cells red and the places of removed cells blue, with 
 | power at TT, IR drop (estimates) | 145.9 mW, 1.02% | 146.0 mW, 1.02% |
 | bench, coverage, mutants | 12 runs, 100%, 30/30 and 19/20 | 12 entries holding 15 runs, 100%, 30/30 and 19/20 |
 
-Figures from the sign-off runs of both configurations and the own checks on both layouts (runs/eco1_1.rst). For the integrator nothing changed in the LEF (pins, shapes, obstructions); the AHB arcs moved by up to 49 ps and keep margins above 800 ps, scan chain 0 holds 398 flip-flops instead of 394, and the views are in views/release_1_1 (doc/integration.rst, Release 1.1).
+Figures from the sign-off runs of both configurations and the own checks on both layouts (runs/eco1_1.rst); `make signoff` on a clean checkout of 8ce04bb rebuilt both layouts with the same DEF hashes, and its sign-offs and the release run matched the records (runs/release_1_1.rst). For the integrator nothing changed in the LEF (pins, shapes, obstructions); the AHB arcs moved by up to 49 ps and keep margins above 800 ps, scan chain 0 holds 398 flip-flops instead of 394, and the views are in views/release_1_1 (doc/integration.rst, Release 1.1).
 
 Open and weak points of release 1.1:
 
