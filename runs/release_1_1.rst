@@ -161,6 +161,11 @@ This release rebuilt the two layouts of runs/eco1_1.rst with the same DEF hashes
      - 12 of 12 entries (15 runs), 100%, 30 of 30 and 19 of 20
 
 
+Closing check
+-------------
+
+After the release, commit 3f330c6 added this record, the run table's rows, the README's release line and a sentence of the plan, and nothing that the flow reads. On a clean checkout of 3f330c6 with an empty HOME, ``make signoff`` again gave SIGNOFF PASS for both configurations (31 and 32 passed, record 20 of 20 each) with every own check passing on both layouts, in 54.7 minutes, and both final DEFs had the same hashes as the release build's.
+
 Closed and open
 ---------------
 

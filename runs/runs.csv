@@ -41,3 +41,4 @@ eco1-1,86ea7ce,ECO repair (release 1.1),16.1,0.0,8.3,0,0,99014,15398.4
 signoff-eco1-1,86ea7ce,sign-off release 1.1 (recorded),20.6,0.0,7.9,0,0,99014,15398.4
 signoff-1.1,8ce04bb,make signoff release 1.1 (clean checkout),20.6,0.0,7.9,0,0,99014,15398.4
 release-1.1,8ce04bb,sign-off --release release 1.1 (clean checkout),20.6,0.0,7.9,0,0,99014,15398.4
+signoff-1.1-closing,3f330c6,make signoff both releases (clean checkout),20.6,0.0,7.9,0,0,99014,15398.4

@@ -6,7 +6,7 @@ bp_search is the block-prediction vector search engine of a VDC-M display encode
 
 The routed block (route-6), signal wires in colour and the power grid hidden. doc/plan.rst (section Floorplan and clocking) shows the same layout with its cells coloured by unit and says where each unit lies.
 
-Status: **signed off, release 1.1** (commit 8ce04bb). On a clean checkout of that commit, `make signoff` gave SIGNOFF PASS for both configurations (release 1.0 31 passed, release 1.1 32 passed, records matched) with every own check passing on both layouts, and `signoff run signoff/bp_search_eco1.toml --release` gave SIGNOFF PASS with all six planted faults caught (runs/release_1_1.rst). Release 1.0 stays named and buildable: **signed off, release 1.0** (commit e3c7940), whose `make signoff` and `signoff run --release` passed with all seven planted faults caught (runs/release_1_0.rst); `make flow` still rebuilds its layout bit for bit. Nothing is open in signoff/pending.
+Status: **signed off, release 1.1** (commit 8ce04bb). On a clean checkout of that commit, `make signoff` gave SIGNOFF PASS for both configurations (release 1.0 31 passed, release 1.1 32 passed, records matched) with every own check passing on both layouts, and `signoff run signoff/bp_search_eco1.toml --release` gave SIGNOFF PASS with all six planted faults caught (runs/release_1_1.rst); on a clean checkout of 3f330c6, the commit of that record, `make signoff` passed the same way with the same layouts. Release 1.0 stays named and buildable: **signed off, release 1.0** (commit e3c7940), whose `make signoff` and `signoff run --release` passed with all seven planted faults caught (runs/release_1_0.rst); `make flow` still rebuilds its layout bit for bit. Nothing is open in signoff/pending.
 
 ## Targets and results
 
