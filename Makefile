@@ -17,15 +17,13 @@ GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asa
 GDS_CELLS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
 
 include scripts/views.mk
-include scripts/eco1.mk
-include tools/eco1.mk
 
 
 .PHONY: bench-lanes4
 .PHONY: all synth floorplan place cts route eco gds views flow early check-floorplan flow-gate equiv image \
 	test ci signoff clean
 
-all: flow eco1
+all: flow
 
 # flow stages
 synth: $(SYNTH_NETLIST)
@@ -77,11 +75,6 @@ ci: test
 	$(MAKE) equiv
 	$(MAKE) check-floorplan
 	$(MAKE) flow-gate
-	$(MAKE) eco1
-	$(MAKE) eco1-except-check
-	$(MAKE) eco1-equiv
-	$(MAKE) eco1-check-floorplan
-	signoff run $(ECO1_CONFIG) --only lock,design,bench,coverage,mutants
 
 # The testbench on a LANES = 4 build, from a build-folder copy of the package,
 # since the review's row-end and input-pacing findings differ at four lanes.
@@ -93,11 +86,10 @@ bench-lanes4:
 	$(MAKE) --no-print-directory bench SIM_DIR=$(LANES4_DIR) \
 		RTL_FILES="$(LANES4_DIR)/bp_search_pkg.sv $$(python3 -c 'import json; print(" ".join(f for f in json.load(open("design.json"))["files"] if not f.endswith("_pkg.sv")))')"
 
-# The sign-off command and the project's own checks run on release 1.0 and on
-# release 1.1, and any one failing fails the target.
-signoff: flow gds views eco1 eco1-views eco1-except-check
-	@status=0; signoff run $(SIGNOFF_CONFIG) || status=1; $(MAKE) --no-print-directory own-checks || status=1; \
-	signoff run $(ECO1_CONFIG) || status=1; $(MAKE) --no-print-directory eco1-own-checks || status=1; exit $$status
+# The sign-off command and the project's own checks both run, and either one
+# failing fails the target.
+signoff: flow gds views
+	@status=0; signoff run $(SIGNOFF_CONFIG) || status=1; $(MAKE) --no-print-directory own-checks || status=1; exit $$status
 
 clean:
 	rm -rf build/bp_search build/bp_search_lanes* build/signoff

@@ -65,8 +65,8 @@
       "+test=stalls +seed=1",
       "+test=qp_change",
       "+test=parity",
-      "+test=restart +seed=2",
-      "+test=regs +seed=3",
+      "+test=restart,enable_lanes +seed=2",
+      "+test=regs,lanes,cfg_lanes +seed=3",
       "+test=reset_core +seed=4",
       "+test=reset_fabric +seed=5",
       "+test=reset_both +seed=6",

@@ -49,9 +49,8 @@ for {set slice 0} {$slice < $sram_line_stride} {incr slice} {
 # scan flip-flops
 source flow/scan_swap.tcl
 
-# clock pin
-place_pin -pin_name $clock_pin -layer $pin_layer_south \
-    -location [list [expr {($core_left + $core_right) / 2}] 0] -force_to_die_boundary
+# pins
+source flow/pins.tcl
 
 # taps
 # Row pieces narrower than row_min_width (the channels between SRAMs) are dropped.

@@ -7,15 +7,6 @@ source flow/regions.tcl
 global_placement -skip_io -density $place_density
 source flow/scan_stitch.tcl
 
-# pins
-# The placement above gives the pins their best spots on their own edge.
-foreach {edge patterns} [list left $pins_west right $pins_east bottom $pins_south] {
-    set names [lmap port [get_ports $patterns] { get_full_name $port }]
-    set_io_pin_constraint -pin_names $names -region $edge:*
-}
-place_pins -hor_layers $pin_layer_west_east -ver_layers $pin_layer_south
-run_hook after_pins
-
 # timing-driven placement
 global_placement -timing_driven -density $place_density
 

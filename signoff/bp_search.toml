@@ -92,6 +92,12 @@ fails = "bench"
 patch = "tests/faults/beat_row_bit10.patch"
 fails = "bench"
 
+# A byte lane of FRAME_ROWS written under its neighbour's strobe. Word writes
+# are unaffected, so only the byte and halfword runs see it.
+[[fault]]
+patch = "tests/faults/lane_strobe.patch"
+fails = "bench"
+
 # hand-off views, written by make views
 [[rebuilt]]
 committed = "views/bp_search.lef"

@@ -1,16 +1,14 @@
 #!/usr/bin/env python3
 """deliberate test bug: damages one built file of the final layout in place, so that
 one of the project's own checks must fail on it. Run from the root of a copy of
-the project, never on the real build folder. A second argument names the
-block's build folder: build/bp_search (release 1.0, the default) or
-build/bp_search_eco1 (release 1.1)."""
+the project, never on the real build folder."""
 
 import re
 import sys
 
 DEF = "eco/bp_search.def"
 NETLIST = "eco/bp_search.v"
-BLOCKS = ("build/bp_search", "build/bp_search_eco1")
+BLOCK = "build/bp_search"
 
 
 def rewrite(path, change):
@@ -63,10 +61,9 @@ FAULTS = {
 }
 
 if __name__ == "__main__":
-    if len(sys.argv) not in (2, 3) or sys.argv[1] not in FAULTS or sys.argv[2:] and sys.argv[2] not in BLOCKS:
-        sys.exit(f"usage: damage.py {'|'.join(FAULTS)} [{'|'.join(BLOCKS)}]")
-    block = sys.argv[2] if len(sys.argv) == 3 else BLOCKS[0]
+    if len(sys.argv) != 2 or sys.argv[1] not in FAULTS:
+        sys.exit(f"usage: damage.py {'|'.join(FAULTS)}")
     name, change = FAULTS[sys.argv[1]]
-    path = f"{block}/{name}"
+    path = f"{BLOCK}/{name}"
     rewrite(path, change)
     print(f"damage: {sys.argv[1]} in {path}")

@@ -89,9 +89,6 @@ The RTL is frozen at commit d0c011b. The outline is fixed with it: die 223.344 x
 | doc/interface.rst | ports, registers, resets and their lengths, the decision beat, where requests meet |
 | doc/integration.rst | what the chip integrator needs: the two instances, pins, supplies, clocks, resets, the write-back rule, the hand-off views and their figures |
 | doc/design_review.rst | the review findings, their fixes and the runs that cover them, release 1.1's E1 to E8 included |
-| doc/change_1_1.rst | release 1.1's change plan: the change, how the ECO is made, its estimate and risks |
-| doc/view_changes_1_1.rst, doc/view_figures_1_1.rst | generated: what changed in the views from release 1.0, and the per-interface figures of release 1.1's views |
-| eco/ | release 1.1's RTL and testbench patches and its design file for sign-off |
 | views/ | the committed LEF abstract and Liberty timing models, compared with the built ones at every sign-off run; views/release_1_1 holds release 1.1's |
 | runs/ | the run table (runs.csv), the sign-off record (signoff.csv) and the records of the runs that decided something |
 | tools/README.rst | the synthesis, place-and-route, simulation and equivalence tools, their versions and the step each one runs |
@@ -109,11 +106,9 @@ The project needs the ASAP7 platform of OpenROAD-flow-scripts (`$FLOW_HOME`), Op
 | `make images` | the routed picture, the unit picture and runs/unit_placement.rst |
 | `make early` | `signoff run --early` on the placed design |
 | `make flow-gate`, `make check-floorplan`, `make equiv` | the stage-by-stage timing gate, the floorplan check and equivalence of the ECO netlist with the RTL |
-| `make eco1` | release 1.1: the patched sources, the synthesis of the patched RTL, the ECO edits, placement and incremental routing, the repair, and the report of cells and nets changed against release 1.0 |
-| `make eco1-gds`, `make eco1-views`, `make eco1-views-commit` | release 1.1's GDS, hand-off folder build/bp_search_eco1/views, and its committed copies in views/release_1_1 |
-| `make eco1-bench`, `make eco1-equiv`, `make eco1-own-checks` | release 1.1's testbench, equivalence of its ECO netlist with the patched RTL, and the own checks on its layout |
-| `make eco1-except`, `make eco1-image`, `make eco1-view-changes`, `make eco1-view-figures` | the frozen comparison's except list from the ECO report, the ECO picture, and the generated view documents |
-| `make ci` | what CI runs (`.ci/run` installs the packages and calls it), both releases |
-| `make signoff` | every stage of both releases from a clean checkout, their views, the full `signoff run` of both configurations, and the project's own checks on both layouts |
+| `make ci` | what CI runs (`.ci/run` installs the packages and calls it) |
+| `make signoff` | every stage from a clean checkout, the views, the full `signoff run` and the project's own checks |
 
 `build/` holds every result and is never committed.
+
+Earlier releases build from their own commits. `git checkout e3c7940 && make signoff` rebuilds release 1.0 and signs it off, and `git checkout 8ce04bb && make signoff` rebuilds release 1.0 and then release 1.1 as its ECO (`make eco1` at that commit builds release 1.1's layout alone). Since release 1.2, rtl/ and tb/ hold release 1.1's function, with the patches that release 1.1 kept in eco/ applied, and the ECO's files have left main.
