@@ -55,10 +55,6 @@ endef
 .PHONY: FORCE
 FORCE:
 
-# The stage rules build release 1.0's layout. A make call for the layout of
-# another release passes FLOW_RULES=none and brings its own rules for the
-# stage outputs, so that the views, checks and GDS below serve it too.
-ifneq ($(FLOW_RULES),none)
 
 # file list
 $(SYNTH_DIR)/files.txt: FORCE
@@ -85,7 +81,7 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
 
 # floorplan
 $(FLOORPLAN_DIR)/inputs.sha: $(SYNTH_NETLIST) FORCE
-	$(call stamp,$@,$(SYNTH_NETLIST) flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl $(STAGE_SCRIPTS))
+	$(call stamp,$@,$(SYNTH_NETLIST) flow/floorplan.tcl flow/pins.tcl views/bp_search.lef flow/pdn.tcl flow/scan_swap.tcl $(STAGE_SCRIPTS))
 
 $(FLOORPLAN_DB): $(FLOORPLAN_DIR)/inputs.sha
 	$(call run_stage,$(FLOORPLAN_DIR),flow/floorplan.tcl,NETLIST=$(SYNTH_NETLIST))
@@ -123,8 +119,6 @@ $(ECO_DB) $(ECO_DEF) $(FINAL_NETLIST): $(ECO_DIR)/inputs.sha
 		> $(ECO_DIR)/log_shift.txt 2>&1 \
 		|| { tail -40 $(ECO_DIR)/log_shift.txt; echo "laypnr failed in flow/eco.tcl, log in $(ECO_DIR)/log_shift.txt"; exit 1; }
 	$(call run_stage,$(ECO_DIR),flow/eco.tcl,MODE=func INPUT_DB=$(ECO_DIR)/shift.odb)
-
-endif
 
 # hand-off views, a session for each corner, from constraints without the
 # port driver, which a timing model would count into every arc
