@@ -204,6 +204,24 @@ def read_wires(path, lines, units):
     return wires
 
 
+def read_power(path):
+    """Total power of every instance in W, from the sign-off power run's instance table."""
+    power = {}
+    with open(path) as lines:
+        header = next(lines, "").rstrip("\n").split("\t")
+        if header[:1] != ["instance"] or "total_w" not in header:
+            raise ValueError(f"{path}: no instance table header")
+        column = header.index("total_w")
+        for line in lines:
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != len(header):
+                raise ValueError(f"{path}: cannot read '{line.strip()}'")
+            power[fields[0].replace("\\", "")] = float(fields[column])
+    if not power:
+        raise ValueError(f"{path}: no instances")
+    return power
+
+
 def read_netlist(path, pins):
     """Ports with their directions, and every instance with its master and pin nets."""
     text = open(path).read()
@@ -503,7 +521,7 @@ def central_box(boxes):
             max(cell[2] for cell in inside), max(cell[3] for cell in inside))
 
 
-def summarize(members, components, wire):
+def summarize(members, components, wire, power):
     rows = {}
     for key, names in members.items():
         boxes = [components[name][1:] for name in names]
@@ -518,6 +536,7 @@ def summarize(members, components, wire):
             "centre": centre,
             "central": central_box(boxes),
             "wire": wire[key] / 1000,
+            "power": sum(power.get(name, 0.0) for name in names) * 1000 if power else None,
         }
     return rows
 
@@ -553,11 +572,12 @@ def register_groups(components):
     return result
 
 
-def write_table(path, rows, boundaries, group_rows, counts, total_wire, layout, netlist, target):
+def write_table(path, rows, boundaries, group_rows, counts, total_wire, layout, netlist, target, power_file):
     def span(low, high):
         return f"{low:.1f} to {high:.1f}"
 
-    lines = [f".. Written by 'make {target}' (scripts/unit_map.py) from {layout} and {netlist}; do not edit.",
+    sources = f"{layout}, {netlist} and {power_file}" if power_file else f"{layout} and {netlist}"
+    lines = [f".. Written by 'make {target}' (scripts/unit_map.py) from {sources}; do not edit.",
              "",
              "Unit placement",
              "==============",
@@ -565,7 +585,9 @@ def write_table(path, rows, boundaries, group_rows, counts, total_wire, layout, 
              "Coordinates are in um from the south-west corner of the die. The centre is the centre of the "
              "unit's cell area. The central box holds the cells whose centres lie in the box trimmed evenly "
              f"from all four sides until it holds {KEEP_SHARE:.0%} of them. Wire is the routed length of the "
-             "nets that the unit's cells drive.",
+             "nets that the unit's cells drive." + (" Power is the sum over the unit's instances in the "
+             "sign-off power run's instance table, at TT on the sustained workload, without the fixed power "
+             "that the limits add to each SRAM." if power_file else ""),
              "",
              ".. list-table::",
              "   :header-rows: 1",
@@ -579,6 +601,9 @@ def write_table(path, rows, boundaries, group_rows, counts, total_wire, layout, 
              f"     - x, central {KEEP_SHARE:.0%}",
              f"     - y, central {KEEP_SHARE:.0%}",
              "     - wire (mm)"]
+    with_power = any(row["power"] is not None for row in rows.values())
+    if with_power:
+        lines.append("     - power (mW)")
     for key, label, _ in UNITS + NEUTRAL:
         if key not in rows:
             continue
@@ -592,6 +617,8 @@ def write_table(path, rows, boundaries, group_rows, counts, total_wire, layout, 
                   f"     - {span(row['central'][0], row['central'][2])}",
                   f"     - {span(row['central'][1], row['central'][3])}",
                   f"     - {row['wire']:.1f}"]
+        if with_power:
+            lines.append(f"     - {row['power']:.2f}")
     lines += ["",
               f"Of the netlist's {sum(counts.values()):,} instances, {counts['name']:,} take their unit from their "
               f"name (registers, clock gates and SRAMs), {counts['loads']:,} from their loads and "
@@ -705,9 +732,11 @@ def main():
     parser.add_argument("--table", required=True, help="reStructuredText table to write")
     parser.add_argument("--work", required=True, help="folder for the raster")
     parser.add_argument("--target", default="images", help="make target named in the table's first line")
+    parser.add_argument("--power", help="instance table of a sign-off power run of the same layout")
     arguments = parser.parse_args()
 
     try:
+        power = read_power(arguments.power) if arguments.power else {}
         sizes, pins = read_lefs(arguments.lef)
         die, components, wires = read_def(arguments.layout, sizes)
         ports, instances = read_netlist(arguments.netlist, pins)
@@ -747,12 +776,16 @@ def main():
     counts = Counter(how.values())
     counts["none"] = len(instances) - len(how)
     wire = wire_by_unit(connections, unit, wires)
-    rows = summarize(members, components, wire)
+    if power:
+        missing = sorted(name for name in instances if name not in power)
+        if missing:
+            fail(f"{len(missing)} cells have no power in {arguments.power} ({', '.join(missing[:3])})")
+    rows = summarize(members, components, wire, power)
     try:
         Path(arguments.work).mkdir(parents=True, exist_ok=True)
         draw(arguments.image, die, components, colour_of, arguments.work)
         write_table(arguments.table, rows, boundaries, group_rows, counts, sum(wires.values()) / 1000,
-                    arguments.layout, arguments.netlist, arguments.target)
+                    arguments.layout, arguments.netlist, arguments.target, arguments.power)
     except (OSError, ValueError) as error:
         fail(error)
 
@@ -762,7 +795,8 @@ def main():
             print(f"{label:28} {row['cells']:7,} cells {row['area']:8.1f} um2  "
                   f"centre {row['centre'][0]:6.1f} {row['centre'][1]:6.1f}  "
                   f"central x {row['central'][0]:5.1f}-{row['central'][2]:5.1f} "
-                  f"y {row['central'][1]:5.1f}-{row['central'][3]:5.1f}  wire {row['wire']:6.1f} mm")
+                  f"y {row['central'][1]:5.1f}-{row['central'][3]:5.1f}  wire {row['wire']:6.1f} mm"
+                  + (f"  power {row['power']:6.2f} mW" if row["power"] is not None else ""))
     for label, (count, mean, longest, total) in boundaries.items():
         print(f"{label:36} {count:4} pins, mean {mean:6.1f} um, longest {longest:6.1f} um")
     for label, pair, count, centre, central in group_rows:
