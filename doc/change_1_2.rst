@@ -38,7 +38,7 @@ Targets
      - about 92
    * - ``power_mw - macro_power_mw``
      - at most 48.21 (10% below 53.57)
-     - about 47 to 49
+     - 48.1 to 50.1 from the measures below, so more is needed
 
 Every limit of release 1.1 holds as well: setup and hold at SS and FF in both modes, port budgets, insertion at most 380 ps and skew at most 60 ps over every flip-flop and SRAM clock pin, tree slew at most 60 ps, SLVT at most 25% of cells, the outline and the pins of the committed abstract.
 
@@ -75,7 +75,7 @@ Measures
 
 S1. Each SRAM's clock passes through its own ``clk_gate`` in the line-buffer controller, enabled exactly when the SRAM's ``ce`` is high (a window read, or a pending write in a cycle without a read). Both terms come straight from flip-flops. The test enable is ``scan_en``, so the SRAMs see every clock during scan shift as before. The gate is not opened by reset, since the SRAM has no reset; ``ce`` is low during reset anyway, because reads and pending writes are cleared. In the layout the gate takes the place of today's SRAM clock buffer: it stands beside the SRAM's clock pin, it is sized for the pin's slew, and its clock pin taps the tree net whose arrival plus the gate's delay lands nearest the flip-flops' mean, so the SRAM clock pins keep their insertion, skew and slew. The saving is 3.63 mW times the share of cycles without a read or write, per SRAM: about 14/16, 50.8 mW for the sixteen. A compiled SRAM that gates its own clock on its chip enable would show less of this saving, and so the figure is an estimate twice over.
 
-S2. Registers that are written rarely but clocked in every cycle: the position queue's 256 restart bits (0.43 mW, one entry written every 16 cycles) get one gate for each 32 entries, enabled by a push into that group, and the core side of the configuration crossing (154 bits, 0.26 mW) gets a gate enabled by its capture.
+S2. Registers that are written rarely but clocked in every cycle: the position queue's 256 restart bits (0.43 mW, one entry written every 16 cycles) get one gate for each 32 entries, enabled by a push into that group, and the core side of the configuration crossing (154 bits, 0.26 mW) gets a gate enabled by its capture. The capture follows from the request's synchronizer, so the image stays a qualified crossing.
 
 S3. The window storage moves into a band under the SRAM row rather than round the lanes, window slice s under SRAM pair s as the plan always meant. The pixel input buffer moves beside the ``pix_*`` pins on the west edge, since each ``pix_data`` bit now runs 375 um on average. The broadcast spine (tap and current-block registers) is placed where its loads make it shortest over the lane array. The wire of each unit and of the spine is reported from the routed database (``make images``, runs/unit_placement.rst).
 

@@ -152,7 +152,7 @@ Second review
 Release 1.1 review
 ------------------
 
-Before the RTL change of release 1.1 (byte and halfword AHB transfers, doc/change_1_1.rst) was written, the requirements, the interface specification and the change plan were reviewed apart from the change itself, by working AHB sequences through them. Checked and found to hold: the crossing loads the whole image at one edge, so no sub-word write can split it, and a write in the load cycle keeps the dirty flag; a sub-word clear and set of ENABLE in either order reaches the core as two transfers; a write to CTRL that misses lane 0 starts no hold; a transfer in the second ERROR cycle is taken; the lane mask without reset is read only behind the reset data-phase flag; the count of changed flip-flops (158) and chain 0's clock.
+Before the RTL change of release 1.1 (byte and halfword AHB transfers, whose change plan is in the tree of commit 8ce04bb) was written, the requirements, the interface specification and the change plan were reviewed apart from the change itself, by working AHB sequences through them. Checked and found to hold: the crossing loads the whole image at one edge, so no sub-word write can split it, and a write in the load cycle keeps the dirty flag; a sub-word clear and set of ENABLE in either order reaches the core as two transfers; a write to CTRL that misses lane 0 starts no hold; a transfer in the second ERROR cycle is taken; the lane mask without reset is read only behind the reset data-phase flag; the count of changed flip-flops (158) and chain 0's clock.
 
 .. list-table::
    :header-rows: 1
@@ -194,3 +194,33 @@ Before the RTL change of release 1.1 (byte and halfword AHB transfers, doc/chang
      - The ENABLE clear rule stood in two sections of the specification.
      - It stands once, under Transfer sizes and byte lanes; the crossing section refers to it.
      - specification only
+
+Release 1.2 review
+------------------
+
+Before the power changes of release 1.2 went into the RTL, the requirements, the specification and the change plan (doc/change_1_2.rst) were reviewed apart from the plan's writing, by working cycles through the line-buffer controller and figures through the plan. Checked and found to hold: the gated SRAM clock edge that takes a window read is the one after ``bound_read`` or ``fill_read`` rises, and the window and the parity check take its data one cycle later, as before; a pending write deferred by reads opens its gate when it writes, and the last beat still writes SRAM 15 when ``block_written`` counts it; the nine row-end reads keep the gates open for nine cycles, and the longest deferral (10 cycles) stays under the 16 beats between writes to one SRAM; the SRAM output is used only behind ``read_valid`` and the parity check's flags, so an output that now holds its last word instead of going unknown changes nothing; with ``scan_en`` as the test enable the SRAMs see every shift clock as before; reads and pending writes are cleared from the first cycle of a core reset, so nothing needs the SRAM clocked then; the new gates' enables come from flip-flops (or from ``dec_ready`` through the queue's push, with margin); sign-off's qualified crossing takes a clock gate as the qualifier of the configuration image; LVT clock buffers are about 1.2 times slower than SLVT, which the 136 ps of insertion room covers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 36 24
+
+   * - id
+     - failing case
+     - fix
+     - covered by
+   * - P1
+     - The SRAM clock gate must drive the 25 fF clock pin. At SS with 40 ps input slew the LVT gates give 77.8 ps (ICGx4), 65.3 ps (ICGx5), 47.8 ps (ICGx6p67DC) and 40.9 ps (ICGx8DC) of output slew, and the flow's size list stopped at ICGx4: the first build ended with every gate at ICGx4, 63 to 65 ps at the pins and the SRAM pins 199 to 303 ps against a 228 ps mean, with no error. The larger gates also load a tree net with 5.75 fF each against a buffer's 0.85 fF.
+     - The size list runs up to ICGx8DC, and the clock stage stops with an error when the largest size still misses the 45 ps aim. A tree net takes at most two SRAM gates.
+     - clock stage log (one line for each SRAM); own clock check on the final layout at SS, TT and FF in both modes
+   * - P2
+     - The plan's savings outside the SRAMs add up to 3.45 to 5.45 mW, which gives 48.1 to 50.1 mW against the goal of 48.21 mW, not 47 to 49.
+     - The estimate is corrected, and further measures are sought before the goal is judged; the goal itself stays at 10% below the baseline.
+     - sign-off ``power`` and the goal on the final layout
+   * - P3
+     - Exclusive placement regions for the window band (68% full) and the pixel input buffer (78% full) squeeze the lanes, the spine and the trees into the rows below: the placement stage handed on -9.6 ps and the routed wire rose from 659 to 724 mm.
+     - The regions steer global placement only and are removed before repair and the clock tree. Whether a region stays is decided by routed wire by unit and by the power run.
+     - runs/floorplan_power.rst (wire by unit and power of each floorplan)
+   * - P4
+     - The change plan cites a baseline record that did not exist yet, and the specification still says that every clock gate opens during reset, which the new SRAM, queue and image gates do not (nothing behind them has a reset).
+     - runs/power_baseline.rst records the baseline; the specification says which gates open in reset and why the others need not.
+     - documents

@@ -80,7 +80,7 @@ Every flip-flop is a scan flip-flop, and ASAP7 has no scan flip-flop with an asy
 
 The configuration crosses by a four-phase request and acknowledge, carrying the whole image (154 bits). The fabric-side image register has no reset and is loaded one cycle before the request rises, so an ``hresetn`` edge near the clock cannot tear the image. Its synchronizers have no reset either: after ``hresetn`` the fabric side must not mistake a stale acknowledge or ready level for a new one and resend reset values to a running core. The core takes any request that it sees high while its acknowledge is low, including one that is already high when its reset ends, so a core reset during a transfer cannot hang the crossing. Status comes back through two-stage synchronizers, and the block count in Gray code, held on the fabric side while the core is not ready.
 
-The window, the fill buffers, the current-block register and the lane pipeline are clock gated through ``clk_gate``, whose test enable is ``scan_en``. The gates are open during reset, so gated registers with a reset are cleared.
+The window, the fill buffers, the current-block register, the lane pipeline, the position queue, the core side of the configuration image and every SRAM are clock gated through ``clk_gate``, whose test enable is ``scan_en``. The gates in front of registers with a reset are open during reset, so those registers are cleared. The SRAM, queue and image gates are not, since nothing behind them has a reset: each SRAM's gate is enabled exactly when the SRAM is read or written (``ce``), a queue group's gate by a push into its 32 entries, and the image gate by the crossing's capture. The SRAM gates save most of the block's power, because the SRAM's clock pin draws its full energy on every edge whatever ``ce`` holds.
 
 Line-buffer control details
 ---------------------------
