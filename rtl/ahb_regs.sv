@@ -24,6 +24,7 @@ module ahb_regs
   // core
   input  logic clk_core,
   input  logic core_rst_n,
+  input  logic scan_en,
   output cfg_t core_cfg,
   output logic core_cfg_valid,
   input  logic core_wb_drop,
@@ -246,6 +247,7 @@ module ahb_regs
     .fabric_core_ready(core_ready_seen),
     .clk_core(clk_core),
     .core_rst_n(core_rst_n),
+    .scan_en(scan_en),
     .core_cfg(core_cfg),
     .core_cfg_valid(core_cfg_valid)
   );

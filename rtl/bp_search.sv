@@ -114,6 +114,7 @@ module bp_search
     .ahb_hrdata     (ahb_hrdata),
     .clk_core       (clk_core),
     .core_rst_n     (core_rst_n),
+    .scan_en        (scan_en),
     .core_cfg       (core_cfg),
     .core_cfg_valid (core_cfg_valid),
     .core_wb_drop   (wb_drop),

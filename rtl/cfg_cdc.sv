@@ -18,6 +18,7 @@ module cfg_cdc
   // core side
   input  logic clk_core,
   input  logic core_rst_n,
+  input  logic scan_en,
   output cfg_t core_cfg,
   output logic core_cfg_valid
 );
@@ -36,6 +37,7 @@ module cfg_cdc
   logic request_seen;
   cfg_t core_image;
   logic capture;
+  logic image_clk;
 
   // status from the core
   // The acknowledge and the ready flag cross with the same number of stages,
@@ -120,7 +122,15 @@ module cfg_cdc
     end
   end
 
-  always_ff @(posedge clk_core) begin
+  // The image changes only with a transfer, so its 154 bits are clocked then.
+  clk_gate image_gate (
+    .clk        (clk_core),
+    .enable     (capture),
+    .test_enable(scan_en),
+    .gated_clk  (image_clk)
+  );
+
+  always_ff @(posedge image_clk) begin
     if (capture) begin
       core_image <= image;
     end

@@ -88,6 +88,7 @@ module lb_ctrl
   pos_queue queue (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .push        (dec_left),
     .push_restart(dec_col == '0),
     .pop         (pop),
@@ -154,6 +155,8 @@ module lb_ctrl
     logic              pending_clk;
     logic [WORD_W-1:0] pending_word;
     logic [COL_W-1:0]  pending_col;
+    logic              access;
+    logic              memory_clk;
 
     clk_gate gate (
       .clk        (clk),
@@ -167,9 +170,21 @@ module lb_ctrl
       pending_col <= beat_col;
     end
 
+    // The SRAM's clock pin draws its full energy on every edge, whatever its
+    // enable holds, so its clock runs only in the cycles that read or write it.
+    // Reset does not open this gate: the SRAM has no reset and ce is low then.
+    assign access = read || pending[s];
+
+    clk_gate memory_gate (
+      .clk        (clk),
+      .enable     (access),
+      .test_enable(scan_en),
+      .gated_clk  (memory_clk)
+    );
+
     lb_sram memory (
-      .clk  (clk),
-      .ce   (read || pending[s]),
+      .clk  (memory_clk),
+      .ce   (access),
       .we   (!read),
       .addr (read ? read_col : pending_col),
       .wdata(pending_word),

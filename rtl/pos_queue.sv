@@ -8,6 +8,7 @@
 module pos_queue (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
   input  logic push,
   input  logic push_restart,
   input  logic pop,
@@ -17,17 +18,38 @@ module pos_queue (
 
   localparam int DEPTH = 256;
   localparam int PTR_W = $clog2(DEPTH);
+  localparam int GROUP = 32;
+  localparam int GROUPS = DEPTH / GROUP;
+  localparam int GROUP_W = $clog2(GROUPS);
 
   // pointers with a wrap bit
-  logic [DEPTH-1:0] restart;
+  logic [GROUPS-1:0][GROUP-1:0] restart;
   logic [PTR_W:0]   write_ptr;
   logic [PTR_W:0]   read_ptr;
 
-  always_ff @(posedge clk) begin
-    if (push)
-      restart[write_ptr[PTR_W-1:0]] <= push_restart;
-    head_restart <= restart[read_ptr[PTR_W-1:0]];
+  // Entries are clocked only by a push into their group of 32, since one push
+  // in 16 cycles would otherwise clock all 256 of them every cycle.
+  for (genvar g = 0; g < GROUPS; g++) begin : group
+    logic             entry_clk;
+    logic [GROUP-1:0] entry;
+
+    clk_gate gate (
+      .clk        (clk),
+      .enable     (push && write_ptr[PTR_W-1 -: GROUP_W] == GROUP_W'(g)),
+      .test_enable(scan_en),
+      .gated_clk  (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      if (push && write_ptr[PTR_W-1 -: GROUP_W] == GROUP_W'(g))
+        entry[write_ptr[PTR_W-GROUP_W-1:0]] <= push_restart;
+    end
+
+    assign restart[g] = entry;
   end
+
+  always_ff @(posedge clk)
+    head_restart <= restart[read_ptr[PTR_W-1 -: GROUP_W]][read_ptr[PTR_W-GROUP_W-1:0]];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
