@@ -25,12 +25,12 @@ def broken_chain(text):
 
 
 def early_sram(text):
-    # one SRAM clock pin taken off its buffer and hung on the clock port's net
-    pin = r"( \( line_buffer\.slot\\\[0\\\]\.memory\.macro clk \))"
-    moved = re.subn(r"(- sram_clock_0 \( sram_clock_buffer_0 Y \))" + pin, r"\1", text, count=1)
+    # one SRAM clock pin taken off its gated net and hung on the clock port's net
+    pin = r" \( line_buffer\.slot\\\[0\\\]\.memory\.macro clk \)"
+    moved = re.subn(pin, "", text, count=1)
     if not moved[1]:
         return text
-    return re.sub(r"(- clk_core \( PIN clk_core \) \( clkbuf_0_clk_core A \))",
+    return re.sub(r"(- clk_core \( PIN clk_core \) \( \S+ A \))",
                   r"\1 ( line_buffer.slot\\[0\\].memory.macro clk )", moved[0], count=1)
 
 
