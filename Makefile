@@ -20,7 +20,7 @@ include scripts/views.mk
 
 
 .PHONY: bench-lanes4
-.PHONY: all synth floorplan place cts route eco gds views flow early check-floorplan flow-gate equiv image \
+.PHONY: all synth floorplan place cts route recover eco gds views flow early check-floorplan flow-gate equiv image \
 	test ci signoff clean
 
 all: flow
@@ -31,6 +31,7 @@ floorplan: $(FLOORPLAN_DB)
 place: $(PLACE_DB)
 cts: $(CTS_DB)
 route: $(ROUTE_DB)
+recover: $(RECOVER_DB)
 eco: $(FINAL_DB)
 flow: eco
 
@@ -59,7 +60,7 @@ check-floorplan: $(FINAL_DEF)
 
 # every stage hands on met timing
 flow-gate: $(FINAL_DB)
-	python3 scripts/check_flow.py --summary $(foreach dir,$(PLACE_DIR) $(CTS_DIR) $(ROUTE_DIR) $(FINAL_DIR),$(dir)/summary.txt) \
+	python3 scripts/check_flow.py --summary $(foreach dir,$(PLACE_DIR) $(CTS_DIR) $(ROUTE_DIR) $(RECOVER_DIR) $(FINAL_DIR),$(dir)/summary.txt) \
 		--check-setup $(FINAL_DIR)/check_setup.txt --pending signoff/pending
 
 # model tests, then the testbench

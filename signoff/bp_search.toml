@@ -82,6 +82,17 @@ reason = "the configuration image is held from one hclk cycle before the request
 [power]
 mode = "func"
 
+# Release 1.2 power targets at TT on the sustained workload. The second is 10%
+# below release 1.1's 53.57 mW outside the SRAMs (runs/power_baseline.rst).
+[[goal]]
+figure = "power_mw"
+max = 100
+
+[[goal]]
+figure = "power_outside_srams_mw"
+value = "power_mw - macro_power_mw"
+max = 48.21
+
 # Bit 10 of the block row, held at 0 in the row count and dropped from the
 # decision beat. Only the 1,040-row frame of the long_line run reaches it.
 [[fault]]
