@@ -13,6 +13,7 @@ FLOORPLAN_DIR := $(BLOCK_DIR)/floorplan
 PLACE_DIR := $(BLOCK_DIR)/place
 CTS_DIR := $(BLOCK_DIR)/cts
 ROUTE_DIR := $(BLOCK_DIR)/route
+RECOVER_DIR := $(BLOCK_DIR)/recover
 ECO_DIR := $(BLOCK_DIR)/eco
 EQUIV_DIR := $(BLOCK_DIR)/equiv
 
@@ -24,6 +25,7 @@ CTS_DB := $(CTS_DIR)/bp_search.odb
 ROUTE_DB := $(ROUTE_DIR)/bp_search.odb
 ROUTE_DEF := $(ROUTE_DIR)/bp_search.def
 ROUTE_NETLIST := $(ROUTE_DIR)/bp_search.v
+RECOVER_DB := $(RECOVER_DIR)/bp_search.odb
 ECO_DB := $(ECO_DIR)/bp_search.odb
 ECO_DEF := $(ECO_DIR)/bp_search.def
 # the layout and netlist that the GDS, the views, the checks and the sign-off read
@@ -107,15 +109,27 @@ $(ROUTE_DIR)/inputs.sha: $(CTS_DB) FORCE
 $(ROUTE_DB) $(ROUTE_DEF) $(ROUTE_NETLIST): $(ROUTE_DIR)/inputs.sha
 	$(call run_stage,$(ROUTE_DIR),flow/route.tcl,INPUT_DB=$(CTS_DB))
 
+# leakage recovery on the routed database: the functional session swaps and
+# writes the stage's outputs, then a scan shift session checks them
+$(RECOVER_DIR)/inputs.sha: $(ROUTE_DB) FORCE
+	$(call stamp,$@,$(ROUTE_DB) flow/vt_recover.tcl $(SHIFT_SDC) $(STAGE_SCRIPTS))
+
+$(RECOVER_DB): $(RECOVER_DIR)/inputs.sha
+	$(call run_stage,$(RECOVER_DIR),flow/vt_recover.tcl,INPUT_DB=$(ROUTE_DB))
+	@echo "laypnr: flow/vt_recover.tcl (shift) -> $(RECOVER_DIR)"
+	@STAGE_DIR=$(RECOVER_DIR) SDC=$(SHIFT_SDC) MODE=shift INPUT_DB=$(RECOVER_DB) $(LAYPNR) -exit flow/vt_recover.tcl \
+		> $(RECOVER_DIR)/log_shift.txt 2>&1 \
+		|| { tail -40 $(RECOVER_DIR)/log_shift.txt; echo "laypnr failed in flow/vt_recover.tcl, log in $(RECOVER_DIR)/log_shift.txt"; exit 1; }
+
 # post-route ECO: scan shift first, then the functional mode, whose session
 # writes the stage's database, DEF and netlist
-$(ECO_DIR)/inputs.sha: $(ROUTE_DB) FORCE
-	$(call stamp,$@,$(ROUTE_DB) flow/eco.tcl $(SHIFT_SDC) $(STAGE_SCRIPTS))
+$(ECO_DIR)/inputs.sha: $(RECOVER_DB) FORCE
+	$(call stamp,$@,$(RECOVER_DB) flow/eco.tcl $(SHIFT_SDC) $(STAGE_SCRIPTS))
 
 $(ECO_DB) $(ECO_DEF) $(FINAL_NETLIST): $(ECO_DIR)/inputs.sha
 	@rm -f $(ECO_DIR)/changes_*.txt
 	@echo "laypnr: flow/eco.tcl (shift) -> $(ECO_DIR)"
-	@STAGE_DIR=$(ECO_DIR) SDC=$(SHIFT_SDC) MODE=shift INPUT_DB=$(ROUTE_DB) $(LAYPNR) -exit flow/eco.tcl \
+	@STAGE_DIR=$(ECO_DIR) SDC=$(SHIFT_SDC) MODE=shift INPUT_DB=$(RECOVER_DB) $(LAYPNR) -exit flow/eco.tcl \
 		> $(ECO_DIR)/log_shift.txt 2>&1 \
 		|| { tail -40 $(ECO_DIR)/log_shift.txt; echo "laypnr failed in flow/eco.tcl, log in $(ECO_DIR)/log_shift.txt"; exit 1; }
 	$(call run_stage,$(ECO_DIR),flow/eco.tcl,MODE=func INPUT_DB=$(ECO_DIR)/shift.odb)
