@@ -27,7 +27,7 @@ detailed_placement
 # A hook may add the tool's own limits (skew, slew) to the options.
 set tree_options {}
 run_hook before_tree
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -sink_clustering_buffer $clock_leaf_buffers \
     -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
     {*}$tree_options
 
@@ -40,7 +40,7 @@ proc sta_pin {iterm} {
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set times {}
-foreach pin [all_registers -edge_triggered -clock_pins] {
+foreach pin [all_registers -clock [get_clocks $clock_pin] -edge_triggered -clock_pins] {
     set time [get_property $pin arrival_max_rise]
     if {![string is double -strict $time] || abs($time) > 1e6} continue
     lappend times $time
