@@ -3,7 +3,7 @@ Integration notes
 
 bp_search is a flat ASAP7 hard macro, 223.344 x 139.59 um, with a core clock, a fabric clock, an AHB-Lite register file and sixteen scan chains. It takes the current pixels of one DSI pipe, reads the reconstructed block row above from its own line buffer of sixteen SRAMs, and returns two decision beats a block. This page gives what the chip has to provide around the macro and what the hand-off views contain. The ports and registers are specified in doc/interface.rst.
 
-The tables taken from the views are written by ``make view-figures`` (scripts/view_figures.py) into doc/view_figures.rst and included here. They come from the views of the route-6 layout. Figures that rest on the SRAM's typical-only view are marked as estimates.
+The tables taken from the views are written by ``make view-figures`` (scripts/view_figures.py) into doc/view_figures.rst and included here. They come from the views of release 1.2's layout (pw-9). Figures that rest on the SRAM's typical-only view are marked as estimates.
 
 Two instances
 -------------
@@ -113,7 +113,7 @@ Each budget is the external delay allowed at the macro pin, counted from the bud
      - ``rst_core_n``
      - no budget. The macro holds every path from the pin to one core period.
 
-The timing models count every time from the edge at the macro's clock pin. An input's setup is therefore its internal path less the insertion to its register, and an input budget B holds at a corner when the model's setup, plus the driver's delay, the budget reference and the 22 ps setup uncertainty, is at most the period less B. Outputs and hold follow in the same way, and the tables give that margin beside each figure. In a one-off comparison on the route-6 views, which no make target repeats, we checked the margins port by port against flat timing of the hand-off SDCs. No flat margin was smaller than the table's (beyond 0.1 ps of rounding), and the flat input margins were up to 27 ps larger at SS, because a setup margin here charges the driver's delay into the whole pin capacitance and a hold margin none.
+The timing models count every time from the edge at the macro's clock pin. An input's setup is therefore its internal path less the insertion to its register, and an input budget B holds at a corner when the model's setup, plus the driver's delay, the budget reference and the 22 ps setup uncertainty, is at most the period less B. Outputs and hold follow in the same way, and the tables give that margin beside each figure. In a one-off comparison on release 1.0's route-6 views, which no make target repeats, we checked the margins port by port against flat timing of the hand-off SDCs. No flat margin was smaller than the table's (beyond 0.1 ps of rounding), and the flat input margins were up to 27 ps larger at SS, because a setup margin here charges the driver's delay into the whole pin capacitance and a hold margin none.
 
 .. include:: view_figures.rst
    :start-after: .. start timing
@@ -180,7 +180,7 @@ The supply pins are the M9 straps, in VSS and VDD pairs every 21.6 um. The abstr
    :start-after: .. start supplies
    :end-before: .. end supplies
 
-The macro's static IR drop is held to 3% of each rail at TT, with each SRAM counted at 2 mW. The route-6 sign-off measured 7.16 mV on VSS (1.02% of 0.7 V) and 6.79 mV on VDD from the M9 straps to the cells, an estimate because the SRAM has a typical view only. The chip grid's drop down to the M9 straps adds to it, so the chip budget must leave the macro its 3%. The same run gave 145.9 mW in functional mode at TT over the sustained workload, 92.4 mW of it in the SRAMs (estimate).
+The macro's static IR drop is held to 3% of each rail at TT, with each SRAM counted at 2 mW. Release 1.2's sign-off measured 5.18 mV on VDD (0.74% of 0.7 V) and 5.08 mV on VSS from the M9 straps to the cells, an estimate because the SRAM has a typical view only. The chip grid's drop down to the M9 straps adds to it, so the chip budget must leave the macro its 3%. The same run gave 90.8 mW in functional mode at TT over the sustained workload, 40.5 mW of it in the SRAMs (estimate).
 
 Hand-off views
 --------------
@@ -243,27 +243,18 @@ What the views leave out
   The power and IR figures of section Power come from the sign-off run.
 - The LEF is an abstract. It carries the pins and obstructions on every metal layer and the threshold implant layers over the whole outline, and no antenna data.
 - The GDS holds no SRAM layout, because the kit's SRAMs are abstracts, and no metal fill.
-- LVS traced the GDS's metal and vias to the cells' pins with the SRAMs as black boxes, since the kit has no LVS deck. The DRC deck is the flow's own, the only one for the kit. In the route-6 sign-off it ran on 65 of the die's 322 windows, and 54,555 markers in 13 rules that stock blocks also break were not judged.
+- LVS traced the GDS's metal and vias to the cells' pins with the SRAMs as black boxes, since the kit has no LVS deck. The DRC deck is the flow's own, the only one for the kit. In release 1.2's sign-off it ran on 65 of the die's 322 windows, and 54,728 markers in 13 rules that stock blocks also break were not judged.
 
-Release 1.1
------------
+Releases 1.1 and 1.2
+--------------------
 
-Release 1.1 is release 1.0 with byte and halfword AHB transfers (doc/interface.rst, Transfer sizes and byte lanes), made as a functional ECO on release 1.0's routed layout (doc/plan.rst, Release 1.1 ECO). For the integrator it is a drop-in replacement: the outline, every pin's place, layer and shape, the supply pins and the obstructions are the same, so a floorplan and power grid built for release 1.0 take release 1.1 unchanged. ``make eco1-views`` writes its hand-off folder, ``build/bp_search_eco1/views``, with the same files as release 1.0's, and views/release_1_1 holds the committed copies of its abstract and timing models, which sign-off compares with the built ones under its own configuration (signoff/bp_search_eco1.toml).
+Release 1.1 added byte and halfword AHB transfers to release 1.0 as a functional ECO (commit 8ce04bb). It kept the abstract, and its AHB arcs moved by up to 49 ps. Release 1.2 has release 1.1's function in a new placement and route that draws less power. For the integrator both are drop-in replacements for release 1.0: the outline, every pin's place, layer and shape, the supply pins and the obstructions are the same (views/bp_search.lef is unchanged since release 1.0, and sign-off compares the built abstract with it), so a floorplan and power grid built for release 1.0 take release 1.2 unchanged. views/release_1_1 keeps release 1.1's committed views for comparison.
 
-What changed:
+What changed in release 1.2:
 
-- Function at the AHB port only. A master that used words alone sees no difference, and software may now write one lambda entry, CTRL or QP with a byte write.
-- Timing arcs of the AHB port. The lane decode lengthens the input paths, and the register outputs that the new cones also read drive more load, so the AHB setup figures rose by up to 49 ps and the clock-to-output of ``ahb_hrdata`` by up to 24 ps at SS. Every AHB margin stays above 800 ps for setup and 15 ps for hold at every corner. ``hresetn`` now reaches the new cones too, and its setup figure rose by 154 ps at SS, still 825 ps inside its budget. The figures for every interface are in the tables below, written by ``make eco1-view-figures``.
-- Arcs of other ports moved by a few picoseconds, from coupling to the new wires beside the south-east corner (``dec_data`` up to 7 ps at SS). No arc was added or removed, and no pin.
-- Scan chain 0, the hclk chain, holds 398 flip-flops instead of 394. The four new ones are the last of the chain, so a tester pattern for chain 0 is four bits longer.
-- The hclk tree has four more sinks on one leaf, which raised the latest hclk arrival by 2.0 ps at SS (own clock check) and the models' hclk tree figure by 0.7 ps. ``clk_core``'s tree is unchanged.
+- Power at TT on the sustained workload is 90.8 mW, of which 40.5 mW is in the SRAMs, against 146.0 mW for release 1.1 (estimates, typical-only SRAM view). The SRAMs are clocked only in the cycles that read or write them. A compiled SRAM that gates its own clock on its chip enable would show less of this saving. The static IR drop budget of 3% per rail is unchanged, and the chip grid sees about 55 mW less load from each instance.
+- Every timing arc is new, since the layout is new. The budgets are unchanged and met at every corner, and the tables below give the margins (``make view-figures``). The clock tree's insertion at SS is 246.6 ps over every flip-flop and SRAM clock pin, against 243.7 ps in release 1.1, and the budget reference moved with it.
+- The scan chains are stitched anew by location. Chain 0 still holds the 398 hclk flip-flops, and chains 1 to 15 hold the 17,003 clk_core ones, 1,133 or 1,134 each, so tester patterns must be regenerated.
+- No pin, port or function changed.
 
-.. include:: view_changes_1_1.rst
-
-.. include:: view_figures_1_1.rst
-   :start-after: .. start timing
-   :end-before: .. end timing
-
-.. include:: view_figures_1_1.rst
-   :start-after: .. start checks
-   :end-before: .. end checks
+.. include:: view_changes_1_2.rst

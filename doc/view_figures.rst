@@ -1,8 +1,8 @@
-.. Written by make view-figures (scripts/view_figures.py) from the views of the route-6 layout. Do not edit.
+.. Written by make view-figures (scripts/view_figures.py) from the views of the release 1.2 layout. Do not edit.
 
 .. start pins
 
-.. list-table:: Signal pins of the abstract, route-6 layout (position in um along the edge from the south-west corner)
+.. list-table:: Signal pins of the abstract, release 1.2 layout (position in um along the edge from the south-west corner)
    :header-rows: 1
    :widths: 8 6 12 44 6 12
 
@@ -61,7 +61,7 @@ The outline is 223.344 x 139.59 um. Of the 258 signal pins, 69 on the west, 66 o
 
 .. start supplies
 
-.. list-table:: Supply pins of the abstract, route-6 layout (um)
+.. list-table:: Supply pins of the abstract, release 1.2 layout (um)
    :header-rows: 1
 
    * - net
@@ -100,11 +100,11 @@ The abstract obstructs LVTN, LVTP, SLVTN, SLVTP, M1, M2, M3, M4, M5, M6, M7, M8,
 
 Figures are read from the timing models with ideal clock pins, as the hand-off constraints have them, and 4 fF on each output beside the pin's own capacitance. A setup is read at the transition that the budgets' driver (BUFx2_ASAP7_75t_R) gives into the pin's capacitance, and a hold at that transition or an ideal one, whichever asks more. Each figure is the larger of rise and fall and the worst over the ports of its row. A margin counts the budget from the corner's budget reference (in the clock arrival table) and takes off the constraints' clock uncertainty (22 ps setup, 8 ps hold), which the models leave out. A setup margin also takes off the driver's delay into the whole pin capacitance, and a hold margin counts no driver delay, so both are bounds, which flat timing of the hand-off constraints meets or betters. The setup and hold figures already contain the block's derates. The clock-to-output delays and the driver's delay are nominal, since a timing tool derates a cell's delays itself, so the margins apply the constraints' cell derates to them (0.95 early, 1.05 late).
 
-For example, the tightest pixel input setup at SS is that of ``pix_valid``, fall edge. The driver takes 34.6 ps into the pin (36.3 ps derated) with a 28.6 ps transition, at which the model asks for 132.4 ps of setup. Then 132.4 + 36.3 + 191.5 + 22 = 382.2 ps lies 58.5 ps inside 740.7 - 300 = 440.7 ps.
+For example, the tightest pixel input setup at SS is that of ``pix_valid``, rise edge. The driver takes 29.9 ps into the pin (31.4 ps derated) with a 30.8 ps transition, at which the model asks for 150.4 ps of setup. Then 150.4 + 31.4 + 198.6 + 22 = 402.4 ps lies 38.3 ps inside 740.7 - 300 = 440.7 ps.
 
 No port's path passes through an SRAM pin (traced in the netlist), so no port figure rests on the SRAM's typical view.
 
-.. list-table:: Pixel input, route-6 layout (ps, margin in parentheses)
+.. list-table:: Pixel input, release 1.2 layout (ps, margin in parentheses)
    :header-rows: 1
 
    * - ports
@@ -118,39 +118,39 @@ No port's path passes through an SRAM pin (traced in the netlist), so no port fi
      - ``clk_core``
      - 300 / 0
      - setup
-     - 133.9 (+58.5)
-     - 89.4 (+155.9)
-     - 65.5 (+208.0)
+     - 151.9 (+38.3)
+     - 99.6 (+142.4)
+     - 70.9 (+200.6)
    * -
      -
      -
      - hold
-     - 154.2 (+29.3)
-     - 121.0 (+20.7)
-     - 107.2 (+13.0)
+     - 161.1 (+29.5)
+     - 124.5 (+22.1)
+     - 110.0 (+13.3)
    * - ``pix_ready``
      - ``clk_core``
      - 300 / 0
      - clock-to-output, max
-     - 489.5 (+96.3)
-     - 363.8 (+186.4)
-     - 296.7 (+235.4)
+     - 502.3 (+89.9)
+     - 366.0 (+189.0)
+     - 290.5 (+244.9)
    * -
      -
      -
      - clock-to-output, min
-     - 433.7 (+212.5)
-     - 323.9 (+150.0)
-     - 261.9 (+112.6)
+     - 438.7 (+210.2)
+     - 325.6 (+146.8)
+     - 261.2 (+108.8)
    * -
      -
      -
      - from ``rst_core_n``, max
-     - 210.4
-     - 155.0
-     - 122.3
+     - 175.5
+     - 131.4
+     - 105.6
 
-.. list-table:: Write-back, route-6 layout (ps, margin in parentheses)
+.. list-table:: Write-back, release 1.2 layout (ps, margin in parentheses)
    :header-rows: 1
 
    * - ports
@@ -164,18 +164,18 @@ No port's path passes through an SRAM pin (traced in the netlist), so no port fi
      - ``clk_core``
      - 370 / 0
      - setup
-     - 6.5 (+129.2)
-     - -5.4 (+190.1)
-     - -15.3 (+225.1)
+     - 17.2 (+96.8)
+     - 5.2 (+166.1)
+     - -2.6 (+203.2)
    * -
      -
      -
      - hold
-     - 117.1 (+66.4)
-     - 94.6 (+47.1)
-     - 85.8 (+34.4)
+     - 120.9 (+69.7)
+     - 104.9 (+41.7)
+     - 97.3 (+26.0)
 
-.. list-table:: Decision output, route-6 layout (ps, margin in parentheses)
+.. list-table:: Decision output, release 1.2 layout (ps, margin in parentheses)
    :header-rows: 1
 
    * - ports
@@ -189,39 +189,39 @@ No port's path passes through an SRAM pin (traced in the netlist), so no port fi
      - ``clk_core``
      - 335 / 0
      - setup
-     - 91.9 (+75.4)
-     - 51.9 (+165.9)
-     - 31.2 (+212.9)
+     - 129.6 (+30.8)
+     - 76.0 (+137.1)
+     - 47.4 (+193.8)
    * -
      -
      -
      - hold
-     - 125.2 (+58.3)
-     - 99.0 (+42.7)
-     - 90.1 (+30.1)
+     - 114.6 (+76.0)
+     - 96.1 (+50.5)
+     - 89.1 (+34.2)
    * - ``dec_valid``, ``dec_data[63:0]``
      - ``clk_core``
      - 335 / 0
      - clock-to-output, max
-     - 370.8 (+185.8)
-     - 273.8 (+246.0)
-     - 222.3 (+278.5)
+     - 391.7 (+171.0)
+     - 286.7 (+237.2)
+     - 229.9 (+273.6)
    * -
      -
      -
      - clock-to-output, min
-     - 286.2 (+72.4)
-     - 216.6 (+48.1)
-     - 178.9 (+33.8)
+     - 286.4 (+65.4)
+     - 214.6 (+41.2)
+     - 174.5 (+26.5)
    * -
      -
      -
      - from ``rst_core_n`` to ``dec_valid``, max
-     - 114.7
-     - 80.6
-     - 60.5
+     - 126.2
+     - 87.7
+     - 65.5
 
-.. list-table:: AHB-Lite, route-6 layout (ps, margin in parentheses)
+.. list-table:: AHB-Lite, release 1.2 layout (ps, margin in parentheses)
    :header-rows: 1
 
    * - ports
@@ -235,16 +235,16 @@ No port's path passes through an SRAM pin (traced in the netlist), so no port fi
      - ``hclk``
      - 1250 / 0
      - setup
-     - 221.8 (+920.8)
-     - 145.7 (+1016.9)
-     - 104.0 (+1069.2)
+     - 229.9 (+912.7)
+     - 152.4 (+1011.0)
+     - 111.5 (+1063.1)
    * -
      -
      -
      - hold
-     - 25.1 (+30.2)
-     - 25.2 (+17.0)
-     - 23.1 (+12.4)
+     - 29.5 (+26.7)
+     - 27.1 (+14.9)
+     - 23.9 (+10.6)
    * - ``ahb_htrans[0]``
      -
      -
@@ -256,18 +256,18 @@ No port's path passes through an SRAM pin (traced in the netlist), so no port fi
      - ``hclk``
      - 1250 / 0
      - clock-to-output, max
-     - 421.9 (+848.3)
-     - 300.9 (+962.2)
-     - 237.0 (+1022.6)
+     - 459.7 (+809.5)
+     - 327.9 (+933.7)
+     - 253.9 (+1003.9)
    * -
      -
      -
      - clock-to-output, min
-     - 170.2 (+90.4)
-     - 125.3 (+60.8)
-     - 100.4 (+43.8)
+     - 170.2 (+89.4)
+     - 124.3 (+60.1)
+     - 98.4 (+43.0)
 
-.. list-table:: Resets, route-6 layout (ps, margin in parentheses)
+.. list-table:: Resets, release 1.2 layout (ps, margin in parentheses)
    :header-rows: 1
 
    * - ports
@@ -281,25 +281,25 @@ No port's path passes through an SRAM pin (traced in the netlist), so no port fi
      - ``hclk``
      - 1250 / 0
      - setup
-     - 156.6 (+979.7)
-     - 105.1 (+1054.2)
-     - 79.4 (+1091.9)
+     - 236.9 (+901.9)
+     - 162.7 (+999.1)
+     - 122.5 (+1051.6)
    * -
      -
      -
      - hold
-     - 11.0 (+44.3)
-     - 12.6 (+29.6)
-     - 15.9 (+19.6)
+     - -19.4 (+75.6)
+     - -7.1 (+49.1)
+     - 1.6 (+32.9)
    * - ``rst_core_n``
      - ``clk_core``
      - maximum delay 740.7 from the pin
      - setup
-     - -94.7
-     - -85.6
-     - -81.1
+     - -78.0
+     - -73.8
+     - -72.6
 
-.. list-table:: Scan, route-6 layout (ps, margin in parentheses)
+.. list-table:: Scan, release 1.2 layout (ps, margin in parentheses)
    :header-rows: 1
 
    * - ports
@@ -320,64 +320,64 @@ No port's path passes through an SRAM pin (traced in the netlist), so no port fi
      - ``hclk``
      - 1250 / 0
      - setup
-     - 31.8 (+1107.8)
-     - 17.1 (+1144.5)
-     - 8.6 (+1164.7)
+     - 26.5 (+1113.9)
+     - 13.6 (+1149.0)
+     - 6.6 (+1168.2)
    * -
      -
      -
      - hold
-     - 14.7 (+40.6)
-     - 18.6 (+23.7)
-     - 19.6 (+15.9)
+     - 22.5 (+33.7)
+     - 22.6 (+19.4)
+     - 21.8 (+12.7)
    * - ``scan_in[15:1]``
      - ``clk_core``
      - 300 / 0
      - setup
-     - -1.2 (+203.9)
-     - -18.6 (+271.8)
-     - -29.7 (+309.1)
+     - -45.1 (+240.7)
+     - -46.1 (+294.4)
+     - -48.6 (+325.5)
    * -
      -
      -
      - hold
-     - 133.2 (+50.3)
-     - 112.4 (+29.3)
-     - 100.9 (+19.3)
+     - 134.8 (+55.8)
+     - 113.0 (+33.6)
+     - 100.8 (+22.5)
    * - ``scan_out[0]``
      - ``hclk``
      - 1250 / 0
      - clock-to-output, max
-     - 178.5 (+1103.9)
-     - 130.1 (+1141.6)
-     - 103.4 (+1163.0)
+     - 187.1 (+1095.8)
+     - 135.5 (+1135.7)
+     - 106.3 (+1158.9)
    * -
      -
      -
      - clock-to-output, min
-     - 168.3 (+88.6)
-     - 123.1 (+58.8)
-     - 98.2 (+41.8)
+     - 176.2 (+95.2)
+     - 127.5 (+63.2)
+     - 100.3 (+44.8)
    * - ``scan_out[15:1]``
      - ``clk_core``
      - 300 / 0
      - clock-to-output, max
-     - 344.0 (+249.0)
-     - 256.7 (+298.9)
-     - 208.6 (+327.8)
+     - 371.8 (+226.9)
+     - 275.8 (+283.7)
+     - 223.6 (+315.3)
    * -
      -
      -
      - clock-to-output, min
-     - 284.3 (+70.6)
-     - 213.2 (+44.8)
-     - 172.7 (+27.8)
+     - 287.2 (+66.2)
+     - 216.2 (+42.8)
+     - 175.5 (+27.4)
 
 .. end timing
 
 .. start insertion
 
-.. list-table:: Clock arrival at the block's clock pins, route-6 layout (ps from the clock port)
+.. list-table:: Clock arrival at the block's clock pins, release 1.2 layout (ps from the clock port)
    :header-rows: 1
 
    * - clock
@@ -391,51 +391,51 @@ No port's path passes through an SRAM pin (traced in the netlist), so no port fi
    * - ``clk_core``
      - SS
      - 17035
-     - 191.5
-     - 176.6 (estimate)
-     - 192.2 (estimate)
-     - 206.4 (estimate)
-     - 235.8 (estimate)
+     - 198.6
+     - 183.1 (estimate)
+     - 194.1 (estimate)
+     - 214.0 (estimate)
+     - 235.1 (estimate)
    * - ``clk_core``
      - TT
      - 17035
-     - 149.7
-     - 138.5 (estimate)
-     - 150.4 (estimate)
-     - 161.0 (estimate)
-     - 181.1 (estimate)
+     - 154.6
+     - 142.9 (estimate)
+     - 151.7 (estimate)
+     - 166.3 (estimate)
+     - 183.9 (estimate)
    * - ``clk_core``
      - FF
      - 17035
-     - 128.2
-     - 118.8 (estimate)
-     - 128.8 (estimate)
-     - 137.6 (estimate)
-     - 153.6 (estimate)
+     - 131.3
+     - 121.6 (estimate)
+     - 129.3 (estimate)
+     - 141.0 (estimate)
+     - 157.0 (estimate)
    * - ``hclk``
      - SS
-     - 394
-     - 63.3
-     - 58.2
-     - 66.8
-     - 68.4
+     - 398
+     - 64.2
+     - 58.7
+     - 68.3
      - 69.7
+     - 70.9
    * - ``hclk``
      - TT
-     - 394
-     - 50.2
-     - 46.3
-     - 53.0
-     - 54.0
-     - 55.2
+     - 398
+     - 50.0
+     - 45.9
+     - 52.8
+     - 54.1
+     - 55.3
    * - ``hclk``
      - FF
-     - 394
-     - 43.5
-     - 40.3
-     - 45.7
-     - 46.7
-     - 47.9
+     - 398
+     - 42.5
+     - 39.2
+     - 44.2
+     - 45.8
+     - 47.1
 
 The ``clk_core`` tree reaches 16 SRAM clock pins (traced in the netlist). Its early and late figures count them and are estimates, because the SRAM has a typical view only. The budget reference counts registers alone.
 
@@ -471,7 +471,7 @@ The ``clk_core`` tree reaches 16 SRAM clock pins (traced in the netlist). Its ea
 
 .. start checks
 
-.. list-table:: Hand-off constraints read with the routed netlist and SPEF, route-6 layout (worst slack, ps)
+.. list-table:: Hand-off constraints read with the routed netlist and SPEF, release 1.2 layout (worst slack, ps)
    :header-rows: 1
 
    * - mode
@@ -480,30 +480,30 @@ The ``clk_core`` tree reaches 16 SRAM clock pins (traced in the netlist). Its ea
      - hold
    * - func
      - SS
-     - +16.5
-     - +20.8
+     - +10.1
+     - +22.1
    * - func
      - TT
-     - +170.6
-     - +13.1
+     - +151.6
+     - +12.9
    * - func
      - FF
-     - +218.5
-     - +8.3
+     - +203.9
+     - +6.6
    * - shift
      - SS
-     - +578.2
-     - +30.1
+     - +631.3
+     - +30.9
    * - shift
      - TT
-     - +629.0
-     - +17.1
+     - +666.0
+     - +16.2
    * - shift
      - FF
-     - +655.4
-     - +9.9
+     - +684.6
+     - +8.9
 
-The netlist has 606 cell outputs that drive nothing (331 left unconnected and 275 on nets without a load). They have no parasitics, so a timing session counts them as unannotated drivers.
+The netlist has 564 cell outputs that drive nothing (304 left unconnected and 260 on nets without a load). They have no parasitics, so a timing session counts them as unannotated drivers.
 
 .. end checks
 
