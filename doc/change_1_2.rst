@@ -87,3 +87,32 @@ Order and freeze
 ----------------
 
 S1 and S2 are the only RTL changes. They go in first, after the review of this plan (doc/design_review.rst, release 1.2), and release 1.2's RTL freeze is declared at that commit. S3 to S5 are flow changes judged at placement or global route, one run each, with the figures before and after in runs/.
+
+Results
+-------
+
+The RTL changes (S1 and S2) went in at commit ccc9383, which is release 1.2's RTL freeze. The flow changes followed, each judged by a full build and sign-off's power check (runs/power_1_2.rst, runs/floorplan_power.rst).
+
+.. list-table::
+   :header-rows: 1
+
+   * - measure
+     - estimate
+     - outcome
+   * - S1. SRAM clock gates
+     - 50.8 mW in the SRAMs
+     - 51.9 mW out of the SRAMs (92.38 to 40.48 mW), and the combinational class 1.4 mW lower, since the SRAM outputs now hold between reads
+   * - S2. Gates on the queue and the image
+     - 0.6 mW
+     - kept; 0.43 and 0.26 mW by the baseline's figures for those registers
+   * - S3. Floorplan from the data flow
+     - 1.5 to 3 mW
+     - not kept: four region floorplans drew 0.2 to 1.5 mW more than the placer's own, and a fifth failed global routing
+   * - S4. Clock power
+     - 1 to 1.5 mW
+     - LVT leaf buffers, BUFx16f roots and hold repaired to 6 ps behind the tree; the clock class fell from 9.37 to 8.46 mW
+   * - S5. Leakage recovery
+     - 0.1 mW
+     - 10,881 cells to LVT, SLVT 16.9% to 5.5% of cells; cell leakage at TT is about 0.2 mW
+
+Release 1.2 draws 90.79 mW (goal: at most 100), 50.31 mW of it outside the SRAMs against a goal of 48.21 mW, which is missed (runs/power_1_2.rst says what limits it).

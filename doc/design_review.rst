@@ -169,7 +169,7 @@ Before the RTL change of release 1.1 (byte and halfword AHB transfers, whose cha
    * - E2
      - Proving the ECO netlist only against the resynthesized netlist from which its cones were copied would let a fault of that synthesis through.
      - The ECO netlist is proved against the resynthesized netlist and against the patched RTL.
-     - sign-off ``equiv`` and ``rtl`` on the ECO configuration; ``make eco1-equiv``
+     - sign-off ``equiv`` and ``rtl`` on the ECO configuration; ``make eco1-equiv`` at commit 8ce04bb
    * - E3
      - The release 1.0 repair stage removes every filler and repairs without limits, so it may resize or shift release 1.0 cells and break the frozen placement.
      - The ECO's repair holds every release 1.0 cell in place and size; only new cells and buffers move, and fillers give way only where new cells land.

@@ -143,7 +143,7 @@ Below the SRAMs lie the window band (window slice s under SRAM pair s), then the
 
 Power grid. M1 and M2 carry the rails. Straps run on M5 (0.12 um every 5.4 um), M6 (0.288 um every 5.4 um), M7 (0.544 um every 10.8 um), M8 (1.6 um every 10.8 um) and M9 (1.6 um every 21.6 um). M8 and M9 carry only power, and the M9 straps are the block's supply pins. The SRAMs' M4 supply stripes are strapped on M5 every 2.16 um. Via arrays between M6 and M7 and between M8 and M9 use a wider cut pitch (0.078 and 0.114 um), because the default arrays break the via spacing rules. Signals route on M2 to M7, clocks on M4 to M7. The static drop limit is 3% of the rail at TT (21 mV at 0.7 V), with each SRAM counted at 2 mW, an estimate because the SRAM has a typical view only.
 
-Clock tree. The ``clk_core`` tree rises from the middle of the south edge and is built over the flip-flops and clock gates with SLVT buffers, clock wires estimated on M5 and the skew bounded in the builder. The SRAM clock pins are taken off the net while the tree is built, and each is then driven by a buffer of its own, placed just below the SRAM, from the tree net within 40 um whose arrival plus the buffer's delay lands nearest the flip-flops' mean arrival (runs/clock_sram_balance.rst). So the SRAMs are clocked with the registers around them rather than from a macro tree, and each leaf keeps the load it was built for. The caps are 380 ps of insertion and 60 ps of skew over every flip-flop and SRAM clock pin, at every corner and mode. Flip-flops are never SLVT (they are about a fifth of the cells), and SLVT goes only to clock buffers and to setup repair that the tree needs, with the share held at 25% of cells.
+Clock tree. The ``clk_core`` tree rises from the middle of the south edge and is built over the flip-flops and clock gates, with clock wires estimated on M5 and the skew bounded in the builder. The leaf buffers, about four in five of the tree's cells, are LVT, and the levels above them are SLVT: LVT buffers draw about a fifth less internal power, but an all-LVT tree left up to 63 ps of slew at the inputs of the leaf buffers. Every gated net gets its own root buffer, a BUFx16f. Each SRAM is clocked through its own gate, which is placed just below the SRAM's clock pin before the tree is built, and the builder balances the gate's net like any other gated net, so the SRAM clock pins fall inside the flip-flops' spread of arrivals (the clock stage stops if one does not, or if its slew passes 45 ps). Before release 1.2 the SRAM pins hung directly on the register tree through buffers tapped by arrival (runs/clock_sram_balance.rst), because the builder gave bare SRAM pins a macro tree of their own. The caps are 380 ps of insertion and 60 ps of skew over every flip-flop and SRAM clock pin, and 60 ps of slew at every pin of the tree, at every corner and mode. Hold is repaired behind the tree to 6 ps, the post-route ECO's margin. Flip-flops are never SLVT (they are about a fifth of the cells). After routing, a leakage recovery stage moves every other cell from SLVT to LVT where setup at SS keeps 10 ps and hold at FF keeps 6 ps, and checks scan shift at both corners, so SLVT is left to the clock tree's upper levels, the SRAM gates and the tightest paths.
 
 Scan. Every flip-flop is swapped for its scan twin after the floorplan and stitched by location into 16 chains after a first global placement. Chain 0 holds the 394 ``hclk`` flip-flops and chains 1 to 15 about 1,134 ``clk_core`` flip-flops each, so no chain mixes clocks. No chain ends on a synchronizer's first stage. ``scan_en`` gets a buffer tree and is the test enable of every clock gate. ASAP7's scan flip-flop has only an inverted output, so a chain may invert.
 
@@ -255,7 +255,7 @@ Sizes and margins
 RTL freeze
 ----------
 
-The RTL is frozen at commit d0c011b, after the first full pass through scan, clock tree, routing, GDS and sign-off. The outline is fixed with it: die 223.344 x 139.59 um (31,176.6 um2), core 222.264 x 138.51 um (30,785.8 um2), aspect 1.600, and 63.00% starting utilization of the core counting standard cells and SRAMs. The locked limits hold the outline as a goal on the die area, 31,170 to 31,180 um2. A later RTL change needs a reason from a report, a review finding or a failing test.
+The RTL was first frozen at commit d0c011b, after the first full pass through scan, clock tree, routing, GDS and sign-off. The outline is fixed with it: die 223.344 x 139.59 um (31,176.6 um2), core 222.264 x 138.51 um (30,785.8 um2), aspect 1.600, and 63.00% starting utilization of the core counting standard cells and SRAMs. The locked limits hold the outline as a goal on the die area, 31,170 to 31,180 um2. Release 1.1 changed the register file by an ECO, and release 1.2 took that change into rtl/. Release 1.2's RTL freeze is commit ccc9383, which added the SRAM clock gates and the gates on the position queue and the configuration image (doc/change_1_2.rst). A later RTL change needs a reason from a report, a review finding or a failing test.
 
 Internal interfaces
 -------------------
@@ -527,59 +527,9 @@ Two planted faults in ``tests/faults`` hold bit 10 at 0, one in the sequencer's 
 
 Known gaps. One control mutant survives: with the reset term of the running-best load enable inverted, the best registers load in idle cycles instead of during reset. The running best has no reset, every block's first candidate overwrites it, and in an idle cycle the tree output still holds the last candidate, whose cost is never below the running best, so no port shows the change. Rows of 1,024 and above are tested only at 16 blocks a row, because a frame of that height at the longest line would take over 4 million core cycles. The configuration crossing's wait for the old acknowledge is reached only with ``clk_core`` slower than ``hclk``, which the second pass of ``qp_change`` covers.
 
-Release 1.1 ECO
----------------
+Releases 1.1 and 1.2
+--------------------
 
-Release 1.1 takes byte and halfword AHB transfers (doc/interface.rst, Transfer sizes and byte lanes). It is release 1.0 changed by a functional ECO on its final routed database, so release 1.0's RTL, testbench, constraints and flow scripts are untouched and ``make`` still rebuilds release 1.0 exactly. The change plan, with its estimate, is doc/change_1_1.rst, and its review findings are E1 to E8 in doc/design_review.rst.
+Release 1.1 added byte and halfword AHB transfers (doc/interface.rst, Transfer sizes and byte lanes). It was made as a functional ECO on release 1.0's final routed database, with the RTL and testbench changes kept as patches, and its ECO scripts, configuration and records stay at commit 8ce04bb, from which ``make signoff`` still builds both releases (runs/eco1_1.rst, runs/release_1_1.rst). Release 1.2 took both patches into rtl/ and tb/. Its bench is release 1.1's, and the fault of a FRAME_ROWS lane written under its neighbour's strobe is now ``tests/faults/lane_strobe.patch`` (it fails ``regs``, ``lanes`` and ``cfg_lanes``).
 
-The change. Only the register file changes. The address phase keeps a four-bit lane mask (``phase_lanes``) beside the register index, and in a write data phase each register bit loads only if its lane is in the mask. The legality test takes a byte at any alignment, a halfword at 0 or 2 and a word at 0. That changes the next state of 158 flip-flops (the three data-phase flags, ENABLE, PAR_INJECT, LINE_BLOCKS, FRAME_ROWS, QP, the 128 lambda bits and the ENABLE hold) and adds four.
-
-How it is made (``make eco1``):
-
-1. ``eco/rtl.patch`` and ``eco/tb.patch`` are applied to copies of rtl/ and tb/, and the patched RTL is synthesized with release 1.0's script.
-2. ``scripts/eco_cones.py`` compares the next-state function of every register, macro input and output port in the two synthesized netlists. Cones of up to 20 sources (31,728 ends) are compared over every value of their sources, and larger ones (4,062 ends, none in the register file) on 4,096 drawn values. 166 ends differ: the 158 data pins and the data and clock pins of the four new flip-flops. Their cones (414 cells) are copied from the new netlist and joined to the released registers' outputs and to the input nets behind the port buffers, the 158 data pins are rewired, and the 212 gates of the old cones that then drive nothing are removed.
-3. ``flow/eco1_edit.tcl`` applies these edits to release 1.0's final database, legalizes the new cells with every released cell locked (fill cells give way, the largest move is 10.8 um), and routes the changed nets incrementally with no router violation. The lane mask flip-flops hang on the hclk leaf of ``phase_index`` and are appended to scan chain 0, which grows from 394 to 398 flip-flops.
-4. ``flow/eco1_repair.tcl`` repairs setup, hold, slew and capacitance at SS and FF, in scan shift and then in the functional mode, with every released cell held in place and size. On this layout it found nothing to repair.
-
-Verification. Release 1.1's bench is release 1.0's with ``eco/tb.patch``, written from the specification and not from the RTL change. It adds three runs: ``lanes`` (every size at every alignment on every register, unmapped word and alias, written and read, with the complement of the register on the lanes left out), ``enable_lanes`` (sub-word clears and sets of ENABLE back to back in every mix of sizes, and CTRL writes that miss lane 0 during traffic) and ``cfg_lanes`` (CFG_BUSY after every write of every size, a byte write in the second ERROR cycle, and cases configured in byte and halfword pieces while a transfer is under way). Sign-off allows twelve bench entries, so a run may name a list (``+test=regs,lanes,cfg_lanes``) whose runs follow each other from a clean state with both resets in between. A planted fault in the RTL change, a lane of FRAME_ROWS written under its neighbour's strobe (``tests/faults/eco1_lane_strobe.patch``), fails ``regs``, ``lanes`` and ``cfg_lanes``. In release mode, sign-off also plants a bad input for each own check in release 1.1's final DEF or netlist (``tests/faults/damage.py`` with the ECO's build folder), and each check must fail on it.
-
-The ECO's cells lie in the south-east corner, 204 to 223 um east and 0 to 27 um north, among the register file's own cells (doc/layout_eco1.png, new cells red and the places of removed ones blue).
-
-.. image:: layout_eco1.png
-   :width: 420
-
-.. list-table:: release 1.1 against release 1.0, sign-off figures of the eco1-1 layout (runs/eco1_1.rst)
-   :header-rows: 1
-
-   * - figure
-     - release 1.0
-     - release 1.1
-     - change plan
-   * - cells added, removed, resized, moved
-     - 
-     - 418, 212, 0, 0
-     - about 300, about 200, 0 moved (goal at most 800 added, 0 moved)
-   * - nets rerouted (sign-off's count: rewired, new and removed nets)
-     - 
-     - 1,047
-     - about 700 (goal at most 1,500)
-   * - setup at SS, functional mode
-     - +20.6 ps
-     - +20.6 ps
-     - release 1.0's limits
-   * - hold at FF, functional mode
-     - +7.9 ps
-     - +7.9 ps
-     - release 1.0's limits
-   * - placed cells, cell area
-     - 98,808, 15,386 um2
-     - 99,014, 15,398 um2
-     -
-   * - wire
-     - 655.6 mm
-     - 659.4 mm
-     -
-   * - clk_core insertion and skew at SS (own clock check)
-     - 243.7 ps, 41.7 ps
-     - 243.7 ps, 41.7 ps
-     - tree untouched
+Release 1.2 is a new implementation of release 1.1's function for lower power, at the same clock, outline, pins and port budgets (doc/change_1_2.rst). Every SRAM is clocked only in the cycles that read or write it, the position queue and the configuration image are clocked only when written, the clock tree's leaf buffers are LVT, and a stage after routing moves cells from SLVT to LVT where timing allows (Clock tree, above). The layout is a new placement and route, not an ECO, and the pins are placed from release 1.0's abstract (views/bp_search.lef, unchanged). Power at TT on the sustained workload fell from 145.95 to 90.79 mW, 40.48 mW of it in the SRAMs (estimates, typical-only SRAM view, runs/power_1_2.rst). Placing the window storage in a band under the SRAMs and the fill buffers beside their pins cost more power than it saved, so the placer's own arrangement stays (runs/floorplan_power.rst).

@@ -17,7 +17,7 @@ signoff-route3,7c6221a2,sign-off,21.6,0.0,7.8,,0,100066,15595.3
 cts-4,12ecb8e7,clock tree,-38.3,-10362.7,1.2,,,92252,14489.2
 route-4,288594d8,routing,13.2,0.0,6.4,66,0,98229,15323.5
 signoff-route4,288594d8,sign-off,17.2,0.0,6.6,66,0,98229,15323.5
-signoff-clean,288594d8,sign-off (make signoff, clean checkout at ca31ebc),17.2,0.0,6.6,66,0,98229,15323.5
+signoff-clean,288594d8,sign-off (make signoff on a clean checkout at ca31ebc),17.2,0.0,6.6,66,0,98229,15323.5
 cts-5b,not kept,clock tree,-11.6,-484.6,10.0,,,92044,14612.3
 cts-5c,not kept,clock tree,-5.5,-438.9,10.0,,,,14725.7
 cts-5d,not kept,clock tree,-9.2,-862.2,10.0,,,,14637.8
@@ -42,3 +42,20 @@ signoff-eco1-1,86ea7ce,sign-off release 1.1 (recorded),20.6,0.0,7.9,0,0,99014,15
 signoff-1.1,8ce04bb,make signoff release 1.1 (clean checkout),20.6,0.0,7.9,0,0,99014,15398.4
 release-1.1,8ce04bb,sign-off --release release 1.1 (clean checkout),20.6,0.0,7.9,0,0,99014,15398.4
 signoff-1.1-closing,3f330c6,make signoff both releases (clean checkout),20.6,0.0,7.9,0,0,99014,15398.4
+power-base,98f2603,power check on release 1.1 (eco1-1),16.1,0.0,8.3,0,0,99014,15398.4
+fp-0,not kept,ECO (floorplan trial: no new regions; also pw-0),15.8,0.0,9.5,0,0,96175,15135.9
+fp-1,not kept,ECO (floorplan trial: window band and fill-buffer regions),4.7,0.0,8.0,0,0,99632,15444.8
+fp-2,not kept,ECO (floorplan trial: lower band and SRAM write strip),18.8,0.0,9.3,0,0,100549,15417.8
+fp-3,not kept,ECO (floorplan trial: fill-buffer region alone),14.6,0.0,9.2,0,0,103711,15806.8
+fp-4,not kept,global route failed (floorplan trial: window registers alone),,,,,,,
+pw-1,not kept,ECO (LVT clock tree),12.2,0.0,8.3,0,0,100152,15532.6
+pw-2,not kept,ECO (LVT clock tree and BUFx12f roots),13.7,0.0,8.7,0,0,97480,15240.0
+pw-3,not kept,ECO (builder-balanced SRAM gates and leakage recovery),10.0,0.0,8.7,0,0,97206,15238.6
+pw-4,not kept,ECO (pw-3 with larger clusters),10.0,0.0,9.2,0,0,96966,15238.9
+pw-5,not kept,ECO (pw-3 with hold 6 ps behind the tree),10.0,0.0,7.4,0,0,94158,14917.7
+pw-6,not kept,ECO (pw-5 with density 0.80),10.0,0.0,7.4,0,0,97573,15293.6
+pw-7,not kept,ECO (pw-5 with tree repair price 5),10.0,0.0,7.2,0,0,93780,14870.2
+pw-8,not kept,ECO (pw-5 with LVT BUFx16f roots and 5 ps recovery margin),4.9,0.0,8.8,0,0,96566,15124.7
+pw-9,0891b8c,ECO (release 1.2 layout),10.0,0.0,6.5,0,0,95209,15052.9
+pw-10,not kept,ECO (pw-9 with placement repair price 0.3),10.0,0.0,6.9,0,0,98344,15370.3
+signoff-1.2,0891b8c,sign-off release 1.2 (recorded),11.4,0.0,6.0,0,0,95209,15052.9

@@ -1,9 +1,9 @@
-.. Written by 'make images' (scripts/unit_map.py) from build/bp_search/eco/bp_search.def and build/bp_search/eco/bp_search.v; do not edit.
+.. Written by 'make images' (scripts/unit_map.py) from build/bp_search/eco/bp_search.def, build/bp_search/eco/bp_search.v and build/signoff/bp_search/power/instances.tsv; do not edit.
 
 Unit placement
 ==============
 
-Coordinates are in um from the south-west corner of the die. The centre is the centre of the unit's cell area. The central box holds the cells whose centres lie in the box trimmed evenly from all four sides until it holds 90% of them. Wire is the routed length of the nets that the unit's cells drive.
+Coordinates are in um from the south-west corner of the die. The centre is the centre of the unit's cell area. The central box holds the cells whose centres lie in the box trimmed evenly from all four sides until it holds 90% of them. Wire is the routed length of the nets that the unit's cells drive. Power is the sum over the unit's instances in the sign-off power run's instance table, at TT on the sustained workload, without the fixed power that the limits add to each SRAM.
 
 .. list-table::
    :header-rows: 1
@@ -17,114 +17,127 @@ Coordinates are in um from the south-west corner of the die. The centre is the c
      - x, central 90%
      - y, central 90%
      - wire (mm)
+     - power (mW)
    * - window band
-     - 24,716
-     - 4,857.0
-     - 0.6 to 222.4
-     - 0.5 to 137.7
-     - 100.0, 65.5
-     - 3.5 to 217.9
-     - 4.0 to 107.2
-     - 132.0
+     - 24,547
+     - 4,845.6
+     - 0.6 to 222.7
+     - 0.8 to 138.2
+     - 107.3, 63.3
+     - 3.3 to 218.4
+     - 6.8 to 115.8
+     - 133.0
+     - 4.76
    * - broadcast spine
-     - 6,441
-     - 1,058.7
-     - 3.3 to 210.2
-     - 1.4 to 94.2
-     - 91.3, 47.8
-     - 17.2 to 183.3
-     - 7.6 to 81.0
-     - 156.0
+     - 6,054
+     - 1,001.5
+     - 4.1 to 215.5
+     - 7.8 to 110.7
+     - 98.0, 52.5
+     - 14.7 to 184.8
+     - 17.8 to 84.0
+     - 164.7
+     - 7.23
    * - SAD lanes
-     - 47,431
-     - 6,476.6
-     - 22.1 to 187.6
-     - 0.5 to 78.0
-     - 103.5, 40.8
-     - 31.2 to 170.7
-     - 7.0 to 74.2
-     - 174.5
+     - 46,188
+     - 6,315.2
+     - 20.0 to 179.5
+     - 0.5 to 82.1
+     - 100.8, 44.3
+     - 29.5 to 169.2
+     - 7.3 to 78.8
+     - 150.4
+     - 24.60
    * - cost trees
-     - 3,085
-     - 373.3
-     - 72.2 to 184.4
-     - 1.4 to 57.2
-     - 167.4, 24.2
-     - 153.3 to 179.1
-     - 3.2 to 52.1
-     - 12.7
-   * - running best
-     - 641
-     - 97.0
-     - 170.9 to 189.1
+     - 3,159
+     - 381.3
+     - 53.9 to 169.1
      - 0.5 to 22.4
-     - 181.3, 10.6
-     - 174.6 to 187.5
-     - 1.6 to 21.6
-     - 2.1
+     - 114.0, 7.5
+     - 59.5 to 164.9
+     - 1.4 to 17.3
+     - 11.6
+     - 1.87
+   * - running best
+     - 690
+     - 100.7
+     - 79.2 to 181.5
+     - 0.5 to 13.0
+     - 145.4, 5.2
+     - 103.7 to 180.7
+     - 0.8 to 12.2
+     - 3.3
+     - 0.44
    * - pair merge
-     - 739
-     - 75.4
-     - 176.8 to 196.7
-     - 0.8 to 19.7
-     - 186.7, 10.3
-     - 179.7 to 194.1
-     - 1.6 to 18.6
-     - 1.3
+     - 759
+     - 78.2
+     - 105.4 to 188.8
+     - 0.8 to 11.9
+     - 162.5, 5.5
+     - 108.3 to 186.8
+     - 1.1 to 10.3
+     - 2.2
+     - 0.09
    * - decision output
-     - 896
-     - 161.7
-     - 184.1 to 222.6
-     - 0.5 to 40.2
-     - 199.5, 15.2
-     - 186.0 to 221.6
-     - 1.1 to 38.6
-     - 3.4
+     - 787
+     - 152.4
+     - 157.9 to 222.7
+     - 0.5 to 37.0
+     - 191.8, 12.7
+     - 168.7 to 222.5
+     - 1.4 to 35.4
+     - 4.1
+     - 0.08
    * - search pipeline control
-     - 182
-     - 32.7
-     - 148.8 to 216.2
-     - 9.4 to 40.0
-     - 195.4, 25.7
-     - 174.8 to 214.9
-     - 10.3 to 39.4
-     - 1.1
+     - 199
+     - 34.2
+     - 125.4 to 217.1
+     - 0.8 to 33.8
+     - 184.8, 16.7
+     - 139.2 to 216.6
+     - 1.4 to 33.2
+     - 1.0
+     - 0.10
    * - pixel input buffer
-     - 3,539
-     - 639.5
-     - 0.6 to 203.1
-     - 0.5 to 81.3
-     - 87.6, 38.7
-     - 29.8 to 154.0
-     - 1.9 to 79.4
+     - 2,936
+     - 585.5
+     - 0.6 to 203.0
+     - 3.0 to 85.0
+     - 95.5, 45.9
+     - 28.7 to 165.7
+     - 15.7 to 83.2
      - 26.4
+     - 1.31
    * - sequencer
      - 479
-     - 69.8
-     - 180.6 to 217.6
-     - 6.2 to 41.0
-     - 207.3, 29.4
-     - 200.0 to 215.0
-     - 8.6 to 39.4
-     - 1.9
+     - 69.4
+     - 150.6 to 215.8
+     - 3.2 to 33.5
+     - 206.3, 24.2
+     - 163.8 to 214.7
+     - 5.1 to 32.7
+     - 2.2
+     - 0.16
    * - line-buffer control
-     - 5,386
-     - 688.3
-     - 0.6 to 211.7
-     - 30.0 to 139.1
-     - 106.6, 96.0
-     - 5.7 to 209.4
-     - 89.1 to 126.9
-     - 39.2
+     - 4,060
+     - 587.0
+     - 0.6 to 212.1
+     - 21.9 to 139.1
+     - 108.6, 96.4
+     - 8.1 to 210.0
+     - 32.7 to 132.8
+     - 36.7
+     - 1.29
    * - position queue
-     - 1,388
-     - 204.2
-     - 190.9 to 222.7
-     - 36.2 to 69.7
-     - 208.9, 55.4
-     - 193.6 to 222.0
-     - 43.2 to 61.0
-     - 6.4
+     - 1,240
+     - 202.9
+     - 197.0 to 222.7
+     - 22.9 to 61.0
+     - 212.2, 50.3
+     - 202.4 to 222.7
+     - 40.5 to 59.4
+     - 7.0
+     - 0.06
    * - SRAMs
      - 16
      - 6,001.0
@@ -133,34 +146,38 @@ Coordinates are in um from the south-west corner of the die. The centre is the c
      - 111.7, 118.1
      - 16.3 to 207.1
      - 97.1 to 139.1
-     - 34.2
+     - 36.0
+     - 8.48
    * - register file and crossings
-     - 2,006
-     - 340.7
-     - 175.7 to 222.7
-     - 0.5 to 41.9
-     - 213.9, 15.3
-     - 204.3 to 222.4
-     - 0.8 to 32.1
-     - 7.6
+     - 2,047
+     - 342.6
+     - 170.0 to 222.7
+     - 0.5 to 28.9
+     - 212.2, 12.3
+     - 200.4 to 222.2
+     - 0.8 to 25.4
+     - 7.3
+     - 0.29
    * - clock tree
-     - 1,239
-     - 220.6
-     - 1.4 to 221.2
-     - 0.5 to 129.1
-     - 114.7, 52.4
-     - 6.5 to 216.7
-     - 4.0 to 100.2
-     - 33.2
+     - 1,342
+     - 247.5
+     - 1.5 to 220.6
+     - 1.1 to 134.7
+     - 112.9, 51.6
+     - 6.8 to 217.5
+     - 3.5 to 107.5
+     - 34.1
+     - 8.00
    * - scan enable and scan ports
-     - 640
-     - 90.6
-     - 2.0 to 220.4
-     - 0.5 to 124.2
-     - 118.6, 52.1
-     - 7.0 to 215.4
-     - 0.5 to 95.0
-     - 23.7
+     - 722
+     - 108.8
+     - 3.8 to 221.5
+     - 0.5 to 132.6
+     - 116.2, 56.4
+     - 6.3 to 213.7
+     - 0.5 to 109.6
+     - 25.0
+     - 0.01
    * - tap and end cells
      - 2,760
      - 80.5
@@ -170,17 +187,19 @@ Coordinates are in um from the south-west corner of the die. The centre is the c
      - 0.5 to 222.8
      - 6.5 to 129.6
      - 0.0
+     - 0.00
    * - fill and decap
-     - 77,454
-     - 6,740.0
+     - 80,967
+     - 7,073.1
      - 0.6 to 222.7
      - 0.5 to 139.1
-     - 117.2, 54.4
+     - 115.9, 53.1
      - 4.2 to 219.8
      - 3.2 to 116.6
      - 0.0
+     - 0.00
 
-Of the netlist's 98,824 instances, 17,518 take their unit from their name (registers, clock gates and SRAMs), 70,854 from their loads and 3,551 from their drivers, while 4,923 are buffers of the spine, 739 are pair merge logic, 1,239 are clock buffers and 0 stay unassigned. The signal nets hold 655.6 mm of routed wire.
+Of the netlist's 95,225 instances, 17,547 take their unit from their name (registers, clock gates and SRAMs), 67,770 from their loads and 3,271 from their drivers, while 4,536 are buffers of the spine, 759 are pair merge logic, 1,342 are clock buffers and 0 stay unassigned. The signal nets hold 644.9 mm of routed wire.
 
 Wire of the pins at the unit boundaries, counting the buffers and inverters that hang on each pin:
 
@@ -194,29 +213,29 @@ Wire of the pins at the unit boundaries, counting the buffers and inverters that
      - total (mm)
    * - SRAM read data (rd_out)
      - 544
-     - 62.8
-     - 171.3
-     - 34.15
+     - 66.1
+     - 151.0
+     - 35.98
    * - pixel input (pix_data, pix_valid)
      - 34
-     - 375.4
-     - 559.6
-     - 12.76
+     - 424.0
+     - 640.9
+     - 14.42
    * - write-back (rec_data, rec_valid)
      - 34
-     - 28.0
-     - 214.8
-     - 0.95
+     - 21.2
+     - 201.2
+     - 0.72
    * - decision data (dec_data, dec_valid)
      - 65
-     - 21.8
-     - 37.8
-     - 1.42
+     - 29.7
+     - 57.7
+     - 1.93
    * - AHB (ahb_*)
      - 86
-     - 15.5
-     - 34.5
-     - 1.33
+     - 12.9
+     - 28.4
+     - 1.11
 
 Registers of each window slice beside the SRAM pair that fills it, of the spine by line, and of each SAD lane:
 
@@ -232,120 +251,120 @@ Registers of each window slice beside the SRAM pair that fills it, of the spine 
    * - window slice 0
      - 16.3 to 40.1
      - 1,123
-     - 9.3, 50.0
-     - 0.8 to 19.9
-     - 5.9 to 102.6
+     - 10.5, 60.4
+     - 1.7 to 22.7
+     - 6.2 to 122.8
    * - window slice 1
      - 40.1 to 64.0
      - 1,123
-     - 12.9, 64.6
-     - 1.9 to 23.5
-     - 30.0 to 110.7
+     - 10.6, 59.1
+     - 0.8 to 21.4
+     - 28.1 to 89.9
    * - window slice 2
      - 64.0 to 87.8
      - 1,123
-     - 28.2, 52.6
-     - 18.5 to 40.2
-     - 1.9 to 92.6
+     - 33.8, 51.2
+     - 18.3 to 50.7
+     - 1.6 to 92.9
    * - window slice 3
      - 87.8 to 111.7
      - 1,123
-     - 56.9, 54.1
-     - 39.3 to 77.9
-     - 1.1 to 91.0
+     - 58.2, 69.0
+     - 17.8 to 110.7
+     - 40.0 to 91.5
    * - window slice 4
      - 111.7 to 135.6
      - 1,123
-     - 121.1, 85.8
-     - 82.9 to 158.1
-     - 78.8 to 92.1
+     - 159.7, 74.3
+     - 121.1 to 181.1
+     - 47.0 to 91.5
    * - window slice 5
      - 135.6 to 159.4
      - 1,123
-     - 175.1, 75.4
-     - 159.2 to 189.2
-     - 57.2 to 91.0
+     - 187.5, 61.6
+     - 175.9 to 201.9
+     - 26.7 to 90.7
    * - window slice 6
      - 159.4 to 183.3
      - 1,123
-     - 196.3, 57.1
-     - 185.7 to 207.5
-     - 19.2 to 90.7
+     - 196.2, 51.5
+     - 173.2 to 214.2
+     - 11.6 to 91.8
    * - window slice 7
      - 183.3 to 207.1
      - 1,123
-     - 214.0, 88.4
-     - 204.2 to 221.7
-     - 62.4 to 119.6
+     - 213.7, 84.7
+     - 198.8 to 222.2
+     - 34.6 to 126.6
    * - tap registers, line 0
      - 
      - 495
-     - 89.1, 75.0
-     - 7.3 to 198.2
-     - 57.5 to 86.7
+     - 95.3, 34.5
+     - 8.5 to 196.2
+     - 10.0 to 73.2
    * - tap registers, line 1
      - 
      - 495
-     - 91.6, 34.6
-     - 9.3 to 198.5
-     - 5.9 to 81.8
+     - 100.7, 78.3
+     - 7.2 to 204.7
+     - 62.9 to 91.8
    * - current-block registers, line 0
      - 
      - 264
-     - 88.2, 67.2
-     - 34.5 to 156.3
-     - 48.9 to 78.8
+     - 95.8, 24.5
+     - 31.6 to 168.0
+     - 17.0 to 34.3
    * - current-block registers, line 1
      - 
      - 264
-     - 87.5, 12.9
-     - 30.9 to 146.1
-     - 2.7 to 32.1
+     - 96.3, 72.1
+     - 31.9 to 165.8
+     - 53.7 to 82.1
    * - lane 0
      - 
      - 391
-     - 109.0, 33.6
-     - 26.6 to 177.0
-     - 14.8 to 61.0
+     - 86.9, 31.9
+     - 23.7 to 150.7
+     - 2.2 to 67.5
    * - lane 1
      - 
      - 391
-     - 110.9, 36.3
-     - 33.6 to 176.7
-     - 11.3 to 62.4
+     - 89.9, 31.5
+     - 33.6 to 150.8
+     - 1.4 to 66.4
    * - lane 2
      - 
      - 391
-     - 115.6, 24.4
-     - 43.2 to 169.2
-     - 2.7 to 56.2
+     - 95.0, 32.3
+     - 44.2 to 142.2
+     - 7.6 to 67.0
    * - lane 3
      - 
      - 391
-     - 115.8, 26.1
-     - 51.9 to 168.3
-     - 2.7 to 66.1
+     - 94.2, 37.1
+     - 50.9 to 132.9
+     - 7.8 to 64.8
    * - lane 4
      - 
      - 391
-     - 118.7, 44.4
-     - 62.2 to 164.7
-     - 25.1 to 63.7
+     - 108.7, 35.7
+     - 64.6 to 148.6
+     - 5.7 to 72.4
    * - lane 5
      - 
      - 391
-     - 119.2, 44.7
-     - 70.0 to 175.8
-     - 19.7 to 66.4
+     - 111.3, 36.0
+     - 65.7 to 161.5
+     - 4.3 to 71.5
    * - lane 6
      - 
      - 391
-     - 128.0, 46.3
-     - 61.0 to 177.9
-     - 23.8 to 69.7
+     - 124.3, 35.7
+     - 77.5 to 172.6
+     - 8.6 to 69.4
    * - lane 7
      - 
      - 391
-     - 132.0, 46.7
-     - 58.5 to 183.4
-     - 14.3 to 71.0
+     - 126.7, 39.4
+     - 77.0 to 177.6
+     - 9.7 to 76.7

@@ -26,11 +26,13 @@ doc/layout_routed.png: $(FINAL_DEF) flow/image.tcl
 		|| { tail -20 $(IMAGES_DIR)/layout_routed.log; exit 1; }
 	magick $(IMAGES_DIR)/layout_routed.png -resize 720x -colors 64 $@
 
-# Both files come from one run and are copied out only when it passes.
-doc/layout_units.png runs/unit_placement.rst &: $(FINAL_DEF) $(IMAGE_NETLIST) scripts/unit_map.py
+# Both files come from one run and are copied out only when it passes. Once
+# the sign-off run has measured power, the table takes each unit's share.
+UNIT_POWER = $(wildcard build/signoff/bp_search/power/instances.tsv)
+doc/layout_units.png runs/unit_placement.rst &: $(FINAL_DEF) $(IMAGE_NETLIST) scripts/unit_map.py $(UNIT_POWER)
 	@mkdir -p $(IMAGES_DIR)
 	python3 scripts/unit_map.py --def $(FINAL_DEF) --netlist $(IMAGE_NETLIST) --lef $(IMAGE_LEFS) \
 		--image $(IMAGES_DIR)/layout_units.png --table $(IMAGES_DIR)/unit_placement.rst --work $(IMAGES_DIR) \
-		--target images
+		--target images $(if $(UNIT_POWER),--power $(UNIT_POWER))
 	cp $(IMAGES_DIR)/layout_units.png doc/layout_units.png
 	cp $(IMAGES_DIR)/unit_placement.rst runs/unit_placement.rst
