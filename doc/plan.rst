@@ -147,19 +147,19 @@ Clock tree. The ``clk_core`` tree rises from the middle of the south edge and is
 
 Scan. Every flip-flop is swapped for its scan twin after the floorplan and stitched by location into 16 chains after a first global placement. Chain 0 holds the 394 ``hclk`` flip-flops and chains 1 to 15 about 1,134 ``clk_core`` flip-flops each, so no chain mixes clocks. No chain ends on a synchronizer's first stage. ``scan_en`` gets a buffer tree and is the test enable of every clock gate. ASAP7's scan flip-flop has only an inverted output, so a chain may invert.
 
-Placement. The placer follows the plan in the north, the middle and the east, with one region to guide it. Every register, clock gate and SRAM takes its unit from its RTL name, and every other gate takes the unit of the registers that capture its result, by majority of its loads. The table gives the box that holds 90% of each unit's cells in the route-6 layout, in um from the south-west corner of the die. ``make images`` draws the figure and writes runs/unit_placement.rst, which also holds the full boxes, the wire of each unit and the window slices and lanes one by one. Slacks quoted here are the route-6 ECO stage's at SS.
+Placement. The placer follows the plan in the north, the middle and the east, with one region to guide it. Every register, clock gate and SRAM takes its unit from its RTL name, and every other gate takes the unit of the registers that capture its result, by majority of its loads. The table gives the box that holds 90% of each unit's cells in release 1.2's layout (pw-9), in um from the south-west corner of the die. ``make images`` draws the figure and writes runs/unit_placement.rst, which also holds the full boxes, the wire and power of each unit and the window slices and lanes one by one.
 
 .. figure:: layout_units.png
    :width: 100%
 
-   Cells of the route-6 layout by unit.
+   Cells of release 1.2's layout by unit.
 
 .. list-table::
    :header-rows: 1
 
    * - unit
      - plan
-     - route-6, x and y (um)
+     - release 1.2, x and y (um)
      - as built
    * - SRAMs
      - one row along the north edge
@@ -167,56 +167,56 @@ Placement. The placer follows the plan in the north, the middle and the east, wi
      - as planned
    * - line-buffer control
      - under the SRAMs
-     - 5.7 to 209.4, 89.1 to 126.9
-     - as planned, each SRAM's pending-write register just below it
+     - 8.1 to 210.0, 32.7 to 132.8
+     - under the SRAMs and beside both ends of their row, each SRAM's gate and pending-write register just below it
    * - window band
      - under the SRAMs, slice s under pair s
-     - 3.5 to 217.9, 4.0 to 107.2
+     - 3.3 to 218.4, 6.8 to 115.8
      - a band under the SRAM row and a column down each side of the lanes
    * - broadcast spine
      - spread over the lane array
-     - 17.2 to 183.3, 7.6 to 81.0
+     - 14.7 to 184.8, 17.8 to 84.0
      - as planned
    * - SAD lanes
      - below the window band
-     - 31.2 to 170.7, 7.0 to 74.2
+     - 29.5 to 169.2, 7.3 to 78.8
      - as planned, with the eight lanes mixed rather than side by side
    * - pixel input buffer
      - west end, beside the ``pix_*`` pins
-     - 29.8 to 154.0, 1.9 to 79.4
+     - 28.7 to 165.7, 15.7 to 83.2
      - spread over the lane array beside the current-block register
    * - cost trees
      - along the bottom of the lanes
-     - 153.3 to 179.1, 3.2 to 52.1
-     - at the east end of the lanes
+     - 59.5 to 164.9, 1.4 to 17.3
+     - as planned
    * - running best and pair merge
      - east end, beside the ``dec_*`` pins
-     - 174.6 to 194.1, 1.6 to 21.6
-     - as planned
+     - 103.7 to 186.8, 0.8 to 12.2
+     - along the bottom, east of the middle
    * - decision output
      - east end, beside the ``dec_*`` pins
-     - 186.0 to 221.6, 1.1 to 38.6
+     - 168.7 to 222.5, 1.4 to 35.4
      - as planned
    * - position queue
      - in the line-buffer controller
-     - 193.6 to 222.0, 43.2 to 61.0
+     - 202.4 to 222.7, 40.5 to 59.4
      - at the east edge beside ``dec_ready``, in its region
    * - sequencer
      - not placed
-     - 200.0 to 215.0, 8.6 to 39.4
+     - 163.8 to 214.7, 5.1 to 32.7
      - south-east, beside the decision output
    * - register file and crossings
      - south-west, near the AHB pins
-     - 204.3 to 222.4, 0.8 to 32.1
+     - 200.4 to 222.2, 0.8 to 25.4
      - south-east corner, with the AHB pins beside it on the south edge
 
 Position queue. Its 256 restart bits are written when a decision beat leaves, so ``dec_ready`` reaches every write enable of the queue. Left to itself the placer put the queue beside the rest of the line-buffer controller in the north-west corner, 330 um of wire from ``dec_ready``, and behind the clock tree that path missed setup (runs/tree_stage_timing.rst). A region of 44.8 x 12 um at the east edge (``place_regions`` in the settings) now holds the queue's registers, and ``dec_ready`` reaches the queue with +87 ps. The queue's other side is read from registers only, so the move costs no timing there. The placer keeps every other cell out of a region, which is why the box is only about twice the queue's 204 um2.
 
 Register file. The plan put it in the south-west. Once the search back end moved east, the placer put the register file and crossings in the south-east corner, where their core-side half (the configuration image and the block count) meets the sequencer and the decision output, and the AHB pins follow it on the south edge (15.5 um of wire on average). Pinning the AHB pins to the west half of the edge did not move the register file and only lengthened the AHB wires, and the AHB paths have over 1 ns of slack, so we changed the plan rather than the layout.
 
-Window and pixel buffer. The window storage wraps the lane array, because its tap select registers are spread over the lanes. The SRAM read bits average 63 um of routed wire (171 um at most), and no read path is among the worst. The fill buffers stand beside the current-block register that they load, spread over the lanes rather than at the west end, so each ``pix_data`` bit fans out across the array (375 um of wire on average). The tightest input path is ``pix_valid`` to the fill-buffer clock gates at +55.6 ps. Both departures cost wire, not timing, so they stay.
+Window and pixel buffer. The window storage wraps the lane array, because its tap select registers are spread over the lanes. The fill buffers stand beside the current-block register that they load, spread over the lanes rather than at the west end, so each ``pix_data`` bit fans out across the array (424 um of wire on average in release 1.2). Both departures cost wire, not timing, and the floorplans that put them where the plan meant them to be drew more power, not less (runs/floorplan_power.rst), so they stay.
 
-The broadcast spine carries 156 mm of the layout's 656 mm of signal wire, and its paths into the lanes are among the tightest (+17.1 ps from the current-block register, +24.0 ps from the tap registers). The worst path of the block runs from the running bests to the decision buffer at +16.1 ps, and the running-best loop has +101.6 ps.
+The broadcast spine carries 165 mm of the layout's 645 mm of signal wire, and its paths into the lanes are the tightest of the block: the worst setup path at SS runs from a tap register to a lane's per-pixel SAD register at +11.4 ps. The running-best loop has +79.3 ps after the ECO stage.
 
 Sizes and margins
 -----------------
@@ -231,13 +231,13 @@ Sizes and margins
      - 80,843 (61,036)
      - LANES = 8 is within 1% of 80,000
    * - flip-flops
-     - 17,397
+     - 17,401 (release 1.2)
      -
    * - clock period and setup budget
      - 740.7 ps, less 22 ps uncertainty and 5% derate
      - about 680 ps of path a stage at SS
-   * - running-best loop, route-6 after the ECO stage
-     - +101.6 ps slack
+   * - running-best loop, release 1.2 after the ECO stage
+     - +79.3 ps slack
      - one cycle, never split
    * - decision latency at LANES = 8
      - 28 cycles (testbench, sustained run)
