@@ -44,7 +44,7 @@ def fast_cells(text):
 
 def moved_pin(text):
     # dec_valid placed on the west edge
-    return re.sub(r"(- dec_valid \+ NET dec_valid .*?\+ PLACED \( )\d+ (\d+ \))", r"\g<1>42 \2", text, count=1, flags=re.DOTALL)
+    return re.sub(r"(- dec_valid \+ NET dec_valid .*?\+ (?:PLACED|FIXED) \( )\d+ (\d+ \))", r"\g<1>42 \2", text, count=1, flags=re.DOTALL)
 
 
 def unknown_ready(text):
