@@ -92,6 +92,7 @@ What moved the figures:
 - LVT clock buffers and smaller roots (S4) saved 0.8 to 1.2 mW in the clock class, but an all-LVT tree left the slowest leaf-buffer inputs at 57 to 63 ps of slew against the 60 ps limit, and a gate behind it put the SRAM clock pins late. pw-9 keeps SLVT above the leaves, and its clock class (8.46 mW) is still the lowest of all runs, with 7 ps of slew in hand.
 - Leakage recovery (S5) moved 10,881 cells from SLVT to LVT on pw-9 (SLVT 16.91% to 5.48% of cells) and cut the library leakage from 3.97 to 3.50 mW at SS and 2.21 to 2.16 mW at FF, SRAMs included. At TT the cells leak only about 0.2 mW, so the stage saves little power there.
 - The hold margin behind the tree was the largest single step after S1: 10 ps added about 3,000 hold buffers that the post-route ECO's 6 ps did not need.
+- The clock gates behind ``pix_valid`` (the 32 fill-buffer gates) and ``dec_ready`` (the decision buffer's four) are clocked early, at 153 to 215 ps against the flip-flops' 223 to 260 ps at SS, because the builder balances the registers behind them. Their enables keep 24.7 ps (``pix_valid``) and 32.7 ps (``dec_ready``) of setup at SS, by a timing session on the final database with placement parasitics (not sign-off's extraction). They are enabled in one cycle of 32 and two of 16, so their subtrees and the gates together draw 0.11 mW in pw-9, and we left them to the builder. The lane stage gates, enabled in every cycle at full throughput, carry the largest gated subtrees (260 buffers, 2.99 mW), and the tap gate 0.97 mW.
 - Denser placement, larger clusters and other repair prices did not help, and runs that differ only in such settings scatter by about 0.5 mW, which is the size of most of these steps.
 
 The goal of at most 48.21 mW outside the SRAMs (10% below the baseline) was missed by every run: the best was 49.93 mW (pw-7), and the release layout draws 50.31 mW, 6.1% below the baseline. What limits it: 17.4 mW is flip-flop power, most of it the lane pipeline and the tap registers, which load in every cycle at full throughput; 24.4 mW is combinational, of which the buffers and inverters that repair adds to the broadcast spine and the lanes for the one-cycle tap-to-SAD path are about 5 mW; the clock tree draws 8.5 mW to reach 17,400 flip-flops. None of the plan's measures reaches these, and the floorplans that shortened the spine crowded the lanes (runs/floorplan_power.rst).

@@ -59,3 +59,5 @@ pw-8,not kept,ECO (pw-5 with LVT BUFx16f roots and 5 ps recovery margin),4.9,0.0
 pw-9,0891b8c,ECO (release 1.2 layout),10.0,0.0,6.5,0,0,95209,15052.9
 pw-10,not kept,ECO (pw-9 with placement repair price 0.3),10.0,0.0,6.9,0,0,98344,15370.3
 signoff-1.2,0891b8c,sign-off release 1.2 (recorded),11.4,0.0,6.0,0,0,95209,15052.9
+signoff-1.2-clean,4f08e37,make signoff release 1.2 (clean checkout; SIGNOFF OPEN on the power goal),11.4,0.0,6.0,0,0,95209,15052.9
+release-1.2,4f08e37,sign-off --release release 1.2 (clean checkout; SIGNOFF FAIL on the power goal),11.4,0.0,6.0,0,0,95209,15052.9
