@@ -97,3 +97,8 @@ Not checked or open
 - Power, IR drop and the SRAM paths rest on the SRAM's typical-only view. The SRAM gates' saving assumes that view's clock-pin energy.
 - DRC ran on 65 of the die's 322 windows with 13 rules that stock blocks break left unjudged, and LVS took the SRAMs as black boxes.
 - Coverage leaves two branches of the new gated blocks untaken, and one control mutant survives, as before.
+
+Closing check
+-------------
+
+After the release, commit e2ff839 added this record, the run table's rows and the README's status, and nothing that the flow reads. On a clean clone of e2ff839 beside the locked limits, with an empty HOME, ``make signoff`` gave SIGNOFF OPEN in 25.8 minutes: 30 checks passed, the lock check among them, and the power goal stayed open as listed; the record matched (21 of 21), every own check passed with the figures above, and the final DEF had the same hash (0f4558f7c4656535). CI (``.ci/run`` on a clean clone of e2ff839 with an empty HOME) passed in 6 minutes.

@@ -61,3 +61,4 @@ pw-10,not kept,ECO (pw-9 with placement repair price 0.3),10.0,0.0,6.9,0,0,98344
 signoff-1.2,0891b8c,sign-off release 1.2 (recorded),11.4,0.0,6.0,0,0,95209,15052.9
 signoff-1.2-clean,4f08e37,make signoff release 1.2 (clean checkout; SIGNOFF OPEN on the power goal),11.4,0.0,6.0,0,0,95209,15052.9
 release-1.2,4f08e37,sign-off --release release 1.2 (clean checkout; SIGNOFF FAIL on the power goal),11.4,0.0,6.0,0,0,95209,15052.9
+signoff-1.2-closing,e2ff839,make signoff release 1.2 (clean checkout; SIGNOFF OPEN on the power goal),11.4,0.0,6.0,0,0,95209,15052.9

@@ -6,7 +6,7 @@ bp_search is the block-prediction vector search engine of a VDC-M display encode
 
 The routed block of release 1.2 (pw-9), signal wires in colour and the power grid hidden. doc/plan.rst (section Floorplan and clocking) shows the same layout with its cells coloured by unit and says where each unit lies.
 
-Status: **release 1.2 (commit 4f08e37), not signed off.** One goal is open: the power outside the SRAMs is 50.31 mW against the goal of 48.21 mW (10% below release 1.1), which three attempts missed (signoff/pending, runs/power_1_2.rst). On a clean checkout of 4f08e37, `make signoff` gave SIGNOFF OPEN (29 passed, open: goals, record 21 of 21) with every own check passing, and `signoff run signoff/bp_search.toml --release` gave SIGNOFF FAIL on that goal alone, with 30 checks passing and all eight planted faults caught (runs/release_1_2.rst). Releases 1.0 (commit e3c7940) and 1.1 (commit 8ce04bb) are signed off and stay buildable from their commits (Building, below).
+Status: **release 1.2 (commit 4f08e37), not signed off.** One goal is open: the power outside the SRAMs is 50.31 mW against the goal of 48.21 mW (10% below release 1.1), which three attempts missed (signoff/pending, runs/power_1_2.rst). On a clean checkout of 4f08e37, `make signoff` gave SIGNOFF OPEN (29 passed, open: goals, record 21 of 21) with every own check passing, and `signoff run signoff/bp_search.toml --release` gave SIGNOFF FAIL on that goal alone, with 30 checks passing and all eight planted faults caught (runs/release_1_2.rst); on a clean checkout of e2ff839, the commit of that record, `make signoff` again gave SIGNOFF OPEN on that goal alone with the same layout. Releases 1.0 (commit e3c7940) and 1.1 (commit 8ce04bb) are signed off and stay buildable from their commits (Building, below).
 
 ## Targets and results
 
