@@ -224,3 +224,37 @@ Before the power changes of release 1.2 went into the RTL, the requirements, the
      - The change plan cites a baseline record that did not exist yet, and the specification still says that every clock gate opens during reset, which the new SRAM, queue and image gates do not (nothing behind them has a reset).
      - runs/power_baseline.rst records the baseline; the specification says which gates open in reset and why the others need not.
      - documents
+
+Release 1.3 review
+------------------
+
+Before the window and lane changes of release 1.3 went into the RTL, the requirements, the specification and the change plan (doc/change_1_3.rst) were reviewed apart from the plan's writing, by working the ring's slots and read position cycle by cycle at both lane counts and recomputing the widths and estimates. Checked and found to hold: in a normal block the read position reads logical groups c and c+1 in cycle c; in a row's last block the write at the end of each cycle goes to the slot that the taps read in that cycle, and they capture its old value at the same edge, as the shift register did; no slot is read after it is overwritten, at L = 8 or at L = 4; a read's data lands in the slot that the pointer names at its write; after a core reset row 0 makes at least 31 writes before row 1 reads the window, so every slot is overwritten; parity is checked before the window as before; all 136 slot gates are open in scan shift; a 17-input AND-OR select needs no more levels than a 16-input one; the column sum (12,282), partition SAD (24,564) and costs (28,389, 52,953 and 56,778) fit their widths; the shared ``lambda`` register holds block b's value for its last candidate in the second stage; latency is unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 36 24
+
+   * - id
+     - failing case
+     - fix
+     - covered by
+   * - Q1
+     - If a row's first block took no window write, its read position would not be loaded, and a position cleared by row 0's select would stay empty: in row 1 block 0 every tap would read zero.
+     - No fix needed in the design: every block starts with its own window write (a row's last block makes 16, and the next row's first block writes group 8 with its own), and the read position is a register of its own that row 0 does not clear. The change plan and the specification now say both. A simulation assertion on the read position was not added.
+     - ``workload``, ``long_line`` and ``frame_change`` (row 1 block 0 of every frame), and ``make bench-lanes4``
+   * - Q2
+     - Stage 0 sums six one's-complement terms a column rather than three, two more full-adder levels on the block's worst setup path, which had +11.4 ps at sign-off.
+     - L was synthesized, placed and routed before the freeze. Placed slack was +19.6 ps (release 1.2: +21.8 ps), but the clock tree then left +1.1 ps against +10.6 ps. The first-stage gates of the lanes are clocked one buffer late, because the stage after them keeps more than 30 ps.
+     - runs/power_1_3.rst (pw13-1, pw13-2); sign-off ``slack``
+   * - Q3
+     - Each read data bit now drives the D pins of 17 slots (8,976 pins rather than 528), which the risk list left out.
+     - Added to the plan's risks. The SRAM-to-window paths keep their setup slack, and hold repair puts its buffers on the slots' inputs (runs/power_1_3.rst gives the count and their power).
+     - sign-off ``slack`` at SS and FF; runs/power_1_3.rst
+   * - Q4
+     - The slot gates' 0.15 mW took only their clock pins at the tap gate's rate (that alone is 0.17 mW) and left out the gates' own power and the tree that reaches them.
+     - The estimate counts 0.2 to 0.6 mW for the gates and their tree, and W's saving is 2.6 to 3.2 mW.
+     - sign-off ``power`` (pw13-1)
+   * - Q5
+     - The figures for L did not follow from their parts (2.0 + 0.22 + 0.95 mW is 3.2 mW before repair, not 1.5 to 2.5), the lane register total left out the shared ``lambda`` register (2,248, not 2,240), and the total range was off.
+     - Restated from the per-flip-flop figures.
+     - sign-off ``power`` and the flip-flop count (pw13-1)
