@@ -63,11 +63,11 @@ Memories and the reference window
 
 The line buffer is 16 fakeram7_256x34 macros (8.93 x 42 um each). Pixel x of line l lives in SRAM ``8l + (x mod 8)`` at address ``x / 8``, as 33 bits plus even parity, so 256 words hold a line of 2,048 pixels. The SRAMs always hold the latest written row for every column. A column of row r-1 is read into the window before the write-back of row r reaches it, so one row of storage is enough.
 
-The window is a shift register of 17 groups, each 8 columns of both lines with a valid bit (8,976 data bits). For the block at column X it holds columns ``X - 64`` to ``X + 71``. It shifts one group at a block boundary, taking the new group from one read of all 16 SRAMs, and it is clock gated otherwise. Because the macro's output is unknown in any cycle after one without a read, the read is issued only once the boundary is certain. Odd groups hold their pixels inverted: the kit's flip-flops have only an inverted output, and this lets each shift take it directly, which saved about 5,700 cells in synthesis.
+The window holds 17 groups, each 8 columns of both lines (8,976 data bits). For the block at column X it holds columns ``X - 64`` to ``X + 71``. It is a ring of 17 group slots: a write pointer names the slot of the oldest group, and each window write puts the new group into that slot and moves the pointer on, so logical group g lies in slot ``(pointer + g) mod 17``. Every block starts with one write, the block shift, which takes the new group from one read of all 16 SRAMs (the constant pixel where nothing was read). Each slot of each column slice has its own clock gate, open only in the cycle that writes it, so a block clocks 528 window flip-flops rather than all 8,976. Because the macro's output is unknown in any cycle after one without a read, the read is issued only once the boundary is certain. Every slot holds its pixels inverted, since the kit's flip-flops have only an inverted output, which then feeds the tap select directly. Release 1.2 and earlier shifted all 17 groups at every write (runs/power_1_3.rst).
 
-At L = 8, candidate cycle c takes groups c and c+1 (the 15 tap columns of that cycle) into 990 tap registers. At L = 4 it takes 11 columns from groups ``c / 2`` and ``c / 2 + 1`` at a column offset of 0 or 4. Invalid groups, and every group in row 0 of a frame (from the row count, not from the valid bits), are replaced by the constant pixel. The tap registers and the current-block register feed every lane, so each reference pixel fans out across the whole lane array.
+At L = 8, candidate cycle c takes logical groups c and c+1 (the 15 tap columns of that cycle) into 990 tap registers. At L = 4 it takes 11 columns from groups ``c / 2`` and ``c / 2 + 1`` at a column offset of 0 or 4. The tap select follows a read position, one-hot over the ``136 / L`` positions of L columns each (17 at L = 8): the block shift loads it from the pointer as it stands after the write, and it steps one position in every candidate cycle, so tap t reads ring column ``(L * r + t) mod 136`` at position r. Eight copies of the select drive the tap columns, and row 0 clears the copies but not the position. For example, with the pointer at slot 5 after a block shift at L = 8, cycle 0 reads slots 5 and 6 and cycle 15 reads slots 3 and 4, the last of which the block shift has just written. Invalid groups, and every group in row 0 of a frame (from the row count, not from the valid bits), are replaced by the constant pixel. The tap registers and the current-block register feed every lane, so each reference pixel fans out across the whole lane array.
 
-Row change. The last block of a row refills the window for the next row without a bubble. It shifts at every one of its 16 cycle ends at L = 8 (every second one at L = 4), while the tap select compensates and stays on groups 0 and 1. Its old group 16 lies beyond the line end, so it becomes the invalid group 0 of the next row's first block. Seven invalid groups follow it in, then groups 0 to 8 of the row being written back. That block starts only when blocks 0 to 7 of its own row are written back, and group 8 is checked at the row boundary, so every wait on the write-back falls at a block boundary. A frame end takes in only invalid groups.
+Row change. The last block of a row refills the window for the next row without a bubble. It writes at its block shift and at 15 of its cycle ends at L = 8 (at the end of every odd cycle at L = 4). Each write moves the pointer on by one group, and the read position steps with it, so the taps stay on the block's logical groups 0 and 1. At L = 4 the writes must fall at odd cycle ends, because a write at an even one would replace a slot whose upper columns the next cycle still reads. Its old group 16 lies beyond the line end, so it becomes the invalid group 0 of the next row's first block. Seven invalid groups follow it in, then groups 0 to 8 of the row being written back. That block starts only when blocks 0 to 7 of its own row are written back, and group 8 is checked at the row boundary, so every wait on the write-back falls at a block boundary. A frame end takes in only invalid groups.
 
 Write-back. A write-back beat writes one SRAM, a window read takes all 16, and a block needs 16 writes and one read (nine at a row end). Each SRAM has its own pending-write register, and every SRAM that is not being read writes its pending beat in the same cycle. Consecutive beats go to different SRAMs, so the backlog after the nine row-end reads stays at about ten beats and no beat is ever lost. The write-back carries no position: a queue of the decisions that have left gives each 16-beat block its place. Successive decisions either continue along the row or restart at column 0 (a new row or frame), so each queue entry holds only that restart bit, and 256 entries cost 256 flip-flops.
 
@@ -89,14 +89,14 @@ These rules were settled while the line-buffer controller and sequencer were bui
 
 - Position queue. Successive decisions either continue along the row (column + 1) or restart at column 0, so each of the 256 entries holds only a restart bit, and the reader rebuilds the column. Searches wait while 256 blocks are outstanding, so the queue never overflows; a neighbour that never writes back stalls the input after 256 blocks. A first beat that arrives in the same cycle as its decision's transfer finds no entry and is dropped; a beat in the cycle after is taken.
 - Scoreboard. One count of blocks started and not yet written into the SRAMs (a block counts as written once its last beat reaches SRAM 15). A block that reads the row above starts only when that count is at most ``LINE_BLOCKS - 9``. This stays exact across ENABLE changes and geometry changes.
-- Reads. Each window read is issued exactly two cycles before the shift that takes it, never ahead of a boundary that is not yet certain, so a repeated read is never needed. Row 0 and a frame's last row issue no reads and never wait on the write-back.
+- Reads. Each window read is issued exactly two cycles before the window write that takes it, never ahead of a boundary that is not yet certain, so a repeated read is never needed. Row 0 and a frame's last row issue no reads and never wait on the write-back.
 - Parity. The stored word is the pixel in bits 32:0 and its parity in bit 33. Errors from the row-end reads go to the next started block if it is column 0 of row 1 or later, and are lost for an abandoned frame. The block's ``parity_err`` settles one cycle after ``cand_first``.
 - Frame start. A frame starts with the first block taken after reset or after ENABLE was seen clear, or with the block after a frame end. LINE_BLOCKS and FRAME_ROWS are read at the frame's first search start, and QP and lambda when the block's first candidate cycle is loaded, three cycles after its search start. When LINE_BLOCKS falls between frames (200 to 16, say), the old frame's write-back still arrives in order, so the deadline of the new frame's first rows counts with the new, shorter LINE_BLOCKS.
 - Pacing at LANES = 4. ``pix_ready`` rises 15 cycles after the search start edge, so the next block's first pixel is taken ``128 / L - 16`` cycles after its predecessor's search start.
 
 Decision buffer. ``dec_out`` holds three blocks at L = 8 (two at L = 4). A block holds its room from ``blk_start`` until its second beat leaves; with a start allowed up to 20 cycles ahead of its first candidate cycle and starts every ``128 / L`` cycles, three blocks are in flight at most. The head beat sits in flip-flops that drive ``dec_data`` directly, and ``dec_ready`` reaches only clock-gate enables and control flip-flops.
 
-Search pipeline. The lanes take three stages: the absolute differences summed per pixel, the four partition SADs, and the six costs with ``lambda * bits(v)``. Each absolute difference enters the adder as a one's-complement term and a carry, which saves a second carry chain. The candidate trees take two compare-select levels a stage (two stages at L = 8, one at L = 4), ties to the lower lane. The running best is one 16-bit compare and a 23-bit select in its own module. The merge compares ``cost_a + cost_b`` with the shared cost, since the flag bit's lambda is on both sides, and writes both beats into the decision buffer in the cycle in which the running bests hold the block's result.
+Search pipeline. The lanes take three stages: the absolute differences summed per pixel column of both lines (eight 14-bit column sums, at most 6 x 2,047 = 12,282), the four partition SADs (two column sums each, 15 bits) with ``lambda * bits(v)``, and the six costs. ``lambda`` follows its candidate into the second stage in one register that all lanes share, since the next block's information can arrive while that stage still holds the last candidate. Release 1.2 and earlier registered 16 per-pixel sums of 13 bits in the first stage, which cost 864 more flip-flops (runs/power_1_3.rst). Each absolute difference enters the adder as a one's-complement term and a carry, which saves a second carry chain. The candidate trees take two compare-select levels a stage (two stages at L = 8, one at L = 4), ties to the lower lane. The running best is one 16-bit compare and a 23-bit select in its own module. The merge compares ``cost_a + cost_b`` with the shared cost, since the flag bit's lambda is on both sides, and writes both beats into the decision buffer in the cycle in which the running bests hold the block's result.
 
 Floorplan and clocking
 ----------------------

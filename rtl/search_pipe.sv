@@ -55,6 +55,7 @@ module search_pipe
   logic                               best_load;
   logic                               info_clk;
   blk_info_t                          info_q;
+  logic [LAMBDA_W-1:0]                lambda_s1;
   logic [LANES-1:0][3:0][COST_W-1:0]  part_cost;
   logic [LANES-1:0][1:0][COST_W-1:0]  pair_cost;
   logic [KINDS-1:0][LANES-1:0][COST_W-1:0] kind_cost;
@@ -104,6 +105,11 @@ module search_pipe
   always_ff @(posedge info_clk)
     info_q <= cand_info;
 
+  // The next block's information can arrive while stage 1 still holds this
+  // block's last candidate, so lambda follows its candidate one stage.
+  always_ff @(posedge clk)
+    lambda_s1 <= cand_info.lambda;
+
   // lanes
   for (genvar j = 0; j < LANES; j++) begin : lane
     logic [16*PIX_W-1:0] ref_pix;
@@ -118,8 +124,8 @@ module search_pipe
       .clk      (clk),
       .scan_en  (scan_en),
       .load     (stage_load[2:0]),
-      .base     (stage_base[0]),
-      .lambda   (cand_info.lambda),
+      .base_s1  (stage_base[1]),
+      .lambda_s1(lambda_s1),
       .cur_pix  (cur_pix),
       .ref_pix  (ref_pix),
       .part_cost(part_cost[j]),
