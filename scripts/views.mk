@@ -132,9 +132,15 @@ $(foreach corner,$(CORNERS),$(foreach mode,$(MODES),$(eval $(call clock_slack,$(
 # what changed in the views for the integrator since release 1.1, from the
 # committed copies of both releases
 .PHONY: view-changes
-view-changes: doc/view_changes_1_2.rst
-doc/view_changes_1_2.rst: views/release_1_1/bp_search.lef views/bp_search.lef $(wildcard views/release_1_1/bp_search_*.lib) \
-		$(wildcard views/bp_search_*.lib) scripts/view_compare.py
-	python3 scripts/view_compare.py --lef views/release_1_1/bp_search.lef views/bp_search.lef \
-		$(foreach corner,ss tt ff,--lib $(call upper,$(corner)) views/release_1_1/bp_search_$(corner).lib views/bp_search_$(corner).lib) \
+view-changes: doc/view_changes_1_2.rst doc/view_changes_1_3.rst
+doc/view_changes_1_2.rst: views/release_1_1/bp_search.lef views/release_1_2/bp_search.lef $(wildcard views/release_1_1/bp_search_*.lib) \
+		$(wildcard views/release_1_2/bp_search_*.lib) scripts/view_compare.py
+	python3 scripts/view_compare.py --lef views/release_1_1/bp_search.lef views/release_1_2/bp_search.lef \
+		$(foreach corner,ss tt ff,--lib $(call upper,$(corner)) views/release_1_1/bp_search_$(corner).lib views/release_1_2/bp_search_$(corner).lib) \
 		--names "release 1.1" "release 1.2" --target view-changes -o $@
+
+doc/view_changes_1_3.rst: views/release_1_2/bp_search.lef views/bp_search.lef $(wildcard views/release_1_2/bp_search_*.lib) \
+		$(wildcard views/bp_search_*.lib) scripts/view_compare.py
+	python3 scripts/view_compare.py --lef views/release_1_2/bp_search.lef views/bp_search.lef \
+		$(foreach corner,ss tt ff,--lib $(call upper,$(corner)) views/release_1_2/bp_search_$(corner).lib views/bp_search_$(corner).lib) \
+		--names "release 1.2" "release 1.3" --target view-changes -o $@
