@@ -245,8 +245,8 @@ What the views leave out
 - The GDS holds no SRAM layout, because the kit's SRAMs are abstracts, and no metal fill.
 - LVS traced the GDS's metal and vias to the cells' pins with the SRAMs as black boxes, since the kit has no LVS deck. The DRC deck is the flow's own, the only one for the kit. In release 1.2's sign-off it ran on 65 of the die's 322 windows, and 54,728 markers in 13 rules that stock blocks also break were not judged.
 
-Releases 1.1 and 1.2
---------------------
+Releases 1.1 to 1.3
+-------------------
 
 Release 1.1 added byte and halfword AHB transfers to release 1.0 as a functional ECO (commit 8ce04bb). It kept the abstract, and its AHB arcs moved by up to 49 ps. Release 1.2 has release 1.1's function in a new placement and route that draws less power. For the integrator both are drop-in replacements for release 1.0: the outline, every pin's place, layer and shape, the supply pins and the obstructions are the same (views/bp_search.lef is unchanged since release 1.0, and sign-off compares the built abstract with it), so a floorplan and power grid built for release 1.0 take release 1.2 unchanged. views/release_1_1 keeps release 1.1's committed views for comparison.
 
@@ -258,3 +258,14 @@ What changed in release 1.2:
 - No pin, port or function changed.
 
 .. include:: view_changes_1_2.rst
+
+Release 1.3 has release 1.2's function in a new implementation of the window and the lanes (commit d806990, doc/change_1_3.rst), with the same outline, pins, abstract and port budgets, so it is a drop-in replacement for releases 1.0 to 1.2 as well.
+
+What changed in release 1.3:
+
+- Power at TT on the sustained workload is 86.5 mW, of which 40.5 mW is in the SRAMs and 46.1 mW outside them, against 90.8 and 50.3 mW for release 1.2 (estimates, typical-only SRAM view). The chip grid sees about 4 mW less load from each instance.
+- Every timing arc is new, since the layout is new; the budgets are unchanged and met at every corner. The clock tree's insertion at SS is 255.7 ps over every flip-flop and SRAM clock pin, against 246.6 ps in release 1.2, and the budget reference moved with it. The table below lists the arcs that moved.
+- The block has 16,587 flip-flops rather than 17,401. The scan chains are stitched anew: chain 0 holds the 398 hclk flip-flops, and chains 1 to 15 hold the 16,189 clk_core ones, 1,079 or 1,080 each, so tester patterns must be regenerated.
+- No pin, port or function changed.
+
+.. include:: view_changes_1_3.rst

@@ -62,3 +62,6 @@ signoff-1.2,0891b8c,sign-off release 1.2 (recorded),11.4,0.0,6.0,0,0,95209,15052
 signoff-1.2-clean,4f08e37,make signoff release 1.2 (clean checkout; SIGNOFF OPEN on the power goal),11.4,0.0,6.0,0,0,95209,15052.9
 release-1.2,4f08e37,sign-off --release release 1.2 (clean checkout; SIGNOFF FAIL on the power goal),11.4,0.0,6.0,0,0,95209,15052.9
 signoff-1.2-closing,e2ff839,make signoff release 1.2 (clean checkout; SIGNOFF OPEN on the power goal),11.4,0.0,6.0,0,0,95209,15052.9
+pw13-0,4f08e37,ECO (release 1.2 layout; power baseline of release 1.3),10.0,0.0,6.5,0,0,95209,15052.9
+pw13-1,d806990,ECO (window ring and column-sum lanes; release 1.3 layout),0.7,0.0,8.4,0,0,95761,15215.6
+pw13-2,not kept,ECO (pw13-1 with the lanes' first stage clocked late; clock skew 90.2 ps),8.8,0.0,8.6,0,0,91167,14786.5
