@@ -1,8 +1,8 @@
-.. Written by make view-figures (scripts/view_figures.py) from the views of the release 1.2 layout. Do not edit.
+.. Written by make view-figures (scripts/view_figures.py) from the views of the release 1.3 layout. Do not edit.
 
 .. start pins
 
-.. list-table:: Signal pins of the abstract, release 1.2 layout (position in um along the edge from the south-west corner)
+.. list-table:: Signal pins of the abstract, release 1.3 layout (position in um along the edge from the south-west corner)
    :header-rows: 1
    :widths: 8 6 12 44 6 12
 
@@ -61,7 +61,7 @@ The outline is 223.344 x 139.59 um. Of the 258 signal pins, 69 on the west, 66 o
 
 .. start supplies
 
-.. list-table:: Supply pins of the abstract, release 1.2 layout (um)
+.. list-table:: Supply pins of the abstract, release 1.3 layout (um)
    :header-rows: 1
 
    * - net
@@ -100,11 +100,11 @@ The abstract obstructs LVTN, LVTP, SLVTN, SLVTP, M1, M2, M3, M4, M5, M6, M7, M8,
 
 Figures are read from the timing models with ideal clock pins, as the hand-off constraints have them, and 4 fF on each output beside the pin's own capacitance. A setup is read at the transition that the budgets' driver (BUFx2_ASAP7_75t_R) gives into the pin's capacitance, and a hold at that transition or an ideal one, whichever asks more. Each figure is the larger of rise and fall and the worst over the ports of its row. A margin counts the budget from the corner's budget reference (in the clock arrival table) and takes off the constraints' clock uncertainty (22 ps setup, 8 ps hold), which the models leave out. A setup margin also takes off the driver's delay into the whole pin capacitance, and a hold margin counts no driver delay, so both are bounds, which flat timing of the hand-off constraints meets or betters. The setup and hold figures already contain the block's derates. The clock-to-output delays and the driver's delay are nominal, since a timing tool derates a cell's delays itself, so the margins apply the constraints' cell derates to them (0.95 early, 1.05 late).
 
-For example, the tightest pixel input setup at SS is that of ``pix_valid``, rise edge. The driver takes 29.9 ps into the pin (31.4 ps derated) with a 30.8 ps transition, at which the model asks for 150.4 ps of setup. Then 150.4 + 31.4 + 198.6 + 22 = 402.4 ps lies 38.3 ps inside 740.7 - 300 = 440.7 ps.
+For example, the tightest pixel input setup at SS is that of ``pix_valid``, rise edge. The driver takes 23.4 ps into the pin (24.5 ps derated) with a 18.4 ps transition, at which the model asks for 154.3 ps of setup. Then 154.3 + 24.5 + 209.9 + 22 = 410.7 ps lies 30.0 ps inside 740.7 - 300 = 440.7 ps.
 
 No port's path passes through an SRAM pin (traced in the netlist), so no port figure rests on the SRAM's typical view.
 
-.. list-table:: Pixel input, release 1.2 layout (ps, margin in parentheses)
+.. list-table:: Pixel input, release 1.3 layout (ps, margin in parentheses)
    :header-rows: 1
 
    * - ports
@@ -118,39 +118,39 @@ No port's path passes through an SRAM pin (traced in the netlist), so no port fi
      - ``clk_core``
      - 300 / 0
      - setup
-     - 151.9 (+38.3)
-     - 99.6 (+142.4)
-     - 70.9 (+200.6)
+     - 154.3 (+30.0)
+     - 101.4 (+137.3)
+     - 76.2 (+193.2)
    * -
      -
      -
      - hold
-     - 161.1 (+29.5)
-     - 124.5 (+22.1)
-     - 110.0 (+13.3)
+     - 153.2 (+48.7)
+     - 121.2 (+32.9)
+     - 108.8 (+19.8)
    * - ``pix_ready``
      - ``clk_core``
      - 300 / 0
      - clock-to-output, max
-     - 502.3 (+89.9)
-     - 366.0 (+189.0)
-     - 290.5 (+244.9)
+     - 556.5 (+44.3)
+     - 417.3 (+142.6)
+     - 342.8 (+195.3)
    * -
      -
      -
      - clock-to-output, min
-     - 438.7 (+210.2)
-     - 325.6 (+146.8)
-     - 261.2 (+108.8)
+     - 482.5 (+240.5)
+     - 358.7 (+170.7)
+     - 289.2 (+130.1)
    * -
      -
      -
      - from ``rst_core_n``, max
-     - 175.5
-     - 131.4
-     - 105.6
+     - 283.5
+     - 195.7
+     - 143.6
 
-.. list-table:: Write-back, release 1.2 layout (ps, margin in parentheses)
+.. list-table:: Write-back, release 1.3 layout (ps, margin in parentheses)
    :header-rows: 1
 
    * - ports
@@ -164,18 +164,18 @@ No port's path passes through an SRAM pin (traced in the netlist), so no port fi
      - ``clk_core``
      - 370 / 0
      - setup
-     - 17.2 (+96.8)
-     - 5.2 (+166.1)
-     - -2.6 (+203.2)
+     - -2.6 (+121.1)
+     - -19.8 (+192.4)
+     - -26.3 (+227.8)
    * -
      -
      -
      - hold
-     - 120.9 (+69.7)
-     - 104.9 (+41.7)
-     - 97.3 (+26.0)
+     - 122.0 (+79.9)
+     - 105.8 (+48.3)
+     - 98.0 (+30.6)
 
-.. list-table:: Decision output, release 1.2 layout (ps, margin in parentheses)
+.. list-table:: Decision output, release 1.3 layout (ps, margin in parentheses)
    :header-rows: 1
 
    * - ports
@@ -189,39 +189,39 @@ No port's path passes through an SRAM pin (traced in the netlist), so no port fi
      - ``clk_core``
      - 335 / 0
      - setup
-     - 129.6 (+30.8)
-     - 76.0 (+137.1)
-     - 47.4 (+193.8)
+     - 136.7 (+16.4)
+     - 83.9 (+123.4)
+     - 55.9 (+180.5)
    * -
      -
      -
      - hold
-     - 114.6 (+76.0)
-     - 96.1 (+50.5)
-     - 89.1 (+34.2)
+     - 117.9 (+84.0)
+     - 99.9 (+54.2)
+     - 92.4 (+36.2)
    * - ``dec_valid``, ``dec_data[63:0]``
      - ``clk_core``
      - 335 / 0
      - clock-to-output, max
-     - 391.7 (+171.0)
-     - 286.7 (+237.2)
-     - 229.9 (+273.6)
+     - 473.9 (+96.0)
+     - 346.2 (+182.2)
+     - 274.7 (+231.9)
    * -
      -
      -
      - clock-to-output, min
-     - 286.4 (+65.4)
-     - 214.6 (+41.2)
-     - 174.5 (+26.5)
+     - 295.3 (+62.6)
+     - 222.0 (+40.8)
+     - 180.6 (+27.0)
    * -
      -
      -
      - from ``rst_core_n`` to ``dec_valid``, max
-     - 126.2
-     - 87.7
-     - 65.5
+     - 128.3
+     - 90.0
+     - 67.5
 
-.. list-table:: AHB-Lite, release 1.2 layout (ps, margin in parentheses)
+.. list-table:: AHB-Lite, release 1.3 layout (ps, margin in parentheses)
    :header-rows: 1
 
    * - ports
@@ -235,16 +235,16 @@ No port's path passes through an SRAM pin (traced in the netlist), so no port fi
      - ``hclk``
      - 1250 / 0
      - setup
-     - 229.9 (+912.7)
-     - 152.4 (+1011.0)
-     - 111.5 (+1063.1)
+     - 200.6 (+924.3)
+     - 131.8 (+1019.7)
+     - 96.1 (+1071.3)
    * -
      -
      -
      - hold
-     - 29.5 (+26.7)
-     - 27.1 (+14.9)
-     - 23.9 (+10.6)
+     - 36.6 (+32.4)
+     - 33.4 (+18.1)
+     - 30.5 (+11.2)
    * - ``ahb_htrans[0]``
      -
      -
@@ -256,18 +256,18 @@ No port's path passes through an SRAM pin (traced in the netlist), so no port fi
      - ``hclk``
      - 1250 / 0
      - clock-to-output, max
-     - 459.7 (+809.5)
-     - 327.9 (+933.7)
-     - 253.9 (+1003.9)
+     - 449.3 (+833.3)
+     - 320.0 (+951.5)
+     - 246.1 (+1019.3)
    * -
      -
      -
      - clock-to-output, min
-     - 170.2 (+89.4)
-     - 124.3 (+60.1)
-     - 98.4 (+43.0)
+     - 178.8 (+84.8)
+     - 131.2 (+57.1)
+     - 103.5 (+40.6)
 
-.. list-table:: Resets, release 1.2 layout (ps, margin in parentheses)
+.. list-table:: Resets, release 1.3 layout (ps, margin in parentheses)
    :header-rows: 1
 
    * - ports
@@ -281,25 +281,25 @@ No port's path passes through an SRAM pin (traced in the netlist), so no port fi
      - ``hclk``
      - 1250 / 0
      - setup
-     - 236.9 (+901.9)
-     - 162.7 (+999.1)
-     - 122.5 (+1051.6)
+     - 257.6 (+865.6)
+     - 178.7 (+971.7)
+     - 136.6 (+1028.8)
    * -
      -
      -
      - hold
-     - -19.4 (+75.6)
-     - -7.1 (+49.1)
-     - 1.6 (+32.9)
+     - 8.6 (+60.4)
+     - 12.7 (+38.8)
+     - 13.7 (+28.0)
    * - ``rst_core_n``
      - ``clk_core``
      - maximum delay 740.7 from the pin
      - setup
-     - -78.0
-     - -73.8
-     - -72.6
+     - -97.2
+     - -87.0
+     - -81.5
 
-.. list-table:: Scan, release 1.2 layout (ps, margin in parentheses)
+.. list-table:: Scan, release 1.3 layout (ps, margin in parentheses)
    :header-rows: 1
 
    * - ports
@@ -320,64 +320,64 @@ No port's path passes through an SRAM pin (traced in the netlist), so no port fi
      - ``hclk``
      - 1250 / 0
      - setup
-     - 26.5 (+1113.9)
-     - 13.6 (+1149.0)
-     - 6.6 (+1168.2)
+     - 19.2 (+1106.6)
+     - 8.6 (+1143.6)
+     - 3.4 (+1163.9)
    * -
      -
      -
      - hold
-     - 22.5 (+33.7)
-     - 22.6 (+19.4)
-     - 21.8 (+12.7)
+     - 29.0 (+40.0)
+     - 28.4 (+23.1)
+     - 26.2 (+15.5)
    * - ``scan_in[15:1]``
      - ``clk_core``
      - 300 / 0
      - setup
-     - -45.1 (+240.7)
-     - -46.1 (+294.4)
-     - -48.6 (+325.5)
+     - -25.1 (+209.4)
+     - -34.4 (+275.2)
+     - -40.0 (+311.0)
    * -
      -
      -
      - hold
-     - 134.8 (+55.8)
-     - 113.0 (+33.6)
-     - 100.8 (+22.5)
+     - 151.3 (+50.6)
+     - 118.0 (+36.1)
+     - 103.2 (+25.4)
    * - ``scan_out[0]``
      - ``hclk``
      - 1250 / 0
      - clock-to-output, max
-     - 187.1 (+1095.8)
-     - 135.5 (+1135.7)
-     - 106.3 (+1158.9)
+     - 217.1 (+1077.0)
+     - 155.9 (+1123.8)
+     - 121.5 (+1150.2)
    * -
      -
      -
      - clock-to-output, min
-     - 176.2 (+95.2)
-     - 127.5 (+63.2)
-     - 100.3 (+44.8)
+     - 204.1 (+108.9)
+     - 147.6 (+72.7)
+     - 115.1 (+51.7)
    * - ``scan_out[15:1]``
      - ``clk_core``
      - 300 / 0
      - clock-to-output, max
-     - 371.8 (+226.9)
-     - 275.8 (+283.7)
-     - 223.6 (+315.3)
+     - 364.3 (+246.1)
+     - 269.2 (+298.2)
+     - 216.7 (+327.8)
    * -
      -
      -
      - clock-to-output, min
-     - 287.2 (+66.2)
-     - 216.2 (+42.8)
-     - 175.5 (+27.4)
+     - 301.0 (+68.1)
+     - 225.4 (+44.0)
+     - 183.3 (+29.6)
 
 .. end timing
 
 .. start insertion
 
-.. list-table:: Clock arrival at the block's clock pins, release 1.2 layout (ps from the clock port)
+.. list-table:: Clock arrival at the block's clock pins, release 1.3 layout (ps from the clock port)
    :header-rows: 1
 
    * - clock
@@ -390,52 +390,52 @@ No port's path passes through an SRAM pin (traced in the netlist), so no port fi
      - late max
    * - ``clk_core``
      - SS
-     - 17035
-     - 198.6
-     - 183.1 (estimate)
-     - 194.1 (estimate)
-     - 214.0 (estimate)
-     - 235.1 (estimate)
+     - 16221
+     - 209.9
+     - 192.9 (estimate)
+     - 188.6 (estimate)
+     - 226.7 (estimate)
+     - 244.8 (estimate)
    * - ``clk_core``
      - TT
-     - 17035
-     - 154.6
-     - 142.9 (estimate)
-     - 151.7 (estimate)
-     - 166.3 (estimate)
-     - 183.9 (estimate)
+     - 16221
+     - 162.1
+     - 149.4 (estimate)
+     - 148.0 (estimate)
+     - 174.8 (estimate)
+     - 186.2 (estimate)
    * - ``clk_core``
      - FF
-     - 17035
-     - 131.3
-     - 121.6 (estimate)
-     - 129.3 (estimate)
-     - 141.0 (estimate)
-     - 157.0 (estimate)
+     - 16221
+     - 136.6
+     - 126.1 (estimate)
+     - 125.3 (estimate)
+     - 147.1 (estimate)
+     - 158.8 (estimate)
    * - ``hclk``
      - SS
      - 398
-     - 64.2
-     - 58.7
-     - 68.3
-     - 69.7
-     - 70.9
+     - 77.0
+     - 70.8
+     - 81.7
+     - 83.2
+     - 84.6
    * - ``hclk``
      - TT
      - 398
-     - 50.0
-     - 45.9
-     - 52.8
-     - 54.1
-     - 55.3
+     - 59.5
+     - 54.9
+     - 62.8
+     - 64.1
+     - 65.2
    * - ``hclk``
      - FF
      - 398
-     - 42.5
-     - 39.2
-     - 44.2
-     - 45.8
-     - 47.1
+     - 49.7
+     - 46.0
+     - 52.3
+     - 53.5
+     - 54.7
 
 The ``clk_core`` tree reaches 16 SRAM clock pins (traced in the netlist). Its early and late figures count them and are estimates, because the SRAM has a typical view only. The budget reference counts registers alone.
 
@@ -471,7 +471,7 @@ The ``clk_core`` tree reaches 16 SRAM clock pins (traced in the netlist). Its ea
 
 .. start checks
 
-.. list-table:: Hand-off constraints read with the routed netlist and SPEF, release 1.2 layout (worst slack, ps)
+.. list-table:: Hand-off constraints read with the routed netlist and SPEF, release 1.3 layout (worst slack, ps)
    :header-rows: 1
 
    * - mode
@@ -480,30 +480,30 @@ The ``clk_core`` tree reaches 16 SRAM clock pins (traced in the netlist). Its ea
      - hold
    * - func
      - SS
-     - +10.1
-     - +22.1
+     - +0.8
+     - +23.6
    * - func
      - TT
-     - +151.6
-     - +12.9
+     - +136.0
+     - +14.2
    * - func
      - FF
-     - +203.9
-     - +6.6
+     - +189.9
+     - +8.4
    * - shift
      - SS
-     - +631.3
-     - +30.9
+     - +630.6
+     - +28.9
    * - shift
      - TT
-     - +666.0
-     - +16.2
+     - +665.6
+     - +14.7
    * - shift
      - FF
-     - +684.6
-     - +8.9
+     - +684.4
+     - +9.4
 
-The netlist has 564 cell outputs that drive nothing (304 left unconnected and 260 on nets without a load). They have no parasitics, so a timing session counts them as unannotated drivers.
+The netlist has 436 cell outputs that drive nothing (181 left unconnected and 255 on nets without a load). They have no parasitics, so a timing session counts them as unannotated drivers.
 
 .. end checks
 

@@ -95,7 +95,7 @@ views-commit: $(HANDOFF_DIR)/bp_search.lef $(HANDOFF_LIBS)
 	cp $(HANDOFF_DIR)/bp_search.lef $(HANDOFF_LIBS) $(VIEW_DIR)/
 
 # figures of the hand-off views for the integration notes
-VIEW_FIGURES_RUN ?= route-6 layout
+VIEW_FIGURES_RUN ?= release 1.3 layout
 VIEW_FIGURES_FILE ?= doc/view_figures.rst
 VIEW_FIGURES_TARGET ?= view-figures
 VIEW_DRIVER_LIB = $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_$1_nldm_220122.lib.gz
