@@ -94,3 +94,26 @@ Runs and records
 ----------------
 
 Each measure gets a full build at 8 threads and sign-off's power check alone, with the figures before and after in runs/power_1_3.rst: power by class, in the SRAMs and by unit, wire by unit, flip-flop count, setup and hold at SS and FF in both modes, the running-best loop, insertion, skew and tree slew, SLVT share, IR drop and cells. Placement and global route judge each change first. W and L are the RTL changes, reviewed before they are written (doc/design_review.rst, release 1.3 review). Both are synthesized, placed and routed before the freeze, and the release 1.3 RTL freeze is declared at the commit that holds W and whichever form of the lanes that routed timing at SS allows. T and any layout change follow from the runs.
+
+Results
+-------
+
+W and L went into the RTL together at commit d806990, which is release 1.3's RTL freeze, after both had been synthesized, placed and routed (runs/power_1_3.rst, pw13-1). They were measured together, since the flow was run once with both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - measure
+     - estimate
+     - outcome
+   * - W and L together
+     - 4.8 to 6.4 mW before repair
+     - 4.25 mW (50.31 to 46.06 mW outside the SRAMs): clock 1.08 and sequential 3.78 mW less, combinational 0.61 mW more. By unit the window band fell by 1.58 mW and the lanes by 1.54 mW, and 864 flip-flops went
+   * - L's cost on timing
+     - two more adder levels on the worst path
+     - placed +19.6 ps, but +1.1 ps behind the tree and +5.0 ps at sign-off (release 1.2: +11.4 ps); about 2,650 more repair buffers on the spine
+   * - T. The spine
+     - 0 to 1.5 mW, from the layout
+     - no change kept: the placer already puts each lane's column logic beside its tap column; clocking the lanes' first stage late saved 1.28 mW and gave +8.8 ps in the flow (pw13-2), but broke the 60 ps skew limit (90.2 ps)
+
+Release 1.3 draws 86.53 mW (goal: at most 100), 46.06 mW of it outside the SRAMs against the goal of 48.21 mW, which is met.
