@@ -111,7 +111,7 @@ W and L went into the RTL together at commit d806990, which is release 1.3's RTL
      - 4.25 mW (50.31 to 46.06 mW outside the SRAMs): clock 1.08 and sequential 3.78 mW less, combinational 0.61 mW more. By unit the window band fell by 1.58 mW and the lanes by 1.54 mW, and 864 flip-flops went
    * - L's cost on timing
      - two more adder levels on the worst path
-     - placed +19.6 ps, but +1.1 ps behind the tree and +5.0 ps at sign-off (release 1.2: +11.4 ps); about 2,650 more repair buffers on the spine
+     - placed +19.6 ps, but +1.1 ps behind the tree and +5.0 ps at sign-off (release 1.2: +11.4 ps); 2,651 more buffers and inverters from repair (6,167 to 8,818), most of them on the spine
    * - T. The spine
      - 0 to 1.5 mW, from the layout
      - no change kept: the placer already puts each lane's column logic beside its tap column; clocking the lanes' first stage late saved 1.28 mW and gave +8.8 ps in the flow (pw13-2), but broke the 60 ps skew limit (90.2 ps)

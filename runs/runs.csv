@@ -65,3 +65,6 @@ signoff-1.2-closing,e2ff839,make signoff release 1.2 (clean checkout; SIGNOFF OP
 pw13-0,4f08e37,ECO (release 1.2 layout; power baseline of release 1.3),10.0,0.0,6.5,0,0,95209,15052.9
 pw13-1,d806990,ECO (window ring and column-sum lanes; release 1.3 layout),0.7,0.0,8.4,0,0,95761,15215.6
 pw13-2,not kept,ECO (pw13-1 with the lanes' first stage clocked late; clock skew 90.2 ps),8.8,0.0,8.6,0,0,91167,14786.5
+signoff-1.3,741f06c,sign-off release 1.3 (recorded; goals failed only on the pending row that the figure cleared),5.0,0.0,7.9,0,0,95761,15215.6
+signoff-1.3-clean,fbd70da,make signoff release 1.3 (clean checkout; SIGNOFF PASS; own checks pass),5.0,0.0,7.9,0,0,95761,15215.6
+release-1.3,fbd70da,sign-off --release release 1.3 (clean checkout; SIGNOFF PASS; 8 of 8 faults caught),5.0,0.0,7.9,0,0,95761,15215.6

@@ -6,7 +6,7 @@ bp_search is the block-prediction vector search engine of a VDC-M display encode
 
 The routed block of release 1.3 (pw13-1), signal wires in colour and the power grid hidden. doc/plan.rst (section Floorplan and clocking) shows the same layout with its cells coloured by unit and says where each unit lies.
 
-Status: **release 1.3, sign-off runs pending.** Release 1.3 is a new implementation of release 1.2's window and lanes that draws 46.06 mW outside the SRAMs against the goal of 48.21 mW, which release 1.2 missed (runs/power_1_3.rst). Releases 1.0 (commit e3c7940) and 1.1 (commit 8ce04bb) are signed off, release 1.2 (commit 4f08e37) is not, and all three stay buildable from their commits (Building, below).
+Status: **release 1.3 (commit fbd70da), signed off.** Release 1.3 is a new implementation of release 1.2's window and lanes that draws 46.06 mW outside the SRAMs against the goal of 48.21 mW, which release 1.2 missed (runs/power_1_3.rst). On a clean checkout of fbd70da beside the locked limits, `make signoff` gave SIGNOFF PASS (31 passed, record 21 of 21) with every own check passing, in 31.3 minutes, and `signoff run signoff/bp_search.toml --release` gave SIGNOFF PASS with all eight planted faults caught (runs/release_1_3.rst, rows signoff-1.3-clean and release-1.3 of runs/runs.csv). Releases 1.0 (commit e3c7940) and 1.1 (commit 8ce04bb) are signed off, release 1.2 (commit 4f08e37) is not, and all three stay buildable from their commits (Building, below).
 
 ## Targets and results
 
