@@ -46,7 +46,7 @@ The lanes. Stage 0 holds eight column sums of 14 bits rather than 16 pixel sums 
 
 The cost of L. Stage 0 now adds six one's-complement terms a column. Placed slack was +19.6 ps (release 1.2: +21.8 ps), but the tree then left +1.1 ps against +10.6 ps, and repair behind the tree worked on 143 endpoints rather than 17. The buffers and inverters that repair adds rose from 6,167 to 8,818 (4.83 to 5.35 mW), 3,269 of them behind the tap registers and 3,038 behind the current-block register. That is the combinational class's rise. After the flow the worst paths at SS run from the current-block and tap registers into the column sums (+0.7 ps).
 
-The read data's fanout. Each read data bit now feeds 17 slots, and hold repair put 5,660 buffers on the slots' inputs, against 657 on release 1.2's group 16. They switch only when a slot is written, and all hold buffers together draw 0.53 mW. They are about 5% of the cells.
+The read data's fanout. Each read data bit now feeds 17 slots, and hold repair put 5,660 buffers on the slots' inputs, against 657 on release 1.2's group 16. They switch only when a slot is written, and all hold buffers together draw 0.53 mW. They are about 6% of the cells.
 
 Spine (T)
 ---------
