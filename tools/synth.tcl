@@ -43,6 +43,7 @@ close $channel
 read_rtl -top bp_search {*}$sources
 
 # constraints
+set ::env(CORE_PERIOD) $core_period
 read_sdc -read_dir /opt/signoff $sdc_file
 # Port budgets count from the registers' own clock arrival, so the tree's depth
 # must not be added to input paths or taken from output paths here.
