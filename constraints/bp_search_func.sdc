@@ -1,7 +1,12 @@
 # bp_search, functional mode (ps, fF)
 
 # clocks
-create_clock -name clk_core -period 740.7 [get_ports clk_core]
+# The speed grade gives the clk_core period in ps: 740.7 at 1.35 GHz, 689.7 at 1.45 GHz.
+if {![info exists ::env(CORE_PERIOD)]} {
+    error "CORE_PERIOD is not set: 740.7 for the 1.35 GHz grade or 689.7 for the 1.45 GHz grade"
+}
+set core_period $::env(CORE_PERIOD)
+create_clock -name clk_core -period $core_period [get_ports clk_core]
 create_clock -name hclk -period 2500 [get_ports hclk]
 set_clock_uncertainty -setup 22 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -78,14 +83,14 @@ set_output_delay {*}$fabric -min 0 [get_ports {scan_out[0]}]
 # rst_core_n is asserted asynchronously. Its raw level feeds the two-stage reset
 # pipeline and gates pix_ready and dec_valid, so every path from the pin is held
 # to one core period (output budgets included) and has no hold check.
-set_max_delay -ignore_clock_latency 740.7 -from [get_ports rst_core_n]
+set_max_delay -ignore_clock_latency $core_period -from [get_ports rst_core_n]
 set_false_path -hold -from [get_ports rst_core_n]
 
 # crossings
 # Configuration goes to clk_core by a req/ack handshake and status comes back
 # through synchronizers and a Gray count, so paths between the clocks are held
 # to one core period, which keeps the Gray bits in order, and have no hold check.
-set_max_delay -ignore_clock_latency 740.7 -from [get_clocks hclk] -to [get_clocks clk_core]
-set_max_delay -ignore_clock_latency 740.7 -from [get_clocks clk_core] -to [get_clocks hclk]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks hclk] -to [get_clocks clk_core]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks clk_core] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks hclk]

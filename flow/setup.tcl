@@ -48,6 +48,7 @@ if {[info exists ::env(INPUT_DB)]} {
 # Behind the tree the port budgets count from the clock's mean arrival, which
 # the constraints read only once clock_tree_built is set.
 if {$stage ni {floorplan place cts}} { set ::clock_tree_built 1 }
+set ::env(CORE_PERIOD) $core_period
 read_sdc $::env(SDC)
 if {[info exists ::clock_tree_built]} { set_propagated_clock [all_clocks] }
 set_dont_use $layout_dont_use

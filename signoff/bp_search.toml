@@ -1,86 +1,15 @@
-include = "signoff/bp_search.limits.toml"
-design = "design.json"
-
-[vars]
-layout = "eco"
-
-[files]
-synth = "build/bp_search/synth/bp_search.v"
-def = "build/bp_search/$layout/bp_search.def"
-gds = "build/bp_search/gds/bp_search.gds"
+# bp_search, 1.35 GHz grade: the specification's clock
+include = ["signoff/bp_search.limits.toml", "signoff/bp_search_block.toml"]
 
 # modes, the first is the main one
 [[mode]]
 name = "func"
 sdc = ["constraints/bp_search_func.sdc"]
+vars = { CORE_PERIOD = "740.7" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/bp_search_shift.sdc"]
-
-# port budgets that the limits leave to the specification: the fabric reset and
-# the scan ports in functional mode, and every port in scan shift
-[[timing.port]]
-name = "hresetn"
-modes = ["func"]
-input_ns = [0.0, 1.25]
-
-[[timing.port]]
-name = "scan_in[0]"
-modes = ["func"]
-input_ns = [0.0, 1.25]
-
-[[timing.port]]
-name = "scan_out[0]"
-modes = ["func"]
-output_ns = [0.0, 1.25]
-
-[[timing.port]]
-name = "scan_*"
-modes = ["func"]
-input_ns = [0.0, 0.3]
-output_ns = [0.0, 0.3]
-
-[[timing.port]]
-name = "*"
-modes = ["shift"]
-input_ns = [0.0, 4.0]
-output_ns = [0.0, 4.0]
-
-[[macro]]
-name = "fakeram7_256x34"
-model = ["tb/models/fakeram7_256x34.sv"]
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "the RTL declares the scan ports with scan_out tied low; the flow swaps every flip-flop for its scan twin and stitches the chains after placement"
-
-[[allow]]
-what = "unread_input"
-names = ["ahb_htrans[0]"]
-reason = "the slave treats IDLE and BUSY alike and NONSEQ and SEQ alike, so it reads htrans[1] alone (interface specification, AHB-Lite slave)"
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_core_n"]
-modes = ["func", "shift"]
-reason = "the core reset is asserted asynchronously and released through the two-stage reset pipeline"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["registers.config_crossing.request", "registers.config_crossing.ack", "registers.config_crossing.core_cfg_valid", "registers.wb_drop_source", "registers.parity_err_source", "registers.count_crossing.count_gray"]
-reason = "the configuration handshake, the core's ready flag, the two sticky status levels and the Gray-coded block count each cross through a two-stage synchronizer"
-
-[[crossing]]
-scheme = "qualified"
-from = ["registers.config_crossing.image"]
-to = ["registers.config_crossing.core_image"]
-reason = "the configuration image is held from one hclk cycle before the request rises until the acknowledge is seen low, and the core loads it only when the synchronized request is high"
-
-[power]
-mode = "func"
 
 # Release 1.2 power targets at TT on the sustained workload. The second is 10%
 # below release 1.1's 53.57 mW outside the SRAMs (runs/power_baseline.rst).
@@ -108,15 +37,6 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/lane_strobe.patch"
 fails = "bench"
-
-# hand-off views, written by make views
-[[rebuilt]]
-committed = "views/bp_search.lef"
-built = "build/bp_search/views/bp_search.lef"
-
-[[rebuilt]]
-committed = "views/bp_search_*.lib"
-built = "build/bp_search/views/bp_search_*.lib"
 
 # Bad inputs for the project's own checks, planted in the copy's final layout
 # or netlist by tests/faults/damage.py; each check must fail on its own.
