@@ -19,7 +19,7 @@ GDS_CELLS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gd
 include scripts/views.mk
 
 
-.PHONY: bench-lanes4
+.PHONY: bench-lanes4 read-position
 .PHONY: all synth floorplan place cts route recover eco gds views flow early check-floorplan flow-gate equiv image \
 	test ci signoff clean
 
@@ -68,6 +68,7 @@ test:
 	python3 -m pytest -q model
 	@test -f tools/sim.mk || { echo "make test: tools/sim.mk is missing, so the testbench cannot run"; exit 1; }
 	$(MAKE) bench
+	$(MAKE) read-position
 
 ci: test
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
@@ -86,6 +87,25 @@ bench-lanes4:
 	@grep -q "LANES = 4;" $(LANES4_DIR)/bp_search_pkg.sv || { echo "LANES not found in the package"; exit 1; }
 	$(MAKE) --no-print-directory bench SIM_DIR=$(LANES4_DIR) \
 		RTL_FILES="$(LANES4_DIR)/bp_search_pkg.sv $$(python3 -c 'import json; print(" ".join(f for f in json.load(open("design.json"))["files"] if not f.endswith("_pkg.sv")))')"
+
+# The runs that reach row 1 block 0 of a frame and the row ends, with the
+# read position checks bound into the window. A check that fires fails its run
+# in the simulator, and the logs are searched for the checks' messages too.
+READ_POSITION_DIR ?= build/read_position
+READ_POSITION_RUNS := workload:1 long_line:1 frame_change:1
+read-position:
+	@mkdir -p $(READ_POSITION_DIR)
+	@rm -f $(READ_POSITION_DIR)/*.log
+	@status=0; \
+	$(MAKE) --no-print-directory bench SIM_DIR=$(READ_POSITION_DIR) BENCH_RUNS="$(READ_POSITION_RUNS)" \
+		BENCH_FILES="$(BENCH_FILES) tests/checks/ref_window_checks.sv" || status=1; \
+	for log in $(READ_POSITION_DIR)/*.log; do \
+	  count=$$(grep -c 'read position' $$log); \
+	  if [ $$count -gt 0 ]; then \
+	    echo "$$log: $$count read position errors, the first:"; grep -m 1 -A 1 'read position' $$log; status=1; \
+	  fi; \
+	done; \
+	exit $$status
 
 # The sign-off command and the project's own checks both run, and either one
 # failing fails the target.
