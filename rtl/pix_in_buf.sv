@@ -136,6 +136,11 @@ module pix_in_buf
   end
 
   // fill buffers, one clock gate for each pixel
+  // A pixel's gate opens whenever the port is ready for it, valid or not, so
+  // pix_valid reaches no gate enable. Its input budget leaves too little time
+  // for the gate's early clock at 1.45 GHz. A word taken without pix_valid is
+  // replaced by the accepted pixel before the buffer is read, since index
+  // moves on only at an accept and a full buffer has ready low.
   for (genvar b = 0; b < 2; b++) begin : fill_buffer
     for (genvar i = 0; i < 16; i++) begin : pixel
       logic             pixel_clk;
@@ -143,7 +148,7 @@ module pix_in_buf
 
       clk_gate gate (
         .clk        (clk),
-        .enable     ((accept && fill == 1'(b) && index == 4'(i)) || !rst_n),
+        .enable     ((pix_ready && fill == 1'(b) && index == 4'(i)) || !rst_n),
         .test_enable(scan_en),
         .gated_clk  (pixel_clk)
       );
