@@ -23,6 +23,21 @@ foreach inst [$block_db getInsts] {
 }
 detailed_placement
 
+# lanes' first stage one buffer late
+# The column sums are the block's deepest logic, from the current-block and tap
+# registers to the lanes' first stage, and the stage after it keeps more than
+# 30 ps. A buffer ahead of each first-stage gate's clock pin makes that stage
+# capture later, so repair behind the tree buffers those paths less.
+set late_gates [get_cells $late_capture_gates]
+if {[llength $late_gates] != 8} { error "late capture: [llength $late_gates] gates match '$late_capture_gates', not 8" }
+foreach gate $late_gates {
+    set clock [get_pins [get_full_name $gate]/CLK]
+    lassign [[sta::sta_to_db_inst $gate] getLocation] x y
+    insert_buffer -buffer_cell $late_capture_buffer -load_pins $clock \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name late_capture
+}
+detailed_placement
+
 # tree
 # A hook may add the tool's own limits (skew, slew) to the options.
 set tree_options {}
@@ -31,12 +46,28 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -sink
     -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
     {*}$tree_options
 
-# SRAM clock pins against the registers
-# A pin beyond the slew aim, or clocked outside the flip-flops' spread of
-# arrivals, stops the flow here rather than at the clock check.
+# SRAM clock pins one buffer later
+# Each gate drives its SRAM pin directly, so the pins arrive about a buffer
+# level ahead of the registers' leaves (200 against up to 256 ps at SS in
+# release 1.3). That early edge set the skew, and the read data's hold against
+# the window slots took about 5,700 hold buffers. A buffer between each gate
+# and its pin, placed beside the gate, moves the pin toward the registers.
 proc sta_pin {iterm} {
     get_pins [string map {\\ ""} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
 }
+foreach inst [$block_db getInsts] {
+    if {[[$inst getMaster] getName] ne $sram_cell} continue
+    set pin [$inst findITerm clk]
+    set gate [[[$pin getNet] getFirstOutput] getInst]
+    lassign [$gate getLocation] x y
+    insert_buffer -buffer_cell $sram_clock_buffer -load_pins [sta_pin $pin] \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name sram_clock_delay
+}
+detailed_placement
+
+# SRAM clock pins against the registers
+# A pin beyond the slew aim, or clocked outside the flip-flops' spread of
+# arrivals, stops the flow here rather than at the clock check.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set times {}
