@@ -107,10 +107,13 @@ read-position:
 	done; \
 	exit $$status
 
-# The sign-off command and the project's own checks both run, and either one
-# failing fails the target.
+# The sign-off command at both speed grades, one run at a time, and the
+# project's own checks all run, and any one failing fails the target.
+SIGNOFF_GRADES := $(SIGNOFF_CONFIG) signoff/bp_search_fast.toml
 signoff: flow gds views
-	@status=0; signoff run $(SIGNOFF_CONFIG) || status=1; $(MAKE) --no-print-directory own-checks || status=1; exit $$status
+	@status=0; \
+	for config in $(SIGNOFF_GRADES); do signoff run $$config || status=1; done; \
+	$(MAKE) --no-print-directory own-checks || status=1; exit $$status
 
 clean:
 	rm -rf build/bp_search build/bp_search_lanes* build/signoff

@@ -10,6 +10,8 @@ import sys
 ARRIVAL = re.compile(r"^set (\w+) \[at_mean_arrival (\w+)\]\s*$")
 HELPER = re.compile(r"^source \S*/sdc\.tcl\s*$")
 DRIVER = re.compile(r"^(set_driving_cell .*)\[all_inputs\]\s*$")
+ENV_GUARD = re.compile(r"^if \{!\[info exists ::env\((\w+)\)\]\} \{\s*$")
+ENV_SET = re.compile(r"^set (\w+) \$::env\((\w+)\)\s*$")
 DELAY = re.compile(r"^(set_(?:input|output)_delay) \{\*\}\$(\w+) -(max|min) (-?[\d.]+) (.+)$")
 
 
@@ -42,11 +44,20 @@ def main():
     parser.add_argument("--mode", required=True)
     parser.add_argument("--corner", required=True)
     parser.add_argument("--target", required=True, help="make target named in the header")
+    parser.add_argument("--env", nargs="*", default=[], metavar="NAME=VALUE",
+                        help="environment variables that the SDC reads, written in as numbers")
     parser.add_argument("-o", "--output", required=True)
     arguments = parser.parse_args()
 
     arrivals = read_arrivals(arguments.arrivals)
+    environment = {}
+    for item in arguments.env:
+        name, _, value = item.partition("=")
+        if not value:
+            fail(f"--env {item} has no value")
+        environment[name] = value
     names = {}
+    guard = False
     lines = [
         f"# bp_search hand-off constraints, {arguments.mode} mode, {arguments.corner} corner (ps, fF)",
         f"# Written by make {arguments.target} from {arguments.sdc}. Port budgets count from the clock",
@@ -59,6 +70,24 @@ def main():
         where = f"{arguments.sdc}:{number}"
         if HELPER.match(line):
             continue
+        # The grade's period is written in, so its guard against a missing variable goes.
+        if guard:
+            guard = line.strip() != "}"
+            continue
+        match = ENV_GUARD.match(line)
+        if match:
+            if match.group(1) not in environment:
+                fail(f"{where}: the SDC reads {match.group(1)}, which --env does not give")
+            guard = True
+            continue
+        match = ENV_SET.match(line)
+        if match:
+            if match.group(2) not in environment:
+                fail(f"{where}: the SDC reads {match.group(2)}, which --env does not give")
+            lines.append(f"set {match.group(1)} {environment[match.group(2)]}")
+            continue
+        if "::env(" in line:
+            fail(f"{where}: cannot resolve '{line.strip()}'")
         match = ARRIVAL.match(line)
         if match:
             name, clock = match.groups()
@@ -86,9 +115,11 @@ def main():
             continue
         if line.startswith("set_driving_cell"):
             fail(f"{where}: cannot resolve '{line.strip()}', which may drive a clock port")
-        if "at_mean_arrival" in line or "mean_clock_arrival" in line or any(f"${name}" in line for name in names):
+        if "at_mean_arrival" in line or "mean_clock_arrival" in line or any(re.search(rf"\${name}\b", line) for name in names):
             fail(f"{where}: cannot resolve '{line.strip()}'")
         lines.append(line)
+    if guard:
+        fail(f"{arguments.sdc}: the guard on an environment variable has no end")
     if not resolved:
         fail(f"{arguments.sdc} has no port budget to resolve")
     lines += ["", "# the block's clock tree is built", "set_propagated_clock [all_clocks]"]

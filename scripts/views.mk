@@ -2,9 +2,16 @@
 
 HANDOFF_DIR := $(BLOCK_DIR)/views
 CORNERS := ss tt ff
-MODES := func shift
+# Scan shift is the same at both grades, so the 1.45 GHz grade adds its
+# functional mode alone (fast_func), with clk_core at 689.7 ps.
+MODES := func shift fast_func
 MODE_SDC_func := $(FUNC_SDC)
 MODE_SDC_shift := $(SHIFT_SDC)
+MODE_SDC_fast_func := $(FUNC_SDC)
+MODE_ENV_func := CORE_PERIOD=740.7
+MODE_ENV_fast_func := CORE_PERIOD=689.7
+MODE_TITLE_func := func (1.35 GHz)
+MODE_TITLE_fast_func := func (1.45 GHz)
 upper = $(shell echo $1 | tr a-z A-Z)
 
 HANDOFF_LIBS := $(foreach corner,$(CORNERS),$(HANDOFF_DIR)/bp_search_$(corner).lib)
@@ -59,7 +66,7 @@ define handoff_sdc
 $(HANDOFF_DIR)/bp_search_$1_$2.sdc: $(MODE_SDC_$1) $(BLOCK_DIR)/views_$2/bp_search.lib scripts/handoff_sdc.py
 	@mkdir -p $$(@D)
 	@python3 scripts/handoff_sdc.py --sdc $(MODE_SDC_$1) --arrivals $(BLOCK_DIR)/views_$2/clock_arrival.txt \
-		--mode $1 --corner $(call upper,$2) --target views -o $$@
+		--mode "$(or $(MODE_TITLE_$1),$1)" --corner $(call upper,$2) --target views $(if $(MODE_ENV_$1),--env $(MODE_ENV_$1)) -o $$@
 endef
 $(foreach corner,$(CORNERS),$(foreach mode,$(MODES),$(eval $(call handoff_sdc,$(mode),$(corner)))))
 
@@ -95,7 +102,7 @@ views-commit: $(HANDOFF_DIR)/bp_search.lef $(HANDOFF_LIBS)
 	cp $(HANDOFF_DIR)/bp_search.lef $(HANDOFF_LIBS) $(VIEW_DIR)/
 
 # figures of the hand-off views for the integration notes
-VIEW_FIGURES_RUN ?= release 1.3 layout
+VIEW_FIGURES_RUN ?= release 1.4 layout
 VIEW_FIGURES_FILE ?= doc/view_figures.rst
 VIEW_FIGURES_TARGET ?= view-figures
 VIEW_DRIVER_LIB = $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_$1_nldm_220122.lib.gz
@@ -106,7 +113,7 @@ view-figures: $(VIEW_FIGURES_FILE)
 # clock_arrival.txt is written beside each corner's bp_search.lib, so the rule waits on that
 $(VIEW_FIGURES_FILE): $(HANDOFF_LIBS) $(HANDOFF_DIR)/bp_search.lef $(HANDOFF_DIR)/bp_search.v $(HANDOFF_CHECKS) \
 		$(foreach corner,$(CORNERS),$(BLOCK_DIR)/views_$(corner)/bp_search.lib) $(FUNC_SDC) scripts/view_figures.py
-	python3 scripts/view_figures.py \
+	CORE_PERIOD=740.7 python3 scripts/view_figures.py \
 		--lib $(foreach corner,$(CORNERS),$(call upper,$(corner))=$(HANDOFF_DIR)/bp_search_$(corner).lib) \
 		--arrivals $(foreach corner,$(CORNERS),$(call upper,$(corner))=$(BLOCK_DIR)/views_$(corner)/clock_arrival.txt) \
 		--driver $(foreach corner,$(CORNERS),$(call upper,$(corner))=$(call VIEW_DRIVER_LIB,$(call upper,$(corner)))) \
@@ -132,15 +139,21 @@ $(foreach corner,$(CORNERS),$(foreach mode,$(MODES),$(eval $(call clock_slack,$(
 # what changed in the views for the integrator since release 1.1, from the
 # committed copies of both releases
 .PHONY: view-changes
-view-changes: doc/view_changes_1_2.rst doc/view_changes_1_3.rst
+view-changes: doc/view_changes_1_2.rst doc/view_changes_1_3.rst doc/view_changes_1_4.rst
 doc/view_changes_1_2.rst: views/release_1_1/bp_search.lef views/release_1_2/bp_search.lef $(wildcard views/release_1_1/bp_search_*.lib) \
 		$(wildcard views/release_1_2/bp_search_*.lib) scripts/view_compare.py
 	python3 scripts/view_compare.py --lef views/release_1_1/bp_search.lef views/release_1_2/bp_search.lef \
 		$(foreach corner,ss tt ff,--lib $(call upper,$(corner)) views/release_1_1/bp_search_$(corner).lib views/release_1_2/bp_search_$(corner).lib) \
 		--names "release 1.1" "release 1.2" --target view-changes -o $@
 
-doc/view_changes_1_3.rst: views/release_1_2/bp_search.lef views/bp_search.lef $(wildcard views/release_1_2/bp_search_*.lib) \
-		$(wildcard views/bp_search_*.lib) scripts/view_compare.py
-	python3 scripts/view_compare.py --lef views/release_1_2/bp_search.lef views/bp_search.lef \
-		$(foreach corner,ss tt ff,--lib $(call upper,$(corner)) views/release_1_2/bp_search_$(corner).lib views/bp_search_$(corner).lib) \
+doc/view_changes_1_3.rst: views/release_1_2/bp_search.lef views/release_1_3/bp_search.lef $(wildcard views/release_1_2/bp_search_*.lib) \
+		$(wildcard views/release_1_3/bp_search_*.lib) scripts/view_compare.py
+	python3 scripts/view_compare.py --lef views/release_1_2/bp_search.lef views/release_1_3/bp_search.lef \
+		$(foreach corner,ss tt ff,--lib $(call upper,$(corner)) views/release_1_2/bp_search_$(corner).lib views/release_1_3/bp_search_$(corner).lib) \
 		--names "release 1.2" "release 1.3" --target view-changes -o $@
+
+doc/view_changes_1_4.rst: views/release_1_3/bp_search.lef views/bp_search.lef $(wildcard views/release_1_3/bp_search_*.lib) \
+		$(wildcard views/bp_search_*.lib) scripts/view_compare.py
+	python3 scripts/view_compare.py --lef views/release_1_3/bp_search.lef views/bp_search.lef \
+		$(foreach corner,ss tt ff,--lib $(call upper,$(corner)) views/release_1_3/bp_search_$(corner).lib views/bp_search_$(corner).lib) \
+		--names "release 1.3" "release 1.4" --target view-changes -o $@

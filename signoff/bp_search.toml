@@ -11,6 +11,9 @@ vars = { CORE_PERIOD = "740.7" }
 name = "shift"
 sdc = ["constraints/bp_search_shift.sdc"]
 
+[power]
+mode = "func"
+
 # Release 1.2 power targets at TT on the sustained workload. The second is 10%
 # below release 1.1's 53.57 mW outside the SRAMs (runs/power_baseline.rst).
 [[goal]]
@@ -37,6 +40,15 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/lane_strobe.patch"
 fails = "bench"
+
+# The read position cleared in row 0 with the tap select. Every block loads
+# it again at its own window write, so decisions stay exact and only the read
+# position checks of make read-position see it.
+[[fault]]
+name = "read_position_cleared"
+patch = "tests/faults/read_position.patch"
+command = "make read-position"
+says = "read position errors"
 
 # Bad inputs for the project's own checks, planted in the copy's final layout
 # or netlist by tests/faults/damage.py; each check must fail on its own.

@@ -71,9 +71,6 @@ from = ["registers.config_crossing.image"]
 to = ["registers.config_crossing.core_image"]
 reason = "the configuration image is held from one hclk cycle before the request rises until the acknowledge is seen low, and the core loads it only when the synchronized request is high"
 
-[power]
-mode = "func"
-
 # hand-off views, written by make views
 [[rebuilt]]
 committed = "views/bp_search.lef"

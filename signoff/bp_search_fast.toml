@@ -18,6 +18,11 @@ sdc = ["constraints/bp_search_shift.sdc"]
 figure = "period_ns"
 max = 0.6897
 
+# The sustained workload runs at the grade's clock.
+[power]
+mode = "func"
+workload = "test=workload +period_ns=0.6897"
+
 # Power at TT on the sustained workload. The second is release 1.3's 48.21 mW
 # outside the SRAMs scaled by 1.45 / 1.35, the same energy a cycle.
 [[goal]]
