@@ -258,3 +258,45 @@ Before the window and lane changes of release 1.3 went into the RTL, the require
      - The figures for L did not follow from their parts (2.0 + 0.22 + 0.95 mW is 3.2 mW before repair, not 1.5 to 2.5), the lane register total left out the shared ``lambda`` register (2,248, not 2,240), and the total range was off.
      - Restated from the per-flip-flop figures.
      - sign-off ``power`` and the flip-flop count (pw13-1)
+
+Release 1.4 review
+------------------
+
+Before the speed-grade changes of release 1.4 went into the RTL and the flow, the requirements, the specification, the interface and the change plan (doc/change_1_4.rst) were reviewed apart from the plan's writing, by working the measures through cycles and figures. Checked and found to hold: no measure adds a cycle, so the latency stays at 28 of 32 cycles and the write-back deadline at ``16 * LINE_BLOCKS - 170`` cycles; the decision buffer's room (head and two queue entries, reserved at the search start) is unchanged; with the fill-buffer gates opened by ``pix_ready`` alone, a word taken without ``pix_valid`` is always replaced by its accepted pixel before the buffer can be copied, at index 0 and 15, at L = 4, through ENABLE clear and a core reset, and with unknown or random data on ``pix_data``; the SRAM read is still issued two cycles ahead of its window write with the SRAM pins one buffer later; the running best keeps about +28 ps at 689.7 ps; the total power stays under 100 mW at both grades; leakage does not scale with the clock, so the 1.45 GHz goal on power outside the SRAMs follows from the 1.35 GHz one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 36 24
+
+   * - id
+     - failing case
+     - fix
+     - covered by
+   * - R1
+     - Measure L adds 1,024 flip-flops at about 2.6 uW each and their clock subtrees at about 1.1 uW each, about 3.8 mW at 1.35 GHz and 4.1 mW at 1.45 GHz, against 2.15 mW of room under 48.21 mW in release 1.3. The plan's 1.5 to 2.7 mW left the subtrees out.
+     - L is not taken. The column sums are closed by the layout (measure P and repair), and L stays in the plan as the measure that was costed and rejected.
+     - sign-off ``power`` at both grades (runs/speed_1_4.rst)
+   * - R2
+     - Implementing at 689.7 ps adds 4,658 cells in synthesis and about 3,000 in repair (pw14-0, 103,365 cells), an estimated +2.9 to +4.1 mW before SLVT leakage, which may miss 48.21 mW at 1.35 GHz. The plan gave no power figure for pw14-0.
+     - Power is measured by sign-off at both grades on pw14-0 and on each later layout before a measure is kept, and the record gives the figures.
+     - runs/speed_1_4.rst
+   * - R3
+     - Measure S moves the SRAM clock pins later, which takes the buffer's delay from the hold slack of all 704 SRAM input pins (50 ps flat hold on the typical-only view). Hold repair then adds buffers on the address and write paths.
+     - Added to S's risk. The run record counts hold buffers at the SRAM inputs and gives SRAM input hold at FF before and after S.
+     - sign-off ``slack`` at FF, runs/speed_1_4.rst
+   * - R4
+     - The 5,660 hold buffers on the window slots cannot come from the early SRAM edge: the SRAM's clock-to-output is at least 196 ps at the early derate, far above any skew. They serve the slots' other inputs, mainly scan-in from the neighbouring slot. So S saves none of them.
+     - S is judged by skew alone, and the SRAM read class budgets its loss. runs/speed_baseline.rst and the plan now give the slots' scan-in paths as the hold buffers' place.
+     - path classes of pw14-1 (SRAM read at SS), own clock check
+   * - R5
+     - With carry-save column sums, stage 1 adds four vectors a partition, about 50 to 70 ps more at SS, and was at -45.1 ps on release 1.3's layout at 689.7 ps.
+     - Moot, since L is not taken.
+     - none
+   * - R6
+     - doc/interface.rst still said that ``clk_core`` may run up to 1.35 GHz and gave the core reset's length only at 1.35 GHz.
+     - It now gives both grades, and 11 ns of reset at 1.45 GHz.
+     - documents
+   * - R7
+     - The plan's latency table added to 27 cycles at L = 8, but its steps (three lane stages, two tree stages, running best, merge and two beats) are 9 cycles, not 8, and the workload run measures 28 (43 at L = 4).
+     - Corrected to 9 and 28, and 43 at L = 4.
+     - ``workload`` run's ``FIGURE latency_cycles`` at L = 8 and 4

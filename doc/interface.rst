@@ -14,7 +14,7 @@ Clocks and resets
      - description
    * - ``clk_core``
      - in
-     - core clock, 1.35 GHz (740.7 ps). Every port except the AHB port and the scan ports is synchronous to its rising edge.
+     - core clock, 1.35 GHz (740.7 ps), or 1.45 GHz (689.7 ps) in the faster speed grade. Every port except the AHB port and the scan ports is synchronous to its rising edge.
    * - ``hclk``
      - in
      - fabric clock, 400 MHz (2.5 ns), asynchronous to ``clk_core``. The AHB port is synchronous to its rising edge.
@@ -25,11 +25,11 @@ Clocks and resets
      - in
      - fabric reset, active low. Asserted asynchronously, released synchronously to ``hclk``.
 
-``clk_core`` may run at any frequency up to 1.35 GHz, in any ratio to ``hclk``, and ``hclk`` at any frequency up to 400 MHz. Every flip-flop is a scan flip-flop without an asynchronous reset, so both resets act synchronously and each clock must run while its reset is low.
+``clk_core`` may run at any frequency up to its grade's, 1.35 or 1.45 GHz, in any ratio to ``hclk``, and ``hclk`` at any frequency up to 400 MHz. Every flip-flop is a scan flip-flop without an asynchronous reset, so both resets act synchronously and each clock must run while its reset is low.
 
 Minimum reset lengths:
 
-- ``rst_core_n`` must stay low for at least 16 ``clk_core`` cycles and at least 4 ``hclk`` cycles, which is 12 ns at the nominal clocks. The 16 cycles cover the two-stage reset pipeline and every pipeline and handshake in the core; the 4 ``hclk`` cycles let the fabric side of the configuration crossing see the core in reset.
+- ``rst_core_n`` must stay low for at least 16 ``clk_core`` cycles and at least 4 ``hclk`` cycles, which is 12 ns at 1.35 GHz and 11 ns at 1.45 GHz with ``hclk`` at 400 MHz. The 16 cycles cover the two-stage reset pipeline and every pipeline and handshake in the core; the 4 ``hclk`` cycles let the fabric side of the configuration crossing see the core in reset.
 - ``hresetn`` must stay low for at least 4 ``hclk`` cycles. That flushes the two-stage synchronizers that bring the core's acknowledge and ready levels into the fabric side, which have no reset. At power-up, when every flip-flop starts unknown, ``hresetn`` must also stay low until 4 ``hclk`` cycles after the core reset has acted (3 ``clk_core`` cycles after ``rst_core_n`` falls), so that those synchronizers hold known values when it ends.
 
 The two resets may be asserted alone or together, in any order.

@@ -1,7 +1,7 @@
 bp_search plan
 ==============
 
-bp_search is the block-prediction vector search engine of the display encoder. For every 8x2 block it finds, for each of its four 2x2 partitions, the cheapest of 128 horizontal positions in the two reconstructed lines of the block row above, and then decides for each pair of partitions whether two separate vectors or one shared vector are cheaper. It is one flat ASAP7 hard macro on ``clk_core`` at 1.35 GHz, with its register file on the fabric clock ``hclk``. The ports and registers are specified in doc/interface.rst.
+bp_search is the block-prediction vector search engine of the display encoder. For every 8x2 block it finds, for each of its four 2x2 partitions, the cheapest of 128 horizontal positions in the two reconstructed lines of the block row above, and then decides for each pair of partitions whether two separate vectors or one shared vector are cheaper. It is one flat ASAP7 hard macro on ``clk_core`` at 1.35 GHz, with its register file on the fabric clock ``hclk``. From release 1.4 the same layout is also signed off as a 1.45 GHz speed grade (Speed grades, below). The ports and registers are specified in doc/interface.rst.
 
 Function
 --------
@@ -50,13 +50,13 @@ The latency limit is ``128 / L + 16`` cycles from the edge that accepts a block'
      - 15
      - ``128 / L - 1``
    * - lanes (3 stages), candidate trees (2), running best, merge, beat 0, beat 1
-     - 8
+     - 9
      - 12
    * - total
-     - 27
+     - 28
      - 32
 
-The spare cycles are the margin for a stage that timing closure may still need. At L = 4 the candidate trees lose a stage and the total is 42 of 48. At L = 4 the input is also paced: ``pix_ready`` for block b+1 rises no earlier than ``128 / L - 16`` cycles after block b's search starts, so a block that arrives early does not wait 16 cycles for the lanes.
+The total is the workload run's worst latency. The spare cycles are the margin for a stage that timing closure may still need. At L = 4 the candidate trees lose a stage and the total is 43 of 48. At L = 4 the input is also paced: ``pix_ready`` for block b+1 rises no earlier than ``128 / L - 16`` cycles after block b's search starts, so a block that arrives early does not wait 16 cycles for the lanes.
 
 Memories and the reference window
 ---------------------------------
@@ -143,7 +143,7 @@ Below the SRAMs lie the window band (window slice s under SRAM pair s), then the
 
 Power grid. M1 and M2 carry the rails. Straps run on M5 (0.12 um every 5.4 um), M6 (0.288 um every 5.4 um), M7 (0.544 um every 10.8 um), M8 (1.6 um every 10.8 um) and M9 (1.6 um every 21.6 um). M8 and M9 carry only power, and the M9 straps are the block's supply pins. The SRAMs' M4 supply stripes are strapped on M5 every 2.16 um. Via arrays between M6 and M7 and between M8 and M9 use a wider cut pitch (0.078 and 0.114 um), because the default arrays break the via spacing rules. Signals route on M2 to M7, clocks on M4 to M7. The static drop limit is 3% of the rail at TT (21 mV at 0.7 V), with each SRAM counted at 2 mW, an estimate because the SRAM has a typical view only.
 
-Clock tree. The ``clk_core`` tree rises from the middle of the south edge and is built over the flip-flops and clock gates, with clock wires estimated on M5 and the skew bounded in the builder. The leaf buffers, about four in five of the tree's cells, are LVT, and the levels above them are SLVT: LVT buffers draw about a fifth less internal power, but an all-LVT tree left up to 63 ps of slew at the inputs of the leaf buffers. Every gated net gets its own root buffer, a BUFx16f. Each SRAM is clocked through its own gate, which is placed just below the SRAM's clock pin before the tree is built, and the builder balances the gate's net like any other gated net, so the SRAM clock pins fall inside the flip-flops' spread of arrivals (the clock stage stops if one does not, or if its slew passes 45 ps). Before release 1.2 the SRAM pins hung directly on the register tree through buffers tapped by arrival (runs/clock_sram_balance.rst), because the builder gave bare SRAM pins a macro tree of their own. The caps are 380 ps of insertion and 60 ps of skew over every flip-flop and SRAM clock pin, and 60 ps of slew at every pin of the tree, at every corner and mode. Hold is repaired behind the tree to 6 ps, the post-route ECO's margin. Flip-flops are never SLVT (they are about a fifth of the cells). After routing, a leakage recovery stage moves every other cell from SLVT to LVT where setup at SS keeps 10 ps and hold at FF keeps 6 ps, and checks scan shift at both corners, so SLVT is left to the clock tree's upper levels, the SRAM gates and the tightest paths.
+Clock tree. The ``clk_core`` tree rises from the middle of the south edge and is built over the flip-flops and clock gates, with clock wires estimated on M5 and the skew bounded in the builder. The leaf buffers, about four in five of the tree's cells, are LVT, and the levels above them are SLVT: LVT buffers draw about a fifth less internal power, but an all-LVT tree left up to 63 ps of slew at the inputs of the leaf buffers. Every gated net gets its own root buffer, a BUFx16f. Each SRAM is clocked through its own gate, which is placed just below the SRAM's clock pin before the tree is built, and the builder balances the gate's net like any other gated net, so the SRAM clock pins fall inside the flip-flops' spread of arrivals (the clock stage stops if one does not, or if its slew passes 45 ps). The gate drives its SRAM pin directly, while registers sit one or two buffers further down their gated nets, so from release 1.4 a BUFx12f between each gate and its pin brings the SRAM pins toward the registers' mean (in release 1.3 they arrived at about 200 ps against up to 256 ps at SS, which made most of its 55.1 ps of skew). The lanes' first-stage gates are clocked through one BUFx6f each, so the column sums, the block's deepest logic, capture later and need less repair. Stage 1 after them has room for it. Before release 1.2 the SRAM pins hung directly on the register tree through buffers tapped by arrival (runs/clock_sram_balance.rst), because the builder gave bare SRAM pins a macro tree of their own. The caps are 380 ps of insertion and 60 ps of skew over every flip-flop and SRAM clock pin, and 60 ps of slew at every pin of the tree, at every corner and mode. Hold is repaired behind the tree to 6 ps, the post-route ECO's margin. Flip-flops are never SLVT (they are about a fifth of the cells). After routing, a leakage recovery stage moves every other cell from SLVT to LVT where setup at SS keeps 10 ps and hold at FF keeps 6 ps, and checks scan shift at both corners, so SLVT is left to the clock tree's upper levels, the SRAM gates and the tightest paths.
 
 Scan. Every flip-flop is swapped for its scan twin after the floorplan and stitched by location into 16 chains after a first global placement. Chain 0 holds the 394 ``hclk`` flip-flops and chains 1 to 15 about 1,134 ``clk_core`` flip-flops each, so no chain mixes clocks. No chain ends on a synchronizer's first stage. ``scan_en`` gets a buffer tree and is the test enable of every clock gate. ASAP7's scan flip-flop has only an inverted output, so a chain may invert.
 
@@ -234,10 +234,10 @@ Sizes and margins
      - 16,587 (release 1.3; 17,401 in release 1.2)
      -
    * - clock period and setup budget
-     - 740.7 ps, less 22 ps uncertainty and 5% derate
-     - about 680 ps of path a stage at SS
-   * - running-best loop, release 1.3 after the ECO stage
-     - +79.0 ps slack
+     - 740.7 ps (689.7 ps at 1.45 GHz), less 22 ps uncertainty and 5% derate
+     - about 684 ps (636 ps) of path a stage at SS
+   * - running-best loop, release 1.4 after the ECO stage
+     - +62.3 ps slack at 689.7 ps
      - one cycle, never split
    * - decision latency at LANES = 8
      - 28 cycles (testbench, sustained run)
@@ -255,7 +255,39 @@ Sizes and margins
 RTL freeze
 ----------
 
-The RTL was first frozen at commit d0c011b, after the first full pass through scan, clock tree, routing, GDS and sign-off. The outline is fixed with it: die 223.344 x 139.59 um (31,176.6 um2), core 222.264 x 138.51 um (30,785.8 um2), aspect 1.600, and 63.00% starting utilization of the core counting standard cells and SRAMs. The locked limits hold the outline as a goal on the die area, 31,170 to 31,180 um2. Release 1.1 changed the register file by an ECO, and release 1.2 took that change into rtl/. Release 1.2's RTL freeze is commit ccc9383, which added the SRAM clock gates and the gates on the position queue and the configuration image (doc/change_1_2.rst). Release 1.3's RTL freeze is commit d806990, which made the window a ring of group slots and moved the lanes' first register stage to the column sums (doc/change_1_3.rst). A later RTL change needs a reason from a report, a review finding or a failing test.
+The RTL was first frozen at commit d0c011b, after the first full pass through scan, clock tree, routing, GDS and sign-off. The outline is fixed with it: die 223.344 x 139.59 um (31,176.6 um2), core 222.264 x 138.51 um (30,785.8 um2), aspect 1.600, and 63.00% starting utilization of the core counting standard cells and SRAMs. The locked limits hold the outline as a goal on the die area, 31,170 to 31,180 um2. Release 1.1 changed the register file by an ECO, and release 1.2 took that change into rtl/. Release 1.2's RTL freeze is commit ccc9383, which added the SRAM clock gates and the gates on the position queue and the configuration image (doc/change_1_2.rst). Release 1.3's RTL freeze is commit d806990, which made the window a ring of group slots and moved the lanes' first register stage to the column sums (doc/change_1_3.rst). Release 1.4's RTL freeze is commit b19a060, which opens the fill-buffer clock gates on ``pix_ready`` alone so that ``pix_valid`` reaches no gate enable (doc/change_1_4.rst). A later RTL change needs a reason from a report, a review finding or a failing test.
+
+Speed grades
+------------
+
+Release 1.4 signs one layout off at two clocks. The 1.35 GHz grade is the specification's (740.7 ps), and the 1.45 GHz grade runs ``clk_core`` at 689.7 ps with every other limit in ps unchanged: uncertainty, OCV, ``hclk``, scan shift, the port budgets, the clock tree's caps, the SLVT share, IR drop, the layers, the outline and the pins. The cycle counts are the same at both: 16 cycles a block, at most 32 cycles of latency, the running best in one cycle. The functional constraints read the period from ``CORE_PERIOD``, the flow implements the layout at 689.7 ps, and each grade has its sign-off configuration (signoff/bp_search.toml, signoff/bp_search_fast.toml).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1.35 GHz
+     - 1.45 GHz
+   * - ``clk_core`` period
+     - 740.7 ps
+     - 689.7 ps
+   * - path a stage at SS (period less 22 ps, then 5% derate)
+     - about 684 ps
+     - about 636 ps
+   * - pixel input after its 300 ps budget, write-back after 370 ps, decision port after 335 ps
+     - 440.7, 370.7, 405.7 ps
+     - 389.7, 319.7, 354.7 ps
+   * - crossing and core-reset bounds (one core period)
+     - 740.7 ps
+     - 689.7 ps
+   * - power outside the SRAMs at TT, goal
+     - 48.21 mW
+     - 51.78 mW (48.21 x 1.45 / 1.35)
+   * - total power at TT, goal
+     - 100 mW
+     - 100 mW
+
+The second goal keeps the energy a cycle outside the SRAMs. Leakage does not scale with the clock, so the 1.35 GHz goal is the harder of the two on one layout. The write-back deadline and the reset lengths count in cycles, so they hold at both grades (11 ns of core reset at 1.45 GHz, doc/interface.rst).
 
 Internal interfaces
 -------------------
