@@ -15,6 +15,15 @@ global_route -congestion_report_file $stage_dir/congestion.txt
 detailed_route -output_drc $stage_dir/drc.txt
 set router_violations [detailed_route_num_drvs]
 
+# repair on the extracted routes
+# Detailed routing handed on up to 3 ps less than global routing promised at
+# 689.7 ps, and leakage recovery then holds the whole block at that worst
+# slack, so the stage repairs setup and hold on extracted wires before it
+# hands on. The repair routes again only where it changes something.
+extract_for_timing $platform_dir/rcx_patterns.rules
+repair_routed 0 $hold_margin $platform_dir/rcx_patterns.rules
+if {![catch {detailed_route_num_drvs} count]} { set router_violations $count }
+
 # fill
 filler_placement $fill_cells
 global_connect
