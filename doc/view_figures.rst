@@ -1,8 +1,8 @@
-.. Written by make view-figures (scripts/view_figures.py) from the views of the release 1.3 layout. Do not edit.
+.. Written by make view-figures (scripts/view_figures.py) from the views of the release 1.4 layout. Do not edit.
 
 .. start pins
 
-.. list-table:: Signal pins of the abstract, release 1.3 layout (position in um along the edge from the south-west corner)
+.. list-table:: Signal pins of the abstract, release 1.4 layout (position in um along the edge from the south-west corner)
    :header-rows: 1
    :widths: 8 6 12 44 6 12
 
@@ -61,7 +61,7 @@ The outline is 223.344 x 139.59 um. Of the 258 signal pins, 69 on the west, 66 o
 
 .. start supplies
 
-.. list-table:: Supply pins of the abstract, release 1.3 layout (um)
+.. list-table:: Supply pins of the abstract, release 1.4 layout (um)
    :header-rows: 1
 
    * - net
@@ -100,11 +100,11 @@ The abstract obstructs LVTN, LVTP, SLVTN, SLVTP, M1, M2, M3, M4, M5, M6, M7, M8,
 
 Figures are read from the timing models with ideal clock pins, as the hand-off constraints have them, and 4 fF on each output beside the pin's own capacitance. A setup is read at the transition that the budgets' driver (BUFx2_ASAP7_75t_R) gives into the pin's capacitance, and a hold at that transition or an ideal one, whichever asks more. Each figure is the larger of rise and fall and the worst over the ports of its row. A margin counts the budget from the corner's budget reference (in the clock arrival table) and takes off the constraints' clock uncertainty (22 ps setup, 8 ps hold), which the models leave out. A setup margin also takes off the driver's delay into the whole pin capacitance, and a hold margin counts no driver delay, so both are bounds, which flat timing of the hand-off constraints meets or betters. The setup and hold figures already contain the block's derates. The clock-to-output delays and the driver's delay are nominal, since a timing tool derates a cell's delays itself, so the margins apply the constraints' cell derates to them (0.95 early, 1.05 late).
 
-For example, the tightest pixel input setup at SS is that of ``pix_valid``, rise edge. The driver takes 23.4 ps into the pin (24.5 ps derated) with a 18.4 ps transition, at which the model asks for 154.3 ps of setup. Then 154.3 + 24.5 + 209.9 + 22 = 410.7 ps lies 30.0 ps inside 740.7 - 300 = 440.7 ps.
+For example, the tightest pixel input setup at SS is that of ``pix_valid``, fall edge. The driver takes 23.6 ps into the pin (24.8 ps derated) with a 11.4 ps transition, at which the model asks for 115.5 ps of setup. Then 115.5 + 24.8 + 211.2 + 22 = 373.5 ps lies 67.2 ps inside 740.7 - 300 = 440.7 ps.
 
 No port's path passes through an SRAM pin (traced in the netlist), so no port figure rests on the SRAM's typical view.
 
-.. list-table:: Pixel input, release 1.3 layout (ps, margin in parentheses)
+.. list-table:: Pixel input, release 1.4 layout (ps, margin in parentheses)
    :header-rows: 1
 
    * - ports
@@ -118,39 +118,39 @@ No port's path passes through an SRAM pin (traced in the netlist), so no port fi
      - ``clk_core``
      - 300 / 0
      - setup
-     - 154.3 (+30.0)
-     - 101.4 (+137.3)
-     - 76.2 (+193.2)
+     - 115.5 (+67.2)
+     - 69.3 (+170.7)
+     - 47.5 (+220.5)
    * -
      -
      -
      - hold
-     - 153.2 (+48.7)
-     - 121.2 (+32.9)
-     - 108.8 (+19.8)
+     - 191.8 (+11.3)
+     - 147.6 (+8.9)
+     - 123.3 (+8.7)
    * - ``pix_ready``
      - ``clk_core``
      - 300 / 0
      - clock-to-output, max
-     - 556.5 (+44.3)
-     - 417.3 (+142.6)
-     - 342.8 (+195.3)
+     - 518.9 (+85.0)
+     - 385.5 (+178.4)
+     - 310.7 (+232.4)
    * -
      -
      -
      - clock-to-output, min
-     - 482.5 (+240.5)
-     - 358.7 (+170.7)
-     - 289.2 (+130.1)
+     - 461.6 (+219.3)
+     - 342.9 (+153.2)
+     - 272.3 (+110.7)
    * -
      -
      -
      - from ``rst_core_n``, max
-     - 283.5
-     - 195.7
-     - 143.6
+     - 160.5
+     - 113.1
+     - 86.7
 
-.. list-table:: Write-back, release 1.3 layout (ps, margin in parentheses)
+.. list-table:: Write-back, release 1.4 layout (ps, margin in parentheses)
    :header-rows: 1
 
    * - ports
@@ -164,18 +164,18 @@ No port's path passes through an SRAM pin (traced in the netlist), so no port fi
      - ``clk_core``
      - 370 / 0
      - setup
-     - -2.6 (+121.1)
-     - -19.8 (+192.4)
-     - -26.3 (+227.8)
+     - -25.7 (+116.5)
+     - -39.6 (+192.4)
+     - -45.4 (+230.4)
    * -
      -
      -
      - hold
-     - 122.0 (+79.9)
-     - 105.8 (+48.3)
-     - 98.0 (+30.6)
+     - 137.3 (+65.9)
+     - 112.7 (+43.8)
+     - 106.0 (+26.0)
 
-.. list-table:: Decision output, release 1.3 layout (ps, margin in parentheses)
+.. list-table:: Decision output, release 1.4 layout (ps, margin in parentheses)
    :header-rows: 1
 
    * - ports
@@ -189,39 +189,39 @@ No port's path passes through an SRAM pin (traced in the netlist), so no port fi
      - ``clk_core``
      - 335 / 0
      - setup
-     - 136.7 (+16.4)
-     - 83.9 (+123.4)
-     - 55.9 (+180.5)
+     - 71.8 (+74.3)
+     - 34.2 (+167.4)
+     - 14.3 (+216.8)
    * -
      -
      -
      - hold
-     - 117.9 (+84.0)
-     - 99.9 (+54.2)
-     - 92.4 (+36.2)
+     - 136.8 (+66.4)
+     - 115.8 (+40.7)
+     - 106.9 (+25.1)
    * - ``dec_valid``, ``dec_data[63:0]``
      - ``clk_core``
      - 335 / 0
      - clock-to-output, max
-     - 473.9 (+96.0)
-     - 346.2 (+182.2)
-     - 274.7 (+231.9)
+     - 395.7 (+179.4)
+     - 297.1 (+236.2)
+     - 245.9 (+265.5)
    * -
      -
      -
      - clock-to-output, min
-     - 295.3 (+62.6)
-     - 222.0 (+40.8)
-     - 180.6 (+27.0)
+     - 302.1 (+67.8)
+     - 228.8 (+44.8)
+     - 187.7 (+30.3)
    * -
      -
      -
      - from ``rst_core_n`` to ``dec_valid``, max
-     - 128.3
-     - 90.0
-     - 67.5
+     - 113.9
+     - 79.7
+     - 59.8
 
-.. list-table:: AHB-Lite, release 1.3 layout (ps, margin in parentheses)
+.. list-table:: AHB-Lite, release 1.4 layout (ps, margin in parentheses)
    :header-rows: 1
 
    * - ports
@@ -235,16 +235,16 @@ No port's path passes through an SRAM pin (traced in the netlist), so no port fi
      - ``hclk``
      - 1250 / 0
      - setup
-     - 200.6 (+924.3)
-     - 131.8 (+1019.7)
-     - 96.1 (+1071.3)
+     - 219.8 (+921.7)
+     - 146.7 (+1016.7)
+     - 109.5 (+1065.4)
    * -
      -
      -
      - hold
-     - 36.6 (+32.4)
-     - 33.4 (+18.1)
-     - 30.5 (+11.2)
+     - 26.9 (+29.1)
+     - 24.9 (+16.8)
+     - 23.3 (+10.7)
    * - ``ahb_htrans[0]``
      -
      -
@@ -256,18 +256,18 @@ No port's path passes through an SRAM pin (traced in the netlist), so no port fi
      - ``hclk``
      - 1250 / 0
      - clock-to-output, max
-     - 449.3 (+833.3)
-     - 320.0 (+951.5)
-     - 246.1 (+1019.3)
+     - 452.2 (+817.2)
+     - 321.8 (+939.8)
+     - 248.0 (+1009.6)
    * -
      -
      -
      - clock-to-output, min
-     - 178.8 (+84.8)
-     - 131.2 (+57.1)
-     - 103.5 (+40.6)
+     - 165.6 (+85.3)
+     - 120.7 (+57.0)
+     - 95.0 (+40.3)
 
-.. list-table:: Resets, release 1.3 layout (ps, margin in parentheses)
+.. list-table:: Resets, release 1.4 layout (ps, margin in parentheses)
    :header-rows: 1
 
    * - ports
@@ -281,25 +281,25 @@ No port's path passes through an SRAM pin (traced in the netlist), so no port fi
      - ``hclk``
      - 1250 / 0
      - setup
-     - 257.6 (+865.6)
-     - 178.7 (+971.7)
-     - 136.6 (+1028.8)
+     - 233.6 (+903.1)
+     - 162.6 (+997.8)
+     - 124.8 (+1048.4)
    * -
      -
      -
      - hold
-     - 8.6 (+60.4)
-     - 12.7 (+38.8)
-     - 13.7 (+28.0)
+     - 9.1 (+46.9)
+     - 11.4 (+30.3)
+     - 13.1 (+20.9)
    * - ``rst_core_n``
      - ``clk_core``
      - maximum delay 740.7 from the pin
      - setup
-     - -97.2
-     - -87.0
-     - -81.5
+     - -111.6
+     - -98.7
+     - -91.3
 
-.. list-table:: Scan, release 1.3 layout (ps, margin in parentheses)
+.. list-table:: Scan, release 1.4 layout (ps, margin in parentheses)
    :header-rows: 1
 
    * - ports
@@ -320,64 +320,64 @@ No port's path passes through an SRAM pin (traced in the netlist), so no port fi
      - ``hclk``
      - 1250 / 0
      - setup
-     - 19.2 (+1106.6)
-     - 8.6 (+1143.6)
-     - 3.4 (+1163.9)
+     - 24.9 (+1115.4)
+     - 12.9 (+1149.9)
+     - 6.5 (+1168.8)
    * -
      -
      -
      - hold
-     - 29.0 (+40.0)
-     - 28.4 (+23.1)
-     - 26.2 (+15.5)
+     - 23.8 (+32.2)
+     - 23.2 (+18.5)
+     - 21.7 (+12.3)
    * - ``scan_in[15:1]``
      - ``clk_core``
      - 300 / 0
      - setup
-     - -25.1 (+209.4)
-     - -34.4 (+275.2)
-     - -40.0 (+311.0)
+     - -43.1 (+226.2)
+     - -49.0 (+287.3)
+     - -53.3 (+320.9)
    * -
      -
      -
      - hold
-     - 151.3 (+50.6)
-     - 118.0 (+36.1)
-     - 103.2 (+25.4)
+     - 152.7 (+50.5)
+     - 122.3 (+34.2)
+     - 106.9 (+25.1)
    * - ``scan_out[0]``
      - ``hclk``
      - 1250 / 0
      - clock-to-output, max
-     - 217.1 (+1077.0)
-     - 155.9 (+1123.8)
-     - 121.5 (+1150.2)
+     - 174.7 (+1108.6)
+     - 125.8 (+1145.6)
+     - 98.4 (+1166.6)
    * -
      -
      -
      - clock-to-output, min
-     - 204.1 (+108.9)
-     - 147.6 (+72.7)
-     - 115.1 (+51.7)
+     - 163.3 (+83.2)
+     - 118.2 (+54.6)
+     - 92.4 (+37.8)
    * - ``scan_out[15:1]``
      - ``clk_core``
      - 300 / 0
      - clock-to-output, max
-     - 364.3 (+246.1)
-     - 269.2 (+298.2)
-     - 216.7 (+327.8)
+     - 407.7 (+201.8)
+     - 300.3 (+267.9)
+     - 240.7 (+306.0)
    * -
      -
      -
      - clock-to-output, min
-     - 301.0 (+68.1)
-     - 225.4 (+44.0)
-     - 183.3 (+29.6)
+     - 310.4 (+75.7)
+     - 235.4 (+51.1)
+     - 193.0 (+35.3)
 
 .. end timing
 
 .. start insertion
 
-.. list-table:: Clock arrival at the block's clock pins, release 1.3 layout (ps from the clock port)
+.. list-table:: Clock arrival at the block's clock pins, release 1.4 layout (ps from the clock port)
    :header-rows: 1
 
    * - clock
@@ -391,51 +391,51 @@ No port's path passes through an SRAM pin (traced in the netlist), so no port fi
    * - ``clk_core``
      - SS
      - 16221
-     - 209.9
-     - 192.9 (estimate)
-     - 188.6 (estimate)
-     - 226.7 (estimate)
-     - 244.8 (estimate)
+     - 211.2
+     - 193.7 (estimate)
+     - 211.1 (estimate)
+     - 228.6 (estimate)
+     - 250.3 (estimate)
    * - ``clk_core``
      - TT
      - 16221
-     - 162.1
-     - 149.4 (estimate)
-     - 148.0 (estimate)
-     - 174.8 (estimate)
-     - 186.2 (estimate)
+     - 164.5
+     - 151.3 (estimate)
+     - 167.7 (estimate)
+     - 177.7 (estimate)
+     - 192.0 (estimate)
    * - ``clk_core``
      - FF
      - 16221
-     - 136.6
-     - 126.1 (estimate)
-     - 125.3 (estimate)
-     - 147.1 (estimate)
-     - 158.8 (estimate)
+     - 140.0
+     - 128.9 (estimate)
+     - 140.5 (estimate)
+     - 151.1 (estimate)
+     - 164.3 (estimate)
    * - ``hclk``
      - SS
      - 398
-     - 77.0
-     - 70.8
-     - 81.7
-     - 83.2
-     - 84.6
+     - 64.0
+     - 58.5
+     - 68.5
+     - 69.5
+     - 70.4
    * - ``hclk``
      - TT
      - 398
-     - 59.5
-     - 54.9
-     - 62.8
-     - 64.1
-     - 65.2
+     - 49.7
+     - 45.6
+     - 52.9
+     - 53.8
+     - 55.0
    * - ``hclk``
      - FF
      - 398
-     - 49.7
-     - 46.0
-     - 52.3
-     - 53.5
-     - 54.7
+     - 42.0
+     - 38.8
+     - 44.1
+     - 45.3
+     - 46.7
 
 The ``clk_core`` tree reaches 16 SRAM clock pins (traced in the netlist). Its early and late figures count them and are estimates, because the SRAM has a typical view only. The budget reference counts registers alone.
 
@@ -471,7 +471,7 @@ The ``clk_core`` tree reaches 16 SRAM clock pins (traced in the netlist). Its ea
 
 .. start checks
 
-.. list-table:: Hand-off constraints read with the routed netlist and SPEF, release 1.3 layout (worst slack, ps)
+.. list-table:: Hand-off constraints read with the routed netlist and SPEF, release 1.4 layout (worst slack, ps)
    :header-rows: 1
 
    * - mode
@@ -480,30 +480,42 @@ The ``clk_core`` tree reaches 16 SRAM clock pins (traced in the netlist). Its ea
      - hold
    * - func
      - SS
-     - +0.8
-     - +23.6
+     - +53.2
+     - +21.3
    * - func
      - TT
-     - +136.0
-     - +14.2
+     - +178.9
+     - +14.7
    * - func
      - FF
-     - +189.9
-     - +8.4
+     - +226.9
+     - +8.6
+   * - fast_func
+     - SS
+     - +2.2
+     - +21.3
+   * - fast_func
+     - TT
+     - +127.9
+     - +14.7
+   * - fast_func
+     - FF
+     - +175.9
+     - +8.6
    * - shift
      - SS
-     - +630.6
-     - +28.9
+     - +625.0
+     - +29.8
    * - shift
      - TT
-     - +665.6
-     - +14.7
+     - +661.6
+     - +16.3
    * - shift
      - FF
-     - +684.4
-     - +9.4
+     - +678.3
+     - +9.3
 
-The netlist has 436 cell outputs that drive nothing (181 left unconnected and 255 on nets without a load). They have no parasitics, so a timing session counts them as unannotated drivers.
+The netlist has 288 cell outputs that drive nothing (101 left unconnected and 187 on nets without a load). They have no parasitics, so a timing session counts them as unannotated drivers.
 
 .. end checks
 
