@@ -72,6 +72,7 @@ test:
 
 ci: test
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
+	signoff run signoff/bp_search_fast.toml --only lock --out build/signoff/bp_search_fast_lock
 	$(MAKE) flow
 	$(MAKE) early
 	$(MAKE) equiv

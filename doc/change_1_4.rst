@@ -127,6 +127,12 @@ Every layout below was built from synthesis at 8 threads and signed off with ``-
      - 48.05, 51.50
      - 34.6, 57.4
      - 100,349
+   * - pw14-4
+     - pw14-3 with a repair on extracted wires at the end of routing, so that every stage hands on met timing
+     - +5.6
+     - 48.06, 51.52
+     - 34.5, 57.3
+     - 98,744
 
-pw14-3 meets every limit and goal of both grades, and it is release 1.4's layout. Its margins are thin: 0.16 mW under the 1.35 GHz power goal, 0.28 mW under the 1.45 GHz one, and +3.3 ps of setup at 689.7 ps.
+pw14-4 meets every limit and goal of both grades, and it is release 1.4's layout. Its margins are thin: 0.15 mW under the 1.35 GHz power goal, 0.27 mW under the 1.45 GHz one, and +5.6 ps of setup at 689.7 ps.
 

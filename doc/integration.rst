@@ -3,7 +3,7 @@ Integration notes
 
 bp_search is a flat ASAP7 hard macro, 223.344 x 139.59 um, with a core clock, a fabric clock, an AHB-Lite register file and sixteen scan chains. It takes the current pixels of one DSI pipe, reads the reconstructed block row above from its own line buffer of sixteen SRAMs, and returns two decision beats a block. This page gives what the chip has to provide around the macro and what the hand-off views contain. The ports and registers are specified in doc/interface.rst.
 
-The tables taken from the views are written by ``make view-figures`` (scripts/view_figures.py) into doc/view_figures.rst and included here. They come from the views of release 1.2's layout (pw-9). Figures that rest on the SRAM's typical-only view are marked as estimates.
+The tables taken from the views are written by ``make view-figures`` (scripts/view_figures.py) into doc/view_figures.rst and included here. They come from the views of release 1.4's layout (pw14-4), with the functional constraints of the 1.35 GHz grade. Figures that rest on the SRAM's typical-only view are marked as estimates.
 
 Two instances
 -------------
@@ -45,7 +45,7 @@ The chip carries two instances of bp_search, one for each DSI pipe. Both are the
 Clocks
 ------
 
-``clk_core`` runs at up to 1.35 GHz (740.7 ps) and ``hclk`` at up to 400 MHz (2.5 ns). They are asynchronous to each other, and every path between them inside the macro goes through the configuration crossing or a synchronizer. In scan shift both are driven from the tester at 10 ns.
+``clk_core`` runs at up to 1.35 GHz (740.7 ps), or up to 1.45 GHz (689.7 ps) in the faster speed grade, and ``hclk`` at up to 400 MHz (2.5 ns). They are asynchronous to each other, and every path between them inside the macro goes through the configuration crossing or a synchronizer. In scan shift both are driven from the tester at 10 ns.
 
 The macro's ``clk_core`` tree is built to an insertion delay of at most 380 ps and a skew of at most 60 ps over every flip-flop and SRAM clock pin, at every corner and mode. The neighbouring mode-decision and reconstruction blocks are built to the same cap. The chip's tree balances each instance on its budget reference, the mean clock arrival over the macro's registers counted from its clock pin, because every port budget counts from it. The budget reference lies midway between the registers' early and late arrivals, and the early and late figures include the constraints' 5% derates.
 
@@ -209,10 +209,10 @@ Hand-off views
    * - ``bp_search.spef``
      - parasitics of the final layout, for every corner
      - the router's ``extract_parasitics`` in the SS session
-   * - ``bp_search_func_ss.sdc`` and the other five of mode and corner
-     - the block's constraints with every port budget resolved to a number against the clock port: input delay is budget plus budget reference, output delay is budget less budget reference
+   * - ``bp_search_func_ss.sdc``, ``bp_search_shift_ss.sdc``, ``bp_search_fast_func_ss.sdc`` and the same at TT and FF
+     - the block's constraints with every port budget resolved to a number against the clock port: input delay is budget plus budget reference, output delay is budget less budget reference. ``func`` is the 1.35 GHz grade, ``fast_func`` the 1.45 GHz grade, and ``shift`` serves both
      - scripts/handoff_sdc.py
-   * - ``check/func_ss.txt`` and the other five
+   * - ``check/func_ss.txt`` and the other eight
      - worst setup and hold slack of each hand-off SDC
      - scripts/handoff_check.tcl in a plain OpenSTA ``sta`` session with the corner's cell libraries, the netlist and the SPEF
 
@@ -245,7 +245,30 @@ What the views leave out
 - The GDS holds no SRAM layout, because the kit's SRAMs are abstracts, and no metal fill.
 - LVS traced the GDS's metal and vias to the cells' pins with the SRAMs as black boxes, since the kit has no LVS deck. The DRC deck is the flow's own, the only one for the kit. In release 1.2's sign-off it ran on 65 of the die's 322 windows, and 54,728 markers in 13 rules that stock blocks also break were not judged.
 
-Releases 1.1 to 1.3
+Speed grades
+------------
+
+From release 1.4 one macro serves two speed grades. The views are the same for both: the abstract, the netlist, the SPEF, the timing models and the shift-mode SDCs. Only the functional SDC differs, and each grade's chip constraints must use its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - grade
+     - ``clk_core``
+     - functional SDCs
+     - power at TT, total and outside the SRAMs (estimates)
+   * - 1.35 GHz
+     - 740.7 ps
+     - ``bp_search_func_ss.sdc``, ``_tt``, ``_ff``
+     - 88.5 mW, 48.1 mW
+   * - 1.45 GHz
+     - 689.7 ps
+     - ``bp_search_fast_func_ss.sdc``, ``_tt``, ``_ff``
+     - 92.4 mW, 51.5 mW
+
+The port budgets are the same in ps at both grades, so at 1.45 GHz the chip's paths to and from the macro have 51 ps less of the cycle. The timing models do not depend on the period, and the margins in section Port timing are given at 1.35 GHz: at 1.45 GHz each setup margin is 51 ps smaller and each hold margin the same. The write-back deadline and the reset lengths count in cycles (11 ns of ``rst_core_n`` at 1.45 GHz).
+
+Releases 1.1 to 1.4
 -------------------
 
 Release 1.1 added byte and halfword AHB transfers to release 1.0 as a functional ECO (commit 8ce04bb). It kept the abstract, and its AHB arcs moved by up to 49 ps. Release 1.2 has release 1.1's function in a new placement and route that draws less power. For the integrator both are drop-in replacements for release 1.0: the outline, every pin's place, layer and shape, the supply pins and the obstructions are the same (views/bp_search.lef is unchanged since release 1.0, and sign-off compares the built abstract with it), so a floorplan and power grid built for release 1.0 take release 1.2 unchanged. views/release_1_1 keeps release 1.1's committed views for comparison.
@@ -269,3 +292,15 @@ What changed in release 1.3:
 - No pin, port or function changed.
 
 .. include:: view_changes_1_3.rst
+
+Release 1.4 has release 1.3's function in a new layout that is signed off at 1.35 GHz and at 1.45 GHz (commit b19a060 is its RTL freeze, doc/change_1_4.rst), with the same outline, pins, abstract and port budgets, so it is a drop-in replacement for releases 1.0 to 1.3 at 1.35 GHz.
+
+What changed in release 1.4:
+
+- The 1.45 GHz grade and its functional SDCs (section Speed grades).
+- Power at TT on the sustained workload at 1.35 GHz is 88.5 mW, 40.5 mW of it in the SRAMs and 48.1 mW outside them, against 86.5 and 46.1 mW for release 1.3 (estimates). The layout is built for the shorter period, so it has more and faster cells.
+- Every timing arc is new, since the layout is new; the budgets are unchanged and met at every corner at both grades. The SRAM clock pins now arrive near the registers' mean, and the clock tree's insertion at SS is 256.3 ps against 255.7 ps in release 1.3. The table below lists the arcs that moved.
+- The fill-buffer clock gates no longer take ``pix_valid``. No pin, port or function changed, and the block still has 16,587 flip-flops. The scan chains are stitched anew: chain 0 holds the 398 hclk flip-flops, and chains 1 to 15 hold the 16,189 clk_core ones, 1,079 or 1,080 each, so tester patterns must be regenerated.
+
+.. include:: view_changes_1_4.rst
+

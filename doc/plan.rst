@@ -237,7 +237,7 @@ Sizes and margins
      - 740.7 ps (689.7 ps at 1.45 GHz), less 22 ps uncertainty and 5% derate
      - about 684 ps (636 ps) of path a stage at SS
    * - running-best loop, release 1.4 after the ECO stage
-     - +62.3 ps slack at 689.7 ps
+     - +62.2 ps slack at 689.7 ps
      - one cycle, never split
    * - decision latency at LANES = 8
      - 28 cycles (testbench, sustained run)

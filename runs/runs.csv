@@ -68,3 +68,9 @@ pw13-2,not kept,ECO (pw13-1 with the lanes' first stage clocked late; clock skew
 signoff-1.3,741f06c,sign-off release 1.3 (recorded; goals failed only on the pending row that the figure cleared),5.0,0.0,7.9,0,0,95761,15215.6
 signoff-1.3-clean,fbd70da,make signoff release 1.3 (clean checkout; SIGNOFF PASS; own checks pass),5.0,0.0,7.9,0,0,95761,15215.6
 release-1.3,fbd70da,sign-off --release release 1.3 (clean checkout; SIGNOFF PASS; 8 of 8 faults caught),5.0,0.0,7.9,0,0,95761,15215.6
+speed-baseline,fbd70da,sign-off timing of release 1.3's layout at 689.7 ps (1221 endpoints miss),-46.0,-31490.0,7.9,0,0,95761,15215.6
+pw14-0,not kept,ECO at 689.7 ps (release 1.3 RTL; sign-off setup +3.2 ps; power about 48.9 mW outside the SRAMs),0.4,0.0,8.7,0,0,103365,16040.6
+pw14-1,not kept,ECO at 689.7 ps (fill-buffer gates off pix_valid and SRAM clock buffers; power 48.87 and 52.38 mW over both goals),0.2,0.0,6.8,0,0,99636,15696.8
+pw14-2,not kept,ECO at 740.7 ps (pw14-1's changes for the 1.35 GHz grade alone; tree slew 66.0 ps over 60),9.9,0.0,7.2,0,0,99503,15555.3
+pw14-3,not kept,ECO at 689.7 ps (lanes' first stage clocked late and finer leakage recovery; signed off; flow gate failed at -2.9 ps after routing),0.5,0.0,8.5,0,0,100349,15761.7
+pw14-4,386b399,ECO at 689.7 ps (routing repairs on extracted wires; release 1.4 layout),2.4,0.0,8.0,0,0,98744,15634.2
