@@ -147,19 +147,19 @@ Clock tree. The ``clk_core`` tree rises from the middle of the south edge and is
 
 Scan. Every flip-flop is swapped for its scan twin after the floorplan and stitched by location into 16 chains after a first global placement. Chain 0 holds the 394 ``hclk`` flip-flops and chains 1 to 15 about 1,134 ``clk_core`` flip-flops each, so no chain mixes clocks. No chain ends on a synchronizer's first stage. ``scan_en`` gets a buffer tree and is the test enable of every clock gate. ASAP7's scan flip-flop has only an inverted output, so a chain may invert.
 
-Placement. The placer follows the plan in the north, the middle and the east, with one region to guide it. Every register, clock gate and SRAM takes its unit from its RTL name, and every other gate takes the unit of the registers that capture its result, by majority of its loads. The table gives the box that holds 90% of each unit's cells in release 1.3's layout (pw13-1), in um from the south-west corner of the die. ``make images`` draws the figure and writes runs/unit_placement.rst, which also holds the full boxes, the wire and power of each unit and the window slices and lanes one by one.
+Placement. The placer follows the plan in the north, the middle and the east, with one region to guide it. Every register, clock gate and SRAM takes its unit from its RTL name, and every other gate takes the unit of the registers that capture its result, by majority of its loads. The table gives the box that holds 90% of each unit's cells in release 1.4's layout (pw14-4), in um from the south-west corner of the die. ``make images`` draws the figure and writes runs/unit_placement.rst, which also holds the full boxes, the wire and power of each unit and the window slices and lanes one by one.
 
 .. figure:: layout_units.png
    :width: 100%
 
-   Cells of release 1.3's layout by unit.
+   Cells of release 1.4's layout by unit.
 
 .. list-table::
    :header-rows: 1
 
    * - unit
      - plan
-     - release 1.3, x and y (um)
+     - release 1.4, x and y (um)
      - as built
    * - SRAMs
      - one row along the north edge
@@ -167,47 +167,47 @@ Placement. The placer follows the plan in the north, the middle and the east, wi
      - as planned
    * - line-buffer control
      - under the SRAMs
-     - 2.9 to 210.6, 41.9 to 136.1
+     - 3.7 to 210.9, 57.2 to 134.7
      - under the SRAMs and beside both ends of their row, each SRAM's gate and pending-write register just below it
    * - window band
      - under the SRAMs, slice s under pair s
-     - 3.1 to 218.7, 30.5 to 108.8
+     - 2.3 to 218.7, 25.9 to 110.2
      - a band under the SRAM row and a column down each side of the lanes
    * - broadcast spine
      - spread over the lane array
-     - 18.6 to 166.0, 6.5 to 77.0
+     - 20.7 to 170.9, 5.9 to 82.6
      - as planned
    * - SAD lanes
      - below the window band
-     - 25.6 to 174.7, 3.8 to 73.2
+     - 23.6 to 177.3, 3.2 to 71.8
      - as planned, with the eight lanes mixed rather than side by side
    * - pixel input buffer
      - west end, beside the ``pix_*`` pins
-     - 29.8 to 152.3, 1.1 to 74.2
+     - 31.0 to 130.5, 1.4 to 73.4
      - spread over the lane array beside the current-block register
    * - cost trees
      - along the bottom of the lanes
-     - 159.4 to 188.4, 1.9 to 46.4
+     - 162.4 to 192.6, 3.2 to 42.7
      - at the east end of the lanes, beside the running bests
    * - running best and pair merge
      - east end, beside the ``dec_*`` pins
-     - 186.6 to 200.9, 4.6 to 36.2
+     - 191.3 to 203.8, 4.6 to 37.5
      - as planned
    * - decision output
      - east end, beside the ``dec_*`` pins
-     - 193.5 to 222.5, 2.7 to 37.5
+     - 197.0 to 222.5, 2.7 to 39.4
      - as planned
    * - position queue
      - in the line-buffer controller
-     - 197.6 to 218.4, 39.7 to 58.6
+     - 194.9 to 221.9, 51.0 to 61.3
      - at the east edge beside ``dec_ready``, in its region
    * - sequencer
      - not placed
-     - 201.3 to 213.3, 11.9 to 37.8
+     - 201.2 to 215.6, 12.7 to 40.8
      - south-east, beside the decision output
    * - register file and crossings
      - south-west, near the AHB pins
-     - 203.4 to 222.3, 0.8 to 28.6
+     - 205.6 to 222.6, 0.8 to 31.3
      - south-east corner, with the AHB pins beside it on the south edge
 
 Position queue. Its 256 restart bits are written when a decision beat leaves, so ``dec_ready`` reaches every write enable of the queue. Left to itself the placer put the queue beside the rest of the line-buffer controller in the north-west corner, 330 um of wire from ``dec_ready``, and behind the clock tree that path missed setup (runs/tree_stage_timing.rst). A region of 44.8 x 12 um at the east edge (``place_regions`` in the settings) now holds the queue's registers, and ``dec_ready`` reaches the queue with +87 ps. The queue's other side is read from registers only, so the move costs no timing there. The placer keeps every other cell out of a region, which is why the box is only about twice the queue's 204 um2.
@@ -216,7 +216,9 @@ Register file. The plan put it in the south-west. Once the search back end moved
 
 Window and pixel buffer. The window storage wraps the lane array, because its tap select registers are spread over the lanes. The fill buffers stand beside the current-block register that they load, spread over the lanes rather than at the west end, so each ``pix_data`` bit fans out across the array (424 um of wire on average in release 1.2). Both departures cost wire, not timing, and the floorplans that put them where the plan meant them to be drew more power, not less (runs/floorplan_power.rst), so they stay.
 
-The broadcast spine carries 208 mm of the layout's 701 mm of signal wire, and its paths into the lanes are the tightest of the block: the worst setup path at SS runs from a current-block register to a lane's column-sum register at +5.0 ps. Each lane's column logic stands beside the tap column that feeds it, so the lanes themselves are spread over the whole width (runs/power_1_3.rst). The running-best loop has +79.0 ps after the ECO stage.
+The broadcast spine carries 217 mm of the layout's 705 mm of signal wire, and its paths into the lanes are the tightest of the block. Each lane's column logic stands beside the tap column that feeds it, so the lanes themselves are spread over the whole width (runs/power_1_3.rst). The running-best loop has +62.2 ps at 689.7 ps after the ECO stage.
+
+We judged the window's placement again with the ring at 689.7 ps. The window band keeps release 1.3's shape, and its paths (SRAM reads into the slots, slot and read-position paths into the tap registers) are not among the classes that bind at 1.45 GHz (runs/speed_1_4.rst), so no region was added for it.
 
 Sizes and margins
 -----------------

@@ -89,6 +89,47 @@ pw14-3 signed off, but the flow gate failed it, because two stages handed on neg
 
 Detailed routing came out 2.9 ps worse than global routing's estimate, and leakage recovery holds a block that starts below its margin at its worst slack, so it let other paths fall to -2.9 ps as well, 300.3 ps of negative slack in all. The ECO stage then repaired them with 3,272 cells. The routing stage now repairs setup and hold on the extracted routes after detailed routing, as the ECO stage does. Routing hands on +2.4 ps, recovery keeps it, the ECO stage changes nothing, and the layout has 1,605 fewer cells. Power moved by 0.02 mW, and sign-off setup at 689.7 ps rose to +5.6 ps.
 
+Paths of pw14-4 at 689.7 ps
+---------------------------
+
+scripts/path_list.tcl on sign-off's extracted parasitics of pw14-4, at SS with the 1.45 GHz constraints, listed every endpoint within 40 ps of failing, and scripts/path_classes.py sorted them as in runs/speed_baseline.rst:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - worst (ps)
+     - endpoints below +20 ps
+   * - column sums, from the current-block register
+     - +5.6
+     - 343
+   * - column sums, from the tap registers
+     - +5.7
+     - 135
+   * - lane stage 2
+     - +7.5
+     - 45
+   * - lane stage 1
+     - +8.6
+     - 23
+   * - decision output
+     - +11.4
+     - 10
+   * - cost trees
+     - +13.7
+     - 84
+   * - pixel input (``pix_valid`` to the ready register)
+     - +15.5
+     - 1
+   * - line-buffer control
+     - +16.6
+     - 3
+   * - position queue
+     - +22.9
+     - 0
+
+The window (SRAM reads into the slots, the read position, the tap select), the SRAM writes and addresses and the running best all keep more than 40 ps, so the window's placement, judged again with the ring, does not bind the grade and was left as the placer arranges it. The column sums remain the block's limit.
+
 What was not tried
 ------------------
 
