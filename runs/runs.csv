@@ -74,3 +74,5 @@ pw14-1,not kept,ECO at 689.7 ps (fill-buffer gates off pix_valid and SRAM clock 
 pw14-2,not kept,ECO at 740.7 ps (pw14-1's changes for the 1.35 GHz grade alone; tree slew 66.0 ps over 60),9.9,0.0,7.2,0,0,99503,15555.3
 pw14-3,not kept,ECO at 689.7 ps (lanes' first stage clocked late and finer leakage recovery; signed off; flow gate failed at -2.9 ps after routing),0.5,0.0,8.5,0,0,100349,15761.7
 pw14-4,386b399,ECO at 689.7 ps (routing repairs on extracted wires; release 1.4 layout),2.4,0.0,8.0,0,0,98744,15634.2
+signoff-1.4,82d8f75,sign-off release 1.4 at 1.35 GHz (recorded; SIGNOFF PASS; own checks pass),56.6,0.0,7.7,0,0,98744,15634.2
+signoff-1.4-fast,82d8f75,sign-off release 1.4 at 1.45 GHz (recorded; SIGNOFF PASS),5.6,0.0,7.7,0,0,98744,15634.2

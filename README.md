@@ -1,53 +1,77 @@
 # bp_search
 
-bp_search is the block-prediction vector search engine of a VDC-M display encoder. For every 8x2 block of YCoCg-R pixels it searches 128 horizontal positions in the two reconstructed lines of the block row above, keeps the cheapest vector of each 2x2 partition (SAD plus lambda times the vector's bits), and decides for each pair of partitions whether two separate vectors or one shared vector are cheaper. It is a flat ASAP7 hard macro on a 1.35 GHz core clock, with eight candidate lanes (one block every 16 cycles, one pixel a cycle), sixteen 256x34 SRAMs as the line buffer and an AHB-Lite register file on the 400 MHz fabric clock.
+bp_search is the block-prediction vector search engine of a VDC-M display encoder. For every 8x2 block of YCoCg-R pixels it searches 128 horizontal positions in the two reconstructed lines of the block row above, keeps the cheapest vector of each 2x2 partition (SAD plus lambda times the vector's bits), and decides for each pair of partitions whether two separate vectors or one shared vector are cheaper. It is a flat ASAP7 hard macro on a 1.35 GHz core clock, also signed off as a 1.45 GHz speed grade, with eight candidate lanes (one block every 16 cycles, one pixel a cycle), sixteen 256x34 SRAMs as the line buffer and an AHB-Lite register file on the 400 MHz fabric clock.
 
 ![routed bp_search](doc/layout_routed.png)
 
-The routed block of release 1.3 (pw13-1), signal wires in colour and the power grid hidden. doc/plan.rst (section Floorplan and clocking) shows the same layout with its cells coloured by unit and says where each unit lies.
+The routed block of release 1.4 (pw14-4), signal wires in colour and the power grid hidden. doc/plan.rst (section Floorplan and clocking) shows the same layout with its cells coloured by unit and says where each unit lies.
 
-Status: **release 1.3 (commit fbd70da), signed off.** Release 1.3 is a new implementation of release 1.2's window and lanes that draws 46.06 mW outside the SRAMs against the goal of 48.21 mW, which release 1.2 missed (runs/power_1_3.rst). On a clean checkout of fbd70da beside the locked limits, `make signoff` gave SIGNOFF PASS (31 passed, record 21 of 21) with every own check passing, in 31.3 minutes, and `signoff run signoff/bp_search.toml --release` gave SIGNOFF PASS with all eight planted faults caught (runs/release_1_3.rst, rows signoff-1.3-clean and release-1.3 of runs/runs.csv). Releases 1.0 (commit e3c7940) and 1.1 (commit 8ce04bb) are signed off, release 1.2 (commit 4f08e37) is not, and all three stay buildable from their commits (Building, below).
+Status: **release 1.4, signed off at 1.35 GHz and at 1.45 GHz.** Release 1.4 is one layout of release 1.3's block, function and pins that is signed off at two speed grades: 1.35 GHz (740.7 ps, signoff/bp_search.toml) with every target and goal of release 1.3, and 1.45 GHz (689.7 ps, signoff/bp_search_fast.toml) with the same limits in ps and a power goal scaled to the clock (runs/speed_1_4.rst). The recorded sign-off runs of its layout (pw14-4) gave SIGNOFF PASS with both configurations, and every own check passed (rows signoff-1.4 and signoff-1.4-fast of runs/runs.csv); the runs on a clean checkout of the release commit are in runs/release_1_4.rst. Releases 1.0 (commit e3c7940), 1.1 (commit 8ce04bb) and 1.3 (commit fbd70da) are signed off, release 1.2 (commit 4f08e37) is not, and all four stay buildable from their commits (Building, below).
 
 ## Targets and results
 
-Figures are release 1.3's, from the recorded sign-off run of its layout (signoff-1.3 in runs/runs.csv, figures in runs/signoff.csv) and the project's own checks on the same layout, unless another run is named. Figures that rest on the SRAM's typical-only view are estimates.
+Figures are release 1.4's, from the recorded sign-off runs of its layout at both grades (signoff-1.4 and signoff-1.4-fast in runs/runs.csv, figures in runs/signoff.csv) and the project's own checks on the same layout, unless another run is named. Where the two grades give the same figure, it is given once. Figures that rest on the SRAM's typical-only view are estimates.
 
-| target | limit | measured | run |
-|---|---|---|---|
-| decisions bit-exact against the model | every beat | 12 bench entries (15 runs) pass on the RTL, the synthesized and the routed netlist | sign-off (bench, gatesim) |
-| throughput | 128/L = 16 cycles a block | 16.0 cycles at L = 8 | bench `workload` |
-| decision latency | 128/L + 16 = 32 cycles | 28 cycles | bench `workload` |
-| clk_core setup at SS, 740.7 ps, 22 ps uncertainty, 5% OCV | >= 0 | +5.0 ps (TT +122.5, FF +178.2) | sign-off |
-| hold at SS and FF, 8 ps uncertainty | >= 0 | +7.9 ps (FF), +22.3 ps (SS) | sign-off |
-| shift mode setup and hold | >= 0 | +575.2 ps, +7.9 ps | sign-off |
-| every stage hands on met timing | setup >= 0 after each stage, hold >= 0 behind the tree | place +19.6, tree +1.1, route +0.7, recovery +0.7, ECO +0.7 ps; hold +6.0, +5.3, +5.3, +8.4 ps | flow gate |
-| running-best loop in one cycle | positive slack | +79.0 ps at SS | ECO stage report |
-| clk_core insertion delay, flip-flops and SRAM clock pins | <= 380 ps | 255.7 ps at SS (estimate) | own clock check |
-| clk_core skew, flip-flops and SRAM clock pins | <= 60 ps | 55.1 ps at SS (estimate) | own clock check |
-| clock-tree slew, every pin | <= 60 ps | 54.6 ps at SS | own clock check |
-| port budgets (pix 300, rec 370, dec 335, AHB 1250 ps) | as stated | met | sign-off |
-| SLVT share | <= 25% of cells | 10.06% | own Vt check |
-| outline | rectangle 1.6:1 at 63%, 31,170 to 31,180 um2 | 223.344 x 139.59 um (31,176.6 um2), 1.600, 63.00% at the floorplan (69.2% routed) | sign-off goals, floorplan check |
-| pin edges | west pix/rec, east dec, south AHB, scan, resets | 258 of 258, at release 1.0's places | own floorplan check, sign-off (rebuilt LEF) |
-| routing layers | signals M1 to M7, M8 and M9 power | no signal wire above M7; 0 router violations | sign-off |
-| static IR drop, 2 mW for each SRAM | <= 3% | 0.61% (4.26 mV, estimate) | sign-off |
-| power on the sustained workload at TT | at most 100 mW | 86.53 mW (estimate) | sign-off |
-| power outside the SRAMs | at most 48.21 mW | 46.06 mW (estimate) | sign-off |
-| DRC and LVS | clean | pass (rules that stock blocks break are not judged) | sign-off |
-| scan chains flush | all 16 | 16 of 16 | own scan check |
-| control outputs known after reset (four-state) | never unknown | 0 unknown cycles, RTL and routed netlist | own reset check |
-| coverage, mutants | 90%, 85% / 70% | 100% lines, 99.1% branches; 30 of 30, 19 of 20 | sign-off |
-| hand-off views equal to the committed ones | LEF and Liberty at SS, TT and FF | 4 of 4 | sign-off (rebuilt) |
+| target | limit | 1.35 GHz grade | 1.45 GHz grade | run |
+|---|---|---|---|---|
+| decisions bit-exact against the model | every beat | 12 bench entries (15 runs) pass on the RTL, the synthesized and the routed netlist | same | sign-off (bench, gatesim) |
+| throughput | 128/L = 16 cycles a block | 16.0 cycles at L = 8 | same | bench `workload` |
+| decision latency | 128/L + 16 = 32 cycles | 28 cycles | same | bench `workload` |
+| clk_core period in func | 740.7 ps; 689.7 ps (goal) | 740.7 ps | 689.7 ps | sign-off (sdc, goals) |
+| clk_core setup at SS, 22 ps uncertainty, 5% OCV | >= 0 | +56.6 ps (TT +168.5, FF +216.2) | +5.6 ps (TT +117.5, FF +165.2) | sign-off |
+| hold at SS and FF, 8 ps uncertainty | >= 0 | +7.7 ps (FF), +21.8 ps (SS) | same | sign-off |
+| shift mode setup and hold | >= 0 | +584.7 ps, +7.7 ps | same | sign-off |
+| every stage hands on met timing | setup >= 0 after each stage, hold >= 0 behind the tree | | place +19.5, tree +0.1, route +2.4, recovery +2.4, ECO +2.4 ps; hold +6.0, +8.0, +8.0, +8.0 ps | flow gate |
+| running-best loop in one cycle | positive slack | | +62.2 ps at SS | ECO stage report |
+| clk_core insertion delay, flip-flops and SRAM clock pins | <= 380 ps | 256.3 ps at SS (estimate) | same | own clock check |
+| clk_core skew, flip-flops and SRAM clock pins | <= 60 ps | 34.5 ps at SS (estimate) | same | own clock check |
+| clock-tree slew, every pin | <= 60 ps | 57.3 ps at SS | same | own clock check |
+| port budgets (pix 300, rec 370, dec 335, AHB 1250 ps) | as stated | met | met | sign-off |
+| SLVT share | <= 25% of cells | 17.52% | same | own Vt check |
+| outline | rectangle 1.6:1 at 63%, 31,170 to 31,180 um2 | 223.344 x 139.59 um (31,176.6 um2), 1.600, 63.00% at the floorplan (70.5% routed) | same | sign-off goals, floorplan check |
+| pin edges | west pix/rec, east dec, south AHB, scan, resets | 258 of 258, at release 1.0's places | same | own floorplan check, sign-off (rebuilt LEF) |
+| routing layers | signals M1 to M7, M8 and M9 power | no signal wire above M7; 0 router violations | same | sign-off |
+| static IR drop, 2 mW for each SRAM | <= 3% | 0.80% (5.61 mV, estimate) | 0.86% (6.02 mV, estimate) | sign-off |
+| power on the sustained workload at TT | at most 100 mW | 88.53 mW (estimate) | 92.44 mW (estimate) | sign-off |
+| power outside the SRAMs | at most 48.21 mW; at most 51.78 mW | 48.06 mW (estimate) | 51.52 mW (estimate) | sign-off |
+| DRC and LVS | clean | pass (rules that stock blocks break are not judged) | same | sign-off |
+| scan chains flush | all 16 | 16 of 16 | same | own scan check |
+| control outputs known after reset (four-state) | never unknown | 0 unknown cycles, RTL and routed netlist | same | own reset check |
+| coverage, mutants | 90%, 85% / 70% | 100% lines, 99.1% branches; 30 of 30, 20 of 20 | same | sign-off |
+| hand-off views equal to the committed ones | LEF and Liberty at SS, TT and FF | 4 of 4 | same | sign-off (rebuilt) |
 
 Open and weak points:
 
-- Setup at SS has +5.0 ps, against +11.4 ps in release 1.2. The lanes' first stage now adds six terms a column, and its paths from the current-block and tap registers are the block's worst. Clocking that stage late would have given +8.8 ps in the flow and 1.3 mW less, but it broke the 60 ps skew limit (runs/power_1_3.rst, pw13-2).
-- Each SRAM read data bit now feeds 17 window slots, and hold repair put about 5,700 buffers on their inputs. They switch only when a slot is written, but they are about 6% of the cells, and the signal wire rose from 644.9 to 700.8 mm.
+- The margins of the 1.45 GHz grade are thin: setup at SS is +5.6 ps at 689.7 ps, and power outside the SRAMs is 0.15 mW under the 1.35 GHz goal and 0.27 mW under the 1.45 GHz one. The layout is built at 689.7 ps, so at 1.35 GHz it draws 2.0 mW more than release 1.3 did. A layout for the 1.35 GHz grade alone drew as much (pw14-2), because its synthesis came out larger too.
+- The clock tree's slew is 57.3 ps against 60 ps at one leaf buffer input, and one of the trial layouts (pw14-2) broke it with 66.0 ps, so the tree builder's result is worth checking at every new layout.
+- About 10,000 hold buffers serve scan-in pins between flip-flops behind different clock gates, mostly between window slots (runs/speed_baseline.rst). Stitching the chains by gate would remove most of them, at a cost in scan wire that was not measured.
 - All power figures, the IR drop, the SRAM paths and the views' SRAM arcs rest on the SRAM's typical-only view. The SRAM clock gates' saving assumes the view's clock-pin energy; a compiled SRAM that gates its own clock on its chip enable would show less of it.
-- One control mutant survives: the reset term of the running-best load enable, inverted, changes nothing that the ports show (doc/plan.rst, section Verification). Two branches of the new clock-gated registers are never taken in simulation (the write condition inside the position queue's and the configuration image's gated blocks is always true when their clock runs). Rows of 1,024 and above are tested only at 16 blocks a row.
+- A known control mutant survives the bench: the reset term of the running-best load enable, inverted, changes nothing that the ports show (doc/plan.rst, section Verification). Release 1.4's sign-off drew other mutants and caught 30 of 30 and 20 of 20, but that one was not given a better test. Two branches of the clock-gated registers are never taken in simulation (the write condition inside the position queue's and the configuration image's gated blocks is always true when their clock runs). Rows of 1,024 and above are tested only at 16 blocks a row.
 - The DRC deck judges only part of the die, and LVS traces metal to the cells' pins with the SRAMs as black boxes, since ASAP7 has no LVS deck.
-- The floorplan keeps the placer's own arrangement: the window storage wraps the lanes and the fill buffers stand over them, because the data-flow floorplans of the change plan measured more wire and more power (runs/floorplan_power.rst).
-- Hold at FF is +7.9 ps, just above the margin that the post-route ECO keeps for flat timing at the chip (4 to 6 ps).
+- The floorplan keeps the placer's own arrangement: the window storage wraps the lanes and the fill buffers stand over them, because the data-flow floorplans measured more wire and more power (runs/floorplan_power.rst).
+- Hold at FF is +7.7 ps, just above the margin that the post-route ECO keeps for flat timing at the chip (4 to 6 ps).
+
+## Release 1.4
+
+Release 1.4 is release 1.3's function, bit for bit, signed off at 1.35 and 1.45 GHz on one layout, with the same outline, pins and port budgets (doc/change_1_4.rst, the review's R1 to R7 in doc/design_review.rst, the baseline in runs/speed_baseline.rst and the runs in runs/speed_1_4.rst).
+
+- The functional constraints take the clk_core period from `CORE_PERIOD`. The flow implements the layout at 689.7 ps, and both configurations sign the same layout off at their own period.
+- The fill-buffer clock gates open on `pix_ready` alone (RTL freeze b19a060), so `pix_valid`, whose 300 ps budget leaves 51 ps less at 1.45 GHz, reaches no gate enable.
+- A buffer between each SRAM gate and its clock pin brings the SRAM pins into the registers' spread, and the lanes' first-stage gates are clocked one buffer late, which the freed skew now allows. Leakage recovery works in finer steps, and the routing stage repairs on extracted wires before it hands on.
+- A checker of the window's read position, asked for by release 1.3's review, runs beside the testbench in `make test` (tests/checks/ref_window_checks.sv), with a planted fault that only it catches.
+- Pins, outline and the committed abstract are unchanged; the Liberty models are new, and the 1.45 GHz grade has its own functional SDCs (doc/integration.rst, Speed grades).
+
+| figure | release 1.3 (pw13-1) | release 1.4 (pw14-4), 1.35 GHz | release 1.4, 1.45 GHz |
+|---|---|---|---|
+| power at TT, total (estimate) | 86.53 mW | 88.53 mW | 92.44 mW |
+| outside the SRAMs | 46.06 mW | 48.06 mW | 51.52 mW |
+| outside the SRAMs: clock, sequential, combinational | 7.38, 13.66, 25.02 mW | 7.75, 13.79, 26.52 mW | 8.31, 14.78, 28.43 mW |
+| setup at SS, hold at FF | +5.0, +7.9 ps | +56.6, +7.7 ps | +5.6 ps, +7.7 ps |
+| running-best loop (flow) | +79.0 ps at 740.7 ps | | +62.2 ps at 689.7 ps |
+| clk_core insertion, skew, tree slew at SS | 255.7, 55.1, 54.6 ps | 256.3, 34.5, 57.3 ps | same |
+| SLVT share | 10.06% | 17.52% | same |
+| IR drop (estimate) | 0.61% | 0.80% | 0.86% (6.02 mV, estimate) |
+| cells, cell area, signal wire | 95,761, 15,216 um2, 700.8 mm | 98,744, 15,634 um2, 705.1 mm | same |
 
 ## Release 1.3
 
@@ -96,7 +120,7 @@ Release 1.2 is release 1.1's function, bit for bit, in a new implementation that
 
 ## RTL freeze
 
-Release 1.3's RTL is frozen at commit d806990, which made the window a ring and moved the lanes' first stage to the column sums; release 1.2's was commit ccc9383. The outline was fixed at the first freeze (commit d0c011b): die 223.344 x 139.59 um (31,176.6 um2), core 222.264 x 138.51 um (30,785.8 um2), aspect 1.600, 63.00% starting utilization of the core counting standard cells and SRAMs. Later RTL changes need a reason from a report, a review finding or a failing test.
+Release 1.4's RTL is frozen at commit b19a060, which takes `pix_valid` off the fill-buffer clock gates; release 1.3's was commit d806990 (the window as a ring, the lanes' first stage at the column sums) and release 1.2's commit ccc9383. The outline was fixed at the first freeze (commit d0c011b): die 223.344 x 139.59 um (31,176.6 um2), core 222.264 x 138.51 um (30,785.8 um2), aspect 1.600, 63.00% starting utilization of the core counting standard cells and SRAMs. Later RTL changes need a reason from a report, a review finding or a failing test.
 
 ## Documents
 
@@ -105,10 +129,10 @@ Release 1.3's RTL is frozen at commit d806990, which made the window a ring and 
 | doc/plan.rst | the specification: function, pipeline and latency, memories and window, clocks, floorplan and placement, sizes and margins, verification |
 | doc/interface.rst | ports, registers, resets and their lengths, the decision beat, where requests meet |
 | doc/integration.rst | what the chip integrator needs: the two instances, pins, supplies, clocks, resets, the write-back rule, the hand-off views and their figures |
-| doc/design_review.rst | the review findings, their fixes and the runs that cover them, release 1.1's E1 to E8, release 1.2's P1 to P4 and release 1.3's Q1 to Q5 included |
-| doc/change_1_2.rst, doc/change_1_3.rst | the change plans of releases 1.2 and 1.3: the baseline, the measures with their estimates and outcomes |
-| doc/view_figures.rst, doc/view_changes_1_2.rst, doc/view_changes_1_3.rst | generated: the figures of each interface in the views, and what changed in them at releases 1.2 and 1.3 |
-| views/ | the committed LEF abstract and Liberty timing models, compared with the built ones at every sign-off run; views/release_1_1 and views/release_1_2 hold the earlier releases' for comparison |
+| doc/design_review.rst | the review findings, their fixes and the runs that cover them, release 1.1's E1 to E8, release 1.2's P1 to P4, release 1.3's Q1 to Q5 and release 1.4's R1 to R7 included |
+| doc/change_1_2.rst, doc/change_1_3.rst, doc/change_1_4.rst | the change plans of releases 1.2 to 1.4: the baseline, the measures with their estimates and outcomes |
+| doc/view_figures.rst, doc/view_changes_1_2.rst, doc/view_changes_1_3.rst, doc/view_changes_1_4.rst | generated: the figures of each interface in the views, and what changed in them at releases 1.2 to 1.4 |
+| views/ | the committed LEF abstract and Liberty timing models, compared with the built ones at every sign-off run; views/release_1_1 to views/release_1_3 hold the earlier releases' for comparison |
 | runs/ | the run table (runs.csv), the sign-off record (signoff.csv) and the records of the runs that decided something |
 | tools/README.rst | the synthesis, place-and-route, simulation and equivalence tools, their versions and the step each one runs |
 
@@ -118,7 +142,7 @@ The project needs the ASAP7 platform of OpenROAD-flow-scripts (`$FLOW_HOME`), Op
 
 | command | what it does |
 |---|---|
-| `make test` | the test command: model unit tests, then every testbench run in the simulator |
+| `make test` | the test command: model unit tests, every testbench run in the simulator, and three runs with the read-position checker (`make read-position`) |
 | `make flow` | synthesis, floorplan, placement with scan stitching, clock tree, routing, leakage recovery and the post-route ECO stage at full size |
 | `make gds`, `make views` | the merged GDS, and the hand-off folder build/bp_search/views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, and the SDC of each mode at each corner, each read back in a plain OpenSTA session) |
 | `make views-commit` | copies the built LEF and Liberty into views/ |
@@ -127,8 +151,8 @@ The project needs the ASAP7 platform of OpenROAD-flow-scripts (`$FLOW_HOME`), Op
 | `make early` | `signoff run --early` on the placed design |
 | `make flow-gate`, `make check-floorplan`, `make equiv` | the stage-by-stage timing gate, the floorplan check and equivalence of the ECO netlist with the RTL |
 | `make ci` | what CI runs (`.ci/run` installs the packages and calls it) |
-| `make signoff` | every stage from a clean checkout, the views, the full `signoff run` and the project's own checks |
+| `make signoff` | every stage from a clean checkout, the views, the full `signoff run` at both speed grades (signoff/bp_search.toml, then signoff/bp_search_fast.toml) and the project's own checks |
 
 `build/` holds every result and is never committed.
 
-Earlier releases build from their own commits. `git checkout e3c7940 && make signoff` rebuilds release 1.0 and signs it off, and `git checkout 8ce04bb && make signoff` rebuilds release 1.0 and then release 1.1 as its ECO (`make eco1` at that commit builds release 1.1's layout alone), and `git checkout 4f08e37 && make signoff` rebuilds release 1.2. Since release 1.2, rtl/ and tb/ hold release 1.1's function, with the patches that release 1.1 kept in eco/ applied, and the ECO's files have left main. The testbench and its cases equal the locked copies.
+Earlier releases build from their own commits. `git checkout e3c7940 && make signoff` rebuilds release 1.0 and signs it off, and `git checkout 8ce04bb && make signoff` rebuilds release 1.0 and then release 1.1 as its ECO (`make eco1` at that commit builds release 1.1's layout alone), `git checkout 4f08e37 && make signoff` rebuilds release 1.2, and `git checkout fbd70da && make signoff` rebuilds release 1.3. Since release 1.2, rtl/ and tb/ hold release 1.1's function, with the patches that release 1.1 kept in eco/ applied, and the ECO's files have left main. The testbench and its cases equal the locked copies.
