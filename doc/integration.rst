@@ -180,7 +180,7 @@ The supply pins are the M9 straps, in VSS and VDD pairs every 21.6 um. The abstr
    :start-after: .. start supplies
    :end-before: .. end supplies
 
-The macro's static IR drop is held to 3% of each rail at TT, with each SRAM counted at 2 mW. Release 1.2's sign-off measured 5.18 mV on VDD (0.74% of 0.7 V) and 5.08 mV on VSS from the M9 straps to the cells, an estimate because the SRAM has a typical view only. The chip grid's drop down to the M9 straps adds to it, so the chip budget must leave the macro its 3%. The same run gave 90.8 mW in functional mode at TT over the sustained workload, 40.5 mW of it in the SRAMs (estimate).
+The macro's static IR drop is held to 3% of each rail at TT, with each SRAM counted at 2 mW. Release 1.4's sign-off measured 5.61 mV (0.80% of 0.7 V) at 1.35 GHz and 6.02 mV (0.86%) at 1.45 GHz from the M9 straps to the cells, estimates because the SRAM has a typical view only. The chip grid's drop down to the M9 straps adds to it, so the chip budget must leave the macro its 3%. The same runs gave 88.5 mW at 1.35 GHz and 92.4 mW at 1.45 GHz in functional mode at TT over the sustained workload, 40.5 and 40.9 mW of it in the SRAMs (estimates).
 
 Hand-off views
 --------------

@@ -76,3 +76,5 @@ pw14-3,not kept,ECO at 689.7 ps (lanes' first stage clocked late and finer leaka
 pw14-4,386b399,ECO at 689.7 ps (routing repairs on extracted wires; release 1.4 layout),2.4,0.0,8.0,0,0,98744,15634.2
 signoff-1.4,82d8f75,sign-off release 1.4 at 1.35 GHz (recorded; SIGNOFF PASS; own checks pass),56.6,0.0,7.7,0,0,98744,15634.2
 signoff-1.4-fast,82d8f75,sign-off release 1.4 at 1.45 GHz (recorded; SIGNOFF PASS),5.6,0.0,7.7,0,0,98744,15634.2
+signoff-1.4-clean,1aefe65,make signoff release 1.4 at both grades (clean checkout; SIGNOFF PASS twice; own checks pass),5.6,0.0,7.7,0,0,98744,15634.2
+release-1.4,1aefe65,sign-off --release release 1.4 at both grades (clean checkout; SIGNOFF PASS twice; 9 of 9 faults caught),5.6,0.0,7.7,0,0,98744,15634.2

@@ -6,11 +6,11 @@ bp_search is the block-prediction vector search engine of a VDC-M display encode
 
 The routed block of release 1.4 (pw14-4), signal wires in colour and the power grid hidden. doc/plan.rst (section Floorplan and clocking) shows the same layout with its cells coloured by unit and says where each unit lies.
 
-Status: **release 1.4, signed off at 1.35 GHz and at 1.45 GHz.** Release 1.4 is one layout of release 1.3's block, function and pins that is signed off at two speed grades: 1.35 GHz (740.7 ps, signoff/bp_search.toml) with every target and goal of release 1.3, and 1.45 GHz (689.7 ps, signoff/bp_search_fast.toml) with the same limits in ps and a power goal scaled to the clock (runs/speed_1_4.rst). The recorded sign-off runs of its layout (pw14-4) gave SIGNOFF PASS with both configurations, and every own check passed (rows signoff-1.4 and signoff-1.4-fast of runs/runs.csv); the runs on a clean checkout of the release commit are in runs/release_1_4.rst. Releases 1.0 (commit e3c7940), 1.1 (commit 8ce04bb) and 1.3 (commit fbd70da) are signed off, release 1.2 (commit 4f08e37) is not, and all four stay buildable from their commits (Building, below).
+Status: **release 1.4 (commit 1aefe65), signed off at 1.35 GHz and at 1.45 GHz.** Release 1.4 is one layout of release 1.3's block, function and pins that is signed off at two speed grades: 1.35 GHz (740.7 ps, signoff/bp_search.toml) with every target and goal of release 1.3, and 1.45 GHz (689.7 ps, signoff/bp_search_fast.toml) with the same limits in ps and a power goal scaled to the clock (runs/speed_1_4.rst). On a clean checkout of 1aefe65 beside the locked limits, `make signoff` gave SIGNOFF PASS with both configurations (31 and 30 passed, record 21 of 21 each) and every own check passing, in 49 minutes, and `signoff run --release` gave SIGNOFF PASS with each configuration, all nine planted faults caught (runs/release_1_4.rst, rows signoff-1.4-clean and release-1.4 of runs/runs.csv). Releases 1.0 (commit e3c7940), 1.1 (commit 8ce04bb) and 1.3 (commit fbd70da) are signed off, release 1.2 (commit 4f08e37) is not, and all four stay buildable from their commits (Building, below).
 
 ## Targets and results
 
-Figures are release 1.4's, from the recorded sign-off runs of its layout at both grades (signoff-1.4 and signoff-1.4-fast in runs/runs.csv, figures in runs/signoff.csv) and the project's own checks on the same layout, unless another run is named. Where the two grades give the same figure, it is given once. Figures that rest on the SRAM's typical-only view are estimates.
+Figures are release 1.4's, from the recorded sign-off runs of its layout at both grades (signoff-1.4 and signoff-1.4-fast in runs/runs.csv, figures in runs/signoff.csv) and the project's own checks on the same layout, unless another run is named. Where the two grades give the same figure, the 1.45 GHz column says "same", and the flow figures are the 1.45 GHz flow's alone. Figures that rest on the SRAM's typical-only view are estimates.
 
 | target | limit | 1.35 GHz grade | 1.45 GHz grade | run |
 |---|---|---|---|---|
