@@ -90,14 +90,14 @@ $(FLOORPLAN_DB): $(FLOORPLAN_DIR)/inputs.sha
 
 # placement
 $(PLACE_DIR)/inputs.sha: $(FLOORPLAN_DB) FORCE
-	$(call stamp,$@,$(FLOORPLAN_DB) flow/place.tcl flow/regions.tcl flow/scan_stitch.tcl $(STAGE_SCRIPTS))
+	$(call stamp,$@,$(FLOORPLAN_DB) flow/place.tcl flow/regions.tcl flow/spares.tcl flow/scan_stitch.tcl $(STAGE_SCRIPTS))
 
 $(PLACE_DB) $(PLACE_DEF) $(PLACE_DIR)/bp_search.v: $(PLACE_DIR)/inputs.sha
 	$(call run_stage,$(PLACE_DIR),flow/place.tcl,INPUT_DB=$(FLOORPLAN_DB))
 
 # clock tree
 $(CTS_DIR)/inputs.sha: $(PLACE_DB) FORCE
-	$(call stamp,$@,$(PLACE_DB) flow/cts.tcl $(STAGE_SCRIPTS))
+	$(call stamp,$@,$(PLACE_DB) flow/cts.tcl flow/scan_lockup.tcl $(STAGE_SCRIPTS))
 
 $(CTS_DB): $(CTS_DIR)/inputs.sha
 	$(call run_stage,$(CTS_DIR),flow/cts.tcl,INPUT_DB=$(PLACE_DB))
@@ -172,3 +172,14 @@ $(EQUIV_DIR)/pass: $(LAST_NETLIST) $(SYNTH_NETLIST)
 		status=$$?; tail -5 log.txt; \
 		if [ $$status -ne 0 ]; then echo "eqcheck: exit $$status, not proved equal"; exit 1; fi
 	@touch $@
+
+# metal-only ECO: a change made from spare cells, routed on the final layout;
+# build/bp_search/metal_eco holds its layout, never the release's
+METAL_ECO_DIR := $(BLOCK_DIR)/metal_eco
+METAL_ECO_CHANGE ?= eco/metal_trial.tcl
+
+$(METAL_ECO_DIR)/inputs.sha: $(FINAL_DB) FORCE
+	$(call stamp,$@,$(FINAL_DB) flow/metal_eco.tcl $(METAL_ECO_CHANGE) $(STAGE_SCRIPTS))
+
+$(METAL_ECO_DIR)/bp_search.def: $(METAL_ECO_DIR)/inputs.sha
+	$(call run_stage,$(METAL_ECO_DIR),flow/metal_eco.tcl,INPUT_DB=$(FINAL_DB) CHANGE=$(METAL_ECO_CHANGE))
