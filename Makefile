@@ -63,6 +63,25 @@ flow-gate: $(FINAL_DB)
 	python3 scripts/check_flow.py --summary $(foreach dir,$(PLACE_DIR) $(CTS_DIR) $(ROUTE_DIR) $(RECOVER_DIR) $(FINAL_DIR),$(dir)/summary.txt) \
 		--check-setup $(FINAL_DIR)/check_setup.txt --pending signoff/pending
 
+# Metal-only trial on the final layout (flow/metal_eco.tcl), and sign-off's
+# frozen check of it against the final layout. metal-eco-moved moves one spare
+# cell of the trial by one site, and passes only if that check fails.
+.PHONY: metal-eco metal-eco-check metal-eco-moved
+metal-eco: $(METAL_ECO_DIR)/bp_search.def
+
+metal-eco-check: $(METAL_ECO_DIR)/bp_search.def
+	signoff run signoff/bp_search_metal_trial.toml -D layout=metal_eco --only frozen --out build/signoff/metal_eco
+
+metal-eco-moved: $(METAL_ECO_DIR)/bp_search.def
+	@mkdir -p $(BLOCK_DIR)/metal_moved
+	cp $(METAL_ECO_DIR)/bp_search.def $(BLOCK_DIR)/metal_moved/bp_search.def
+	python3 tests/faults/damage.py spare $(BLOCK_DIR)/metal_moved/bp_search.def
+	@signoff run signoff/bp_search_metal_trial.toml -D layout=metal_moved --only frozen --out build/signoff/metal_moved \
+		> $(BLOCK_DIR)/metal_moved/signoff.txt 2>&1; status=$$?; grep -E "frozen|fail|SIGNOFF" $(BLOCK_DIR)/metal_moved/signoff.txt; \
+	if [ $$status -eq 1 ] && grep -q "FAIL  frozen" $(BLOCK_DIR)/metal_moved/signoff.txt; then \
+		echo "metal-eco-moved: the frozen check fails on the moved cell, as it must"; \
+	else echo "metal-eco-moved: FAIL, the frozen check did not fail on a moved cell"; exit 1; fi
+
 # model tests, then the testbench
 test:
 	python3 -m pytest -q model

@@ -97,6 +97,47 @@ if {[llength $misses]} {
 }
 run_hook after_tree
 
+# tree slew aim
+# The builder aims at the registers' clock pins alone. A tree buffer whose
+# loads see more than the aim at the placement's wire estimate steps up one
+# size, up to three times. The routed figures are measured by the own clock
+# check.
+for {set round 0} {$round < 3} {incr round} {
+    estimate_parasitics -placement
+    set upsized 0
+    foreach net [$block_db getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {![regexp {^(BUFx[0-9]+f?)_ASAP7_75t_(\w+)$} $master -> size vt]} continue
+        set worst 0.0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set pin [sta_pin $iterm]
+            foreach property {slew_max_rise slew_max_fall} {
+                set slew [get_property $pin $property]
+                if {[string is double -strict $slew] && $slew > $worst && $slew < 1e6} { set worst $slew }
+            }
+        }
+        if {$worst <= $clock_slew_aim} continue
+        set step [lsearch -exact $clock_upsize $size]
+        if {$step < 0 || $step == [llength $clock_upsize] - 1} {
+            puts [format "tree slew: %s (%s) sees %.1f ps and has no larger size" [$inst getName] $master $worst]
+            continue
+        }
+        replace_cell [get_cells [string map {\\ ""} [$inst getName]]] [lindex $clock_upsize [expr {$step + 1}]]_ASAP7_75t_$vt
+        incr upsized
+    }
+    puts "tree slew: round $round, $upsized buffers sized up for a $clock_slew_aim ps aim"
+    if {!$upsized} break
+}
+detailed_placement
+
+source flow/scan_lockup.tcl
+detailed_placement
+
 # timing with the tree
 # The port budgets count from the mean clock arrival, which the constraints take
 # from the built tree, so they are read again.

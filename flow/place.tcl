@@ -2,6 +2,7 @@
 source flow/setup.tcl
 
 source flow/regions.tcl
+source flow/spares.tcl
 
 # first global placement, for the scan chains
 global_placement -skip_io -density $place_density
@@ -9,6 +10,11 @@ source flow/scan_stitch.tcl
 
 # timing-driven placement
 global_placement -timing_driven -density $place_density
+
+# The timing-driven placement spreads flip-flops that feed the whole lane
+# array, such as the tap registers, so each chain is ordered again from the
+# places they now have. Its members stay.
+wire_chains [order_chains]
 
 # ports and electrical limits
 # scan_en is held by case analysis in the functional constraints, so its net is

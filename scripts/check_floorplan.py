@@ -190,11 +190,13 @@ class Def:
             raise CheckError(f"{self.path}: cannot read component '{' '.join(tokens[:4])}'")
         name, master = tokens[1], tokens[2]
         place = None
+        status = None
         for key in ("PLACED", "FIXED", "COVER"):
             if f"+ {key}" in " ".join(tokens):
                 at = tokens.index(key)
                 place = (self.scale(tokens[at + 2]), self.scale(tokens[at + 3]), tokens[at + 5])
-        self.components[name] = {"master": master, "place": place}
+                status = key
+        self.components[name] = {"master": master, "place": place, "status": status}
 
     def pin(self, tokens):
         text = " ".join(tokens)
@@ -417,18 +419,53 @@ def check_chains(settings, placed, masters, chains_file, report):
                 return None
         return None
 
+    lockup = setting(settings, "scan_lockup_name")
+
+    def is_lockup(instance):
+        return fnmatch.fnmatchcase(unescape(instance), lockup)
+
     def loads_through_buffers(net, depth=0):
         found = []
         for instance, pin in net_loads.get(net, []):
             if instance != "PIN" and re.match(r"(CK)?(BUF|INV)|HB", placed.components[instance]["master"]) and depth < 64:
                 found += loads_through_buffers(instance_pins[instance].get("Y"), depth + 1)
+            elif instance != "PIN" and is_lockup(instance) and pin == "D" and depth < 64:
+                found += loads_through_buffers(instance_pins[instance].get("Q"), depth + 1)
             else:
                 found.append((instance, pin))
         return found
 
-    flops = {name for name, component in placed.components.items() if component["master"].startswith("SDFH")}
-    plain = [name for name, component in placed.components.items() if re.match(r"DFF|DHL|DLL", component["master"])]
-    report.check(not plain, f"every flip-flop is a scan cell ({len(plain)} without)")
+    def gate_of(instance):
+        net = instance_pins[instance].get("CLK")
+        for _ in range(32):
+            driver = net_driver.get(net)
+            if driver is None:
+                return None
+            source, pin = driver
+            if source == "PIN":
+                return unescape(pin)
+            master = placed.components[source]["master"]
+            if master.startswith("ICG"):
+                return source
+            if re.match(r"(CK)?(BUF|INV)|HB", master):
+                net = instance_pins[source].get("A")
+            else:
+                return None
+        return None
+
+    spare = setting(settings, "spare_name")
+    spares = {name for name, component in placed.components.items()
+              if component["master"].startswith("SDFH") and fnmatch.fnmatchcase(unescape(name), spare)}
+    flops = {name for name, component in placed.components.items() if component["master"].startswith("SDFH")} - spares
+    def tied_low(name):
+        driver = net_driver.get(instance_pins[name].get("CLK"))
+        return driver is not None and driver[0] != "PIN" and placed.components[driver[0]]["master"].startswith("TIELO")
+
+    report.check(all(tied_low(name) for name in spares),
+                 f"{len(spares)} spare flip-flops, each clocked from a tie-low cell")
+    plain = [name for name, component in placed.components.items()
+             if re.match(r"DFF|DHL|DLL", component["master"]) and not is_lockup(name)]
+    report.check(not plain, f"every flip-flop is a scan cell and every latch a scan lockup ({len(plain)} not)")
     seen = set()
     for chain in range(count):
         net = pin_net.get(f"scan_in[{chain}]")
@@ -446,8 +483,12 @@ def check_chains(settings, placed, masters, chains_file, report):
         expected = fabric_clock if chain == fabric_chain else core_clock
         report.check(order and reaches_out, f"chain {chain}: scan_in[{chain}] to scan_out[{chain}] through {len(order)} flip-flops")
         report.check(clocks == {expected}, f"chain {chain}: one clock, {expected} ({', '.join(sorted(map(str, clocks)))})")
+        gates = [gate_of(instance) for instance in order]
+        runs = [gate for index, gate in enumerate(gates) if index == 0 or gate != gates[index - 1]]
+        report.check(len(runs) == len(set(runs)),
+                     f"chain {chain}: the flip-flops behind each of its {len(set(runs))} clock gates follow each other")
         if order:
-            report.check(not fnmatch.fnmatchcase(unescape(order[-1]), first_stage),
+            report.check(not any(fnmatch.fnmatchcase(unescape(order[-1]), pattern) for pattern in first_stage.split()),
                          f"chain {chain}: does not end on a synchronizer's first stage")
         seen.update(order)
     report.check(seen == flops, f"every scan flip-flop is on a chain ({len(flops) - len(seen & flops)} left out)")

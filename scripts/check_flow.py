@@ -4,6 +4,7 @@ after any stage, on negative hold slack after any stage behind the clock tree, o
 violations and wiring faults, unless signoff/pending lists the miss under the key given below."""
 
 import argparse
+import fnmatch
 import os
 import re
 import sys
@@ -38,6 +39,7 @@ def main():
     parser.add_argument("--summary", required=True, nargs="+", help="stage summaries, the last stage last")
     parser.add_argument("--check-setup", required=True)
     parser.add_argument("--pending", required=True)
+    parser.add_argument("--spare", default="spare_*", help="names of the spare cells")
     arguments = parser.parse_args()
 
     stages = [read_summary(path) for path in arguments.summary]
@@ -49,9 +51,18 @@ def main():
         sys.exit(f"check_flow: {arguments.check_setup} is missing")
     text = open(arguments.check_setup).read()
     for kind in ("unclocked register/latch pin", "combinational loop"):
-        match = re.search(r"There (?:is|are) (\d+) %ss?\b" % re.escape(kind), text)
-        if match and int(match.group(1)):
-            failures.append(f"{match.group(1)} {kind}s")
+        match = re.search(r"There (?:is|are) (\d+) %ss?\b\.?\n((?:  \S+\n)*)" % re.escape(kind), text)
+        if not match or not int(match.group(1)):
+            continue
+        # The spare flip-flops' clocks are tied low on purpose, so they draw no
+        # clock power; every other unclocked pin fails.
+        pins = match.group(2).split()
+        if len(pins) != int(match.group(1)):
+            sys.exit(f"check_flow: {arguments.check_setup} lists {len(pins)} of {match.group(1)} {kind}s")
+        others = [pin for pin in pins if kind != "unclocked register/latch pin"
+                  or not fnmatch.fnmatchcase(pin.split("/")[0], arguments.spare)]
+        if others:
+            failures.append(f"{len(others)} {kind}s, the first {others[0]}")
     if "unconstrained_endpoints" not in figures:
         sys.exit(f"check_flow: {arguments.summary[-1]} has no count of unconstrained endpoints")
     untimed = int(figures["unconstrained_endpoints"][0])

@@ -12,7 +12,7 @@ CHECK_LEFS = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)
 	$(PLATFORM_DIR)/lef/fakeram7_256x34.lef
 CHECK_SPEF = $(CHECKS_DIR)/clock_tree/route.spef
 
-OWN_CHECKS := scan-flush clock-tree vt-share floorplan-final reset-x
+OWN_CHECKS := scan-flush clock-tree vt-share floorplan-final reset-x spare-cells
 
 .PHONY: own-checks $(OWN_CHECKS)
 
@@ -38,6 +38,11 @@ clock-tree:
 	@# Clock figures do not depend on the period, so one grade serves both.
 	@CORE_PERIOD=689.7 python3 scripts/clock_tree.py --def $(FINAL_DEF) --spef $(CHECK_SPEF) \
 		--sdc func=constraints/bp_search_func.sdc shift=constraints/bp_search_shift.sdc --work $(CHECKS_DIR)/clock_tree
+
+# Spare cells of the final layout, against the placement stage that made them
+spare-cells:
+	@python3 scripts/spare_cells.py --config flow/bp_search.cfg --placed $(PLACE_DEF) --final $(FINAL_DEF) \
+		--lef $(CHECK_LEFS)
 
 vt-share:
 	@python3 scripts/vt_share.py --def $(FINAL_DEF)

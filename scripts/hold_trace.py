@@ -41,6 +41,7 @@ def main():
     parser.add_argument("--prefix", default="hold", help="instance name prefix of the hold buffers")
     parser.add_argument("--sram", default="fakeram7_256x34")
     parser.add_argument("--scan-flop", default="SDFH")
+    parser.add_argument("--lockup", default="scan_lockup_", help="name prefix of the scan lockup latches")
     parser.add_argument("--by-unit", action="store_true", help="also count scan-in ends by the unit of the flip-flop")
     parser.add_argument("--instances", help="sign-off power by instance: the buffers' power by chain end")
     args = parser.parse_args()
@@ -71,7 +72,8 @@ def main():
             load_master = cells[load][0]
             if load_master.startswith(args.sram):
                 found.add(("sram", load))
-            elif load_master.startswith(args.scan_flop) and pin == "SI":
+            elif (load_master.startswith(args.scan_flop) and pin == "SI") or \
+                    (load.lstrip("\\").startswith(args.lockup) and pin == "D"):
                 found.add(("scan_in", load))
             else:
                 found.add(("data", load))

@@ -13,14 +13,14 @@ from cell_models import write_models
 
 CHAINS = 16
 FABRIC_CHAIN = 0
-SCAN_FLOP = re.compile(r"^\s*SDFH\w+\s", re.MULTILINE)
+SCAN_FLOP = re.compile(r"^\s*SDFH\w+\s+\\?(\S+)", re.MULTILINE)
 
 
 def read_chains(path):
     lengths = {}
     for number, line in enumerate(open(path), 1):
         fields = line.split()
-        if len(fields) != 4 or not fields[0].isdigit() or not fields[1].isdigit():
+        if len(fields) not in (4, 5) or not fields[0].isdigit() or not fields[1].isdigit():
             raise ValueError(f"{path}:{number}: cannot read '{line.strip()}'")
         lengths[int(fields[0])] = int(fields[1])
     if sorted(lengths) != list(range(CHAINS)):
@@ -56,19 +56,23 @@ def main():
     parser.add_argument("--simulator", required=True, help="simulator command, to which the sources are added")
     parser.add_argument("--work", required=True)
     parser.add_argument("--timeout", type=int, default=1800)
+    parser.add_argument("--spare", default="spare_", help="name prefix of the spare flip-flops, which join no chain")
     arguments = parser.parse_args()
 
     os.makedirs(arguments.work, exist_ok=True)
     models = os.path.join(arguments.work, "cells.v")
     try:
         lengths = read_chains(arguments.chains)
-        flops = len(SCAN_FLOP.findall(open(arguments.netlist).read()))
+        names = SCAN_FLOP.findall(open(arguments.netlist).read())
+        spares = sum(name.startswith(arguments.spare) for name in names)
+        flops = len(names) - spares
         write_models(arguments.netlist, arguments.kit, models)
     except (OSError, ValueError) as error:
         print(f"scan_flush: FAIL, {error}")
         return 1
     if flops != sum(lengths.values()):
-        print(f"scan_flush: FAIL, the netlist has {flops} scan flip-flops and the chains {sum(lengths.values())}")
+        print(f"scan_flush: FAIL, the netlist has {flops} scan flip-flops besides {spares} spares "
+              f"and the chains {sum(lengths.values())}")
         return 1
 
     # Each chain gets its own random bits, so a chain that is too short, too

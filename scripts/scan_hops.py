@@ -44,7 +44,7 @@ def main():
 
     driver = {}
     for name, (master, pins) in cells.items():
-        for pin in ("Y", "QN"):
+        for pin in ("Y", "QN", "Q"):
             if pins.get(pin):
                 driver[pins[pin]] = (name, pin)
 
@@ -58,8 +58,13 @@ def main():
         net = pins.get("SI", "")
         buffers = 0
         others = 0
-        while net in driver and driver[net][1] == "Y":
+        lockups = 0
+        while net in driver and driver[net][1] in ("Y", "Q"):
             source = driver[net][0]
+            if driver[net][1] == "Q":
+                lockups += 1
+                net = cells[source][1].get("D", "")
+                continue
             if plain(source).startswith(args.hold_prefix):
                 buffers += 1
             else:
@@ -76,7 +81,7 @@ def main():
         if launch and launch_row is None:
             raise SystemExit(f"scan_hops: {plain(launch)} is not in the sinks table")
         step = {"capture": plain(name), "launch": plain(launch) if launch else "port",
-                "buffers": buffers, "other_cells": others,
+                "buffers": buffers, "other_cells": others, "lockups": lockups,
                 "capture_gate": capture_row["gate"], "capture_leaf": capture_row["leaf"],
                 "capture_arrival": float(capture_row["arrival_min"])}
         if launch_row:
@@ -140,8 +145,11 @@ def main():
 
     print(f"steps {len(chained)} from_ports {len(steps) - len(chained)}")
     print(f"scan_wire_um {wire:.0f}")
+    lockups = Counter()
+    for step in chained:
+        lockups[step["kind"]] += step["lockups"]
     for kind in ("same_leaf", "between_leaves", "between_gates"):
-        print(f"{kind} steps {kinds[kind]} hold_buffers {buffers[kind]} "
+        print(f"{kind} steps {kinds[kind]} hold_buffers {buffers[kind]} lockups {lockups[kind]} "
               f"capture_later {late[kind]} hold_buffers_there {late_buffers[kind]}")
 
     # skew against repair, in 2 ps bins

@@ -18,10 +18,11 @@ HANDOFF_LIBS := $(foreach corner,$(CORNERS),$(HANDOFF_DIR)/bp_search_$(corner).l
 HANDOFF_SDCS := $(foreach corner,$(CORNERS),$(foreach mode,$(MODES),$(HANDOFF_DIR)/bp_search_$(mode)_$(corner).sdc))
 HANDOFF_CHECKS := $(foreach corner,$(CORNERS),$(foreach mode,$(MODES),$(HANDOFF_DIR)/check/$(mode)_$(corner).txt))
 HANDOFF_FILES := $(HANDOFF_DIR)/bp_search.gds $(HANDOFF_DIR)/bp_search.lef $(HANDOFF_LIBS) \
-	$(HANDOFF_DIR)/bp_search.v $(HANDOFF_DIR)/bp_search.spef $(HANDOFF_SDCS)
+	$(HANDOFF_DIR)/bp_search.v $(HANDOFF_DIR)/bp_search.spef $(HANDOFF_SDCS) \
+	$(HANDOFF_DIR)/bp_search_spares.csv $(HANDOFF_DIR)/bp_search_scan_chains.tsv
 
 # committed copies, compared with the built ones at every sign-off run
-COMMITTED_VIEWS := views/bp_search.lef $(foreach corner,$(CORNERS),views/bp_search_$(corner).lib)
+COMMITTED_VIEWS := views/bp_search.lef $(foreach corner,$(CORNERS),views/bp_search_$(corner).lib) views/bp_search_spares.csv
 
 .PHONY: views views-check views-commit
 
@@ -52,6 +53,16 @@ $(HANDOFF_DIR)/bp_search.spef: $(VIEWS) scripts/spef_compare.py
 		|| { echo "views: the SS and $$corner parasitics differ, so one SPEF does not serve both"; exit 1; }; \
 	done
 	@cp $(BLOCK_DIR)/views_ss/bp_search.spef $@
+
+# spare cells and scan chains of the final layout, as tables
+$(HANDOFF_DIR)/bp_search_spares.csv: $(FINAL_DEF) $(PLACE_DEF) scripts/spare_cells.py flow/bp_search.cfg
+	@mkdir -p $(@D)
+	@python3 scripts/spare_cells.py --config flow/bp_search.cfg --placed $(PLACE_DEF) --final $(FINAL_DEF) \
+		--lef $(CHECK_LEFS) --list $@ > $(@D)/spare_cells.txt || { tail -5 $(@D)/spare_cells.txt; exit 1; }
+
+$(HANDOFF_DIR)/bp_search_scan_chains.tsv: $(FINAL_NETLIST) scripts/scan_chain_list.py
+	@mkdir -p $(@D)
+	@python3 scripts/scan_chain_list.py $(FINAL_NETLIST) --output $@ > $(@D)/scan_chains.txt || { cat $(@D)/scan_chains.txt; exit 1; }
 
 $(HANDOFF_DIR)/bp_search.v: $(FINAL_NETLIST)
 	@mkdir -p $(@D)
@@ -99,7 +110,7 @@ views-check: $(HANDOFF_CHECKS)
 VIEW_DIR ?= views
 views-commit: $(HANDOFF_DIR)/bp_search.lef $(HANDOFF_LIBS)
 	@mkdir -p $(VIEW_DIR)
-	cp $(HANDOFF_DIR)/bp_search.lef $(HANDOFF_LIBS) $(VIEW_DIR)/
+	cp $(HANDOFF_DIR)/bp_search.lef $(HANDOFF_LIBS) $(HANDOFF_DIR)/bp_search_spares.csv $(VIEW_DIR)/
 
 # figures of the hand-off views for the integration notes
 VIEW_FIGURES_RUN ?= release 1.4 layout

@@ -85,6 +85,14 @@ needs = ["build/bp_search/eco/bp_search.def"]
 release = true
 
 [[fault]]
+name = "spare_cell_moved"
+build = "python3 tests/faults/damage.py spare"
+command = "make spare-cells"
+says = "spare_cells: FAIL"
+needs = ["build/bp_search/eco/bp_search.def"]
+release = true
+
+[[fault]]
 name = "pix_ready_unknown"
 build = "python3 tests/faults/damage.py reset"
 command = "make reset-x"

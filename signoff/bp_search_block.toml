@@ -50,6 +50,11 @@ stage = "layout"
 reason = "the RTL declares the scan ports with scan_out tied low; the flow swaps every flip-flop for its scan twin and stitches the chains after placement"
 
 [[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches on the scan steps between clock gates, open while the launching flip-flop's clock is low; in functional mode they feed only scan inputs (bp_search plan, Floorplan and clocking)"
+
+[[allow]]
 what = "unread_input"
 names = ["ahb_htrans[0]"]
 reason = "the slave treats IDLE and BUSY alike and NONSEQ and SEQ alike, so it reads htrans[1] alone (interface specification, AHB-Lite slave)"
@@ -71,6 +76,12 @@ from = ["registers.config_crossing.image"]
 to = ["registers.config_crossing.core_image"]
 reason = "the configuration image is held from one hclk cycle before the request rises until the acknowledge is seen low, and the core loads it only when the synchronized request is high"
 
+# Release 1.5's cell area, spare cells included, may not exceed release 1.4's
+# 15,634.2 um2: the chains stitched by clock gate pay for the spares.
+[[goal]]
+figure = "cell_area_um2"
+max = 15634
+
 # hand-off views, written by make views
 [[rebuilt]]
 committed = "views/bp_search.lef"
@@ -79,3 +90,7 @@ built = "build/bp_search/views/bp_search.lef"
 [[rebuilt]]
 committed = "views/bp_search_*.lib"
 built = "build/bp_search/views/bp_search_*.lib"
+
+[[rebuilt]]
+committed = "views/bp_search_spares.csv"
+built = "build/bp_search/views/bp_search_spares.csv"

@@ -52,18 +52,25 @@ def unknown_ready(text):
     return re.sub(r"(\.A\()[^)]+(\)\s*,\s*\.Y\(pix_ready\))", r"\g<1>1'bx\2", text, count=1)
 
 
+def moved_spare(text):
+    # one spare cell moved by one site (54 nm) to the east
+    return re.sub(r"(- spare_\d+_\w+ \w+ \+ (?:FIXED|PLACED) \( )(\d+)", lambda match: f"{match.group(1)}{int(match.group(2)) + 54}",
+                  text, count=1)
+
+
 FAULTS = {
     "scan": (NETLIST, broken_chain),
     "clock": (DEF, early_sram),
     "vt": (DEF, fast_cells),
     "floorplan": (DEF, moved_pin),
     "reset": (NETLIST, unknown_ready),
+    "spare": (DEF, moved_spare),
 }
 
 if __name__ == "__main__":
-    if len(sys.argv) != 2 or sys.argv[1] not in FAULTS:
-        sys.exit(f"usage: damage.py {'|'.join(FAULTS)}")
+    if len(sys.argv) not in (2, 3) or sys.argv[1] not in FAULTS:
+        sys.exit(f"usage: damage.py {'|'.join(FAULTS)} [file]")
     name, change = FAULTS[sys.argv[1]]
-    path = f"{BLOCK}/{name}"
+    path = sys.argv[2] if len(sys.argv) == 3 else f"{BLOCK}/{name}"
     rewrite(path, change)
     print(f"damage: {sys.argv[1]} in {path}")

@@ -1,0 +1,20 @@
+# bp_search, metal-only trial: a change made from spare cells on the release
+# layout. Run with -D layout=metal_eco; the trial is not the release layout.
+include = ["signoff/bp_search.limits.toml", "signoff/bp_search_block.toml"]
+name = "bp_search_metal_trial"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/bp_search_func.sdc"]
+vars = { CORE_PERIOD = "740.7" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/bp_search_shift.sdc"]
+
+# Every cell stays where the base layout has it, fill included, so only the
+# routing layers may differ.
+[frozen]
+start = "build/bp_search/eco/bp_search.def"
+keep = ["base_layers", "placement", "pins", "pin_order", "outline"]
+reason = "a metal-only change: the trial reconnects spare cells and reroutes only the nets whose pins changed"
