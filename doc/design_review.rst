@@ -300,3 +300,37 @@ Before the speed-grade changes of release 1.4 went into the RTL and the flow, th
      - The plan's latency table added to 27 cycles at L = 8, but its steps (three lane stages, two tree stages, running best, merge and two beats) are 9 cycles, not 8, and the workload run measures 28 (43 at L = 4).
      - Corrected to 9 and 28, and 43 at L = 4.
      - ``workload`` run's ``FIGURE latency_cycles`` at L = 8 and 4
+
+Release 1.5 review
+------------------
+
+Before the release layout was chosen, the requirements, the specification, the integration notes and the change plan (doc/change_1_5.rst) were reviewed apart from the plan's writing, against the trial layout of the plan's first measures. Checked and found to hold: every spare cell is fixed and dont_touch and stands unchanged from placement to the clock tree; leakage recovery moves SLVT cells alone and the spares are LVT; the spare flip-flops' clock, scan enable, scan and data inputs are tied low, no chain or lockup takes them and the tree has no spare sink; with scan enable at 0 the scan flip-flop's model masks an unknown scan input, so neither the latches nor the spares can make a control output unknown after reset; the latch cell is in the equivalence libraries; the latches open while their clock is low, sit on the launching flip-flop's own gated net, and cover every step between gates and no step within one; no step runs between hclk and clk_core; the lanes' late first-stage gates do not change which gate a flip-flop is behind; the 15 core chains hold 1,079 or 1,080 flip-flops and none ends on a synchronizer's first stage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 36 24
+
+   * - id
+     - failing case
+     - fix
+     - covered by
+   * - T1
+     - The flow's timing check lists the 168 spare flip-flops' clock pins as unclocked register pins, and the flow gate failed on any such pin, so CI would fail on every landing.
+     - The flow gate passes unclocked clock pins of cells named as spares and fails on every other one. A planted unclocked pin of another cell is seen to fail it.
+     - ``make flow-gate``
+   * - T2
+     - Nearest-first order inside a gate left long steps at the end of each gate's order (170 um between two column sums of lane 6, 144 um between two tap registers): the trial's scan wire was 79.8 mm against release 1.4's 56.7 mm, about 0.31 mW more at 1.35 GHz against 0.15 mW of room.
+     - The order inside each gate is shortened by reversing stretches wherever that shortens it (2-opt), and each gate starts from where the last one ended. The scan wire and both grades' power are measured before a layout is kept.
+     - scripts/scan_hops.py on each run, sign-off ``power`` at both grades
+   * - T3
+     - The grid stopped below the SRAM row, so 1,130 cells beside the row's ends, 530 of them window and write-back flip-flops, stood 30 to 57 um from the nearest group. The plan's "within 8 um of any cell" held only along one axis.
+     - Groups also stand in the two areas beside the SRAM row. The spare check fails if any standard cell lies more than 20 um (Manhattan) from a group's centre, and the plan states that distance.
+     - ``make spare-cells``
+   * - T4
+     - The tree's wire rule adds tree levels: the flip-flops arrive about 30 ps later at SS than in release 1.4, within the 380 ps cap, but the neighbouring blocks balance to this figure.
+     - The insertion is recorded against the cap in the run table and given in the integration notes, with one layout with and one without the rule.
+     - own clock check of eb15-1 and eb15-3
+   * - T5
+     - The specification still described chains by location, gave release 1.4's counts and had no spare cells or latches, and the latch allowance cited a file instead of a section. The stitch after placement stood as a measure although the flow did not take it.
+     - The specification and the integration notes describe spares, chains by gate and latches, the allowance cites the plan's section, and the change plan gives the stitch after placement as a compared run.
+     - documents
