@@ -245,6 +245,13 @@ What the views leave out
 - The GDS holds no SRAM layout, because the kit's SRAMs are abstracts, and no metal fill.
 - LVS traced the GDS's metal and vias to the cells' pins with the SRAMs as black boxes, since the kit has no LVS deck. The DRC deck is the flow's own, the only one for the kit. In release 1.2's sign-off it ran on 65 of the die's 322 windows, and 54,728 markers in 13 rules that stock blocks also break were not judged.
 
+Spare cells and metal-only changes
+----------------------------------
+
+From release 1.5 the macro carries 90 spare groups of 16 cells for fixes in metal alone: two NAND2x1, two NOR2x1, two INVx2, two BUFx2, one XOR2x2, one AOI22x1, one OAI22x1, one AO22x1 and two SDFHx1 each, with a TIEHIx1 and a TIELOx1 of their own. They stand on a grid about 16 um apart below the SRAM row and beside its ends, so every cell of the macro lies within 20 um of a group. views/bp_search_spares.csv, also in the hand-off folder, lists every spare cell with its cell type, place, orientation and group. The spare inputs are tied (NAND and and-or inputs high, the rest low) and their outputs are open. The spare flip-flops have their clock, scan enable, scan and data inputs tied low, hold an unknown state and are on no scan chain. A fix that uses a spare flip-flop must connect its clock to a clock net of the tree, and its scan enable to ``scan_en`` if it joins a chain.
+
+A metal-only change is a short Tcl file of pin connections, routed on the final layout by ``make metal-eco METAL_ECO_CHANGE=FILE`` (flow/metal_eco.tcl): it picks the nearest unused spare of a cell type, moves pins between nets, removes the wires of the nets whose pins changed, and routes those nets alone. No cell is added, removed, resized or moved, and the stage stops if the cells or their places differ from the base layout. Sign-off's frozen check then compares the new layout with the base one (signoff/bp_search_metal_trial.toml, run with ``-D layout=metal_eco``). The new layout has new masks for the metal and via layers only. Its timing views must be written again, since the routed nets change.
+
 Speed grades
 ------------
 

@@ -4,17 +4,15 @@ source flow/setup.tcl
 source flow/regions.tcl
 source flow/spares.tcl
 
-# first global placement, for the scan chains
+# first global placement, for the placer's scan chains
 global_placement -skip_io -density $place_density
 source flow/scan_stitch.tcl
 
 # timing-driven placement
 global_placement -timing_driven -density $place_density
 
-# The timing-driven placement spreads flip-flops that feed the whole lane
-# array, such as the tap registers, so each chain is ordered again from the
-# places they now have. Its members stay.
-wire_chains [order_chains]
+# chains by clock gate, on the placed flip-flops
+wire_chains [gate_chains [gate_members]]
 
 # ports and electrical limits
 # scan_en is held by case analysis in the functional constraints, so its net is

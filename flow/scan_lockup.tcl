@@ -42,6 +42,7 @@ proc scan_source {net} {
 
 set gates {}
 set added 0
+set long_steps 0
 foreach inst [$block_db getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
     if {[string match $spare_name [$inst getName]]} continue
@@ -54,6 +55,15 @@ foreach inst [$block_db getInsts] {
         if {![dict exists $gates $net]} { dict set gates $net [tree_gate $net] }
     }
     if {[dict get $gates $source_clock] eq [dict get $gates $clock]} continue
+
+    # A long step's own wire holds the bit long enough, and through a latch it
+    # would have half a cycle in the functional mode.
+    lassign [$source getLocation] source_x source_y
+    lassign [$inst getLocation] x y
+    if {abs($source_x - $x) + abs($source_y - $y) > [ord::microns_to_dbu $scan_lockup_reach]} {
+        incr long_steps
+        continue
+    }
 
     # The latch stands beside the launching flip-flop, on its leaf net.
     set name "scan_lockup_[incr added]"
@@ -69,4 +79,4 @@ foreach inst [$block_db getInsts] {
     $latch setPlacementStatus PLACED
 }
 global_connect
-puts "lockup: $added latches on scan steps between clock gates"
+puts "lockup: $added latches on scan steps between clock gates, $long_steps steps longer than $scan_lockup_reach um without one"

@@ -1,4 +1,4 @@
-# Scan chains, stitched by clock gate after the first global placement
+# Scan chains: by location for the placer, then by clock gate once placed
 set block_db [ord::get_db_block]
 
 proc clock_port {net} {
@@ -17,6 +17,35 @@ proc clock_port {net} {
         }
     }
     return ""
+}
+
+# Placement's chains: a chain runs north in the west half of its cells and
+# back south in the east half, so both of its ends lie near the scan pins on
+# the south edge. Each links neighbours alone, as release 1.4's chains did, so
+# the placer sees the same pull on the flip-flops.
+proc chain_order {cells} {
+    set band [ord::microns_to_dbu 1.08]
+    set xs [lsort -integer [lmap cell $cells { lindex $cell 1 }]]
+    set middle [lindex $xs [expr {[llength $xs] / 2}]]
+    set north {}
+    set south {}
+    foreach cell $cells {
+        lassign $cell inst x y
+        set row [expr {$y / $band}]
+        set across [expr {$row % 2 ? -$x : $x}]
+        if {$x < $middle} {
+            lappend north [list $inst $row $across]
+        } else {
+            lappend south [list $inst [expr {-$row}] [expr {-$across}]]
+        }
+    }
+    set order {}
+    foreach half [list $north $south] {
+        foreach cell [lsort -integer -index 1 [lsort -integer -index 2 $half]] {
+            lappend order [lindex $cell 0]
+        }
+    }
+    return $order
 }
 
 # The gate of a clock net before the tree: the clock gate that drives it, or
@@ -98,40 +127,60 @@ proc shorten_order {cells} {
     return $cells
 }
 
-# One chain's cells in groups by clock gate: the groups follow each other
-# nearest first from the scan pin, and inside a group the cells go nearest
-# first from where the last group ended.
+# One chain's cells in groups by clock gate. For a chain the next gate is the
+# one with a flip-flop nearest to where the last gate ended, and inside a gate
+# the cells go nearest first from there, shortened. For the whole core, where
+# only the gates' sequence matters, the gates follow by their centres.
 proc chain_by_gate {cells gate_of x y {shorten 1}} {
     set groups {}
     foreach cell $cells {
         dict lappend groups [dict get $gate_of [lindex $cell 0]] $cell
     }
-    set centres {}
-    dict for {gate members} $groups {
-        set sum_x 0
-        set sum_y 0
-        foreach cell $members {
-            set sum_x [expr {$sum_x + [lindex $cell 1]}]
-            set sum_y [expr {$sum_y + [lindex $cell 2]}]
-        }
-        lappend centres [list $gate [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]]
-    }
     set order {}
-    foreach centre [nearest_order $centres $x $y] {
-        set order_in_gate [nearest_order [dict get $groups [lindex $centre 0]] $x $y]
-        if {$shorten} { set order_in_gate [shorten_order $order_in_gate] }
-        foreach cell $order_in_gate {
+    if {!$shorten} {
+        set centres {}
+        dict for {gate members} $groups {
+            set sum_x 0
+            set sum_y 0
+            foreach cell $members {
+                set sum_x [expr {$sum_x + [lindex $cell 1]}]
+                set sum_y [expr {$sum_y + [lindex $cell 2]}]
+            }
+            lappend centres [list $gate [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]]
+        }
+        foreach centre [nearest_order $centres $x $y] {
+            foreach cell [nearest_order [dict get $groups [lindex $centre 0]] $x $y] {
+                lappend order [lindex $cell 0]
+                lassign $cell inst x y
+            }
+        }
+        return $order
+    }
+    while {[dict size $groups]} {
+        set best ""
+        set best_distance -1
+        dict for {gate members} $groups {
+            foreach cell $members {
+                set distance [expr {abs([lindex $cell 1] - $x) + abs([lindex $cell 2] - $y)}]
+                if {$best_distance < 0 || $distance < $best_distance} {
+                    set best $gate
+                    set best_distance $distance
+                }
+            }
+        }
+        foreach cell [shorten_order [nearest_order [dict get $groups $best] $x $y]] {
             lappend order [lindex $cell 0]
             lassign $cell inst x y
         }
+        dict unset groups $best
     }
     return $order
 }
 
 # flip-flops by clock and by gate
 # Spare flip-flops have their clock tied low and join no chain.
-set fabric {}
-set core_cells {}
+set fabric_flops {}
+set core_flops {}
 set clock_of_net {}
 set gate_of {}
 set gate_of_net {}
@@ -145,37 +194,60 @@ foreach inst [$block_db getInsts] {
     }
     set clock [dict get $clock_of_net $net]
     dict set gate_of $inst [dict get $gate_of_net $net]
-    lassign [$inst getLocation] x y
     if {$clock eq $scan_fabric_clock} {
-        lappend fabric [list $inst $x $y]
+        lappend fabric_flops $inst
     } elseif {$clock eq $clock_pin} {
-        lappend core_cells [list $inst $x $y]
+        lappend core_flops $inst
     } else {
         error "scan: [$inst getName] is clocked from '$clock', which no chain takes"
     }
 }
 
 # chains
-# One chain takes every hclk flip-flop. The core's gates are put in one
-# sequence, nearest first from the south-west corner, and the sequence is cut
-# into chains of equal length, so at most one gate's group is split between
-# two chains.
+# One chain takes every hclk flip-flop. For the placer the core's flip-flops
+# are cut into columns from west to east and chained by location. Once the
+# timing-driven placement is done, the chains are made by clock gate: the
+# core's gates are put in one sequence, nearest first from the south-west
+# corner, and the sequence is cut into chains of equal length, so at most one
+# gate's group is split between two chains.
 proc pin_location {name} {
     set box [[lindex [[[ord::get_db_block] findBTerm $name] getBPins] 0] getBBox]
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
-set chain_members [dict create $scan_fabric_chain [lmap cell $fabric { lindex $cell 0 }]]
 set core_chains {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
     if {$chain != $scan_fabric_chain} { lappend core_chains $chain }
 }
-lassign [ord::get_core_area] core_left core_bottom
-set sequence [chain_by_gate $core_cells $gate_of [ord::microns_to_dbu $core_left] [ord::microns_to_dbu $core_bottom] 0]
-set columns [llength $core_chains]
-for {set column 0} {$column < $columns} {incr column} {
-    set first [expr {$column * [llength $sequence] / $columns}]
-    set last [expr {($column + 1) * [llength $sequence] / $columns - 1}]
-    dict set chain_members [lindex $core_chains $column] [lrange $sequence $first $last]
+
+proc with_places {insts} {
+    lmap inst $insts { list $inst {*}[$inst getLocation] }
+}
+
+proc location_chains {} {
+    set fabric [with_places $::fabric_flops]
+    set core_cells [lsort -integer -index 1 [with_places $::core_flops]]
+    set chains [dict create $::scan_fabric_chain [chain_order $fabric]]
+    set columns [llength $::core_chains]
+    for {set column 0} {$column < $columns} {incr column} {
+        set first [expr {$column * [llength $core_cells] / $columns}]
+        set last [expr {($column + 1) * [llength $core_cells] / $columns - 1}]
+        dict set chains [lindex $::core_chains $column] [chain_order [lrange $core_cells $first $last]]
+    }
+    return [with_sync_rule $chains]
+}
+
+proc gate_members {} {
+    set members [dict create $::scan_fabric_chain $::fabric_flops]
+    lassign [ord::get_core_area] core_left core_bottom
+    set sequence [chain_by_gate [with_places $::core_flops] $::gate_of \
+        [ord::microns_to_dbu $core_left] [ord::microns_to_dbu $core_bottom] 0]
+    set columns [llength $::core_chains]
+    for {set column 0} {$column < $columns} {incr column} {
+        set first [expr {$column * [llength $sequence] / $columns}]
+        set last [expr {($column + 1) * [llength $sequence] / $columns - 1}]
+        dict set members [lindex $::core_chains $column] [lrange $sequence $first $last]
+    }
+    return $members
 }
 
 # A chain must not end on a synchronizer's first stage, whose output may then
@@ -188,26 +260,38 @@ proc first_stage {inst} {
     return 0
 }
 
-# Each chain's order from its members' places as they stand
-proc order_chains {} {
-    set chains {}
-    dict for {chain members} $::chain_members {
-        set cells [lmap inst $members { list $inst {*}[$inst getLocation] }]
-        set order [chain_by_gate $cells $::gate_of {*}[pin_location "scan_in\[$chain\]"]]
+proc with_sync_rule {chains} {
+    dict for {chain order} $chains {
         set last [expr {[llength $order] - 1}]
         set last_cell [lindex $order $last]
-        if {[first_stage $last_cell]} {
-            for {set index [expr {$last - 1}]} {$index >= 0} {incr index -1} {
-                set cell [lindex $order $index]
-                if {[dict get $::gate_of $cell] ne [dict get $::gate_of $last_cell]} {
-                    error "scan: chain $chain ends on a gate of synchronizers"
-                }
-                if {![first_stage $cell]} break
-            }
-            lset order $index $last_cell
-            lset order $last $cell
+        if {![first_stage $last_cell]} continue
+        for {set index [expr {$last - 1}]} {$index >= 0} {incr index -1} {
+            set cell [lindex $order $index]
+            if {![first_stage $cell]} break
         }
+        lset order $index $last_cell
+        lset order $last $cell
         dict set chains $chain $order
+    }
+    return $chains
+}
+
+# Each chain by clock gate, from its members' places as they stand. The cell
+# that trades places with a last synchronizer stage is behind the same gate,
+# or the gate's flip-flops would no longer follow each other.
+proc gate_chains {members} {
+    set chains {}
+    dict for {chain insts} $members {
+        dict set chains $chain [chain_by_gate [with_places $insts] $::gate_of {*}[pin_location "scan_in\[$chain\]"]]
+    }
+    set chains [with_sync_rule $chains]
+    dict for {chain order} $chains {
+        set gates [lmap inst $order { dict get $::gate_of $inst }]
+        set runs {}
+        foreach gate $gates {
+            if {[lindex $runs end] ne $gate} { lappend runs $gate }
+        }
+        if {[llength $runs] != [llength [lsort -unique $runs]]} { error "scan: chain $chain splits a gate's flip-flops" }
     }
     return $chains
 }
@@ -254,5 +338,5 @@ proc wire_chains {chains} {
     close $report
 }
 
-wire_chains [order_chains]
-puts "scan: [dict size $chain_members] chains, [llength $fabric] $scan_fabric_clock and [llength $core_cells] $clock_pin flip-flops"
+wire_chains [location_chains]
+puts "scan: $scan_chains chains, [llength $fabric_flops] $scan_fabric_clock and [llength $core_flops] $clock_pin flip-flops"

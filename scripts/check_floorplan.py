@@ -493,6 +493,14 @@ def check_chains(settings, placed, masters, chains_file, report):
         seen.update(order)
     report.check(seen == flops, f"every scan flip-flop is on a chain ({len(flops) - len(seen & flops)} left out)")
 
+    # A lockup latch must drive scan inputs and nothing else.
+    lockups = [name for name in placed.components if is_lockup(name)]
+    stray = [name for name in lockups if not instance_pins[name].get("Q") or any(
+        instance == "PIN" or pin != "SI" or not placed.components[instance]["master"].startswith("SDFH")
+        for instance, pin in loads_through_buffers(instance_pins[name].get("Q")))]
+    report.check(not stray, f"each of the {len(lockups)} lockup latches drives scan inputs alone ({len(stray)} not"
+                 + (f", the first {unescape(stray[0])}" if stray else "") + ")")
+
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)

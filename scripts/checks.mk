@@ -42,7 +42,7 @@ clock-tree:
 # Spare cells of the final layout, against the placement stage that made them
 spare-cells:
 	@python3 scripts/spare_cells.py --config flow/bp_search.cfg --placed $(PLACE_DEF) --final $(FINAL_DEF) \
-		--lef $(CHECK_LEFS)
+		--netlist $(FINAL_NETLIST) --lef $(CHECK_LEFS)
 
 vt-share:
 	@python3 scripts/vt_share.py --def $(FINAL_DEF)

@@ -35,6 +35,7 @@ def main():
     parser.add_argument("--placed", required=True, help="DEF of the placement stage, where the spares were made")
     parser.add_argument("--final", required=True, help="final DEF")
     parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--netlist", help="final netlist, which must hold every spare cell too")
     parser.add_argument("--list", help="write the table of spare cells here")
     arguments = parser.parse_args()
 
@@ -81,6 +82,13 @@ def main():
                   or final_spares[name]["master"] != placed_spares[name]["master"])]
     report.check(not moved, f"every spare cell keeps its master, place and orientation ({len(moved)} changed"
                  + (f", the first {unescape(moved[0])}" if moved else "") + ")")
+    if arguments.netlist:
+        found = dict((unescape(name), master) for master, name in
+                     re.findall(r"^\s*(\w+)\s+(\\?spare_\S+)\s*\(", open(arguments.netlist).read(), re.MULTILINE))
+        lost = [name for name in placed_spares
+                if found.get(unescape(name)) != placed_spares[name]["master"]]
+        report.check(not lost, f"every spare cell is in the final netlist with its master ({len(lost)} not"
+                     + (f", the first {unescape(lost[0])}" if lost else "") + ")")
     loose = [name for name, component in final_spares.items() if component["status"] != "FIXED"]
     report.check(not loose, f"every spare cell is fixed ({len(loose)} not)")
 

@@ -28,6 +28,7 @@ UNITS = [
     ("registers", "register file and crossings", (30, 30, 200)),
 ]
 NEUTRAL = [
+    ("spare", "spare cells", (0, 0, 0)),
     ("clock", "clock tree", (90, 90, 90)),
     ("scan", "scan enable and scan ports", (150, 150, 150)),
     ("unassigned", "unassigned logic", (185, 185, 185)),
@@ -55,6 +56,8 @@ NAME_RULES = [
     (r"line_buffer\.", "line_buffer"),
     (r"registers\.", "registers"),
     (r"reset_stage\[", "registers"),
+    (r"spare_", "spare"),
+    (r"scan_lockup_", "scan"),
 ]
 NAME_RULES = [(re.compile(pattern), unit) for pattern, unit in NAME_RULES]
 
@@ -347,6 +350,12 @@ def assign_units(connections):
         unit[name] = found
         capture[name] = next((other for pattern, other in CAPTURE_RULES if pattern.match(name)), found)
         how[name] = "name"
+
+    # spare cells and their ties
+    for name in instances:
+        if name.startswith("spare_"):
+            unit[name] = "spare"
+            how[name] = "name"
 
     # clock tree: buffers between the clock ports or a clock gate and the clock pins
     roots = [port for port in CLOCK_PORTS if port in connections.ports]
@@ -685,6 +694,10 @@ def draw(path, die, components, colour_of, work):
         for box in by_layer[layer]:
             left, top, right, bottom = pixels(*box)
             image[top:bottom, left:right] = COLOURS[layer]
+    # Spare cells are one row high, so each is drawn 0.5 um taller on both sides.
+    for x0, y0, x1, y1 in by_layer["spare"]:
+        left, top, right, bottom = pixels(x0, y0 - 0.5, x1, y1 + 0.5)
+        image[top:bottom, left:right] = COLOURS["spare"]
     for box in by_layer["srams"]:
         left, top, right, bottom = pixels(*box)
         for edge in (image[top:top + 2, left:right], image[bottom - 2:bottom, left:right],
