@@ -143,9 +143,9 @@ Below the SRAMs lie the window band (window slice s under SRAM pair s), then the
 
 Power grid. M1 and M2 carry the rails. Straps run on M5 (0.12 um every 5.4 um), M6 (0.288 um every 5.4 um), M7 (0.544 um every 10.8 um), M8 (1.6 um every 10.8 um) and M9 (1.6 um every 21.6 um). M8 and M9 carry only power, and the M9 straps are the block's supply pins. The SRAMs' M4 supply stripes are strapped on M5 every 2.16 um. Via arrays between M6 and M7 and between M8 and M9 use a wider cut pitch (0.078 and 0.114 um), because the default arrays break the via spacing rules. Signals route on M2 to M7, clocks on M4 to M7. The static drop limit is 3% of the rail at TT (21 mV at 0.7 V), with each SRAM counted at 2 mW, an estimate because the SRAM has a typical view only.
 
-Clock tree. The ``clk_core`` tree rises from the middle of the south edge and is built over the flip-flops and clock gates, with clock wires estimated on M5 and the skew bounded in the builder. The leaf buffers, about four in five of the tree's cells, are LVT, and the levels above them are SLVT: LVT buffers draw about a fifth less internal power, but an all-LVT tree left up to 63 ps of slew at the inputs of the leaf buffers. Every gated net gets its own root buffer, a BUFx16f. Each SRAM is clocked through its own gate, which is placed just below the SRAM's clock pin before the tree is built, and the builder balances the gate's net like any other gated net, so the SRAM clock pins fall inside the flip-flops' spread of arrivals (the clock stage stops if one does not, or if its slew passes 45 ps). The gate drives its SRAM pin directly, while registers sit one or two buffers further down their gated nets, so from release 1.4 a BUFx12f between each gate and its pin brings the SRAM pins toward the registers' mean (in release 1.3 they arrived at about 200 ps against up to 256 ps at SS, which made most of its 55.1 ps of skew). The lanes' first-stage gates are clocked through one BUFx6f each, so the column sums, the block's deepest logic, capture later and need less repair. Stage 1 after them has room for it. Before release 1.2 the SRAM pins hung directly on the register tree through buffers tapped by arrival (runs/clock_sram_balance.rst), because the builder gave bare SRAM pins a macro tree of their own. The caps are 380 ps of insertion and 60 ps of skew over every flip-flop and SRAM clock pin, and 60 ps of slew at every pin of the tree, at every corner and mode. Hold is repaired behind the tree to 6 ps, the post-route ECO's margin. Flip-flops are never SLVT (they are about a fifth of the cells). After routing, a leakage recovery stage moves every other cell from SLVT to LVT where setup at SS keeps 10 ps and hold at FF keeps 6 ps, and checks scan shift at both corners, so SLVT is left to the clock tree's upper levels, the SRAM gates and the tightest paths.
+Clock tree. The ``clk_core`` tree rises from the middle of the south edge and is built over the flip-flops and clock gates, with clock wires estimated on M5 and the skew bounded in the builder. The leaf buffers, about four in five of the tree's cells, are LVT, and the levels above them are SLVT: LVT buffers draw about a fifth less internal power, but an all-LVT tree left up to 63 ps of slew at the inputs of the leaf buffers. Every gated net gets its own root buffer, a BUFx16f. Each SRAM is clocked through its own gate, which is placed just below the SRAM's clock pin before the tree is built, and the builder balances the gate's net like any other gated net, so the SRAM clock pins fall inside the flip-flops' spread of arrivals (the clock stage stops if one does not, or if its slew passes 45 ps). The gate drives its SRAM pin directly, while registers sit one or two buffers further down their gated nets, so from release 1.4 a BUFx12f between each gate and its pin brings the SRAM pins toward the registers' mean (in release 1.3 they arrived at about 200 ps against up to 256 ps at SS, which made most of its 55.1 ps of skew). The lanes' first-stage gates are clocked through one BUFx6f each, so the column sums, the block's deepest logic, capture later and need less repair. Stage 1 after them has room for it. Before release 1.2 the SRAM pins hung directly on the register tree through buffers tapped by arrival (runs/clock_sram_balance.rst), because the builder gave bare SRAM pins a macro tree of their own. The caps are 380 ps of insertion and 60 ps of skew over every flip-flop and SRAM clock pin, and 60 ps of slew at every pin of the tree, at every corner and mode. The tree aims at 50 ps of slew at every pin, 10 ps under that limit: once it is built, a tree buffer whose loads see more than 50 ps at the placement's wire estimate is sized up one step, at most three times, and the own clock check measures the routed figure. A rule of at most 45 um between tree cells met the aim too but cost 1.4 mW (runs/eco_base_1_5.rst). Hold is repaired behind the tree to 6 ps, the post-route ECO's margin. Flip-flops are never SLVT (they are about a fifth of the cells). After routing, a leakage recovery stage moves every other cell from SLVT to LVT where setup at SS keeps 10 ps and hold at FF keeps 6 ps, and checks scan shift at both corners, so SLVT is left to the clock tree's upper levels, the SRAM gates and the tightest paths.
 
-Scan chains. Every flip-flop is swapped for its scan twin after the floorplan. After a first global placement the flip-flops are put into 16 chains by clock gate: chain 0 holds the 398 ``hclk`` flip-flops, and the ``clk_core`` gates are put in one sequence, nearest first from the south-west corner, which is cut into chains 1 to 15 of 1,079 or 1,080 flip-flops. So no chain mixes clocks, each gate's flip-flops follow each other within a chain, and at most one gate is split between two chains. Inside a gate the order runs nearest first and is then shortened by reversing stretches of it, and each gate starts where the last one ended. The timing-driven placement spreads the flip-flops that feed the whole lane array, such as the tap registers, so the chains are ordered again, with the same members, once it is done. A step from one gate's flip-flops to the next goes through a lockup latch (DLLx1, open while its clock is low), which is placed behind the tree beside the launching flip-flop on that flip-flop's own gated net. Two flip-flops behind different gates part early in the tree, and the 5% timing derate on the unshared part of their clock paths made such a step need hold repair unless its capture clock came about 8 ps early (release 1.4 put 7,937 hold buffers on those steps). Through the latch the bit is held for half a cycle. Steps within one gate part at most a leaf buffer apart and need almost no repair. No chain ends on a synchronizer's first stage, nor on the first stage of the core reset pipeline. ``scan_en`` gets a buffer tree and is the test enable of every clock gate. ASAP7's scan flip-flop has only an inverted output, so a chain may invert. The chain list, every flip-flop in order with its gate, is written with the hand-off views.
+Scan chains. Every flip-flop is swapped for its scan twin after the floorplan. For the placer the flip-flops are chained by location after a first global placement, as in release 1.4, so the scan nets only tie neighbours together. Once the timing-driven placement is done, the chains are made anew by clock gate: chain 0 holds the 398 ``hclk`` flip-flops, and the ``clk_core`` gates are put in one sequence, nearest first from the south-west corner, which is cut into chains 1 to 15 of 1,079 or 1,080 flip-flops. So no chain mixes clocks, each gate's flip-flops follow each other within a chain, and at most one gate is split between two chains. Within a chain the next gate is the one with a flip-flop nearest to where the last gate ended, and inside a gate the order runs nearest first and is then shortened by reversing stretches of it. A step of at most 40 um from one gate's flip-flops to the next goes through a lockup latch (DLLx1, open while its clock is low), which is placed behind the tree beside the launching flip-flop, on that flip-flop's own gated net. Two flip-flops behind different gates part early in the tree, and the 5% timing derate on the unshared part of their clock paths made such a step need hold repair unless its capture clock came about 8 ps early (release 1.4 put 7,937 hold buffers on those steps). Through the latch the bit is held for half a cycle. A longer step holds by its own wire, and through a latch it would have only half a cycle in the functional mode, where the scan inputs are still timed. Steps within one gate part at most a leaf buffer apart and need almost no repair. No chain ends on a synchronizer's first stage, nor on the first stage of the core reset pipeline. ``scan_en`` gets a buffer tree and is the test enable of every clock gate. ASAP7's scan flip-flop has only an inverted output, so a chain may invert. The chain list, every flip-flop in order with its gate, is written with the hand-off views.
 
 Spare cells. For a later fix in metal alone, spare groups stand on a grid over the standard-cell area: 14 by 6 groups 15.9 x 15.8 um apart below the SRAM row, and three in each of the two areas beside the row's ends, so every standard cell lies within 20 um (Manhattan) of a group's centre. A group holds two NAND2x1, two NOR2x1, two INVx2, two BUFx2, one XOR2x2, one AOI22x1, one OAI22x1, one AO22x1 and two SDFHx1 (the registers' own type), in one row next to its own TIEHIx1 and TIELOx1. The NAND and and-or inputs are tied high and the rest low, and every output is open. The spare flip-flops' clock, scan enable, scan and data inputs are tied low, so they draw no clock power, and they join no chain, since a chain needs a live clock. The groups are made, fixed and marked dont_touch before global placement, so no later stage moves, sizes or removes them, and they take 181 um2, about 1.2% of the cells. The spare list (name, cell, place, orientation, group) is written from the final layout with the hand-off views and committed as views/bp_search_spares.csv. How a change uses them is in the integration notes.
 

@@ -111,8 +111,11 @@ if {$mode eq "func"} {
     puts "leakage recovery: [dict size $candidates] SLVT cells with an LVT twin off the clock network"
 
     # margins
-    # A block that starts below a margin is held where it starts.
-    set setup_floor [expr {min($recover_setup_margin, [worst_slack -max])}]
+    # A block that starts below the setup margin may give up to half a ps of
+    # its slack, never below 0. Held exactly where it starts, the block undid
+    # every swap of a round on the last hundredth of a ps that swapping the
+    # cells back did not restore (eb15-12: 12,226 swaps tried, none kept).
+    set setup_floor [expr {min($recover_setup_margin, max(0.0, [worst_slack -max] - 0.5))}]
     set hold_floor [expr {min($eco_hold_margin, [worst_slack -min])}]
     # An LVT cell is about 1.2 times as slow as its SLVT twin at SS, so undoing
     # a swap wins back about a sixth of the cell's delay on the path.
