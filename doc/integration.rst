@@ -206,6 +206,12 @@ Hand-off views
    * - ``bp_search.v``
      - netlist of the final layout
      - the ECO stage's functional session
+   * - ``bp_search_spares.csv``
+     - every spare cell: name, cell type, place, orientation and group (section Spare cells and metal-only changes)
+     - scripts/spare_cells.py from the final DEF
+   * - ``bp_search_scan_chains.tsv``
+     - every scan chain, flip-flop by flip-flop from ``scan_in`` to ``scan_out``, with each flip-flop's clock gate
+     - scripts/scan_chain_list.py from the final netlist
    * - ``bp_search.spef``
      - parasitics of the final layout, for every corner
      - the router's ``extract_parasitics`` in the SS session
@@ -267,15 +273,15 @@ From release 1.4 one macro serves two speed grades. The views are the same for b
    * - 1.35 GHz
      - 740.7 ps
      - ``bp_search_func_ss.sdc``, ``_tt``, ``_ff``
-     - 88.5 mW, 48.1 mW
+     - 88.2 mW, 47.7 mW
    * - 1.45 GHz
      - 689.7 ps
      - ``bp_search_fast_func_ss.sdc``, ``_tt``, ``_ff``
-     - 92.4 mW, 51.5 mW
+     - 92.1 mW, 51.1 mW
 
 The port budgets are the same in ps at both grades, so at 1.45 GHz the chip's paths to and from the macro have 51 ps less of the cycle. The timing models do not depend on the period, and the margins in section Port timing are given at 1.35 GHz: at 1.45 GHz each setup margin is 51 ps smaller and each hold margin the same. The write-back deadline and the reset lengths count in cycles (11 ns of ``rst_core_n`` at 1.45 GHz).
 
-Releases 1.1 to 1.4
+Releases 1.1 to 1.5
 -------------------
 
 Release 1.1 added byte and halfword AHB transfers to release 1.0 as a functional ECO (commit 8ce04bb). It kept the abstract, and its AHB arcs moved by up to 49 ps. Release 1.2 has release 1.1's function in a new placement and route that draws less power. For the integrator both are drop-in replacements for release 1.0: the outline, every pin's place, layer and shape, the supply pins and the obstructions are the same (views/bp_search.lef is unchanged since release 1.0, and sign-off compares the built abstract with it), so a floorplan and power grid built for release 1.0 take release 1.2 unchanged. views/release_1_1 keeps release 1.1's committed views for comparison.
@@ -311,3 +317,13 @@ What changed in release 1.4:
 
 .. include:: view_changes_1_4.rst
 
+Release 1.5 has release 1.4's function and RTL (b19a060) in a new layout that carries spare cells and whose scan chains are stitched by clock gate (doc/change_1_5.rst), with the same outline, pins, abstract and port budgets at both speed grades, so it is a drop-in replacement for releases 1.0 to 1.4.
+
+What changed in release 1.5:
+
+- 90 spare groups for metal-only changes (section Spare cells and metal-only changes), listed in ``bp_search_spares.csv``.
+- The scan chains are stitched anew by clock gate: chain 0 holds the 398 hclk flip-flops, and chains 1 to 15 hold the 16,189 clk_core ones, 1,079 or 1,080 each, with a lockup latch (DLLx1) on 233 of the 241 steps between two gates. A latch adds no shift cycle, so each chain's length in cycles is its flip-flop count. ``bp_search_scan_chains.tsv`` gives the new order, and tester patterns must be regenerated.
+- The hold buffers fell from 10,612 to 3,420, and only 114 of them serve scan inputs. Power at TT on the sustained workload is 88.2 mW at 1.35 GHz, 47.7 mW of it outside the SRAMs, and 92.1 mW at 1.45 GHz, 51.1 mW outside them (estimates).
+- Every timing arc is new, since the layout is new; the budgets are unchanged and met at every corner at both grades. The table below lists the arcs that moved.
+
+.. include:: view_changes_1_5.rst

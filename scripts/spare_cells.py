@@ -205,8 +205,8 @@ def main():
 
     if arguments.list:
         with open(arguments.list, "w", newline="") as table:
+            table.write("# spare cells of bp_search, written by scripts/spare_cells.py from the final DEF\n")
             writer = csv.writer(table)
-            writer.writerow(["# spare cells of bp_search, written by scripts/spare_cells.py from the final DEF"])
             writer.writerow(["name", "type", "x_um", "y_um", "orientation", "group"])
             for group in sorted(groups):
                 for name, component in sorted(groups[group]):
