@@ -149,19 +149,19 @@ Scan chains. Every flip-flop is swapped for its scan twin after the floorplan. F
 
 Spare cells. For a later fix in metal alone, spare groups stand on a grid over the standard-cell area: 14 by 6 groups 15.9 x 15.8 um apart below the SRAM row, and three in each of the two areas beside the row's ends, so every standard cell lies within 20 um (Manhattan) of a group's centre. A group holds two NAND2x1, two NOR2x1, two INVx2, two BUFx2, one XOR2x2, one AOI22x1, one OAI22x1, one AO22x1 and two SDFHx1 (the registers' own type), in one row next to its own TIEHIx1 and TIELOx1. The NAND and and-or inputs are tied high and the rest low, and every output is open. The spare flip-flops' clock, scan enable, scan and data inputs are tied low, so they draw no clock power, and they join no chain, since a chain needs a live clock. The groups are made, fixed and marked dont_touch before global placement, so no later stage moves, sizes or removes them, and they take 181 um2, about 1.2% of the cells. The spare list (name, cell, place, orientation, group) is written from the final layout with the hand-off views and committed as views/bp_search_spares.csv. How a change uses them is in the integration notes.
 
-Placement. The placer follows the plan in the north, the middle and the east, with one region to guide it. Every register, clock gate and SRAM takes its unit from its RTL name, and every other gate takes the unit of the registers that capture its result, by majority of its loads. The table gives the box that holds 90% of each unit's cells in release 1.4's layout (pw14-4), in um from the south-west corner of the die. ``make images`` draws the figure and writes runs/unit_placement.rst, which also holds the full boxes, the wire and power of each unit and the window slices and lanes one by one.
+Placement. The placer follows the plan in the north, the middle and the east, with one region to guide it. Every register, clock gate and SRAM takes its unit from its RTL name, and every other gate takes the unit of the registers that capture its result, by majority of its loads. The table gives the box that holds 90% of each unit's cells in release 1.5's layout (eb15-12b), in um from the south-west corner of the die. ``make images`` draws the figure and writes runs/unit_placement.rst, which also holds the full boxes, the wire and power of each unit and the window slices and lanes one by one.
 
 .. figure:: layout_units.png
    :width: 100%
 
-   Cells of release 1.4's layout by unit.
+   Cells of release 1.5's layout by unit, the spare groups in black.
 
 .. list-table::
    :header-rows: 1
 
    * - unit
      - plan
-     - release 1.4, x and y (um)
+     - release 1.5, x and y (um)
      - as built
    * - SRAMs
      - one row along the north edge
@@ -169,47 +169,47 @@ Placement. The placer follows the plan in the north, the middle and the east, wi
      - as planned
    * - line-buffer control
      - under the SRAMs
-     - 3.7 to 210.9, 57.2 to 134.7
+     - 5.8 to 211.0, 89.6 to 136.6
      - under the SRAMs and beside both ends of their row, each SRAM's gate and pending-write register just below it
    * - window band
      - under the SRAMs, slice s under pair s
-     - 2.3 to 218.7, 25.9 to 110.2
+     - 2.7 to 219.3, 25.9 to 115.6
      - a band under the SRAM row and a column down each side of the lanes
    * - broadcast spine
      - spread over the lane array
-     - 20.7 to 170.9, 5.9 to 82.6
+     - 23.2 to 160.7, 5.7 to 77.5
      - as planned
    * - SAD lanes
      - below the window band
-     - 23.6 to 177.3, 3.2 to 71.8
+     - 23.7 to 176.6, 3.0 to 73.2
      - as planned, with the eight lanes mixed rather than side by side
    * - pixel input buffer
      - west end, beside the ``pix_*`` pins
-     - 31.0 to 130.5, 1.4 to 73.4
+     - 23.2 to 150.4, 1.6 to 72.4
      - spread over the lane array beside the current-block register
    * - cost trees
      - along the bottom of the lanes
-     - 162.4 to 192.6, 3.2 to 42.7
+     - 162.2 to 190.5, 3.0 to 45.1
      - at the east end of the lanes, beside the running bests
    * - running best and pair merge
      - east end, beside the ``dec_*`` pins
-     - 191.3 to 203.8, 4.6 to 37.5
+     - 189.5 to 202.9, 4.3 to 36.2
      - as planned
    * - decision output
      - east end, beside the ``dec_*`` pins
-     - 197.0 to 222.5, 2.7 to 39.4
+     - 195.3 to 222.5, 2.4 to 38.1
      - as planned
    * - position queue
      - in the line-buffer controller
-     - 194.9 to 221.9, 51.0 to 61.3
+     - 196.9 to 219.7, 40.0 to 58.9
      - at the east edge beside ``dec_ready``, in its region
    * - sequencer
      - not placed
-     - 201.2 to 215.6, 12.7 to 40.8
+     - 201.7 to 215.7, 11.6 to 39.4
      - south-east, beside the decision output
    * - register file and crossings
      - south-west, near the AHB pins
-     - 205.6 to 222.6, 0.8 to 31.3
+     - 204.7 to 222.5, 0.8 to 30.2
      - south-east corner, with the AHB pins beside it on the south edge
 
 Position queue. Its 256 restart bits are written when a decision beat leaves, so ``dec_ready`` reaches every write enable of the queue. Left to itself the placer put the queue beside the rest of the line-buffer controller in the north-west corner, 330 um of wire from ``dec_ready``, and behind the clock tree that path missed setup (runs/tree_stage_timing.rst). A region of 44.8 x 12 um at the east edge (``place_regions`` in the settings) now holds the queue's registers, and ``dec_ready`` reaches the queue with +87 ps. The queue's other side is read from registers only, so the move costs no timing there. The placer keeps every other cell out of a region, which is why the box is only about twice the queue's 204 um2.
@@ -218,7 +218,7 @@ Register file. The plan put it in the south-west. Once the search back end moved
 
 Window and pixel buffer. The window storage wraps the lane array, because its tap select registers are spread over the lanes. The fill buffers stand beside the current-block register that they load, spread over the lanes rather than at the west end, so each ``pix_data`` bit fans out across the array (424 um of wire on average in release 1.2). Both departures cost wire, not timing, and the floorplans that put them where the plan meant them to be drew more power, not less (runs/floorplan_power.rst), so they stay.
 
-The broadcast spine carries 217 mm of the layout's 705 mm of signal wire, and its paths into the lanes are the tightest of the block. Each lane's column logic stands beside the tap column that feeds it, so the lanes themselves are spread over the whole width (runs/power_1_3.rst). The running-best loop has +62.2 ps at 689.7 ps after the ECO stage.
+The broadcast spine carries 203 mm of the layout's 709 mm of signal wire, and its paths into the lanes are the tightest of the block. Each lane's column logic stands beside the tap column that feeds it, so the lanes themselves are spread over the whole width (runs/power_1_3.rst). The running-best loop has +52.4 ps at 689.7 ps after the ECO stage.
 
 We judged the window's placement again with the ring at 689.7 ps. The window band keeps release 1.3's shape, and its paths (SRAM reads into the slots, slot and read-position paths into the tap registers) are not among the classes that bind at 1.45 GHz (runs/speed_1_4.rst), so no region was added for it.
 
@@ -259,7 +259,7 @@ Sizes and margins
 RTL freeze
 ----------
 
-The RTL was first frozen at commit d0c011b, after the first full pass through scan, clock tree, routing, GDS and sign-off. The outline is fixed with it: die 223.344 x 139.59 um (31,176.6 um2), core 222.264 x 138.51 um (30,785.8 um2), aspect 1.600, and 63.00% starting utilization of the core counting standard cells and SRAMs. The locked limits hold the outline as a goal on the die area, 31,170 to 31,180 um2. Release 1.1 changed the register file by an ECO, and release 1.2 took that change into rtl/. Release 1.2's RTL freeze is commit ccc9383, which added the SRAM clock gates and the gates on the position queue and the configuration image (doc/change_1_2.rst). Release 1.3's RTL freeze is commit d806990, which made the window a ring of group slots and moved the lanes' first register stage to the column sums (doc/change_1_3.rst). Release 1.4's RTL freeze is commit b19a060, which opens the fill-buffer clock gates on ``pix_ready`` alone so that ``pix_valid`` reaches no gate enable (doc/change_1_4.rst). A later RTL change needs a reason from a report, a review finding or a failing test.
+The RTL was first frozen at commit d0c011b, after the first full pass through scan, clock tree, routing, GDS and sign-off. The outline is fixed with it: die 223.344 x 139.59 um (31,176.6 um2), core 222.264 x 138.51 um (30,785.8 um2), aspect 1.600, and 63.00% starting utilization of the core counting standard cells and SRAMs. The locked limits hold the outline as a goal on the die area, 31,170 to 31,180 um2. Release 1.1 changed the register file by an ECO, and release 1.2 took that change into rtl/. Release 1.2's RTL freeze is commit ccc9383, which added the SRAM clock gates and the gates on the position queue and the configuration image (doc/change_1_2.rst). Release 1.3's RTL freeze is commit d806990, which made the window a ring of group slots and moved the lanes' first register stage to the column sums (doc/change_1_3.rst). Release 1.4's RTL freeze is commit b19a060, which opens the fill-buffer clock gates on ``pix_ready`` alone so that ``pix_valid`` reaches no gate enable (doc/change_1_4.rst). Release 1.5 keeps that RTL and changes the layout alone (doc/change_1_5.rst). A later RTL change needs a reason from a report, a review finding or a failing test.
 
 Speed grades
 ------------

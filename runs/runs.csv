@@ -78,3 +78,16 @@ signoff-1.4,82d8f75,sign-off release 1.4 at 1.35 GHz (recorded; SIGNOFF PASS; ow
 signoff-1.4-fast,82d8f75,sign-off release 1.4 at 1.45 GHz (recorded; SIGNOFF PASS),5.6,0.0,7.7,0,0,98744,15634.2
 signoff-1.4-clean,1aefe65,make signoff release 1.4 at both grades (clean checkout; SIGNOFF PASS twice; own checks pass),5.6,0.0,7.7,0,0,98744,15634.2
 release-1.4,1aefe65,sign-off --release release 1.4 at both grades (clean checkout; SIGNOFF PASS twice; 9 of 9 faults caught),5.6,0.0,7.7,0,0,98744,15634.2
+eb15-1,not kept,ECO at 689.7 ps (spares and chains by gate before placement; 214 scan-in hold buffers; tree slew 64.4 ps over 60),6.7,0.0,6.6,0,0,98802,15986.4
+eb15-2,not kept,ECO at 689.7 ps (chains made only after placement; tree wire rule),0.5,0.0,9.5,0,0,96695,15602.4
+eb15-3,not kept,ECO at 689.7 ps (tree wire of at most 45 um; tree slew 36.8 ps; 48.95 and 52.48 mW over both goals),3.1,0.0,7.8,0,0,93236,15207.8
+eb15-4,not kept,ECO at 689.7 ps (lockup latches between gates; 92 scan-in hold buffers; 49.92 and 53.52 mW),4.5,0.0,7.9,0,0,95869,15557.3
+eb15-5,not kept,ECO at 689.7 ps (spares beside the SRAM row; gate orders shortened),3.1,0.0,7.3,0,0,93516,15297.0
+eb15-6,not kept,ECO at 689.7 ps (chains ordered again after the timing-driven placement),1.9,0.0,11.0,0,0,101838,16209.4
+eb15-7,not kept,ECO at 689.7 ps (tree buffers sized up to a 50 ps aim in place of the wire rule; 48.79 and 52.30 mW),2.3,0.0,9.8,0,0,95330,15446.8
+eb15-9,not kept,ECO at 689.7 ps (placer's chains by location; chains by gate once placed; no slew aim),4.3,0.0,8.0,0,0,98475,15699.6
+eb15-10,not kept,clock tree (a latch on steps of up to 210 um; -365 ps before repair),7.1,0.0,6.6,,,98733,15832.1
+eb15-11,not kept,route (chains by gate for the placer as well),3.2,0.0,10.6,0,,104175,16390.5
+eb15-12,not kept,ECO at 689.7 ps (latches on steps of at most 40 um; leakage recovery kept no swap above 30 ps; SLVT 27.45%),0.5,0.0,8.2,0,0,92978,15230.7
+eb15-13,not kept,route (repair behind the tree gives spare slack to area and power),1.7,0.0,7.6,0,,95703,15500.1
+eb15-12b,a765d49,ECO at 689.7 ps (eb15-12 with the leakage recovery floor mended; release 1.5 layout; 47.70 and 51.12 mW),0.0,0.0,8.2,0,0,92978,15230.7

@@ -19,124 +19,124 @@ Coordinates are in um from the south-west corner of the die. The centre is the c
      - wire (mm)
      - power (mW)
    * - window band
-     - 24,144
-     - 5,115.1
+     - 18,148
+     - 4,667.1
      - 0.6 to 222.7
-     - 10.8 to 123.9
-     - 94.9, 73.6
-     - 2.3 to 218.7
-     - 25.9 to 110.2
-     - 142.8
-     - 3.16
+     - 7.8 to 138.8
+     - 95.9, 74.2
+     - 2.7 to 219.3
+     - 25.9 to 115.6
+     - 151.3
+     - 3.19
    * - broadcast spine
-     - 7,241
-     - 1,202.7
-     - 3.8 to 215.7
-     - 0.5 to 100.7
-     - 90.9, 48.0
-     - 20.7 to 170.9
-     - 5.9 to 82.6
-     - 217.2
-     - 7.99
+     - 7,757
+     - 1,224.6
+     - 4.2 to 209.2
+     - 0.8 to 107.2
+     - 90.8, 47.8
+     - 23.2 to 160.7
+     - 5.7 to 77.5
+     - 203.2
+     - 7.81
    * - SAD lanes
-     - 47,970
-     - 6,312.0
-     - 10.5 to 194.0
-     - 0.5 to 78.0
-     - 107.4, 34.3
-     - 23.6 to 177.3
-     - 3.2 to 71.8
-     - 145.2
-     - 24.31
+     - 46,881
+     - 6,196.1
+     - 10.5 to 190.1
+     - 0.5 to 79.6
+     - 107.5, 35.0
+     - 23.7 to 176.6
+     - 3.0 to 73.2
+     - 141.2
+     - 23.86
    * - cost trees
-     - 3,118
-     - 379.7
-     - 154.3 to 195.3
-     - 1.1 to 51.3
-     - 180.4, 22.4
-     - 162.4 to 192.6
-     - 3.2 to 42.7
-     - 10.1
-     - 1.82
+     - 3,057
+     - 375.8
+     - 157.4 to 192.2
+     - 1.1 to 57.5
+     - 179.5, 22.7
+     - 162.2 to 190.5
+     - 3.0 to 45.1
+     - 9.8
+     - 1.78
    * - running best
-     - 649
-     - 96.6
-     - 190.6 to 202.2
-     - 3.8 to 38.9
-     - 195.6, 20.3
-     - 191.3 to 200.9
-     - 4.6 to 37.5
-     - 2.0
+     - 642
+     - 96.3
+     - 189.0 to 201.0
+     - 3.2 to 37.0
+     - 194.3, 20.5
+     - 189.5 to 200.0
+     - 4.3 to 36.2
+     - 1.9
      - 0.43
    * - pair merge
-     - 654
-     - 68.7
-     - 192.7 to 205.0
-     - 4.6 to 37.5
-     - 198.4, 19.0
-     - 194.0 to 203.8
-     - 5.7 to 32.9
+     - 661
+     - 69.1
+     - 191.4 to 204.4
+     - 4.3 to 35.9
+     - 197.1, 19.0
+     - 192.4 to 202.9
+     - 5.7 to 32.7
      - 1.2
      - 0.08
    * - decision output
-     - 729
-     - 149.9
-     - 194.5 to 222.7
-     - 1.4 to 50.8
-     - 206.1, 22.2
-     - 197.0 to 222.5
-     - 2.7 to 39.4
-     - 3.3
+     - 705
+     - 148.3
+     - 193.1 to 222.7
+     - 1.4 to 39.4
+     - 205.3, 21.6
+     - 195.3 to 222.5
+     - 2.4 to 38.1
+     - 3.5
      - 0.08
    * - search pipeline control
-     - 193
-     - 36.7
-     - 172.9 to 214.0
-     - 16.7 to 41.3
-     - 198.2, 29.4
-     - 178.9 to 213.7
-     - 18.1 to 41.0
-     - 1.0
+     - 204
+     - 38.0
+     - 176.3 to 213.8
+     - 16.5 to 42.1
+     - 198.3, 28.8
+     - 180.6 to 213.5
+     - 18.1 to 38.6
+     - 1.1
      - 0.13
    * - pixel input buffer
-     - 3,684
-     - 649.0
-     - 0.6 to 206.9
-     - 0.5 to 91.5
-     - 84.8, 37.2
-     - 31.0 to 130.5
-     - 1.4 to 73.4
-     - 25.2
-     - 1.21
+     - 2,520
+     - 554.7
+     - 0.6 to 207.3
+     - 0.5 to 75.9
+     - 83.1, 38.3
+     - 23.2 to 150.4
+     - 1.6 to 72.4
+     - 29.4
+     - 1.22
    * - sequencer
-     - 488
-     - 70.4
-     - 194.8 to 222.6
-     - 10.5 to 42.1
-     - 207.6, 31.5
-     - 201.2 to 215.6
-     - 12.7 to 40.8
-     - 1.5
+     - 484
+     - 70.0
+     - 198.8 to 222.4
+     - 10.5 to 40.2
+     - 207.4, 30.0
+     - 201.7 to 215.7
+     - 11.6 to 39.4
+     - 1.6
      - 0.16
    * - line-buffer control
-     - 4,562
-     - 642.1
-     - 0.6 to 212.1
-     - 30.5 to 139.1
-     - 109.3, 97.5
-     - 3.7 to 210.9
-     - 57.2 to 134.7
-     - 37.9
-     - 1.37
+     - 4,782
+     - 656.2
+     - 0.6 to 214.3
+     - 27.3 to 139.1
+     - 109.2, 98.1
+     - 5.8 to 211.0
+     - 89.6 to 136.6
+     - 39.3
+     - 1.36
    * - position queue
-     - 1,401
-     - 213.6
-     - 190.0 to 222.7
-     - 5.1 to 61.6
-     - 209.1, 55.7
-     - 194.9 to 221.9
-     - 51.0 to 61.3
-     - 6.9
+     - 1,291
+     - 204.8
+     - 189.8 to 221.6
+     - 6.8 to 59.4
+     - 209.0, 49.0
+     - 196.9 to 219.7
+     - 40.0 to 58.9
+     - 6.8
      - 0.06
    * - SRAMs
      - 16
@@ -146,38 +146,48 @@ Coordinates are in um from the south-west corner of the die. The centre is the c
      - 111.7, 118.1
      - 16.3 to 207.1
      - 97.1 to 139.1
-     - 28.0
-     - 8.46
+     - 33.6
+     - 8.48
    * - register file and crossings
-     - 2,057
-     - 343.9
+     - 2,100
+     - 347.6
      - 175.7 to 222.7
-     - 0.5 to 34.3
-     - 214.4, 15.6
-     - 205.6 to 222.6
-     - 0.8 to 31.3
-     - 7.6
+     - 0.5 to 42.1
+     - 214.0, 15.1
+     - 204.7 to 222.5
+     - 0.8 to 30.2
+     - 7.8
      - 0.29
+   * - spare cells
+     - 1,440
+     - 181.1
+     - 3.6 to 219.7
+     - 8.4 to 132.0
+     - 111.7, 52.6
+     - 6.0 to 214.1
+     - 8.4 to 117.5
+     - 1.1
+     - 0.00
    * - clock tree
-     - 1,351
-     - 245.5
-     - 2.9 to 220.7
-     - 0.8 to 137.7
-     - 109.8, 57.5
-     - 5.7 to 215.8
-     - 4.3 to 106.9
-     - 48.5
-     - 6.97
+     - 1,435
+     - 248.6
+     - 3.3 to 220.6
+     - 0.8 to 136.6
+     - 108.5, 57.1
+     - 6.2 to 216.5
+     - 4.9 to 108.5
+     - 48.3
+     - 7.17
    * - scan enable and scan ports
-     - 503
-     - 108.3
-     - 0.6 to 222.7
-     - 0.5 to 139.1
-     - 115.4, 60.1
-     - 7.3 to 216.5
-     - 0.5 to 115.0
-     - 26.7
-     - 0.01
+     - 871
+     - 152.3
+     - 0.6 to 222.4
+     - 0.5 to 128.0
+     - 115.7, 61.0
+     - 7.9 to 216.5
+     - 0.5 to 107.5
+     - 28.5
+     - 0.07
    * - tap and end cells
      - 2,760
      - 80.5
@@ -189,17 +199,17 @@ Coordinates are in um from the south-west corner of the die. The centre is the c
      - 0.0
      - 0.00
    * - fill and decap
-     - 77,239
-     - 6,491.8
+     - 75,983
+     - 6,895.3
      - 0.6 to 222.7
      - 0.5 to 139.1
-     - 117.3, 53.3
-     - 4.3 to 219.8
-     - 3.0 to 116.1
+     - 115.2, 53.0
+     - 4.2 to 220.0
+     - 3.0 to 117.7
      - 0.0
      - 0.00
 
-Of the netlist's 98,760 instances, 16,861 take their unit from their name (registers, clock gates and SRAMs), 65,973 from their loads and 8,198 from their drivers, while 5,723 are buffers of the spine, 654 are pair merge logic, 1,351 are clock buffers and 0 stay unassigned. The signal nets hold 705.1 mm of routed wire.
+Of the netlist's 92,994 instances, 18,534 take their unit from their name (registers, clock gates and SRAMs), 65,434 from their loads and 691 from their drivers, while 6,239 are buffers of the spine, 661 are pair merge logic, 1,435 are clock buffers and 0 stay unassigned. The signal nets hold 709.5 mm of routed wire.
 
 Wire of the pins at the unit boundaries, counting the buffers and inverters that hang on each pin:
 
@@ -213,29 +223,29 @@ Wire of the pins at the unit boundaries, counting the buffers and inverters that
      - total (mm)
    * - SRAM read data (rd_out)
      - 544
-     - 51.5
-     - 100.7
-     - 28.00
+     - 61.8
+     - 117.3
+     - 33.63
    * - pixel input (pix_data, pix_valid)
      - 34
-     - 333.4
-     - 443.2
-     - 11.34
+     - 340.5
+     - 517.4
+     - 11.58
    * - write-back (rec_data, rec_valid)
      - 34
-     - 16.0
-     - 188.2
-     - 0.54
+     - 18.9
+     - 175.2
+     - 0.64
    * - decision data (dec_data, dec_valid)
      - 65
-     - 21.2
-     - 76.9
-     - 1.38
+     - 21.3
+     - 75.0
+     - 1.39
    * - AHB (ahb_*)
      - 86
-     - 13.4
-     - 37.3
-     - 1.15
+     - 14.0
+     - 37.9
+     - 1.20
 
 Registers of each window slice beside the SRAM pair that fills it, of the spine by line, and of each SAD lane:
 
@@ -251,120 +261,120 @@ Registers of each window slice beside the SRAM pair that fills it, of the spine 
    * - window slice 0
      - 16.3 to 40.1
      - 1,139
-     - 8.6, 39.8
-     - 0.6 to 22.0
-     - 14.6 to 69.7
+     - 8.5, 40.5
+     - 1.1 to 17.1
+     - 10.8 to 67.5
    * - window slice 1
      - 40.1 to 64.0
      - 1,139
-     - 27.5, 48.7
-     - 12.3 to 42.8
-     - 31.1 to 65.3
+     - 29.0, 47.5
+     - 16.9 to 42.4
+     - 29.2 to 65.9
    * - window slice 2
      - 64.0 to 87.8
      - 1,139
-     - 14.8, 85.1
-     - 0.8 to 41.3
-     - 63.5 to 113.1
+     - 11.1, 90.9
+     - 0.9 to 25.9
+     - 72.1 to 117.7
    * - window slice 3
      - 87.8 to 111.7
      - 1,139
-     - 44.3, 83.1
-     - 19.5 to 69.4
-     - 74.5 to 91.8
+     - 45.8, 80.8
+     - 27.2 to 68.0
+     - 67.0 to 91.5
    * - window slice 4
      - 111.7 to 135.6
      - 1,139
-     - 106.7, 83.7
-     - 77.8 to 134.7
-     - 75.9 to 91.3
+     - 107.0, 84.6
+     - 75.7 to 137.7
+     - 77.5 to 91.8
    * - window slice 5
      - 135.6 to 159.4
      - 1,139
-     - 159.9, 81.5
-     - 136.2 to 182.0
-     - 71.0 to 91.0
+     - 164.2, 82.1
+     - 139.2 to 186.2
+     - 71.5 to 91.3
    * - window slice 6
      - 159.4 to 183.3
      - 1,139
-     - 194.6, 74.7
-     - 181.4 to 209.4
-     - 58.0 to 91.3
+     - 198.0, 74.3
+     - 184.2 to 211.4
+     - 57.5 to 92.1
    * - window slice 7
      - 183.3 to 207.1
      - 1,139
-     - 215.4, 93.7
-     - 208.3 to 222.3
-     - 67.2 to 122.0
+     - 216.3, 93.5
+     - 210.0 to 222.4
+     - 62.1 to 127.2
    * - tap registers, line 0
      - 
      - 495
-     - 86.5, 61.7
-     - 7.7 to 196.0
-     - 22.1 to 86.9
+     - 85.8, 60.6
+     - 8.5 to 195.5
+     - 23.5 to 85.6
    * - tap registers, line 1
      - 
      - 495
-     - 89.7, 60.3
-     - 8.6 to 198.1
-     - 26.2 to 86.9
+     - 89.9, 59.8
+     - 10.6 to 198.6
+     - 25.6 to 86.9
    * - current-block registers, line 0
      - 
      - 264
-     - 88.4, 37.7
-     - 34.4 to 130.5
-     - 3.0 to 72.4
+     - 88.2, 38.4
+     - 32.3 to 132.5
+     - 2.4 to 72.9
    * - current-block registers, line 1
      - 
      - 264
-     - 85.7, 37.7
-     - 36.9 to 132.4
-     - 2.7 to 67.8
+     - 84.5, 37.9
+     - 34.8 to 135.1
+     - 4.3 to 70.7
    * - lane 0
      - 
      - 283
-     - 124.1, 25.9
-     - 16.8 to 171.3
-     - 3.5 to 52.7
+     - 123.2, 25.5
+     - 16.5 to 171.4
+     - 3.5 to 53.7
    * - lane 1
      - 
      - 283
-     - 127.4, 26.0
-     - 27.7 to 169.0
-     - 1.9 to 56.4
+     - 126.9, 25.8
+     - 28.3 to 169.8
+     - 1.4 to 55.9
    * - lane 2
      - 
      - 283
-     - 119.4, 25.2
-     - 42.0 to 162.8
-     - 1.1 to 57.2
+     - 119.6, 24.1
+     - 41.8 to 162.5
+     - 1.1 to 60.8
    * - lane 3
      - 
      - 283
-     - 126.5, 27.2
-     - 51.5 to 164.7
-     - 1.9 to 66.4
+     - 126.8, 26.2
+     - 51.7 to 164.1
+     - 1.9 to 60.5
    * - lane 4
      - 
      - 283
-     - 141.1, 32.2
-     - 74.1 to 181.6
-     - 3.8 to 76.1
+     - 140.9, 31.8
+     - 73.0 to 182.3
+     - 3.8 to 78.0
    * - lane 5
      - 
      - 283
-     - 147.6, 29.6
-     - 77.9 to 181.4
-     - 0.8 to 71.8
+     - 146.8, 29.8
+     - 80.7 to 181.3
+     - 0.8 to 75.6
    * - lane 6
      - 
      - 283
-     - 147.0, 34.1
-     - 70.4 to 186.8
-     - 12.7 to 70.2
+     - 143.9, 37.9
+     - 70.3 to 186.2
+     - 11.3 to 70.7
    * - lane 7
      - 
      - 283
-     - 145.4, 33.9
-     - 53.7 to 188.1
-     - 4.6 to 64.5
+     - 144.3, 37.6
+     - 55.8 to 187.5
+     - 5.7 to 66.7
