@@ -91,3 +91,5 @@ eb15-11,not kept,route (chains by gate for the placer as well),3.2,0.0,10.6,0,,1
 eb15-12,not kept,ECO at 689.7 ps (latches on steps of at most 40 um; leakage recovery kept no swap above 30 ps; SLVT 27.45%),0.5,0.0,8.2,0,0,92978,15230.7
 eb15-13,not kept,route (repair behind the tree gives spare slack to area and power),1.7,0.0,7.6,0,,95703,15500.1
 eb15-12b,a765d49,ECO at 689.7 ps (eb15-12 with the leakage recovery floor mended; release 1.5 layout; 47.70 and 51.12 mW),0.0,0.0,8.2,0,0,92978,15230.7
+signoff-1.5,15f9ae8,sign-off release 1.5 at 1.35 GHz (recorded; SIGNOFF PASS; eb15-12b),54.3,0.0,8.5,0,0,92978,15230.7
+signoff-1.5-fast,15f9ae8,sign-off release 1.5 at 1.45 GHz (recorded; SIGNOFF PASS; eb15-12b),3.3,0.0,8.5,0,0,92978,15230.7

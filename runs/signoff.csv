@@ -3,37 +3,37 @@ bp_search,bench_block_cycles,16
 bp_search,bench_lanes,8
 bp_search,bench_latency_cycles,28
 bp_search,block_throughput,128
-bp_search,cell_area_um2,15634.2
+bp_search,cell_area_um2,15230.7
 bp_search,core_area_um2,30785.8
 bp_search,decision_latency,12
 bp_search,die_area_um2,31176.6
 bp_search,excepted_endpoints,712
 bp_search,exceptions,14
-bp_search,hold_slack_ns,0.007734
+bp_search,hold_slack_ns,0.008485
 bp_search,max_delays_ns,10.7407
 bp_search,period_ns,0.7407
-bp_search,power_mw,88.5265
-bp_search,power_outside_srams_mw,48.0629
-bp_search,setup_slack_ns,0.056564
+bp_search,power_mw,88.1739
+bp_search,power_outside_srams_mw,47.6957
+bp_search,setup_slack_ns,0.054251
 bp_search,synth_cells,79157
-bp_search,timed_endpoints,68504
-bp_search,wire_length_um,705146
+bp_search,timed_endpoints,68970
+bp_search,wire_length_um,709468
 bp_search_fast,bench_block_cycles,16
 bp_search_fast,bench_lanes,8
 bp_search_fast,bench_latency_cycles,28
 bp_search_fast,block_throughput,128
-bp_search_fast,cell_area_um2,15634.2
+bp_search_fast,cell_area_um2,15230.7
 bp_search_fast,core_area_um2,30785.8
 bp_search_fast,decision_latency,12
 bp_search_fast,die_area_um2,31176.6
 bp_search_fast,excepted_endpoints,712
 bp_search_fast,exceptions,14
-bp_search_fast,hold_slack_ns,0.007734
+bp_search_fast,hold_slack_ns,0.008485
 bp_search_fast,max_delays_ns,11.4304
 bp_search_fast,period_ns,0.6897
-bp_search_fast,power_mw,92.4434
-bp_search_fast,power_outside_srams_mw,51.5152
-bp_search_fast,setup_slack_ns,0.005564
+bp_search_fast,power_mw,92.0673
+bp_search_fast,power_outside_srams_mw,51.1233
+bp_search_fast,setup_slack_ns,0.003251
 bp_search_fast,synth_cells,79157
-bp_search_fast,timed_endpoints,68504
-bp_search_fast,wire_length_um,705146
+bp_search_fast,timed_endpoints,68970
+bp_search_fast,wire_length_um,709468

@@ -4,13 +4,13 @@ bp_search is the block-prediction vector search engine of a VDC-M display encode
 
 ![routed bp_search](doc/layout_routed.png)
 
-The routed block of release 1.4 (pw14-4), signal wires in colour and the power grid hidden. doc/plan.rst (section Floorplan and clocking) shows the same layout with its cells coloured by unit and says where each unit lies.
+The routed block of release 1.5 (eb15-12b), signal wires in colour and the power grid hidden. doc/plan.rst (section Floorplan and clocking) shows the same layout with its cells coloured by unit, the spare cells in black, and says where each unit lies.
 
-Status: **release 1.4 (commit 1aefe65), signed off at 1.35 GHz and at 1.45 GHz.** Release 1.4 is one layout of release 1.3's block, function and pins that is signed off at two speed grades: 1.35 GHz (740.7 ps, signoff/bp_search.toml) with every target and goal of release 1.3, and 1.45 GHz (689.7 ps, signoff/bp_search_fast.toml) with the same limits in ps and a power goal scaled to the clock (runs/speed_1_4.rst). On a clean checkout of 1aefe65 beside the locked limits, `make signoff` gave SIGNOFF PASS with both configurations (31 and 30 passed, record 21 of 21 each) and every own check passing, in 49 minutes, and `signoff run --release` gave SIGNOFF PASS with each configuration, all nine planted faults caught (runs/release_1_4.rst, rows signoff-1.4-clean and release-1.4 of runs/runs.csv). Releases 1.0 (commit e3c7940), 1.1 (commit 8ce04bb) and 1.3 (commit fbd70da) are signed off, release 1.2 (commit 4f08e37) is not, and all four stay buildable from their commits (Building, below).
+Status: **release 1.5, signed off at 1.35 GHz and at 1.45 GHz.** Release 1.5 is release 1.4's block, RTL (b19a060), function, pins and both speed grades in a layout that is ready for metal-only changes: 90 spare groups over the core, and scan chains stitched by clock gate with lockup latches between gates, which took the hold buffers on scan inputs from 7,963 to 114 (runs/eco_base_1_5.rst). The recorded sign-off runs of that layout gave SIGNOFF PASS with signoff/bp_search.toml (30 passed, faults 4 of 4) and with signoff/bp_search_fast.toml (29 passed, goals 8 of 8), and every own check passed (rows signoff-1.5 and signoff-1.5-fast of runs/runs.csv); the clean-checkout and release runs are recorded in runs/release_1_5.rst. Releases 1.0 (commit e3c7940), 1.1 (commit 8ce04bb), 1.3 (commit fbd70da) and 1.4 (commit 1aefe65) are signed off, release 1.2 (commit 4f08e37) is not, and all five stay buildable from their commits (Building, below).
 
 ## Targets and results
 
-Figures are release 1.4's, from the recorded sign-off runs of its layout at both grades (signoff-1.4 and signoff-1.4-fast in runs/runs.csv, figures in runs/signoff.csv) and the project's own checks on the same layout, unless another run is named. Where the two grades give the same figure, the 1.45 GHz column says "same", and the flow figures are the 1.45 GHz flow's alone. Figures that rest on the SRAM's typical-only view are estimates.
+Figures are release 1.5's, from the recorded sign-off runs of its layout at both grades (signoff-1.5 and signoff-1.5-fast in runs/runs.csv, figures in runs/signoff.csv) and the project's own checks on the same layout, unless another run is named. Where the two grades give the same figure, the 1.45 GHz column says "same", and the flow figures are the 1.45 GHz flow's alone. Figures that rest on the SRAM's typical-only view are estimates.
 
 | target | limit | 1.35 GHz grade | 1.45 GHz grade | run |
 |---|---|---|---|---|
@@ -18,38 +18,68 @@ Figures are release 1.4's, from the recorded sign-off runs of its layout at both
 | throughput | 128/L = 16 cycles a block | 16.0 cycles at L = 8 | same | bench `workload` |
 | decision latency | 128/L + 16 = 32 cycles | 28 cycles | same | bench `workload` |
 | clk_core period in func | 740.7 ps; 689.7 ps (goal) | 740.7 ps | 689.7 ps | sign-off (sdc, goals) |
-| clk_core setup at SS, 22 ps uncertainty, 5% OCV | >= 0 | +56.6 ps (TT +168.5, FF +216.2) | +5.6 ps (TT +117.5, FF +165.2) | sign-off |
-| hold at SS and FF, 8 ps uncertainty | >= 0 | +7.7 ps (FF), +21.8 ps (SS) | same | sign-off |
-| shift mode setup and hold | >= 0 | +584.7 ps, +7.7 ps | same | sign-off |
-| every stage hands on met timing | setup >= 0 after each stage, hold >= 0 behind the tree | | place +19.5, tree +0.1, route +2.4, recovery +2.4, ECO +2.4 ps; hold +6.0, +8.0, +8.0, +8.0 ps | flow gate |
-| running-best loop in one cycle | positive slack | | +62.2 ps at SS | ECO stage report |
-| clk_core insertion delay, flip-flops and SRAM clock pins | <= 380 ps | 256.3 ps at SS (estimate) | same | own clock check |
-| clk_core skew, flip-flops and SRAM clock pins | <= 60 ps | 34.5 ps at SS (estimate) | same | own clock check |
-| clock-tree slew, every pin | <= 60 ps | 57.3 ps at SS | same | own clock check |
+| clk_core setup at SS, 22 ps uncertainty, 5% OCV | >= 0 | +54.3 ps (TT +153.8, FF +205.9) | +3.3 ps (TT +102.8, FF +154.9) | sign-off |
+| hold at SS and FF, 8 ps uncertainty | >= 0 | +8.5 ps (FF), +26.6 ps (SS) | same | sign-off |
+| shift mode setup and hold | >= 0 | +585.2 ps, +8.5 ps | same | sign-off |
+| every stage hands on met timing | setup >= 0 after each stage, hold >= 0 behind the tree | | place +21.7, tree +3.0, route +0.5, recovery +0.0, ECO +0.0 ps; hold +6.0, +8.2, +8.2, +8.2 ps | flow gate |
+| running-best loop in one cycle | positive slack | | +52.4 ps at SS | ECO stage report |
+| clk_core insertion delay, flip-flops and SRAM clock pins | <= 380 ps | 268.3 ps at SS (estimate) | same | own clock check |
+| clk_core skew, flip-flops and SRAM clock pins | <= 60 ps | 30.9 ps at SS (estimate) | same | own clock check |
+| clock-tree slew, every pin | <= 60 ps (aim 50 ps) | 46.2 ps at SS | same | own clock check |
 | port budgets (pix 300, rec 370, dec 335, AHB 1250 ps) | as stated | met | met | sign-off |
-| SLVT share | <= 25% of cells | 17.52% | same | own Vt check |
-| outline | rectangle 1.6:1 at 63%, 31,170 to 31,180 um2 | 223.344 x 139.59 um (31,176.6 um2), 1.600, 63.00% at the floorplan (70.5% routed) | same | sign-off goals, floorplan check |
+| SLVT share | <= 25% of cells | 16.46% | same | own Vt check |
+| cell area, spares included | <= 15,634 um2 (goal) | 15,230.7 um2 | same | sign-off (goals) |
+| outline | rectangle 1.6:1 at 63%, 31,170 to 31,180 um2 | 223.344 x 139.59 um (31,176.6 um2), 1.600, 63.00% at the floorplan (69.2% routed) | same | sign-off goals, floorplan check |
 | pin edges | west pix/rec, east dec, south AHB, scan, resets | 258 of 258, at release 1.0's places | same | own floorplan check, sign-off (rebuilt LEF) |
 | routing layers | signals M1 to M7, M8 and M9 power | no signal wire above M7; 0 router violations | same | sign-off |
-| static IR drop, 2 mW for each SRAM | <= 3% | 0.80% (5.61 mV, estimate) | 0.86% (6.02 mV, estimate) | sign-off |
-| power on the sustained workload at TT | at most 100 mW | 88.53 mW (estimate) | 92.44 mW (estimate) | sign-off |
-| power outside the SRAMs | at most 48.21 mW; at most 51.78 mW | 48.06 mW (estimate) | 51.52 mW (estimate) | sign-off |
+| static IR drop, 2 mW for each SRAM | <= 3% | 0.71% (4.97 mV, estimate) | 0.76% (5.33 mV, estimate) | sign-off |
+| power on the sustained workload at TT | at most 100 mW | 88.17 mW (estimate) | 92.07 mW (estimate) | sign-off |
+| power outside the SRAMs | at most 48.21 mW; at most 51.78 mW | 47.70 mW (estimate) | 51.12 mW (estimate) | sign-off |
+| spare cells | groups at most 30 um apart, every cell within 20 um, about 1% of the cells, unchanged from placement | 90 groups, 1,440 cells, 181.1 um2 (1.19%), farthest cell 15.8 um | same | own spare check |
+| hold buffers on scan inputs | at most a quarter of release 1.4's 7,963 | 114 (75 pins) | same | scripts/hold_trace.py |
 | DRC and LVS | clean | pass (rules that stock blocks break are not judged) | same | sign-off |
 | scan chains flush | all 16 | 16 of 16 | same | own scan check |
 | control outputs known after reset (four-state) | never unknown | 0 unknown cycles, RTL and routed netlist | same | own reset check |
 | coverage, mutants | 90%, 85% / 70% | 100% lines, 99.1% branches; 30 of 30, 20 of 20 | same | sign-off |
-| hand-off views equal to the committed ones | LEF and Liberty at SS, TT and FF | 4 of 4 | same | sign-off (rebuilt) |
+| hand-off views equal to the committed ones | LEF, Liberty at SS, TT and FF, spare list | 5 of 5 | same | sign-off (rebuilt) |
+| metal-only change | routing alone changes | trial passes sign-off's frozen check; a cell moved one site fails it | | `make metal-eco-check`, `make metal-eco-moved` |
 
 Open and weak points:
 
-- The margins of the 1.45 GHz grade are thin: setup at SS is +5.6 ps at 689.7 ps, and power outside the SRAMs is 0.15 mW under the 1.35 GHz goal and 0.27 mW under the 1.45 GHz one. The layout is built at 689.7 ps, so at 1.35 GHz it draws 2.0 mW more than release 1.3 did. A layout for the 1.35 GHz grade alone drew as much (pw14-2), because its synthesis came out larger too.
-- The clock tree's slew is 57.3 ps against 60 ps at one leaf buffer input, and one of the trial layouts (pw14-2) broke it with 66.0 ps, so the tree builder's result is worth checking at every new layout.
-- About 10,000 hold buffers serve scan-in pins between flip-flops behind different clock gates, mostly between window slots (runs/speed_baseline.rst). Stitching the chains by gate would remove most of them, at a cost in scan wire that was not measured.
+- The 1.45 GHz grade's setup margin is thin: +3.3 ps (TT +102.8, FF +154.9) at SS at 689.7 ps, and the flow hands on +0.0 ps after leakage recovery, which now gives up to 0.5 ps of slack. Power outside the SRAMs is 0.51 mW under the 1.35 GHz goal and 0.66 mW under the 1.45 GHz one.
+- The repair behind the tree sizes between 11,000 and 70,000 cells depending on small differences in the placement, so cell area and power moved by several hundred um2 and about 1 mW between runs of nearly the same layout (runs/eco_base_1_5.rst). A change to the layout can land on either side of the area and power goals.
+- 3,277 hold buffers serve data inputs, 690 more than in release 1.4; they follow the repair and were not traced to a cause.
+- Eight steps between clock gates longer than 40 um have no lockup latch and hold by their wire alone; their hold at FF is covered by the flow's repair and sign-off, not by a latch.
+- The spare flip-flops hold an unknown state and have no clock. A fix that uses one must wire its clock, and its scan pins if it joins a chain, so that change also reroutes a clock net.
 - All power figures, the IR drop, the SRAM paths and the views' SRAM arcs rest on the SRAM's typical-only view. The SRAM clock gates' saving assumes the view's clock-pin energy; a compiled SRAM that gates its own clock on its chip enable would show less of it.
-- A known control mutant survives the bench: the reset term of the running-best load enable, inverted, changes nothing that the ports show (doc/plan.rst, section Verification). Release 1.4's sign-off drew other mutants and caught 30 of 30 and 20 of 20, but that one was not given a better test. Two branches of the clock-gated registers are never taken in simulation (the write condition inside the position queue's and the configuration image's gated blocks is always true when their clock runs). Rows of 1,024 and above are tested only at 16 blocks a row.
+- A known control mutant survives the bench: the reset term of the running-best load enable, inverted, changes nothing that the ports show (doc/plan.rst, section Verification), and it has no better test. Two branches of the clock-gated registers are never taken in simulation (the write condition inside the position queue's and the configuration image's gated blocks is always true when their clock runs). Rows of 1,024 and above are tested only at 16 blocks a row. The read-position checker runs only in three bench runs.
 - The DRC deck judges only part of the die, and LVS traces metal to the cells' pins with the SRAMs as black boxes, since ASAP7 has no LVS deck.
-- The floorplan keeps the placer's own arrangement: the window storage wraps the lanes and the fill buffers stand over them, because the data-flow floorplans measured more wire and more power (runs/floorplan_power.rst).
-- Hold at FF is +7.7 ps, just above the margin that the post-route ECO keeps for flat timing at the chip (4 to 6 ps).
+- Hold at FF is +8.5 ps, just above the margin that the post-route ECO keeps for flat timing at the chip (4 to 6 ps).
+
+## Release 1.5
+
+Release 1.5 is release 1.4's function, RTL and speed grades in a layout for metal-only changes, with the same outline, pins and port budgets (doc/change_1_5.rst, the review's T1 to T5 in doc/design_review.rst, the baseline in runs/eco_base_baseline.rst and the runs in runs/eco_base_1_5.rst).
+
+- 90 spare groups (two NAND2, two NOR2, two inverters, two buffers, an XOR2, an AOI22, an OAI22, an AO22 and two scan flip-flops, with their own tie cells) stand fixed on a grid of about 16 um from before placement, so every cell lies within 20 um of one; views/bp_search_spares.csv lists them (doc/integration.rst, Spare cells and metal-only changes).
+- The placer sees release 1.4's chains by location. Once it is done, the chains are made by clock gate, each gate's flip-flops together, and 233 steps between gates of at most 40 um go through a lockup latch. Hold buffers on scan inputs fell from 7,963 to 114 and the scan wire from 56.7 to 52.6 mm.
+- The clock tree aims at 50 ps of slew: tree buffers whose loads see more are sized up (46.2 ps routed, against 57.3 ps).
+- Leakage recovery may now give up to 0.5 ps of slack, never below 0, and no longer undoes whole rounds on rounding.
+- `make metal-eco` routes a change made from spare cells on the final layout, and sign-off's frozen check compares the result with it (signoff/bp_search_metal_trial.toml).
+- Pins, outline and the committed abstract are unchanged; the Liberty models are new.
+
+| figure | release 1.4 (pw14-4) | release 1.5 (eb15-12b), 1.35 GHz | release 1.5, 1.45 GHz |
+|---|---|---|---|
+| power at TT, total (estimate) | 88.53 / 92.44 mW | 88.17 mW | 92.07 mW |
+| outside the SRAMs | 48.06 / 51.52 mW | 47.70 mW | 51.12 mW |
+| outside the SRAMs: clock, sequential, combinational | 7.75, 13.79, 26.52 mW (1.35 GHz) | 7.96, 14.15, 25.59 mW | 8.53, 15.16, 27.43 mW |
+| setup at SS, hold at FF | +56.6 / +5.6, +7.7 ps | +54.3 ps (TT +153.8, FF +205.9), +8.5 ps | +3.3 ps (TT +102.8, FF +154.9) |
+| running-best loop (flow) | +62.2 ps at 689.7 ps | | +52.4 ps at 689.7 ps |
+| clk_core insertion, skew, tree slew at SS | 256.3, 34.5, 57.3 ps | 268.3, 30.9, 46.2 ps | same |
+| SLVT share | 17.52% | 16.46% | same |
+| IR drop (estimate) | 0.80% / 0.86% | 0.71% (4.97 mV, estimate) | 0.76% (5.33 mV, estimate) |
+| cells, cell area, signal wire | 98,744, 15,634 um2, 705.1 mm | 92,978, 15,230.7 um2, 709.5 mm | same |
+| hold buffers, on scan inputs | 10,612, 7,963 | 3,420, 114 | same |
+| scan wire (Manhattan, flip-flop to flip-flop) | 56.7 mm | 52.6 mm | same |
 
 ## Release 1.4
 
@@ -120,7 +150,7 @@ Release 1.2 is release 1.1's function, bit for bit, in a new implementation that
 
 ## RTL freeze
 
-Release 1.4's RTL is frozen at commit b19a060, which takes `pix_valid` off the fill-buffer clock gates; release 1.3's was commit d806990 (the window as a ring, the lanes' first stage at the column sums) and release 1.2's commit ccc9383. The outline was fixed at the first freeze (commit d0c011b): die 223.344 x 139.59 um (31,176.6 um2), core 222.264 x 138.51 um (30,785.8 um2), aspect 1.600, 63.00% starting utilization of the core counting standard cells and SRAMs. Later RTL changes need a reason from a report, a review finding or a failing test.
+Release 1.5 keeps release 1.4's RTL, frozen at commit b19a060, which takes `pix_valid` off the fill-buffer clock gates; release 1.3's was commit d806990 (the window as a ring, the lanes' first stage at the column sums) and release 1.2's commit ccc9383. The outline was fixed at the first freeze (commit d0c011b): die 223.344 x 139.59 um (31,176.6 um2), core 222.264 x 138.51 um (30,785.8 um2), aspect 1.600, 63.00% starting utilization of the core counting standard cells and SRAMs. Later RTL changes need a reason from a report, a review finding or a failing test.
 
 ## Documents
 
@@ -129,10 +159,10 @@ Release 1.4's RTL is frozen at commit b19a060, which takes `pix_valid` off the f
 | doc/plan.rst | the specification: function, pipeline and latency, memories and window, clocks, floorplan and placement, sizes and margins, verification |
 | doc/interface.rst | ports, registers, resets and their lengths, the decision beat, where requests meet |
 | doc/integration.rst | what the chip integrator needs: the two instances, pins, supplies, clocks, resets, the write-back rule, the hand-off views and their figures |
-| doc/design_review.rst | the review findings, their fixes and the runs that cover them, release 1.1's E1 to E8, release 1.2's P1 to P4, release 1.3's Q1 to Q5 and release 1.4's R1 to R7 included |
-| doc/change_1_2.rst, doc/change_1_3.rst, doc/change_1_4.rst | the change plans of releases 1.2 to 1.4: the baseline, the measures with their estimates and outcomes |
-| doc/view_figures.rst, doc/view_changes_1_2.rst, doc/view_changes_1_3.rst, doc/view_changes_1_4.rst | generated: the figures of each interface in the views, and what changed in them at releases 1.2 to 1.4 |
-| views/ | the committed LEF abstract and Liberty timing models, compared with the built ones at every sign-off run; views/release_1_1 to views/release_1_3 hold the earlier releases' for comparison |
+| doc/design_review.rst | the review findings, their fixes and the runs that cover them, release 1.1's E1 to E8, release 1.2's P1 to P4, release 1.3's Q1 to Q5, release 1.4's R1 to R7 and release 1.5's T1 to T5 included |
+| doc/change_1_2.rst to doc/change_1_5.rst | the change plans of releases 1.2 to 1.5: the baseline, the measures with their estimates and outcomes |
+| doc/view_figures.rst, doc/view_changes_1_2.rst to doc/view_changes_1_5.rst | generated: the figures of each interface in the views, and what changed in them at releases 1.2 to 1.5 |
+| views/ | the committed LEF abstract, Liberty timing models and spare cell list, compared with the built ones at every sign-off run; views/release_1_1 to views/release_1_4 hold the earlier releases' for comparison |
 | runs/ | the run table (runs.csv), the sign-off record (signoff.csv) and the records of the runs that decided something |
 | tools/README.rst | the synthesis, place-and-route, simulation and equivalence tools, their versions and the step each one runs |
 
@@ -143,16 +173,17 @@ The project needs the ASAP7 platform of OpenROAD-flow-scripts (`$FLOW_HOME`), Op
 | command | what it does |
 |---|---|
 | `make test` | the test command: model unit tests, every testbench run in the simulator, and three runs with the read-position checker (`make read-position`) |
-| `make flow` | synthesis, floorplan, placement with scan stitching, clock tree, routing, leakage recovery and the post-route ECO stage at full size |
-| `make gds`, `make views` | the merged GDS, and the hand-off folder build/bp_search/views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, and the SDC of each mode at each corner, each read back in a plain OpenSTA session) |
-| `make views-commit` | copies the built LEF and Liberty into views/ |
+| `make flow` | synthesis, floorplan, placement with the spare cells and scan stitching, clock tree with the scan lockup latches, routing, leakage recovery and the post-route ECO stage at full size |
+| `make gds`, `make views` | the merged GDS, and the hand-off folder build/bp_search/views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, the SDC of each mode at each corner, each read back in a plain OpenSTA session, the spare cell list and the scan chain list) |
+| `make views-commit` | copies the built LEF, Liberty and spare list into views/ |
+| `make metal-eco`, `make metal-eco-check`, `make metal-eco-moved` | a metal-only change made from spare cells (eco/metal_trial.tcl, or `METAL_ECO_CHANGE=FILE`) routed on the final layout, sign-off's frozen check of it against the final layout, and the same check on a copy with one spare cell moved by one site, which must fail |
 | `make images` | the routed picture, the unit picture and runs/unit_placement.rst (with each unit's power once the sign-off run has measured it) |
 | `make view-figures`, `make view-changes` | the generated tables of the integration notes |
 | `make early` | `signoff run --early` on the placed design |
 | `make flow-gate`, `make check-floorplan`, `make equiv` | the stage-by-stage timing gate, the floorplan check and equivalence of the ECO netlist with the RTL |
 | `make ci` | what CI runs (`.ci/run` installs the packages and calls it) |
-| `make signoff` | every stage from a clean checkout, the views, the full `signoff run` at both speed grades (signoff/bp_search.toml, then signoff/bp_search_fast.toml) and the project's own checks |
+| `make signoff` | every stage from a clean checkout, the views, the full `signoff run` at both speed grades (signoff/bp_search.toml, then signoff/bp_search_fast.toml) and the project's own checks (scan flush, clock tree, Vt share, final floorplan, four-state reset, spare cells) |
 
 `build/` holds every result and is never committed.
 
-Earlier releases build from their own commits. `git checkout e3c7940 && make signoff` rebuilds release 1.0 and signs it off, and `git checkout 8ce04bb && make signoff` rebuilds release 1.0 and then release 1.1 as its ECO (`make eco1` at that commit builds release 1.1's layout alone), `git checkout 4f08e37 && make signoff` rebuilds release 1.2, and `git checkout fbd70da && make signoff` rebuilds release 1.3. Since release 1.2, rtl/ and tb/ hold release 1.1's function, with the patches that release 1.1 kept in eco/ applied, and the ECO's files have left main. The testbench and its cases equal the locked copies.
+Earlier releases build from their own commits. `git checkout e3c7940 && make signoff` rebuilds release 1.0 and signs it off, and `git checkout 8ce04bb && make signoff` rebuilds release 1.0 and then release 1.1 as its ECO (`make eco1` at that commit builds release 1.1's layout alone), `git checkout 4f08e37 && make signoff` rebuilds release 1.2, `git checkout fbd70da && make signoff` rebuilds release 1.3, and `git checkout 1aefe65 && make signoff` rebuilds release 1.4. Since release 1.2, rtl/ and tb/ hold release 1.1's function, with the patches that release 1.1 kept in eco/ applied, and the ECO's files have left main. The testbench and its cases equal the locked copies.
