@@ -1,8 +1,8 @@
-.. Written by make view-figures (scripts/view_figures.py) from the views of the release 1.4 layout. Do not edit.
+.. Written by make view-figures (scripts/view_figures.py) from the views of the release 1.5 layout. Do not edit.
 
 .. start pins
 
-.. list-table:: Signal pins of the abstract, release 1.4 layout (position in um along the edge from the south-west corner)
+.. list-table:: Signal pins of the abstract, release 1.5 layout (position in um along the edge from the south-west corner)
    :header-rows: 1
    :widths: 8 6 12 44 6 12
 
@@ -61,7 +61,7 @@ The outline is 223.344 x 139.59 um. Of the 258 signal pins, 69 on the west, 66 o
 
 .. start supplies
 
-.. list-table:: Supply pins of the abstract, release 1.4 layout (um)
+.. list-table:: Supply pins of the abstract, release 1.5 layout (um)
    :header-rows: 1
 
    * - net
@@ -100,11 +100,11 @@ The abstract obstructs LVTN, LVTP, SLVTN, SLVTP, M1, M2, M3, M4, M5, M6, M7, M8,
 
 Figures are read from the timing models with ideal clock pins, as the hand-off constraints have them, and 4 fF on each output beside the pin's own capacitance. A setup is read at the transition that the budgets' driver (BUFx2_ASAP7_75t_R) gives into the pin's capacitance, and a hold at that transition or an ideal one, whichever asks more. Each figure is the larger of rise and fall and the worst over the ports of its row. A margin counts the budget from the corner's budget reference (in the clock arrival table) and takes off the constraints' clock uncertainty (22 ps setup, 8 ps hold), which the models leave out. A setup margin also takes off the driver's delay into the whole pin capacitance, and a hold margin counts no driver delay, so both are bounds, which flat timing of the hand-off constraints meets or betters. The setup and hold figures already contain the block's derates. The clock-to-output delays and the driver's delay are nominal, since a timing tool derates a cell's delays itself, so the margins apply the constraints' cell derates to them (0.95 early, 1.05 late).
 
-For example, the tightest pixel input setup at SS is that of ``pix_valid``, fall edge. The driver takes 23.6 ps into the pin (24.8 ps derated) with a 11.4 ps transition, at which the model asks for 115.5 ps of setup. Then 115.5 + 24.8 + 211.2 + 22 = 373.5 ps lies 67.2 ps inside 740.7 - 300 = 440.7 ps.
+For example, the tightest pixel input setup at SS is that of ``pix_valid``, fall edge. The driver takes 23.5 ps into the pin (24.7 ps derated) with a 11.3 ps transition, at which the model asks for 111.8 ps of setup. Then 111.8 + 24.7 + 223.7 + 22 = 382.2 ps lies 58.5 ps inside 740.7 - 300 = 440.7 ps.
 
 No port's path passes through an SRAM pin (traced in the netlist), so no port figure rests on the SRAM's typical view.
 
-.. list-table:: Pixel input, release 1.4 layout (ps, margin in parentheses)
+.. list-table:: Pixel input, release 1.5 layout (ps, margin in parentheses)
    :header-rows: 1
 
    * - ports
@@ -118,39 +118,39 @@ No port's path passes through an SRAM pin (traced in the netlist), so no port fi
      - ``clk_core``
      - 300 / 0
      - setup
-     - 115.5 (+67.2)
-     - 69.3 (+170.7)
-     - 47.5 (+220.5)
+     - 111.8 (+58.5)
+     - 61.3 (+166.8)
+     - 34.1 (+225.0)
    * -
      -
      -
      - hold
-     - 191.8 (+11.3)
-     - 147.6 (+8.9)
-     - 123.3 (+8.7)
+     - 189.9 (+25.8)
+     - 146.1 (+20.5)
+     - 125.2 (+15.1)
    * - ``pix_ready``
      - ``clk_core``
      - 300 / 0
      - clock-to-output, max
-     - 518.9 (+85.0)
-     - 385.5 (+178.4)
-     - 310.7 (+232.4)
+     - 521.2 (+95.1)
+     - 387.4 (+186.6)
+     - 312.7 (+238.6)
    * -
      -
      -
      - clock-to-output, min
-     - 461.6 (+219.3)
-     - 342.9 (+153.2)
-     - 272.3 (+110.7)
+     - 448.7 (+194.6)
+     - 333.4 (+134.1)
+     - 268.5 (+98.8)
    * -
      -
      -
      - from ``rst_core_n``, max
-     - 160.5
-     - 113.1
-     - 86.7
+     - 165.4
+     - 118.0
+     - 89.5
 
-.. list-table:: Write-back, release 1.4 layout (ps, margin in parentheses)
+.. list-table:: Write-back, release 1.5 layout (ps, margin in parentheses)
    :header-rows: 1
 
    * - ports
@@ -164,18 +164,18 @@ No port's path passes through an SRAM pin (traced in the netlist), so no port fi
      - ``clk_core``
      - 370 / 0
      - setup
-     - -25.7 (+116.5)
-     - -39.6 (+192.4)
-     - -45.4 (+230.4)
+     - 4.2 (+99.3)
+     - -17.4 (+176.7)
+     - -25.8 (+215.1)
    * -
      -
      -
      - hold
-     - 137.3 (+65.9)
-     - 112.7 (+43.8)
-     - 106.0 (+26.0)
+     - 135.2 (+80.5)
+     - 118.5 (+48.1)
+     - 111.0 (+29.3)
 
-.. list-table:: Decision output, release 1.4 layout (ps, margin in parentheses)
+.. list-table:: Decision output, release 1.5 layout (ps, margin in parentheses)
    :header-rows: 1
 
    * - ports
@@ -189,39 +189,39 @@ No port's path passes through an SRAM pin (traced in the netlist), so no port fi
      - ``clk_core``
      - 335 / 0
      - setup
-     - 71.8 (+74.3)
-     - 34.2 (+167.4)
-     - 14.3 (+216.8)
+     - 66.9 (+61.3)
+     - 34.7 (+153.6)
+     - 12.5 (+208.1)
    * -
      -
      -
      - hold
-     - 136.8 (+66.4)
-     - 115.8 (+40.7)
-     - 106.9 (+25.1)
+     - 152.3 (+63.4)
+     - 126.3 (+40.3)
+     - 113.6 (+26.7)
    * - ``dec_valid``, ``dec_data[63:0]``
      - ``clk_core``
      - 335 / 0
      - clock-to-output, max
-     - 395.7 (+179.4)
-     - 297.1 (+236.2)
-     - 245.9 (+265.5)
+     - 402.5 (+184.8)
+     - 298.4 (+244.9)
+     - 241.9 (+278.0)
    * -
      -
      -
      - clock-to-output, min
-     - 302.1 (+67.8)
-     - 228.8 (+44.8)
-     - 187.7 (+30.3)
+     - 317.5 (+70.0)
+     - 240.3 (+45.6)
+     - 196.7 (+30.6)
    * -
      -
      -
      - from ``rst_core_n`` to ``dec_valid``, max
-     - 113.9
-     - 79.7
-     - 59.8
+     - 119.4
+     - 84.0
+     - 62.9
 
-.. list-table:: AHB-Lite, release 1.4 layout (ps, margin in parentheses)
+.. list-table:: AHB-Lite, release 1.5 layout (ps, margin in parentheses)
    :header-rows: 1
 
    * - ports
@@ -235,16 +235,16 @@ No port's path passes through an SRAM pin (traced in the netlist), so no port fi
      - ``hclk``
      - 1250 / 0
      - setup
-     - 219.8 (+921.7)
-     - 146.7 (+1016.7)
-     - 109.5 (+1065.4)
+     - 216.7 (+923.3)
+     - 145.3 (+1018.5)
+     - 106.0 (+1069.5)
    * -
      -
      -
      - hold
-     - 26.9 (+29.1)
-     - 24.9 (+16.8)
-     - 23.3 (+10.7)
+     - 22.1 (+32.8)
+     - 21.4 (+19.5)
+     - 21.6 (+11.8)
    * - ``ahb_htrans[0]``
      -
      -
@@ -256,18 +256,18 @@ No port's path passes through an SRAM pin (traced in the netlist), so no port fi
      - ``hclk``
      - 1250 / 0
      - clock-to-output, max
-     - 452.2 (+817.2)
-     - 321.8 (+939.8)
-     - 248.0 (+1009.6)
+     - 460.3 (+807.5)
+     - 327.2 (+933.3)
+     - 252.4 (+1004.3)
    * -
      -
      -
      - clock-to-output, min
-     - 165.6 (+85.3)
-     - 120.7 (+57.0)
-     - 95.0 (+40.3)
+     - 163.9 (+84.8)
+     - 119.5 (+56.6)
+     - 94.1 (+40.0)
 
-.. list-table:: Resets, release 1.4 layout (ps, margin in parentheses)
+.. list-table:: Resets, release 1.5 layout (ps, margin in parentheses)
    :header-rows: 1
 
    * - ports
@@ -281,25 +281,25 @@ No port's path passes through an SRAM pin (traced in the netlist), so no port fi
      - ``hclk``
      - 1250 / 0
      - setup
-     - 233.6 (+903.1)
-     - 162.6 (+997.8)
-     - 124.8 (+1048.4)
+     - 234.3 (+902.8)
+     - 162.0 (+998.8)
+     - 123.6 (+1050.0)
    * -
      -
      -
      - hold
-     - 9.1 (+46.9)
-     - 11.4 (+30.3)
-     - 13.1 (+20.9)
+     - -12.6 (+67.5)
+     - -5.8 (+46.7)
+     - -1.3 (+34.7)
    * - ``rst_core_n``
      - ``clk_core``
      - maximum delay 740.7 from the pin
      - setup
-     - -111.6
-     - -98.7
-     - -91.3
+     - -123.4
+     - -106.6
+     - -97.3
 
-.. list-table:: Scan, release 1.4 layout (ps, margin in parentheses)
+.. list-table:: Scan, release 1.5 layout (ps, margin in parentheses)
    :header-rows: 1
 
    * - ports
@@ -320,64 +320,64 @@ No port's path passes through an SRAM pin (traced in the netlist), so no port fi
      - ``hclk``
      - 1250 / 0
      - setup
-     - 24.9 (+1115.4)
-     - 12.9 (+1149.9)
-     - 6.5 (+1168.8)
+     - 45.1 (+1095.1)
+     - 27.2 (+1135.7)
+     - 17.4 (+1158.1)
    * -
      -
      -
      - hold
-     - 23.8 (+32.2)
-     - 23.2 (+18.5)
-     - 21.7 (+12.3)
+     - 4.2 (+50.7)
+     - 9.4 (+31.5)
+     - 11.1 (+22.3)
    * - ``scan_in[15:1]``
      - ``clk_core``
      - 300 / 0
      - setup
-     - -43.1 (+226.2)
-     - -49.0 (+287.3)
-     - -53.3 (+320.9)
+     - -5.6 (+180.1)
+     - -25.3 (+255.3)
+     - -35.8 (+295.0)
    * -
      -
      -
      - hold
-     - 152.7 (+50.5)
-     - 122.3 (+34.2)
-     - 106.9 (+25.1)
+     - 149.7 (+66.0)
+     - 123.6 (+43.0)
+     - 112.1 (+28.2)
    * - ``scan_out[0]``
      - ``hclk``
      - 1250 / 0
      - clock-to-output, max
-     - 174.7 (+1108.6)
-     - 125.8 (+1145.6)
-     - 98.4 (+1166.6)
+     - 204.2 (+1076.5)
+     - 147.4 (+1122.1)
+     - 115.2 (+1148.5)
    * -
      -
      -
      - clock-to-output, min
-     - 163.3 (+83.2)
-     - 118.2 (+54.6)
-     - 92.4 (+37.8)
+     - 194.7 (+114.1)
+     - 140.6 (+76.7)
+     - 110.1 (+55.2)
    * - ``scan_out[15:1]``
      - ``clk_core``
      - 300 / 0
      - clock-to-output, max
-     - 407.7 (+201.8)
-     - 300.3 (+267.9)
-     - 240.7 (+306.0)
+     - 502.0 (+115.3)
+     - 373.4 (+201.2)
+     - 301.0 (+250.9)
    * -
      -
      -
      - clock-to-output, min
-     - 310.4 (+75.7)
-     - 235.4 (+51.1)
-     - 193.0 (+35.3)
+     - 346.3 (+97.3)
+     - 261.3 (+65.6)
+     - 213.7 (+46.7)
 
 .. end timing
 
 .. start insertion
 
-.. list-table:: Clock arrival at the block's clock pins, release 1.4 layout (ps from the clock port)
+.. list-table:: Clock arrival at the block's clock pins, release 1.5 layout (ps from the clock port)
    :header-rows: 1
 
    * - clock
@@ -391,51 +391,51 @@ No port's path passes through an SRAM pin (traced in the netlist), so no port fi
    * - ``clk_core``
      - SS
      - 16221
-     - 211.2
-     - 193.7 (estimate)
-     - 211.1 (estimate)
-     - 228.6 (estimate)
-     - 250.3 (estimate)
+     - 223.7
+     - 206.3 (estimate)
+     - 223.3 (estimate)
+     - 241.1 (estimate)
+     - 256.9 (estimate)
    * - ``clk_core``
      - TT
      - 16221
-     - 164.5
-     - 151.3 (estimate)
-     - 167.7 (estimate)
-     - 177.7 (estimate)
-     - 192.0 (estimate)
+     - 174.6
+     - 161.3 (estimate)
+     - 175.2 (estimate)
+     - 187.8 (estimate)
+     - 198.9 (estimate)
    * - ``clk_core``
      - FF
      - 16221
-     - 140.0
-     - 128.9 (estimate)
-     - 140.5 (estimate)
-     - 151.1 (estimate)
-     - 164.3 (estimate)
+     - 148.3
+     - 137.3 (estimate)
+     - 147.3 (estimate)
+     - 159.3 (estimate)
+     - 169.7 (estimate)
    * - ``hclk``
      - SS
      - 398
-     - 64.0
-     - 58.5
-     - 68.5
-     - 69.5
-     - 70.4
+     - 62.9
+     - 57.5
+     - 66.5
+     - 68.3
+     - 70.1
    * - ``hclk``
      - TT
      - 398
-     - 49.7
-     - 45.6
-     - 52.9
-     - 53.8
-     - 55.0
+     - 48.9
+     - 44.9
+     - 51.4
+     - 52.8
+     - 54.3
    * - ``hclk``
      - FF
      - 398
-     - 42.0
-     - 38.8
-     - 44.1
-     - 45.3
-     - 46.7
+     - 41.4
+     - 38.2
+     - 43.2
+     - 44.5
+     - 45.9
 
 The ``clk_core`` tree reaches 16 SRAM clock pins (traced in the netlist). Its early and late figures count them and are estimates, because the SRAM has a typical view only. The budget reference counts registers alone.
 
@@ -471,7 +471,7 @@ The ``clk_core`` tree reaches 16 SRAM clock pins (traced in the netlist). Its ea
 
 .. start checks
 
-.. list-table:: Hand-off constraints read with the routed netlist and SPEF, release 1.4 layout (worst slack, ps)
+.. list-table:: Hand-off constraints read with the routed netlist and SPEF, release 1.5 layout (worst slack, ps)
    :header-rows: 1
 
    * - mode
@@ -480,42 +480,42 @@ The ``clk_core`` tree reaches 16 SRAM clock pins (traced in the netlist). Its ea
      - hold
    * - func
      - SS
-     - +53.2
-     - +21.3
+     - +51.1
+     - +32.6
    * - func
      - TT
-     - +178.9
-     - +14.7
+     - +168.3
+     - +18.0
    * - func
      - FF
-     - +226.9
-     - +8.6
+     - +218.3
+     - +10.8
    * - fast_func
      - SS
-     - +2.2
-     - +21.3
+     - +0.1
+     - +32.6
    * - fast_func
      - TT
-     - +127.9
-     - +14.7
+     - +117.3
+     - +18.0
    * - fast_func
      - FF
-     - +175.9
-     - +8.6
+     - +167.3
+     - +10.8
    * - shift
      - SS
-     - +625.0
-     - +29.8
+     - +628.2
+     - +32.6
    * - shift
      - TT
-     - +661.6
-     - +16.3
+     - +664.3
+     - +18.0
    * - shift
      - FF
-     - +678.3
-     - +9.3
+     - +683.5
+     - +10.8
 
-The netlist has 288 cell outputs that drive nothing (101 left unconnected and 187 on nets without a load). They have no parasitics, so a timing session counts them as unannotated drivers.
+The netlist has 1506 cell outputs that drive nothing (1274 left unconnected and 232 on nets without a load). They have no parasitics, so a timing session counts them as unannotated drivers.
 
 .. end checks
 
