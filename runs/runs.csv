@@ -93,3 +93,6 @@ eb15-13,not kept,route (repair behind the tree gives spare slack to area and pow
 eb15-12b,a765d49,ECO at 689.7 ps (eb15-12 with the leakage recovery floor mended; release 1.5 layout; 47.70 and 51.12 mW),0.0,0.0,8.2,0,0,92978,15230.7
 signoff-1.5,15f9ae8,sign-off release 1.5 at 1.35 GHz (recorded; SIGNOFF PASS; eb15-12b),54.3,0.0,8.5,0,0,92978,15230.7
 signoff-1.5-fast,15f9ae8,sign-off release 1.5 at 1.45 GHz (recorded; SIGNOFF PASS; eb15-12b),3.3,0.0,8.5,0,0,92978,15230.7
+signoff-1.5-clean,33facef,make signoff release 1.5 at both grades (clean checkout; SIGNOFF PASS twice; own checks pass; 54 min),3.3,0.0,8.5,0,0,92978,15230.7
+release-1.5-disk,33facef,sign-off --release release 1.5 at 1.35 GHz (clean checkout; SIGNOFF FAIL on faults alone: disk full while copying the project),54.3,0.0,8.5,0,0,92978,15230.7
+release-1.5,33facef,sign-off --release release 1.5 at both grades (clean checkout; SIGNOFF PASS twice; 10 of 10 faults caught),3.3,0.0,8.5,0,0,92978,15230.7

@@ -6,7 +6,7 @@ bp_search is the block-prediction vector search engine of a VDC-M display encode
 
 The routed block of release 1.5 (eb15-12b), signal wires in colour and the power grid hidden. doc/plan.rst (section Floorplan and clocking) shows the same layout with its cells coloured by unit, the spare cells in black, and says where each unit lies.
 
-Status: **release 1.5, signed off at 1.35 GHz and at 1.45 GHz.** Release 1.5 is release 1.4's block, RTL (b19a060), function, pins and both speed grades in a layout that is ready for metal-only changes: 90 spare groups over the core, and scan chains stitched by clock gate with lockup latches between gates, which took the hold buffers on scan inputs from 7,963 to 114 (runs/eco_base_1_5.rst). The recorded sign-off runs of that layout gave SIGNOFF PASS with signoff/bp_search.toml (30 passed, faults 4 of 4) and with signoff/bp_search_fast.toml (29 passed, goals 8 of 8), and every own check passed (rows signoff-1.5 and signoff-1.5-fast of runs/runs.csv); the clean-checkout and release runs are recorded in runs/release_1_5.rst. Releases 1.0 (commit e3c7940), 1.1 (commit 8ce04bb), 1.3 (commit fbd70da) and 1.4 (commit 1aefe65) are signed off, release 1.2 (commit 4f08e37) is not, and all five stay buildable from their commits (Building, below).
+Status: **release 1.5 (commit 33facef), signed off at 1.35 GHz and at 1.45 GHz.** Release 1.5 is release 1.4's block, RTL (b19a060), function, pins and both speed grades in a layout that is ready for metal-only changes: 90 spare groups over the core, and scan chains stitched by clock gate with lockup latches between gates, which took the hold buffers on scan inputs from 7,963 to 114 (runs/eco_base_1_5.rst). On a clean checkout of 33facef beside the locked limits, `make signoff` gave SIGNOFF PASS with both configurations (31 and 30 passed, record 21 of 21 each) and every own check passing, in 54 minutes, rebuilding the recorded layout exactly, and `signoff run --release` gave SIGNOFF PASS with each configuration, all ten planted faults caught (runs/release_1_5.rst, rows signoff-1.5-clean and release-1.5 of runs/runs.csv). Releases 1.0 (commit e3c7940), 1.1 (commit 8ce04bb), 1.3 (commit fbd70da) and 1.4 (commit 1aefe65) are signed off, release 1.2 (commit 4f08e37) is not, and all five stay buildable from their commits (Building, below).
 
 ## Targets and results
 
