@@ -197,7 +197,7 @@ A write takes effect at the end of its data phase, so a read in the next transfe
 Transfer sizes and byte lanes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The byte lanes are little-endian: the byte at ``haddr[1:0]`` = n travels on bits [8n+7:8n] of ``ahb_hwdata`` and ``ahb_hrdata``. The outcome of a taken transfer depends on its size and on ``haddr[1:0]`` as follows; "mapped" means ``haddr[11:6]`` zero and ``haddr[5:2]`` one of the registers below, and a write to STATUS or BLOCKS is an ERROR whatever its size.
+The byte lanes are little-endian: the byte at ``haddr[1:0]`` = n travels on bits [8n+7:8n] of ``ahb_hwdata`` and ``ahb_hrdata``. The outcome of a taken transfer depends on its size and on ``haddr[1:0]`` as follows; "mapped" means ``haddr[11:6]`` zero and ``haddr[5:2]`` one of the registers below, and a write to STATUS, BLOCKS or ID is an ERROR whatever its size.
 
 .. list-table::
    :header-rows: 1
@@ -240,9 +240,9 @@ The byte lanes are little-endian: the byte at ``haddr[1:0]`` = n travels on bits
 - A write of any size that ends with OKAY counts as a write: CFG_BUSY rises at the end of its data phase, and the configuration crossing sends the newest image (section Configuration crossing), even when the write changed no value.
 - A write clears ENABLE only if it writes lane 0 of CTRL with bit 0 low, and only such a write starts the hold of ENABLE at 0 described in section Configuration crossing. A write that leaves lane 0 of CTRL out never clears or sets ENABLE.
 - LINE_BLOCKS and FRAME_ROWS each span two lanes. Two byte writes to one field may reach the core as two transfers, and a frame that starts between them runs with the half-written value, limited as the field description says. Change these fields with one halfword or word write, or while ENABLE is clear.
-- An unmapped address, a write to STATUS or BLOCKS, a misaligned halfword or word, and a size above word end with ERROR and change nothing, whatever the lanes. The address phase of the next transfer may come in the second cycle of the ERROR response, as AHB-Lite allows; it is taken and answered as any other.
+- An unmapped address, a write to STATUS, BLOCKS or ID, a misaligned halfword or word, and a size above word end with ERROR and change nothing, whatever the lanes. The address phase of the next transfer may come in the second cycle of the ERROR response, as AHB-Lite allows; it is taken and answered as any other.
 
-Release 1.0 took only word transfers at ``haddr[1:0]`` = 0 and answered every byte and halfword transfer with ERROR. Release 1.1 is the same block with the byte and halfword transfers above added; nothing else at the ports changed.
+Release 1.0 took only word transfers at ``haddr[1:0]`` = 0 and answered every byte and halfword transfer with ERROR. Release 1.1 is the same block with the byte and halfword transfers above added; nothing else at the ports changed. Release 1.6 adds the read-only ID register at 0x028, which earlier releases answer with ERROR like any unmapped address.
 
 Registers
 ---------
@@ -285,6 +285,11 @@ Registers
      - RO
      - [15:0] decided blocks, modulo 65536
      - 0
+   * - 0x028
+     - ID
+     - RO
+     - [7:0] METAL_REVISION, [15:8] BASE_RELEASE, [31:16] BLOCK_CODE
+     - 0x4250_1501 (constant)
 
 Unlisted bits read as zero and ignore writes. Register fields:
 
@@ -299,6 +304,24 @@ Unlisted bits read as zero and ignore writes. Register fields:
 - WB_DROP: a write-back beat was dropped since the core last saw ENABLE clear or was reset.
 - PARITY_ERR: a window read found a parity error since the core last saw ENABLE clear or was reset.
 - BLOCKS: blocks whose second decision beat has left since the last core reset. While the core is in reset or not yet configured, the register holds its last value, and after a fabric reset it reads 0 until CORE_READY is seen again. It counts in ``clk_core`` and crosses in Gray code, so a read may be a few blocks behind.
+- ID: reads 0x4250_1501 in release 1.6. BLOCK_CODE is 0x4250 in every release. BASE_RELEASE is the release of the layout whose base layers the silicon carries, as two BCD digits (0x15 for release 1.5). METAL_REVISION counts the metal-only revisions of that base, from 0x01 for the first. A later metal revision of release 1.5's base raises METAL_REVISION alone. A release that remakes every layer sets BASE_RELEASE to its own number and METAL_REVISION to 0x00.
+
+Release identification
+----------------------
+
+A driver tells releases apart with one word read of 0x028. Releases 1.0 to 1.5 answer it with ERROR, as for any unmapped address, and release 1.6 and later return ID. A write to ID ends with ERROR and changes nothing, so CFG_BUSY stays as it was.
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - read of 0x028
+   * - 1.0 to 1.5
+     - ERROR
+   * - 1.6 (first metal revision of release 1.5)
+     - 0x4250_1501
+   * - a second metal revision of release 1.5
+     - 0x4250_1502
 
 Configuration crossing
 ----------------------
