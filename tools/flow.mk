@@ -28,11 +28,20 @@ ROUTE_NETLIST := $(ROUTE_DIR)/bp_search.v
 RECOVER_DB := $(RECOVER_DIR)/bp_search.odb
 ECO_DB := $(ECO_DIR)/bp_search.odb
 ECO_DEF := $(ECO_DIR)/bp_search.def
+ECO_NETLIST := $(ECO_DIR)/bp_search.v
+# Release 1.6: the patched RTL and bench, their synthesis, and the ID register's
+# metal-only change on release 1.5's final layout above
+ID_DIR := build/bp_search_id
+ID_SRC := $(ID_DIR)/src
+ID_SYNTH_DIR := $(ID_DIR)/synth
+ID_SYNTH_NETLIST := $(ID_SYNTH_DIR)/bp_search.v
+ID_ECO_DIR := $(BLOCK_DIR)/id/metal_eco
+ID_ECO_CHANGE := eco/id_register.tcl
 # the layout and netlist that the GDS, the views, the checks and the sign-off read
-FINAL_DIR := $(ECO_DIR)
-FINAL_DB := $(ECO_DB)
-FINAL_DEF := $(ECO_DEF)
-FINAL_NETLIST := $(ECO_DIR)/bp_search.v
+FINAL_DIR := $(ID_ECO_DIR)
+FINAL_DB := $(ID_ECO_DIR)/bp_search.odb
+FINAL_DEF := $(ID_ECO_DIR)/bp_search.def
+FINAL_NETLIST := $(ID_ECO_DIR)/bp_search.v
 LAST_NETLIST := $(FINAL_NETLIST)
 SHIFT_SDC := constraints/bp_search_shift.sdc
 FUNC_SDC := constraints/bp_search_func.sdc
@@ -81,6 +90,21 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
 		|| { tail -40 $(SYNTH_DIR)/log.txt; echo "gatesyn failed, log in $(SYNTH_DIR)/log.txt"; exit 1; }
 	@grep -h "FLOW-040" $(SYNTH_DIR)/log.txt || true
 
+# synthesis of release 1.6's RTL, for the equivalence checks of the ID change
+$(ID_SYNTH_DIR)/files.txt: $(ID_SRC)/applied
+	@mkdir -p $(@D)
+	@python3 -c 'import json; print("\n".join(json.load(open("eco/design.json"))["files"]))' > $@.new
+	@cmp -s $@.new $@ && rm -f $@.new || mv $@.new $@
+
+$(ID_SYNTH_DIR)/inputs.sha: $(ID_SYNTH_DIR)/files.txt FORCE
+	$(call stamp,$@,$(ID_SYNTH_DIR)/files.txt $$(cat $(ID_SYNTH_DIR)/files.txt) tools/synth.tcl flow/bp_search.cfg $(FUNC_SDC))
+
+$(ID_SYNTH_NETLIST): $(ID_SYNTH_DIR)/inputs.sha
+	@echo "gatesyn: $(ID_SYNTH_DIR)"
+	@rm -rf $(ID_SYNTH_DIR)/stages $(ID_SYNTH_DIR)/hints
+	@$(GATESYN) tools/synth.tcl $(ID_SYNTH_DIR) $(ID_SYNTH_DIR)/files.txt $(FUNC_SDC) > $(ID_SYNTH_DIR)/log.txt 2>&1 \
+		|| { tail -40 $(ID_SYNTH_DIR)/log.txt; echo "gatesyn failed, log in $(ID_SYNTH_DIR)/log.txt"; exit 1; }
+
 # floorplan
 $(FLOORPLAN_DIR)/inputs.sha: $(SYNTH_NETLIST) FORCE
 	$(call stamp,$@,$(SYNTH_NETLIST) flow/floorplan.tcl flow/pins.tcl views/bp_search.lef flow/pdn.tcl flow/scan_swap.tcl $(STAGE_SCRIPTS))
@@ -126,7 +150,7 @@ $(RECOVER_DB): $(RECOVER_DIR)/inputs.sha
 $(ECO_DIR)/inputs.sha: $(RECOVER_DB) FORCE
 	$(call stamp,$@,$(RECOVER_DB) flow/eco.tcl $(SHIFT_SDC) $(STAGE_SCRIPTS))
 
-$(ECO_DB) $(ECO_DEF) $(FINAL_NETLIST): $(ECO_DIR)/inputs.sha
+$(ECO_DB) $(ECO_DEF) $(ECO_NETLIST): $(ECO_DIR)/inputs.sha
 	@rm -f $(ECO_DIR)/changes_*.txt
 	@echo "laypnr: flow/eco.tcl (shift) -> $(ECO_DIR)"
 	@STAGE_DIR=$(ECO_DIR) SDC=$(SHIFT_SDC) MODE=shift INPUT_DB=$(RECOVER_DB) $(LAYPNR) -exit flow/eco.tcl \
@@ -151,7 +175,7 @@ $(BLOCK_DIR)/views_%/bp_search.lib: $(FINAL_DB) $(VIEWS_SDC) flow/views.tcl
 
 VIEWS := $(addsuffix /bp_search.lib,$(VIEW_DIRS))
 
-# equivalence of the flow's last netlist with the RTL
+# equivalence of the flow's last netlist, the ID change's, with release 1.6's RTL
 # eqcheck refuses paths through links and inputs in its own folder, so it runs
 # in the real folder with its inputs one level down. The scan outputs are taken
 # off both sides and scan_en is held low.
@@ -160,11 +184,11 @@ EQUIV_LIBS = $(foreach vt,LVT SLVT,$(foreach group,AO_211120 INVBUF_220122 OA_21
 	$(foreach vt,LVT SLVT,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
 	$(PLATFORM_DIR)/lib/NLDM/fakeram7_256x34.lib
 
-$(EQUIV_DIR)/pass: $(LAST_NETLIST) $(SYNTH_NETLIST)
+$(EQUIV_DIR)/pass: $(LAST_NETLIST) $(ID_SYNTH_NETLIST)
 	@rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/inputs/hints
-	@cp -r $(SYNTH_DIR)/hints/. $(EQUIV_DIR)/inputs/hints/
+	@cp -r $(ID_SYNTH_DIR)/hints/. $(EQUIV_DIR)/inputs/hints/
 	@$(GATESYN) ref --top bp_search $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out \
-		-o $(EQUIV_DIR)/inputs/reference.v $$(cat $(SYNTH_DIR)/files.txt) > $(EQUIV_DIR)/ref.log 2>&1 \
+		-o $(EQUIV_DIR)/inputs/reference.v $$(cat $(ID_SYNTH_DIR)/files.txt) > $(EQUIV_DIR)/ref.log 2>&1 \
 		|| { tail -20 $(EQUIV_DIR)/ref.log; exit 1; }
 	@python3 tools/drop_port.py scan_out < $(LAST_NETLIST) > $(EQUIV_DIR)/inputs/netlist.v
 	@python3 tools/eqcheck_job.py $(EQUIV_LIBS) > $(EQUIV_DIR)/job.yaml
@@ -173,7 +197,14 @@ $(EQUIV_DIR)/pass: $(LAST_NETLIST) $(SYNTH_NETLIST)
 		if [ $$status -ne 0 ]; then echo "eqcheck: exit $$status, not proved equal"; exit 1; fi
 	@touch $@
 
-# metal-only ECO: a change made from spare cells, routed on the final layout;
+# release 1.6's ID register, a metal-only change on release 1.5's final layout
+$(ID_ECO_DIR)/inputs.sha: $(ECO_DB) FORCE
+	$(call stamp,$@,$(ECO_DB) flow/metal_eco.tcl $(ID_ECO_CHANGE) $(STAGE_SCRIPTS))
+
+$(FINAL_DB) $(FINAL_DEF) $(FINAL_NETLIST): $(ID_ECO_DIR)/inputs.sha
+	$(call run_stage,$(ID_ECO_DIR),flow/metal_eco.tcl,INPUT_DB=$(ECO_DB) CHANGE=$(ID_ECO_CHANGE))
+
+# metal revision trial on release 1.6's layout: a change made from spare cells;
 # build/bp_search/metal_eco holds its layout, never the release's
 METAL_ECO_DIR := $(BLOCK_DIR)/metal_eco
 METAL_ECO_CHANGE ?= eco/metal_trial.tcl

@@ -2,7 +2,7 @@
 
 SIM_DIR ?= build/bench
 BENCH_TOP ?= bp_search_tb
-BENCH_FILES ?= tb/bp_search_tb.sv
+BENCH_FILES ?= $(if $(wildcard $(DESIGN_JSON)),$(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["bench"]["files"]))'),tb/bp_search_tb.sv)
 # simulation models of the SRAM macro and the clock gate cell
 SIM_MODELS ?= $(sort $(wildcard tb/models/*.sv))
 CLK_CORE_PERIOD_NS ?= 0.7407
@@ -10,8 +10,9 @@ SIM_THREADS ?= 3
 TEST ?= workload
 SEED ?= 1
 
-# RTL sources: design.json's list when the file exists, else rtl/ with the package first
-RTL_FILES ?= $(if $(wildcard design.json),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'),rtl/bp_search_pkg.sv $(filter-out rtl/bp_search_pkg.sv,$(sort $(wildcard rtl/*.sv))))
+# RTL sources: the design file's list when it exists, else rtl/ with the package first
+DESIGN_JSON ?= design.json
+RTL_FILES ?= $(if $(wildcard $(DESIGN_JSON)),$(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))'),rtl/bp_search_pkg.sv $(filter-out rtl/bp_search_pkg.sv,$(sort $(wildcard rtl/*.sv))))
 
 # Runs as TEST:SEED words, from design.json's bench plusargs when they are there
 BENCH_RUNS_DEFAULT := workload:1 long_line:1 frame_change:1 stalls:1 qp_change:1 parity:1 restart:2 regs:3 \
