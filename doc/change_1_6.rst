@@ -6,7 +6,7 @@ Release 1.6 adds a read-only identification register to release 1.5 and is made 
 RTL change
 ----------
 
-eco/id_register.patch changes rtl/ahb_regs.sv alone. Index 10 (0x028) joins STATUS and BLOCKS as a mapped read-only index, and the read mux gets an ID branch that returns ``{ID_BLOCK, ID_RELEASE, ID_METAL}`` = 0x4250_1501. Writes to index 10 are ERRORs because the index is not writable, as for STATUS and BLOCKS, so the write decode is untouched. The patched RTL is release 1.6's RTL freeze. rtl/ stays release 1.5's, so that make rebuilds the base layout from it exactly.
+eco/id_register.patch changes rtl/ahb_regs.sv alone. Index 10 (0x028) joins STATUS and BLOCKS as a mapped read-only index, and the read mux gets an ID branch that returns ``{ID_BLOCK, ID_RELEASE, ID_METAL}`` = 0x4250_1501. Writes to index 10 are ERRORs because the index is not writable, as for STATUS and BLOCKS, so the write decode is untouched. The patched RTL is release 1.6's RTL freeze. rtl/ stays release 1.5's, so that make rebuilds the base layout from it exactly. The testbench's changes for the new register stand in eco/id_register_tb.patch, and eco/design.json names the patched copies that make writes to build/bp_search_id/src.
 
 What release 1.5's netlist does at index 10
 -------------------------------------------
@@ -36,16 +36,16 @@ Where the change cuts in
      - an INV and a NAND2 (group 13)
      - the read word is zero at index 10; the write decode keeps the old net
    * - ID read select ``id_read = read_phase & index 10``
-     - a NOR2 (group 27)
-     - drives 15 gates
+     - a NOR2 and two buffers (group 27)
+     - the NOR2 drives groups 27 and 12 and the buffers, one buffer groups 26, 41 and 40, the other groups 11, 25 and 39
    * - ID[7:0]: ``hrdata[i] = word[i] | (id_read & tie)``, each bit with its own group's tie cell
      - a NAND2 with the tie, an INV and a NAND2 ahead of the output buffer (groups 27, 12, 26, 41, 11, 40, 25, 39)
-     - bit 0 strapped to TIEHI, bits 1 to 7 to TIELO; a later revision moves one pin
+     - bit 0 strapped to TIEHI, bits 1 to 7 to TIELO; a later revision moves one strap for each bit that it changes
    * - ID[31:8] set bits 8, 10, 12, 20, 22, 25 and 30: ``hrdata[i] = word[i] | id_read``
      - a NOR2 and an INV (groups 27, 12, 26, 41, 11, 40, 25)
      - bits that are zero in ID need nothing, because the word is zero at index 10
 
-That is 44 spare cells from nine groups (2 NOR2, 2 NAND2 and an INV in group 13, and in each bit group two NAND2, one or two NOR2 and two INV), out of 1,440. Each output buffer and its input net stay; the new gates go between them, so no base cell is left without a load.
+That is 46 spare gates from nine groups, out of 1,440 spare cells: two NOR2, two NAND2 and an INV in group 13 for the decode, a NOR2 and two buffers in group 27 for the select, two NAND2 and an INV for each bit of ID[7:0], and a NOR2 and an INV for each set bit above. The eight tie cells that strap ID[7:0] count as used too. Each output buffer and its input net stay; the new gates go between them, so no base cell is left without a load.
 
 Spares and wire
 ---------------
@@ -55,12 +55,16 @@ The register file and the AHB output buffers stand in the south-east corner (x 2
 Timing
 ------
 
-Every new path runs on hclk (2.5 ns) into the AHB outputs, whose budget leaves 1.25 ns, or into ``read_phase`` and ``error_first`` from the address inputs. A trial of the change on the base layout, with the project's own extraction and eco_paths.tcl, gave at least +685 ps of setup at SS through every new net (``ahb_hrdata[7]`` from ``phase_index[2]``) and at least +78.5 ps of hold at FF into the outputs. The same outputs had +829 to +904 ps of setup in the base layout, so the detour costs up to 184 ps (``ahb_hrdata[7]``, group 39's bit), and their hold at FF rises from +45 to +116 ps to at least +78 ps. The address check's new input sees AND3 first, so its hold from ``haddr[3]`` grows. Scan shift does not cross the new gates, which are combinational between flip-flops that keep their chains; shift mode times them at 100 MHz. clk_core paths are untouched, so the 1.45 GHz grade's +3.3 ps stands unless extraction of a rerouted neighbour moves it.
+Every new path runs on hclk (2.5 ns) into the AHB outputs, whose budget leaves 1.25 ns, or into ``read_phase`` and ``error_first`` from the address inputs. A trial of the change on the base layout, with the project's own extraction and eco_paths.tcl, gave at least +685 ps of setup at SS through every new net (``ahb_hrdata[7]`` from ``phase_index[2]``) and at least +78.5 ps of hold at FF into the outputs. The same outputs had +829 to +904 ps of setup in the base layout, so the detour costs up to 184 ps (``ahb_hrdata[7]``, group 39's bit), and their hold at FF rises from +45 to +116 ps to at least +78 ps. The address check's new input sees AND3 first, so its hold from ``haddr[3]`` grows.
+
+The select net alone, a NOR2x1 driving 15 inputs up to 76 um away, reached 350 ps of slew at SS against the 320 ps limit in that trial, so it drives two spare buffers for the far groups. The metal-only stage now counts slew, capacitance and fanout misses, and the flow gate fails on any.
+
+In scan shift the outputs are timed against 4 ns, so the paths from the phase index and read phase flip-flops through the new gates are timed there too, with thousands of picoseconds to spare. Three rerouted nets are scan steps (``phase_index[3]``, ``phase_index[1]`` and ``read_phase`` to their next flip-flop's scan input), and their hold at FF, 16.9 to 24.5 ps, must be read at every run. clk_core paths are untouched, so the 1.45 GHz grade's +3.3 ps stands unless extraction of a rerouted neighbour moves it.
 
 Layers
 ------
 
-The touched nets of the base already run up to M7 (an output buffer's input net on M7, others on M5 and M6), and those wires must go when their pins change. Holding the router to fewer layers would still change M5 to M7, so the router keeps M1 to M7. A metal revision then remakes the masks of M1 to M7 and V0 to V6 at most; the release record names the GDS layers that actually differ.
+The touched nets of the base already run up to M7 (an output buffer's input net on M7, others on M5 and M6), and those wires must go when their pins change. Holding the router to fewer layers would still change M5 to M7, so the router keeps M1 to M7. A metal revision then remakes the masks of M1 to M7 and V1 to V6 at most; the release record names the GDS layers that actually differ.
 
 Risks
 -----
@@ -77,7 +81,7 @@ Risks
    * - the router changes a cell or its place, or leaves violations
      - the stage's own cell comparison and router count, sign-off's frozen check against release 1.5's DEF
    * - a tie-driven bit unknown in four-state simulation
-     - own reset check on the ECO netlist, the bench on the routed netlist
+     - own ID read check (``make id-read``) on the routed netlist, which fails on an unknown data bit, and the bench on the routed netlist
    * - the new output paths break the 1.25 ns AHB budget or hold at FF
      - sign-off timing in both modes at both grades, eco_paths.tcl
    * - extraction changes clk_core slack at 1.45 GHz

@@ -334,3 +334,46 @@ Before the release layout was chosen, the requirements, the specification, the i
      - The specification still described chains by location, gave release 1.4's counts and had no spare cells or latches, and the latch allowance cited a file instead of a section. The stitch after placement stood as a measure although the flow did not take it.
      - The specification and the integration notes describe spares, chains by gate and latches, the allowance cites the plan's section, and the change plan gives the stitch after placement as a compared run.
      - documents
+
+Release 1.6 review
+------------------
+
+Before the netlist changed, the requirements, the interface specification and the change plan (doc/change_1_6.rst) were reviewed apart from the plan's writing, with the change file, the spare check and a trial of the change on the base layout. Checked and found to hold: the address check's pin move gives the patched RTL's read, write and ERROR decisions for every haddr[5:0], every size and both directions (3,072 cases); the read mux matches the patched RTL at all 16 indices with and without a read phase, LAMBDA2 is still read at indices 6 and 14, and the lambda write decode still covers index 10 as the RTL's default branch does; the set bits give 0x4250_1501; reads of every size and lane return the whole word, and misaligned or oversize ones end with ERROR; a transfer in the second cycle of an ID write's ERROR is unaffected, since the sequencing is unchanged and read data is zero in both ERROR cycles; the used spares are combinational and the unused ones are release 1.5's; the stage compares every cell's master and place; no clk_core cell or net changes; every ``ahb_hrdata`` bit keeps its hclk arc, and 15 of them get slower.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 36 24
+
+   * - id
+     - failing case
+     - fix
+     - covered by
+   * - U1
+     - The testbench still listed 0x028 as unmapped (the unmapped list, the size and lane sweep, the random register traffic and its legality function), so every bench run on the patched RTL and netlists would fail on a read of ID.
+     - eco/id_register_tb.patch takes 0x028 out of the unmapped lists, models ID as read-only with its value, and adds runs for ID reads, writes and a transfer in an ID write's ERROR.
+     - sign-off ``bench`` and ``gatesim`` on the patched RTL and the routed netlist
+   * - U2
+     - ``id_read``, one NOR2x1 driving 15 inputs up to 76 um away, reached 348 to 350 ps of slew at SS against the 320 ps limit in the trial.
+     - Two spare buffers of group 27 drive the far groups. The metal-only stage counts slew, capacitance and fanout misses, and the flow gate fails on any.
+     - ``make flow-gate``, sign-off ``timing``
+   * - U3
+     - The spare check failed on the changed layout (115 pins of used spares not on their ties), so the own checks, the spare list and the moved-spare fault could not serve.
+     - The check tells free spares (every input on its group's tie, outputs open) from used ones (driving a load, no input open or on another group's tie), and the spare list marks each with its nets. It passes on the change and fails on a spare moved one site and on a used input moved to another group's tie.
+     - ``make spare-cells``, fault ``spare_cell_moved``
+   * - U4
+     - The plan named the reset check for unknown tie-driven bits, but that check leaves ``ahb_hrdata`` open.
+     - The plan names the gate-level ID read check, which fails on any unknown data bit.
+     - ``make id-read``
+   * - U5
+     - The ID read check waited a full idle cycle between transfers and had no misaligned ID read and no zero-data check in an ERROR.
+     - It adds misaligned reads of ID, a read in the second cycle of an ID write's ERROR, and zero data in every ERROR.
+     - ``make id-read``
+   * - U6
+     - The plan said a later revision moves one pin, but 0x01 to 0x02 moves two straps, and it gave the bit groups a cell mix that group 39 does not have.
+     - Corrected: one strap for each bit that changes, and the gates listed by function.
+     - documents
+   * - U7
+     - The plan said scan shift does not cross the new gates, but shift mode times the outputs against 4 ns, and three rerouted nets are scan steps with 17 to 25 ps of hold at FF, so the plan's hold figure held only at the outputs.
+     - The plan says so, and the path report covers both modes at SS and FF.
+     - ``make eco-paths``, sign-off ``timing``
+
