@@ -14,11 +14,11 @@ SEED ?= 1
 DESIGN_JSON ?= design.json
 RTL_FILES ?= $(if $(wildcard $(DESIGN_JSON)),$(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))'),rtl/bp_search_pkg.sv $(filter-out rtl/bp_search_pkg.sv,$(sort $(wildcard rtl/*.sv))))
 
-# Runs as TEST:SEED words, from design.json's bench plusargs when they are there
+# Runs as TEST:SEED words, from the design file's bench plusargs when they are there
 BENCH_RUNS_DEFAULT := workload:1 long_line:1 frame_change:1 stalls:1 qp_change:1 parity:1 restart:2 regs:3 \
                       reset_core:4 reset_fabric:5 reset_both:6 deadline:1
-BENCH_RUNS ?= $(or $(if $(wildcard design.json),$(shell python3 -c 'import json, re; \
-  runs = (json.load(open("design.json")).get("bench") or {}).get("plusargs", []); \
+BENCH_RUNS ?= $(or $(if $(wildcard $(DESIGN_JSON)),$(shell python3 -c 'import json, re; \
+  runs = (json.load(open("$(DESIGN_JSON)")).get("bench") or {}).get("plusargs", []); \
   print(" ".join(re.search(r"\+test=(\S+)", r)[1] + ":" + (re.search(r"\+seed=(\d+)", r) or [0, "1"])[1] for r in runs))')), \
   $(BENCH_RUNS_DEFAULT))
 
