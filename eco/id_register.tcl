@@ -58,10 +58,18 @@ foreach {inst pin} {_083741_ C2 _083753_ C2 _083758_ C2 _083762_ C2 _083748_ A} 
     eco_connect $inst $pin lambda2_read_skip
 }
 
-# ID read select, high in the data phase of a read of index 10
+# ID read select, high in the data phase of a read of index 10. A NOR2x1
+# alone reached 350 ps of slew at SS over 15 loads up to 76 um away, so the
+# far groups take it through group 27's two buffers.
 eco_connect spare_27_nor2_3 A id_index_n
 eco_connect spare_27_nor2_3 B $read_phase_n
 eco_connect spare_27_nor2_3 Y id_read
+eco_connect spare_27_buf_6 A id_read
+eco_connect spare_27_buf_6 Y id_read_middle
+eco_connect spare_27_buf_7 A id_read
+eco_connect spare_27_buf_7 Y id_read_far
+set select_net {27 id_read 12 id_read 26 id_read_middle 41 id_read_middle 40 id_read_middle
+    11 id_read_far 25 id_read_far 39 id_read_far}
 
 # With LAMBDA2 cut off, the read word is zero at index 10, so the ID's set bits
 # are ORed in ahead of the output buffers.
@@ -76,7 +84,7 @@ for {set bit 0} {$bit < 8} {incr bit} {
     set buffer [port_buffer "ahb_hrdata\[$bit\]"]
     set word [pin_net $buffer A]
     set tie [expr {($id_metal >> $bit) & 1 ? "spare_${group}_high" : "spare_${group}_low"}]
-    eco_connect spare_${group}_nand2_0 A id_read
+    eco_connect spare_${group}_nand2_0 A [dict get $select_net $group]
     eco_connect spare_${group}_nand2_0 B $tie
     eco_connect spare_${group}_nand2_0 Y id_bit_${bit}_n
     eco_connect spare_${group}_inv_4 A $word
@@ -94,7 +102,7 @@ foreach bit $set_bits group $set_groups {
     set buffer [port_buffer "ahb_hrdata\[$bit\]"]
     set word [pin_net $buffer A]
     eco_connect spare_${group}_nor2_2 A $word
-    eco_connect spare_${group}_nor2_2 B id_read
+    eco_connect spare_${group}_nor2_2 B [dict get $select_net $group]
     eco_connect spare_${group}_nor2_2 Y hrdata_${bit}_n
     eco_connect spare_${group}_inv_5 A hrdata_${bit}_n
     eco_connect spare_${group}_inv_5 Y hrdata_${bit}_id

@@ -1,6 +1,5 @@
-# Metal-only trial: a spare buffer put into the net from one lambda table bit
-# to its loads. The register file's paths run on hclk with over a nanosecond
-# of slack, and a buffer changes no function.
-set register {registers.lambda\[92\]$_SDFFE_PP0P_}
-set net [[[eco_find_inst $register] findITerm QN] getNet]
-eco_insert_buffer [eco_spare BUFx2_ASAP7_75t_L $register] [$net getName]
+# Metal revision trial on release 1.6's layout: ID[7:0] from 0x01 to 0x02 by
+# moving two tie straps, bit 0 to its group's TIELO and bit 1 to its TIEHI
+# (the groups are eco/id_register.tcl's). The trial is not a release.
+eco_connect spare_27_nand2_0 B spare_27_low
+eco_connect spare_12_nand2_0 B spare_12_high

@@ -115,8 +115,13 @@ write_verilog -remove_cells [concat [list $tap_cell] $fill_cells] $stage_dir/$bl
 extract_for_timing $platform_dir/rcx_patterns.rules
 source flow/report.tcl
 report_stage metal_eco
+# slew, capacitance and fanout misses, which the change must not add
+set limits [open $stage_dir/limits.txt]
+set limit_violations [regexp -all {\(VIOLATED\)} [read $limits]]
+close $limits
 set summary [open $stage_dir/summary.txt a]
 puts $summary "router_violations $router_violations"
+puts $summary "limit_violations $limit_violations"
 puts $summary "nets_touched [llength $touched]"
 foreach net $touched { puts $summary "net [$net getName]" }
 close $summary

@@ -13,6 +13,7 @@ PENDING_KEYS = {
     "setup": "flow_setup_slack",
     "hold": "flow_hold_slack",
     "drc": "flow_router_drc",
+    "limits": "flow_limits",
 }
 
 
@@ -93,6 +94,11 @@ def main():
         for key in ("router_violations", "wiring_faults"):
             if key in summary and int(summary[key][0]) and PENDING_KEYS["drc"] not in listed:
                 failures.append(f"{summary[key][0]} {key.replace('_', ' ')} after {stage}, not listed as {PENDING_KEYS['drc']}")
+        # The metal-only stage counts slew, capacitance and fanout misses, since
+        # it has no repair of its own.
+        if "limit_violations" in summary and int(summary["limit_violations"][0]) and PENDING_KEYS["limits"] not in listed:
+            failures.append(f"{summary['limit_violations'][0]} slew, capacitance or fanout misses after {stage}, "
+                            f"not listed as {PENDING_KEYS['limits']}")
 
     stage = figures["stage"][0]
     for failure in failures:
