@@ -3,8 +3,10 @@
 
 Every group must hold the settings' cells and its two tie cells, at the place
 and orientation that placement gave it, fixed, clear of the SRAMs and their
-halo, with every input on its own group's tie cells and every output open.
-With --list the script also writes the table of spare cells for the hand-off.
+halo. A free spare has every input on its own group's tie cells and every
+output open; a spare that a metal-only change uses drives a load, and none of
+its inputs is open or on another group's tie. With --list the script also
+writes the table of spare cells for the hand-off, each marked free or used.
 """
 import argparse
 import csv
@@ -112,28 +114,64 @@ def main():
         net_pins[net] = data["pins"]
         for instance, pin in data["pins"]:
             pins_of[instance][pin] = net
-    wrong = []
-    for name, component in final_spares.items():
-        group = GROUP.match(unescape(name)).group(1)
-        master = component["master"]
+    def signal_pins(master):
         pins = masters.get(master, {}).get("pins")
         if not pins:
             raise SystemExit(f"spare_cells: FAIL, no LEF pins for {master}")
-        for pin, direction in pins.items():
-            if pin in ("VDD", "VSS"):
-                continue
+        return {pin: direction for pin, direction in pins.items() if pin not in ("VDD", "VSS")}
+
+    def tie_net(group, high):
+        return f"spare_{group}_{'high' if high else 'low'}"
+
+    # A gate is free while every input sits on the tie that placement gave it
+    # and every output is open; anything else is a use by a metal-only change.
+    state = {}
+    for name, component in final_spares.items():
+        group = GROUP.match(unescape(name)).group(1)
+        master = component["master"]
+        if master in (tie_high, tie_low):
+            continue
+        high = any(fnmatch.fnmatchcase(master, high_pattern) for high_pattern in high_patterns)
+        free = True
+        for pin, direction in signal_pins(master).items():
+            net = pins_of[name].get(pin)
+            if direction == "INPUT":
+                free = free and net is not None and unescape(net) == tie_net(group, high)
+            else:
+                free = free and (net is None or len(net_pins[net]) <= 1)
+        state[name] = "free" if free else "used"
+    used_nets = {pins_of[name].get(pin) for name in state if state[name] == "used"
+                 for pin in signal_pins(final_spares[name]["master"])}
+    for name, component in final_spares.items():
+        if component["master"] in (tie_high, tie_low):
+            net = pins_of[name].get("H" if component["master"] == tie_high else "L")
+            state[name] = "used" if net in used_nets else "free"
+
+    wrong = []
+    misused = []
+    for name, component in final_spares.items():
+        group = GROUP.match(unescape(name)).group(1)
+        master = component["master"]
+        for pin, direction in signal_pins(master).items():
             net = pins_of[name].get(pin)
             if master in (tie_high, tie_low):
-                if net is None or unescape(net) != f"spare_{group}_{'high' if master == tie_high else 'low'}":
+                if net is None or unescape(net) != tie_net(group, master == tie_high):
                     wrong.append(f"{unescape(name)}/{pin}")
-            elif direction == "INPUT":
-                high = any(fnmatch.fnmatchcase(master, high_pattern) for high_pattern in high_patterns)
-                if net is None or unescape(net) != f"spare_{group}_{'high' if high else 'low'}":
-                    wrong.append(f"{unescape(name)}/{pin}")
-            elif net is not None and len(net_pins[net]) > 1:
-                wrong.append(f"{unescape(name)}/{pin}")
-    report.check(not wrong, f"every spare input is tied in its group and every output open ({len(wrong)} not"
+            elif state[name] == "used" and direction == "INPUT":
+                other_tie = net is not None and re.match(r"^spare_\d+_(high|low)$", unescape(net)) \
+                    and not unescape(net).startswith(f"spare_{group}_")
+                if net is None or other_tie:
+                    misused.append(f"{unescape(name)}/{pin}")
+            elif state[name] == "used":
+                if net is None or len(net_pins[net]) <= 1:
+                    misused.append(f"{unescape(name)}/{pin}")
+    free_count = sum(1 for value in state.values() if value == "free")
+    report.check(not wrong, f"every tie cell drives its own group's tie net, and every free spare input is tied "
+                 f"in its group with every output open ({free_count} free cells; {len(wrong)} pins not"
                  + (f", the first {wrong[0]}" if wrong else "") + ")")
+    report.check(not misused, f"every used spare drives a load and has no input open or on another group's tie "
+                 f"({len(state) - free_count} used cells; {len(misused)} pins not"
+                 + (f", the first {misused[0]}" if misused else "") + ")")
 
     # grid, SRAM keep-out and area
     srams = []
@@ -207,11 +245,16 @@ def main():
         with open(arguments.list, "w", newline="") as table:
             table.write("# spare cells of bp_search, written by scripts/spare_cells.py from the final DEF\n")
             writer = csv.writer(table)
-            writer.writerow(["name", "type", "x_um", "y_um", "orientation", "group"])
+            writer.writerow(["name", "type", "x_um", "y_um", "orientation", "group", "state", "nets"])
             for group in sorted(groups):
                 for name, component in sorted(groups[group]):
                     x, y, orient = component["place"]
-                    writer.writerow([name, component["master"], f"{x:.3f}", f"{y:.3f}", orient, group])
+                    key = next(key for key in final_spares if unescape(key) == name)
+                    nets = ""
+                    if state[key] == "used":
+                        nets = " ".join(f"{pin}={unescape(pins_of[key].get(pin) or '-')}"
+                                        for pin in sorted(signal_pins(component["master"])))
+                    writer.writerow([name, component["master"], f"{x:.3f}", f"{y:.3f}", orient, group, state[key], nets])
 
     for text in report.passes:
         print(f"  pass  {text}")
