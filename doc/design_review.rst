@@ -376,4 +376,8 @@ Before the netlist changed, the requirements, the interface specification and th
      - The plan said scan shift does not cross the new gates, but shift mode times the outputs against 4 ns, and three rerouted nets are scan steps with 17 to 25 ps of hold at FF, so the plan's hold figure held only at the outputs.
      - The plan says so, and the path report covers both modes at SS and FF.
      - ``make eco-paths``, sign-off ``timing``
+   * - U8
+     - Found by the new bench, not the review. The interface specification said that the core takes LINE_BLOCKS and FRAME_ROWS when the frame starts and that setting ENABLE starts a frame. A run that set ENABLE with LINE_BLOCKS half-written and finished the write before any pixel was offered saw the frame run with the full value, because the core reads the geometry at the search start of the frame's first block, as the plan says (Line-buffer control details).
+     - The interface specification states the plan's point. No RTL changes; every release since 1.0 behaves so. The run checks both sides of that point.
+     - bench ``line_half_enable``
 

@@ -297,7 +297,7 @@ Unlisted bits read as zero and ignore writes. Register fields:
 - PAR_INJECT: while set in the core, write-back beats are stored with inverted parity (section Line buffer parity).
 - LINE_BLOCKS: blocks a row, 16 to 256. A value below 16 is taken as 16 and one above 256 as 256.
 - FRAME_ROWS: block rows a frame, 1 to 2047. Zero is taken as 1. FRAME reads back the values as written, before these limits.
-- LINE_BLOCKS and FRAME_ROWS take effect at the next frame start in the core. QP and the lambda table are read when a block's search starts, and that block keeps them to its decision.
+- LINE_BLOCKS and FRAME_ROWS take effect at the next frame start in the core, which is the search start of the frame's first block, once its 16 pixels have been accepted. A value that reaches the core after ENABLE was seen but before that search start still applies to the frame. QP and the lambda table are read when a block's search starts, and that block keeps them to its decision.
 - QP: index into the lambda table. The block's lambda is LAMBDA[QP].
 - CFG_BUSY: a written value has not yet reached the core. It rises at the end of the write's data phase, and falls once the core holds the newest configuration.
 - CORE_READY: the core is out of reset and holds a configuration, seen through a synchronizer. Reset value 0.
@@ -338,7 +338,7 @@ Each write-back beat is stored with even parity over its 33 bits. While PAR_INJE
 Where requests meet
 -------------------
 
-- Configuration write against a frame start: the core takes LINE_BLOCKS and FRAME_ROWS from the image that it holds when the frame starts, so a field that two byte writes change may start a frame half-written (section Transfer sizes and byte lanes).
+- Configuration write against a frame start: the core takes LINE_BLOCKS and FRAME_ROWS from the image that it holds at the search start of the frame's first block, so a field that two byte writes change may start a frame half-written (section Transfer sizes and byte lanes).
 - Configuration write against a block start: a block searched after CFG_BUSY has fallen uses the new QP and lambda. A block whose search starts while CFG_BUSY is high may use either; the two beats of one block always use the same values.
 - Write-back against a window read of the same SRAM: a window read takes all 16 SRAMs in one cycle, and a beat that wants the same SRAM waits in that SRAM's pending-write register. The window always reads the row above, because a word is read for the next row before that row's write-back reaches it.
 - Early write-back: dropped and flagged (above). Late write-back: the search waits at a block boundary and stays exact.

@@ -259,7 +259,7 @@ Sizes and margins
 RTL freeze
 ----------
 
-The RTL was first frozen at commit d0c011b, after the first full pass through scan, clock tree, routing, GDS and sign-off. The outline is fixed with it: die 223.344 x 139.59 um (31,176.6 um2), core 222.264 x 138.51 um (30,785.8 um2), aspect 1.600, and 63.00% starting utilization of the core counting standard cells and SRAMs. The locked limits hold the outline as a goal on the die area, 31,170 to 31,180 um2. Release 1.1 changed the register file by an ECO, and release 1.2 took that change into rtl/. Release 1.2's RTL freeze is commit ccc9383, which added the SRAM clock gates and the gates on the position queue and the configuration image (doc/change_1_2.rst). Release 1.3's RTL freeze is commit d806990, which made the window a ring of group slots and moved the lanes' first register stage to the column sums (doc/change_1_3.rst). Release 1.4's RTL freeze is commit b19a060, which opens the fill-buffer clock gates on ``pix_ready`` alone so that ``pix_valid`` reaches no gate enable (doc/change_1_4.rst). Release 1.5 keeps that RTL and changes the layout alone (doc/change_1_5.rst). A later RTL change needs a reason from a report, a review finding or a failing test.
+The RTL was first frozen at commit d0c011b, after the first full pass through scan, clock tree, routing, GDS and sign-off. The outline is fixed with it: die 223.344 x 139.59 um (31,176.6 um2), core 222.264 x 138.51 um (30,785.8 um2), aspect 1.600, and 63.00% starting utilization of the core counting standard cells and SRAMs. The locked limits hold the outline as a goal on the die area, 31,170 to 31,180 um2. Release 1.1 changed the register file by an ECO, and release 1.2 took that change into rtl/. Release 1.2's RTL freeze is commit ccc9383, which added the SRAM clock gates and the gates on the position queue and the configuration image (doc/change_1_2.rst). Release 1.3's RTL freeze is commit d806990, which made the window a ring of group slots and moved the lanes' first register stage to the column sums (doc/change_1_3.rst). Release 1.4's RTL freeze is commit b19a060, which opens the fill-buffer clock gates on ``pix_ready`` alone so that ``pix_valid`` reaches no gate enable (doc/change_1_4.rst). Release 1.5 keeps that RTL and changes the layout alone (doc/change_1_5.rst). Release 1.6's RTL freeze is commit 54994b9: eco/id_register.patch on rtl/ adds the read-only ID register at 0x028, asked for so that the encoder's driver can tell silicon revisions apart (doc/change_1_6.rst). rtl/ stays release 1.5's, because release 1.6 is made in metal on release 1.5's layout. A later RTL change needs a reason from a report, a review finding or a failing test.
 
 Speed grades
 ------------
@@ -569,3 +569,18 @@ Releases 1.1 and 1.2
 Release 1.1 added byte and halfword AHB transfers (doc/interface.rst, Transfer sizes and byte lanes). It was made as a functional ECO on release 1.0's final routed database, with the RTL and testbench changes kept as patches, and its ECO scripts, configuration and records stay at commit 8ce04bb, from which ``make signoff`` still builds both releases (runs/eco1_1.rst, runs/release_1_1.rst). Release 1.2 took both patches into rtl/ and tb/. Its bench is release 1.1's, and the fault of a FRAME_ROWS lane written under its neighbour's strobe is now ``tests/faults/lane_strobe.patch`` (it fails ``regs``, ``lanes`` and ``cfg_lanes``).
 
 Release 1.2 is a new implementation of release 1.1's function for lower power, at the same clock, outline, pins and port budgets (doc/change_1_2.rst). Every SRAM is clocked only in the cycles that read or write it, the position queue and the configuration image are clocked only when written, the clock tree's leaf buffers are LVT, and a stage after routing moves cells from SLVT to LVT where timing allows (Clock tree, above). The layout is a new placement and route, not an ECO, and the pins are placed from release 1.0's abstract (views/bp_search.lef, unchanged). Power at TT on the sustained workload fell from 145.95 to 90.79 mW, 40.48 mW of it in the SRAMs (estimates, typical-only SRAM view, runs/power_1_2.rst). Placing the window storage in a band under the SRAMs and the fill buffers beside their pins cost more power than it saved, so the placer's own arrangement stays (runs/floorplan_power.rst).
+
+Release 1.6
+-----------
+
+Release 1.6 is release 1.5's layout with an identification register added in metal alone (doc/change_1_6.rst, the review's U1 to U8 in doc/design_review.rst, runs/metal_eco_1_6.rst). ID at 0x028 reads 0x4250_1501: the block code, the release of the base layers (1.5) and the metal revision (doc/interface.rst, Release identification). Every cell of release 1.5 stays where it was, fill included, and only the routing changes.
+
+The RTL and bench changes stand as patches in eco/, applied by make to copies in build/bp_search_id/src, which eco/design.json names. rtl/ and the flow rebuild release 1.5's final layout bit for bit (DEF hash 57d96f6c59df3123, checked by ``make base-layout``), and flow/metal_eco.tcl applies eco/id_register.tcl to it. That file moves one pin of the address check, so that a read of index 10 is legal and a write is not, cuts LAMBDA2's read select at index 10, and builds the decode, the select and the ID bits from 46 spare gates of nine groups near the register file (groups 13, 27, 12, 26, 41, 11, 40, 25 and 39).
+
+.. image:: metal_change_1_6.png
+   :width: 600
+
+The picture shows the corner of the layout that the change touches (x 175 to 223 um, y 0 to 44 um): cells in grey, the used groups' spares in dark grey and the used ones in red, and the 87 rerouted nets in blue. The register file and its output buffers fill the lower right, and each ID bit's net runs out to its group and back.
+
+Each bit of ID[7:0] comes from its own group's tie cell through that group's NAND2. A later metal revision changes a bit by moving that NAND2's input between the group's TIEHI and TIELO nets, and ``make metal-eco`` with eco/metal_trial.tcl shows it for 0x02 (two straps moved, four nets rerouted). The bits of ID[31:8] are fixed by the gates used, so a full-layer release sets them in the RTL.
+

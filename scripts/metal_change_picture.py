@@ -33,6 +33,15 @@ def read_sizes(paths):
 
 def read_def(path, wanted):
     """Die, cells {name: (master, x, y)} and the wire segments of the wanted nets."""
+    die, cells, by_net = read_layout(path, wanted)
+    missing = set(wanted) - set(by_net)
+    if missing:
+        raise ValueError(f"{path}: no net {sorted(missing)[0]}")
+    return die, cells, [segment for segments in by_net.values() for segment in segments]
+
+
+def read_layout(path, wanted):
+    """Die, cells and {net: wire segments} of those wanted nets that the DEF holds."""
     text = open(path).read()
     units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     die = tuple(int(value) / units for value in
@@ -42,23 +51,19 @@ def read_def(path, wanted):
     for match in re.finditer(r"^\s*-\s+(\S+)\s+(\S+)[^;]*?\(\s*(-?\d+)\s+(-?\d+)\s*\)", components, re.MULTILINE):
         cells[match.group(1).replace("\\", "")] = (match.group(2), int(match.group(3)) / units, int(match.group(4)) / units)
     nets = text[text.index("\nNETS"):text.index("\nEND NETS")]
-    segments = []
-    found = set()
+    by_net = {}
     for match in re.finditer(r"^\s*-\s+(\S+)(.*?);", nets, re.MULTILINE | re.DOTALL):
         name = match.group(1).replace("\\", "")
         if name not in wanted:
             continue
-        found.add(name)
+        segments = by_net.setdefault(name, [])
         for route in re.finditer(r"(?:ROUTED|NEW)\s+(M\d)\s+((?:\(\s*[-\d*]+\s+[-\d*]+(?:\s+[-\d]+)?\s*\)\s*)+)", match.group(2)):
             points = []
             for x, y in re.findall(r"\(\s*([-\d*]+)\s+([-\d*]+)", route.group(2)):
                 last = points[-1] if points else (0, 0)
                 points.append((last[0] if x == "*" else int(x) / units, last[1] if y == "*" else int(y) / units))
             segments += list(zip(points, points[1:]))
-    missing = set(wanted) - found
-    if missing:
-        raise ValueError(f"{path}: no net {sorted(missing)[0]}")
-    return die, cells, segments
+    return die, cells, by_net
 
 
 def main():
