@@ -70,7 +70,10 @@
       "+test=reset_core +seed=4",
       "+test=reset_fabric +seed=5",
       "+test=reset_both +seed=6",
-      "+test=deadline"
+      "+test=deadline",
+      "+test=powerup,id_regs,error_change +seed=7",
+      "+test=powerup_slow,line_half +seed=8",
+      "+test=line_half_enable +seed=8"
     ]
   },
   "spec": "doc/plan.rst",

@@ -60,6 +60,17 @@ def lambda_words(table):
     return [sum(table[4 * word + index] << (8 * index) for index in range(4)) for word in range(4)]
 
 
+# ID at 0x028: block code, the base layers' release as two BCD digits, metal revision
+ID_BLOCK_CODE = 0x4250
+
+
+def id_word(base_release, metal_revision):
+    major, minor = base_release
+    if not (0 <= major <= 9 and 0 <= minor <= 9 and 0 <= metal_revision <= 0xFF):
+        raise ValueError(f"no ID for release {major}.{minor}, metal revision {metal_revision}")
+    return ID_BLOCK_CODE << 16 | (major << 4 | minor) << 8 | metal_revision
+
+
 def partition_sads(current, window):
     """SAD of each partition at each vector, as sads[p][v].
 

@@ -70,6 +70,16 @@ def test_lambda_register_layout():
     assert model.lambda_table(words) == table
 
 
+@pytest.mark.parametrize("release, revision, word", [((1, 5), 1, 0x42501501), ((1, 5), 2, 0x42501502), ((1, 7), 0, 0x42501700)])
+def test_id_word(release, revision, word):
+    assert model.id_word(release, revision) == word
+
+
+def test_id_word_range():
+    with pytest.raises(ValueError):
+        model.id_word((1, 10), 1)
+
+
 @pytest.mark.parametrize("raw, clamped", [((16, 1), (16, 1)), ((5, 0), (16, 1)), ((0, 3), (16, 3)), ((301, 2), (256, 2)), ((511, 2047), (256, 2047)), ((200, 2), (200, 2))])
 def test_clamp_geometry(raw, clamped):
     assert model.clamp_geometry(*raw) == clamped
