@@ -1,8 +1,8 @@
-.. Written by make view-figures (scripts/view_figures.py) from the views of the release 1.5 layout. Do not edit.
+.. Written by make view-figures (scripts/view_figures.py) from the views of the release 1.6 layout. Do not edit.
 
 .. start pins
 
-.. list-table:: Signal pins of the abstract, release 1.5 layout (position in um along the edge from the south-west corner)
+.. list-table:: Signal pins of the abstract, release 1.6 layout (position in um along the edge from the south-west corner)
    :header-rows: 1
    :widths: 8 6 12 44 6 12
 
@@ -61,7 +61,7 @@ The outline is 223.344 x 139.59 um. Of the 258 signal pins, 69 on the west, 66 o
 
 .. start supplies
 
-.. list-table:: Supply pins of the abstract, release 1.5 layout (um)
+.. list-table:: Supply pins of the abstract, release 1.6 layout (um)
    :header-rows: 1
 
    * - net
@@ -104,7 +104,7 @@ For example, the tightest pixel input setup at SS is that of ``pix_valid``, fall
 
 No port's path passes through an SRAM pin (traced in the netlist), so no port figure rests on the SRAM's typical view.
 
-.. list-table:: Pixel input, release 1.5 layout (ps, margin in parentheses)
+.. list-table:: Pixel input, release 1.6 layout (ps, margin in parentheses)
    :header-rows: 1
 
    * - ports
@@ -132,9 +132,9 @@ No port's path passes through an SRAM pin (traced in the netlist), so no port fi
      - ``clk_core``
      - 300 / 0
      - clock-to-output, max
-     - 521.2 (+95.1)
-     - 387.4 (+186.6)
-     - 312.7 (+238.6)
+     - 521.8 (+94.5)
+     - 387.8 (+186.1)
+     - 313.0 (+238.3)
    * -
      -
      -
@@ -150,7 +150,7 @@ No port's path passes through an SRAM pin (traced in the netlist), so no port fi
      - 118.0
      - 89.5
 
-.. list-table:: Write-back, release 1.5 layout (ps, margin in parentheses)
+.. list-table:: Write-back, release 1.6 layout (ps, margin in parentheses)
    :header-rows: 1
 
    * - ports
@@ -175,7 +175,7 @@ No port's path passes through an SRAM pin (traced in the netlist), so no port fi
      - 118.5 (+48.1)
      - 111.0 (+29.3)
 
-.. list-table:: Decision output, release 1.5 layout (ps, margin in parentheses)
+.. list-table:: Decision output, release 1.6 layout (ps, margin in parentheses)
    :header-rows: 1
 
    * - ports
@@ -189,39 +189,39 @@ No port's path passes through an SRAM pin (traced in the netlist), so no port fi
      - ``clk_core``
      - 335 / 0
      - setup
-     - 66.9 (+61.3)
-     - 34.7 (+153.6)
-     - 12.5 (+208.1)
+     - 66.6 (+61.5)
+     - 34.6 (+153.8)
+     - 12.4 (+208.2)
    * -
      -
      -
      - hold
-     - 152.3 (+63.4)
+     - 152.4 (+63.3)
      - 126.3 (+40.3)
      - 113.6 (+26.7)
    * - ``dec_valid``, ``dec_data[63:0]``
      - ``clk_core``
      - 335 / 0
      - clock-to-output, max
-     - 402.5 (+184.8)
-     - 298.4 (+244.9)
-     - 241.9 (+278.0)
+     - 403.4 (+183.9)
+     - 299.0 (+244.3)
+     - 242.3 (+277.5)
    * -
      -
      -
      - clock-to-output, min
-     - 317.5 (+70.0)
-     - 240.3 (+45.6)
-     - 196.7 (+30.6)
+     - 317.8 (+70.2)
+     - 240.5 (+45.9)
+     - 196.9 (+30.7)
    * -
      -
      -
      - from ``rst_core_n`` to ``dec_valid``, max
-     - 119.4
+     - 119.5
      - 84.0
      - 62.9
 
-.. list-table:: AHB-Lite, release 1.5 layout (ps, margin in parentheses)
+.. list-table:: AHB-Lite, release 1.6 layout (ps, margin in parentheses)
    :header-rows: 1
 
    * - ports
@@ -235,14 +235,14 @@ No port's path passes through an SRAM pin (traced in the netlist), so no port fi
      - ``hclk``
      - 1250 / 0
      - setup
-     - 216.7 (+923.3)
-     - 145.3 (+1018.5)
-     - 106.0 (+1069.5)
+     - 221.9 (+921.4)
+     - 148.3 (+1015.9)
+     - 108.5 (+1067.0)
    * -
      -
      -
      - hold
-     - 22.1 (+32.8)
+     - 22.1 (+32.9)
      - 21.4 (+19.5)
      - 21.6 (+11.8)
    * - ``ahb_htrans[0]``
@@ -256,18 +256,18 @@ No port's path passes through an SRAM pin (traced in the netlist), so no port fi
      - ``hclk``
      - 1250 / 0
      - clock-to-output, max
-     - 460.3 (+807.5)
-     - 327.2 (+933.3)
-     - 252.4 (+1004.3)
+     - 601.7 (+659.2)
+     - 418.7 (+837.2)
+     - 318.5 (+935.0)
    * -
      -
      -
      - clock-to-output, min
-     - 163.9 (+84.8)
-     - 119.5 (+56.6)
-     - 94.1 (+40.0)
+     - 164.3 (+85.1)
+     - 119.8 (+56.9)
+     - 94.3 (+40.2)
 
-.. list-table:: Resets, release 1.5 layout (ps, margin in parentheses)
+.. list-table:: Resets, release 1.6 layout (ps, margin in parentheses)
    :header-rows: 1
 
    * - ports
@@ -281,25 +281,25 @@ No port's path passes through an SRAM pin (traced in the netlist), so no port fi
      - ``hclk``
      - 1250 / 0
      - setup
-     - 234.3 (+902.8)
-     - 162.0 (+998.8)
-     - 123.6 (+1050.0)
+     - 234.4 (+902.4)
+     - 162.1 (+998.6)
+     - 123.6 (+1049.8)
    * -
      -
      -
      - hold
-     - -12.6 (+67.5)
-     - -5.8 (+46.7)
-     - -1.3 (+34.7)
+     - -12.5 (+67.5)
+     - -5.7 (+46.6)
+     - -1.2 (+34.6)
    * - ``rst_core_n``
      - ``clk_core``
      - maximum delay 740.7 from the pin
      - setup
-     - -123.4
-     - -106.6
-     - -97.3
+     - -123.8
+     - -106.8
+     - -97.5
 
-.. list-table:: Scan, release 1.5 layout (ps, margin in parentheses)
+.. list-table:: Scan, release 1.6 layout (ps, margin in parentheses)
    :header-rows: 1
 
    * - ports
@@ -320,16 +320,16 @@ No port's path passes through an SRAM pin (traced in the netlist), so no port fi
      - ``hclk``
      - 1250 / 0
      - setup
-     - 45.1 (+1095.1)
-     - 27.2 (+1135.7)
-     - 17.4 (+1158.1)
+     - 44.7 (+1095.4)
+     - 27.0 (+1136.0)
+     - 17.2 (+1158.3)
    * -
      -
      -
      - hold
-     - 4.2 (+50.7)
-     - 9.4 (+31.5)
-     - 11.1 (+22.3)
+     - 4.5 (+50.5)
+     - 9.6 (+31.3)
+     - 11.3 (+22.1)
    * - ``scan_in[15:1]``
      - ``clk_core``
      - 300 / 0
@@ -348,36 +348,36 @@ No port's path passes through an SRAM pin (traced in the netlist), so no port fi
      - ``hclk``
      - 1250 / 0
      - clock-to-output, max
-     - 204.2 (+1076.5)
-     - 147.4 (+1122.1)
-     - 115.2 (+1148.5)
+     - 201.9 (+1079.0)
+     - 145.7 (+1123.9)
+     - 113.9 (+1149.8)
    * -
      -
      -
      - clock-to-output, min
-     - 194.7 (+114.1)
-     - 140.6 (+76.7)
-     - 110.1 (+55.2)
+     - 192.0 (+111.4)
+     - 139.0 (+75.1)
+     - 108.8 (+54.0)
    * - ``scan_out[15:1]``
      - ``clk_core``
      - 300 / 0
      - clock-to-output, max
-     - 502.0 (+115.3)
-     - 373.4 (+201.2)
-     - 301.0 (+250.9)
+     - 502.4 (+114.8)
+     - 373.7 (+200.9)
+     - 301.3 (+250.6)
    * -
      -
      -
      - clock-to-output, min
-     - 346.3 (+97.3)
-     - 261.3 (+65.6)
-     - 213.7 (+46.7)
+     - 346.6 (+97.5)
+     - 261.5 (+65.8)
+     - 213.9 (+46.9)
 
 .. end timing
 
 .. start insertion
 
-.. list-table:: Clock arrival at the block's clock pins, release 1.5 layout (ps from the clock port)
+.. list-table:: Clock arrival at the block's clock pins, release 1.6 layout (ps from the clock port)
    :header-rows: 1
 
    * - clock
@@ -392,8 +392,8 @@ No port's path passes through an SRAM pin (traced in the netlist), so no port fi
      - SS
      - 16221
      - 223.7
-     - 206.3 (estimate)
-     - 223.3 (estimate)
+     - 206.4 (estimate)
+     - 223.8 (estimate)
      - 241.1 (estimate)
      - 256.9 (estimate)
    * - ``clk_core``
@@ -415,27 +415,27 @@ No port's path passes through an SRAM pin (traced in the netlist), so no port fi
    * - ``hclk``
      - SS
      - 398
-     - 62.9
-     - 57.5
-     - 66.5
-     - 68.3
-     - 70.1
+     - 63.0
+     - 57.6
+     - 66.7
+     - 68.4
+     - 70.2
    * - ``hclk``
      - TT
      - 398
      - 48.9
-     - 44.9
-     - 51.4
-     - 52.8
-     - 54.3
+     - 45.0
+     - 51.5
+     - 52.9
+     - 54.4
    * - ``hclk``
      - FF
      - 398
      - 41.4
-     - 38.2
+     - 38.3
      - 43.2
-     - 44.5
-     - 45.9
+     - 44.6
+     - 46.0
 
 The ``clk_core`` tree reaches 16 SRAM clock pins (traced in the netlist). Its early and late figures count them and are estimates, because the SRAM has a typical view only. The budget reference counts registers alone.
 
@@ -471,7 +471,7 @@ The ``clk_core`` tree reaches 16 SRAM clock pins (traced in the netlist). Its ea
 
 .. start checks
 
-.. list-table:: Hand-off constraints read with the routed netlist and SPEF, release 1.5 layout (worst slack, ps)
+.. list-table:: Hand-off constraints read with the routed netlist and SPEF, release 1.6 layout (worst slack, ps)
    :header-rows: 1
 
    * - mode
@@ -484,11 +484,11 @@ The ``clk_core`` tree reaches 16 SRAM clock pins (traced in the netlist). Its ea
      - +32.6
    * - func
      - TT
-     - +168.3
+     - +168.5
      - +18.0
    * - func
      - FF
-     - +218.3
+     - +218.4
      - +10.8
    * - fast_func
      - SS
@@ -496,11 +496,11 @@ The ``clk_core`` tree reaches 16 SRAM clock pins (traced in the netlist). Its ea
      - +32.6
    * - fast_func
      - TT
-     - +117.3
+     - +117.5
      - +18.0
    * - fast_func
      - FF
-     - +167.3
+     - +167.4
      - +10.8
    * - shift
      - SS
@@ -515,7 +515,7 @@ The ``clk_core`` tree reaches 16 SRAM clock pins (traced in the netlist). Its ea
      - +683.5
      - +10.8
 
-The netlist has 1506 cell outputs that drive nothing (1274 left unconnected and 232 on nets without a load). They have no parasitics, so a timing session counts them as unannotated drivers.
+The netlist has 1460 cell outputs that drive nothing (1228 left unconnected and 232 on nets without a load). They have no parasitics, so a timing session counts them as unannotated drivers.
 
 .. end checks
 
