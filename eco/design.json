@@ -61,19 +61,16 @@
     "plusargs": [
       "+test=workload",
       "+test=long_line",
-      "+test=frame_change",
+      "+test=frame_change,line_half",
       "+test=stalls +seed=1",
       "+test=qp_change",
       "+test=parity",
       "+test=restart,enable_lanes +seed=2",
-      "+test=regs,lanes,cfg_lanes +seed=3",
-      "+test=reset_core +seed=4",
-      "+test=reset_fabric +seed=5",
+      "+test=regs,lanes,cfg_lanes,id_regs,error_change +seed=3",
+      "+test=powerup,reset_core +seed=4",
+      "+test=powerup_slow,reset_fabric +seed=5",
       "+test=reset_both +seed=6",
-      "+test=deadline",
-      "+test=powerup,id_regs,error_change +seed=7",
-      "+test=powerup_slow,line_half +seed=8",
-      "+test=line_half_enable +seed=8"
+      "+test=deadline,line_half_enable"
     ]
   },
   "spec": "doc/plan.rst",
