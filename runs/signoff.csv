@@ -9,15 +9,15 @@ bp_search,decision_latency,12
 bp_search,die_area_um2,31176.6
 bp_search,excepted_endpoints,712
 bp_search,exceptions,14
-bp_search,hold_slack_ns,0.008485
+bp_search,hold_slack_ns,0.008515
 bp_search,max_delays_ns,10.7407
 bp_search,period_ns,0.7407
-bp_search,power_mw,88.1739
-bp_search,power_outside_srams_mw,47.6957
+bp_search,power_mw,88.1759
+bp_search,power_outside_srams_mw,47.6977
 bp_search,setup_slack_ns,0.054251
-bp_search,synth_cells,79157
+bp_search,synth_cells,78779
 bp_search,timed_endpoints,68970
-bp_search,wire_length_um,709468
+bp_search,wire_length_um,710749
 bp_search_fast,bench_block_cycles,16
 bp_search_fast,bench_lanes,8
 bp_search_fast,bench_latency_cycles,28

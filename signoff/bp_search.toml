@@ -32,20 +32,26 @@ figure = "power_outside_srams_mw"
 value = "power_mw - macro_power_mw"
 max = 48.21
 
+# Faults on rtl/ reach the bench through the patched copies, which
+# make id-sources writes again.
+
 # Bit 10 of the block row, held at 0 in the row count and dropped from the
 # decision beat. Only the 1,040-row frame of the long_line run reaches it.
 [[fault]]
 patch = "tests/faults/row_bit10.patch"
+build = "make id-sources"
 fails = "bench"
 
 [[fault]]
 patch = "tests/faults/beat_row_bit10.patch"
+build = "make id-sources"
 fails = "bench"
 
 # A byte lane of FRAME_ROWS written under its neighbour's strobe. Word writes
 # are unaffected, so only the byte and halfword runs see it.
 [[fault]]
 patch = "tests/faults/lane_strobe.patch"
+build = "make id-sources"
 fails = "bench"
 
 # ID's metal revision field set to 0x03 in release 1.6's RTL change. Only the
