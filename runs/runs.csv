@@ -96,3 +96,8 @@ signoff-1.5-fast,15f9ae8,sign-off release 1.5 at 1.45 GHz (recorded; SIGNOFF PAS
 signoff-1.5-clean,33facef,make signoff release 1.5 at both grades (clean checkout; SIGNOFF PASS twice; own checks pass; 54 min),3.3,0.0,8.5,0,0,92978,15230.7
 release-1.5-disk,33facef,sign-off --release release 1.5 at 1.35 GHz (clean checkout; SIGNOFF FAIL on faults alone: disk full while copying the project),54.3,0.0,8.5,0,0,92978,15230.7
 release-1.5,33facef,sign-off --release release 1.5 at both grades (clean checkout; SIGNOFF PASS twice; 10 of 10 faults caught),3.3,0.0,8.5,0,0,92978,15230.7
+id-try,not kept,metal-only ECO on eb15-12b (first change file; 85 nets; 15 slew misses on the ID select),0.0,0.0,8.2,,0,92978,15230.7
+id-1,411c04d,metal-only ECO on eb15-12b (release 1.6 layout; ID select buffered; 87 nets; DEF b52d0c6c78df2054),0.0,0.0,8.2,,0,92978,15230.7
+trial-1.6,not kept,metal revision trial on id-1 (ID[7:0] 0x02 by two tie straps; 4 nets; frozen check passes),0.0,0.0,8.2,,0,92978,15230.7
+signoff-1.6,a2d9579,sign-off release 1.6 at 1.35 GHz (recorded; SIGNOFF FAIL on design (15 bench runs) and faults (three rtl/ patches not reaching the patched copies); id-1),54.3,0.0,8.5,0,0,92978,15230.7
+signoff-1.6-fast,c03ba22,sign-off release 1.6 at 1.45 GHz (recorded; SIGNOFF PASS; id-1; 92.07 and 51.13 mW),3.3,0.0,8.5,0,0,92978,15230.7

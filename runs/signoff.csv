@@ -28,12 +28,12 @@ bp_search_fast,decision_latency,12
 bp_search_fast,die_area_um2,31176.6
 bp_search_fast,excepted_endpoints,712
 bp_search_fast,exceptions,14
-bp_search_fast,hold_slack_ns,0.008485
+bp_search_fast,hold_slack_ns,0.008515
 bp_search_fast,max_delays_ns,11.4304
 bp_search_fast,period_ns,0.6897
-bp_search_fast,power_mw,92.0673
-bp_search_fast,power_outside_srams_mw,51.1233
+bp_search_fast,power_mw,92.0694
+bp_search_fast,power_outside_srams_mw,51.1254
 bp_search_fast,setup_slack_ns,0.003251
-bp_search_fast,synth_cells,79157
+bp_search_fast,synth_cells,78779
 bp_search_fast,timed_endpoints,68970
-bp_search_fast,wire_length_um,709468
+bp_search_fast,wire_length_um,710749

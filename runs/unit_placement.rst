@@ -1,4 +1,4 @@
-.. Written by 'make images' (scripts/unit_map.py) from build/bp_search/eco/bp_search.def, build/bp_search/eco/bp_search.v and build/signoff/bp_search/power/instances.tsv; do not edit.
+.. Written by 'make images' (scripts/unit_map.py) from build/bp_search/id/metal_eco/bp_search.def, build/bp_search/id/metal_eco/bp_search.v and build/signoff/bp_search/power/instances.tsv; do not edit.
 
 Unit placement
 ==============
@@ -156,7 +156,7 @@ Coordinates are in um from the south-west corner of the die. The centre is the c
      - 214.0, 15.1
      - 204.7 to 222.5
      - 0.8 to 30.2
-     - 7.8
+     - 8.2
      - 0.29
    * - spare cells
      - 1,440
@@ -166,7 +166,7 @@ Coordinates are in um from the south-west corner of the die. The centre is the c
      - 111.7, 52.6
      - 6.0 to 214.1
      - 8.4 to 117.5
-     - 1.1
+     - 2.0
      - 0.00
    * - clock tree
      - 1,435
@@ -209,7 +209,7 @@ Coordinates are in um from the south-west corner of the die. The centre is the c
      - 0.0
      - 0.00
 
-Of the netlist's 92,994 instances, 18,534 take their unit from their name (registers, clock gates and SRAMs), 65,434 from their loads and 691 from their drivers, while 6,239 are buffers of the spine, 661 are pair merge logic, 1,435 are clock buffers and 0 stay unassigned. The signal nets hold 709.5 mm of routed wire.
+Of the netlist's 92,994 instances, 18,534 take their unit from their name (registers, clock gates and SRAMs), 65,382 from their loads and 743 from their drivers, while 6,239 are buffers of the spine, 661 are pair merge logic, 1,435 are clock buffers and 0 stay unassigned. The signal nets hold 710.7 mm of routed wire.
 
 Wire of the pins at the unit boundaries, counting the buffers and inverters that hang on each pin:
 
@@ -243,9 +243,9 @@ Wire of the pins at the unit boundaries, counting the buffers and inverters that
      - 1.39
    * - AHB (ahb_*)
      - 86
-     - 14.0
-     - 37.9
-     - 1.20
+     - 19.6
+     - 78.1
+     - 1.68
 
 Registers of each window slice beside the SRAM pair that fills it, of the spine by line, and of each SAD lane:
 
