@@ -102,3 +102,5 @@ trial-1.6,not kept,metal revision trial on id-1 (ID[7:0] 0x02 by two tie straps;
 signoff-1.6,a2d9579,sign-off release 1.6 at 1.35 GHz (recorded; SIGNOFF FAIL on design (15 bench runs) and faults (three rtl/ patches not reaching the patched copies); id-1),54.3,0.0,8.5,0,0,92978,15230.7
 signoff-1.6-fast,c03ba22,sign-off release 1.6 at 1.45 GHz (recorded; SIGNOFF PASS; id-1; 92.07 and 51.13 mW),3.3,0.0,8.5,0,0,92978,15230.7
 faults-1.6,ed044b7,sign-off faults alone at 1.35 GHz (5 of 5 planted faults caught once rtl/ patches rebuild the patched copies),54.3,0.0,8.5,0,0,92978,15230.7
+signoff-1.6-clean,f261b9b,make signoff release 1.6 at both grades (clean checkout; SIGNOFF PASS twice; frozen 5 of 5; own checks pass; base and ID DEF hashes rebuilt; 53 min),3.3,0.0,8.5,0,0,92978,15230.7
+release-1.6,f261b9b,sign-off --release release 1.6 at both grades (clean checkout; SIGNOFF PASS twice; 11 of 11 faults caught),3.3,0.0,8.5,0,0,92978,15230.7

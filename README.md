@@ -6,7 +6,7 @@ bp_search is the block-prediction vector search engine of a VDC-M display encode
 
 The routed block of release 1.6 (id-1), signal wires in colour and the power grid hidden. doc/plan.rst (section Floorplan and clocking) shows the same layout with its cells coloured by unit, the spare cells in black, and says where each unit lies; its section Release 1.6 shows the metal-only change.
 
-Status: **release 1.6, signed off at 1.35 GHz and at 1.45 GHz.** Release 1.6 is release 1.5's layout with a read-only ID register at 0x028 (0x4250_1501) made from 46 spare gates and their ties in metal alone: every base layer, cell and place is release 1.5's, and M1 to M7 and V1 to V6 change (runs/metal_eco_1_6.rst). The recorded sign-off runs of its layout gave SIGNOFF PASS at 1.45 GHz, and at 1.35 GHz every check passed but the bench's run count and the planted faults, both fixed in the configuration since (runs/metal_eco_1_6.rst). Releases 1.0 (commit e3c7940), 1.1 (commit 8ce04bb), 1.3 (commit fbd70da), 1.4 (commit 1aefe65) and 1.5 (commit 33facef) are signed off, release 1.2 (commit 4f08e37) is not, and all six stay buildable from their commits (Building, below).
+Status: **release 1.6 (commit f261b9b), signed off at 1.35 GHz and at 1.45 GHz.** Release 1.6 is release 1.5's layout with a read-only ID register at 0x028 (0x4250_1501) made from 46 spare gates and their ties in metal alone: every base layer, cell and place is release 1.5's, and M1 to M7 and V1 to V6 change (runs/metal_eco_1_6.rst). On a clean checkout of f261b9b beside the locked limits, `make signoff` rebuilt release 1.5's layout with its recorded hash, applied the change, and gave SIGNOFF PASS with both configurations (32 and 31 passed, frozen 5 of 5 against release 1.5, record 21 of 21 each) and every own check passing, in 53 minutes; `signoff run --release` gave SIGNOFF PASS with each configuration, all eleven planted faults caught (runs/release_1_6.rst, rows signoff-1.6-clean and release-1.6 of runs/runs.csv). Releases 1.0 (commit e3c7940), 1.1 (commit 8ce04bb), 1.3 (commit fbd70da), 1.4 (commit 1aefe65) and 1.5 (commit 33facef) are signed off, release 1.2 (commit 4f08e37) is not, and all six stay buildable from their commits (Building, below).
 
 ## Targets and results
 
