@@ -6,8 +6,18 @@ FLOW_HOME ?= /opt/orfs/flow
 export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 export FLOW_HOOKS := $(CURDIR)/tools/hooks
 
-# A LANES other than the package's own builds from a copy of the package.
-BLOCK_DIR := build/bp_search$(if $(LANES),_lanes$(LANES))
+# A LANES other than the package's own builds from a copy of the package. A
+# VARIANT builds in a folder of its own: release18 from a copy of the register
+# file with BASE_RELEASE 0x18, spares_staggered with the spare grid's odd rows
+# offset by half its pitch (flow/bp_search.cfg).
+VARIANTS := release18 spares_staggered
+ifneq ($(VARIANT),)
+ifeq ($(filter $(VARIANT),$(VARIANTS)),)
+$(error VARIANT=$(VARIANT) is none of $(VARIANTS))
+endif
+endif
+export VARIANT
+BLOCK_DIR := build/bp_search$(if $(LANES),_lanes$(LANES))$(if $(VARIANT),_$(VARIANT))
 SYNTH_DIR := $(BLOCK_DIR)/synth
 FLOORPLAN_DIR := $(BLOCK_DIR)/floorplan
 PLACE_DIR := $(BLOCK_DIR)/place
@@ -29,19 +39,11 @@ RECOVER_DB := $(RECOVER_DIR)/bp_search.odb
 ECO_DB := $(ECO_DIR)/bp_search.odb
 ECO_DEF := $(ECO_DIR)/bp_search.def
 ECO_NETLIST := $(ECO_DIR)/bp_search.v
-# Release 1.6: the patched RTL and bench, their synthesis, and the ID register's
-# metal-only change on release 1.5's final layout above
-ID_DIR := build/bp_search_id
-ID_SRC := $(ID_DIR)/src
-ID_SYNTH_DIR := $(ID_DIR)/synth
-ID_SYNTH_NETLIST := $(ID_SYNTH_DIR)/bp_search.v
-ID_ECO_DIR := $(BLOCK_DIR)/id/metal_eco
-ID_ECO_CHANGE := eco/id_register.tcl
 # the layout and netlist that the GDS, the views, the checks and the sign-off read
-FINAL_DIR := $(ID_ECO_DIR)
-FINAL_DB := $(ID_ECO_DIR)/bp_search.odb
-FINAL_DEF := $(ID_ECO_DIR)/bp_search.def
-FINAL_NETLIST := $(ID_ECO_DIR)/bp_search.v
+FINAL_DIR := $(ECO_DIR)
+FINAL_DB := $(ECO_DB)
+FINAL_DEF := $(ECO_DEF)
+FINAL_NETLIST := $(ECO_NETLIST)
 LAST_NETLIST := $(FINAL_NETLIST)
 SHIFT_SDC := constraints/bp_search_shift.sdc
 FUNC_SDC := constraints/bp_search_func.sdc
@@ -52,7 +54,7 @@ STAGE_SCRIPTS := flow/setup.tcl flow/report.tcl flow/bp_search.cfg $(FUNC_SDC) $
 # only when one of them changes, so a stage reruns on content, not on dates.
 define stamp
 	@mkdir -p $(dir $1)
-	@{ sha256sum $2; echo "$(LANES)"; } > $1.new
+	@{ sha256sum $2; echo "$(LANES) $(VARIANT)"; } > $1.new
 	@cmp -s $1.new $1 && rm -f $1.new || mv $1.new $1
 endef
 
@@ -77,6 +79,11 @@ $(SYNTH_DIR)/files.txt: FORCE
 		grep -q "LANES = $(LANES);" $(SYNTH_DIR)/bp_search_pkg.sv || { echo "LANES not found in the package"; exit 1; }; \
 		sed -i 's|^rtl/bp_search_pkg.sv$$|$(SYNTH_DIR)/bp_search_pkg.sv|' $@.new; \
 	fi
+	@if [ "$(VARIANT)" = release18 ]; then \
+		sed -E "s/(localparam logic \[7:0\] ID_RELEASE = )8'h17;/\18'h18;/" rtl/ahb_regs.sv > $(SYNTH_DIR)/ahb_regs.sv; \
+		grep -q "ID_RELEASE = 8'h18;" $(SYNTH_DIR)/ahb_regs.sv || { echo "ID_RELEASE = 8'h17 not found in the register file"; exit 1; }; \
+		sed -i 's|^rtl/ahb_regs.sv$$|$(SYNTH_DIR)/ahb_regs.sv|' $@.new; \
+	fi
 	@cmp -s $@.new $@ && rm -f $@.new || mv $@.new $@
 
 # synthesis
@@ -90,21 +97,6 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
 		|| { tail -40 $(SYNTH_DIR)/log.txt; echo "gatesyn failed, log in $(SYNTH_DIR)/log.txt"; exit 1; }
 	@grep -h "FLOW-040" $(SYNTH_DIR)/log.txt || true
 
-# synthesis of release 1.6's RTL, for the equivalence checks of the ID change
-$(ID_SYNTH_DIR)/files.txt: $(ID_SRC)/applied
-	@mkdir -p $(@D)
-	@python3 -c 'import json; print("\n".join(json.load(open("eco/design.json"))["files"]))' > $@.new
-	@cmp -s $@.new $@ && rm -f $@.new || mv $@.new $@
-
-$(ID_SYNTH_DIR)/inputs.sha: $(ID_SYNTH_DIR)/files.txt FORCE
-	$(call stamp,$@,$(ID_SYNTH_DIR)/files.txt $$(cat $(ID_SYNTH_DIR)/files.txt) tools/synth.tcl flow/bp_search.cfg $(FUNC_SDC))
-
-$(ID_SYNTH_NETLIST): $(ID_SYNTH_DIR)/inputs.sha
-	@echo "gatesyn: $(ID_SYNTH_DIR)"
-	@rm -rf $(ID_SYNTH_DIR)/stages $(ID_SYNTH_DIR)/hints
-	@$(GATESYN) tools/synth.tcl $(ID_SYNTH_DIR) $(ID_SYNTH_DIR)/files.txt $(FUNC_SDC) > $(ID_SYNTH_DIR)/log.txt 2>&1 \
-		|| { tail -40 $(ID_SYNTH_DIR)/log.txt; echo "gatesyn failed, log in $(ID_SYNTH_DIR)/log.txt"; exit 1; }
-
 # floorplan
 $(FLOORPLAN_DIR)/inputs.sha: $(SYNTH_NETLIST) FORCE
 	$(call stamp,$@,$(SYNTH_NETLIST) flow/floorplan.tcl flow/pins.tcl views/bp_search.lef flow/pdn.tcl flow/scan_swap.tcl $(STAGE_SCRIPTS))
@@ -114,14 +106,14 @@ $(FLOORPLAN_DB): $(FLOORPLAN_DIR)/inputs.sha
 
 # placement
 $(PLACE_DIR)/inputs.sha: $(FLOORPLAN_DB) FORCE
-	$(call stamp,$@,$(FLOORPLAN_DB) flow/place.tcl flow/regions.tcl flow/spares.tcl flow/scan_stitch.tcl $(STAGE_SCRIPTS))
+	$(call stamp,$@,$(FLOORPLAN_DB) flow/place.tcl flow/regions.tcl flow/spares.tcl flow/scan_stitch.tcl flow/gate_places.tcl $(STAGE_SCRIPTS))
 
 $(PLACE_DB) $(PLACE_DEF) $(PLACE_DIR)/bp_search.v: $(PLACE_DIR)/inputs.sha
 	$(call run_stage,$(PLACE_DIR),flow/place.tcl,INPUT_DB=$(FLOORPLAN_DB))
 
 # clock tree
 $(CTS_DIR)/inputs.sha: $(PLACE_DB) FORCE
-	$(call stamp,$@,$(PLACE_DB) flow/cts.tcl flow/scan_lockup.tcl $(STAGE_SCRIPTS))
+	$(call stamp,$@,$(PLACE_DB) flow/cts.tcl flow/scan_lockup.tcl flow/repair_record.tcl $(STAGE_SCRIPTS))
 
 $(CTS_DB): $(CTS_DIR)/inputs.sha
 	$(call run_stage,$(CTS_DIR),flow/cts.tcl,INPUT_DB=$(PLACE_DB))
@@ -175,7 +167,7 @@ $(BLOCK_DIR)/views_%/bp_search.lib: $(FINAL_DB) $(VIEWS_SDC) flow/views.tcl
 
 VIEWS := $(addsuffix /bp_search.lib,$(VIEW_DIRS))
 
-# equivalence of the flow's last netlist, the ID change's, with release 1.6's RTL
+# equivalence of the flow's last netlist with the RTL
 # eqcheck refuses paths through links and inputs in its own folder, so it runs
 # in the real folder with its inputs one level down. The scan outputs are taken
 # off both sides and scan_en is held low.
@@ -184,11 +176,11 @@ EQUIV_LIBS = $(foreach vt,LVT SLVT,$(foreach group,AO_211120 INVBUF_220122 OA_21
 	$(foreach vt,LVT SLVT,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
 	$(PLATFORM_DIR)/lib/NLDM/fakeram7_256x34.lib
 
-$(EQUIV_DIR)/pass: $(LAST_NETLIST) $(ID_SYNTH_NETLIST)
+$(EQUIV_DIR)/pass: $(LAST_NETLIST) $(SYNTH_NETLIST)
 	@rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/inputs/hints
-	@cp -r $(ID_SYNTH_DIR)/hints/. $(EQUIV_DIR)/inputs/hints/
+	@cp -r $(SYNTH_DIR)/hints/. $(EQUIV_DIR)/inputs/hints/
 	@$(GATESYN) ref --top bp_search $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out \
-		-o $(EQUIV_DIR)/inputs/reference.v $$(cat $(ID_SYNTH_DIR)/files.txt) > $(EQUIV_DIR)/ref.log 2>&1 \
+		-o $(EQUIV_DIR)/inputs/reference.v $$(cat $(SYNTH_DIR)/files.txt) > $(EQUIV_DIR)/ref.log 2>&1 \
 		|| { tail -20 $(EQUIV_DIR)/ref.log; exit 1; }
 	@python3 tools/drop_port.py scan_out < $(LAST_NETLIST) > $(EQUIV_DIR)/inputs/netlist.v
 	@python3 tools/eqcheck_job.py $(EQUIV_LIBS) > $(EQUIV_DIR)/job.yaml
@@ -197,14 +189,7 @@ $(EQUIV_DIR)/pass: $(LAST_NETLIST) $(ID_SYNTH_NETLIST)
 		if [ $$status -ne 0 ]; then echo "eqcheck: exit $$status, not proved equal"; exit 1; fi
 	@touch $@
 
-# release 1.6's ID register, a metal-only change on release 1.5's final layout
-$(ID_ECO_DIR)/inputs.sha: $(ECO_DB) FORCE
-	$(call stamp,$@,$(ECO_DB) flow/metal_eco.tcl $(ID_ECO_CHANGE) $(STAGE_SCRIPTS))
-
-$(FINAL_DB) $(FINAL_DEF) $(FINAL_NETLIST): $(ID_ECO_DIR)/inputs.sha
-	$(call run_stage,$(ID_ECO_DIR),flow/metal_eco.tcl,INPUT_DB=$(ECO_DB) CHANGE=$(ID_ECO_CHANGE))
-
-# metal revision trial on release 1.6's layout: a change made from spare cells;
+# metal revision trial on the final layout: a change made from spare cells;
 # build/bp_search/metal_eco holds its layout, never the release's
 METAL_ECO_DIR := $(BLOCK_DIR)/metal_eco
 METAL_ECO_CHANGE ?= eco/metal_trial.tcl
