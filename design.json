@@ -6,6 +6,7 @@
     "rtl/clk_gate.sv",
     "rtl/cfg_cdc.sv",
     "rtl/block_count_cdc.sv",
+    "rtl/id_straps.sv",
     "rtl/ahb_regs.sv",
     "rtl/lb_sram.sv",
     "rtl/pos_queue.sv",
@@ -58,19 +59,22 @@
     ],
     "seconds": 5,
     "timescale": "1ns/1ps",
+    "defines": [
+      "EXPECTED_ID=32'h4250_1700"
+    ],
     "plusargs": [
       "+test=workload",
       "+test=long_line",
-      "+test=frame_change",
+      "+test=frame_change,line_half,rows_half",
       "+test=stalls +seed=1",
       "+test=qp_change",
       "+test=parity",
       "+test=restart,enable_lanes +seed=2",
-      "+test=regs,lanes,cfg_lanes +seed=3",
-      "+test=reset_core +seed=4",
-      "+test=reset_fabric +seed=5",
+      "+test=regs,lanes,cfg_lanes,id_regs,error_change +seed=3",
+      "+test=powerup,reset_core +seed=4",
+      "+test=powerup_slow,reset_fabric +seed=5",
       "+test=reset_both +seed=6",
-      "+test=deadline"
+      "+test=deadline,line_half_enable,line_exact"
     ]
   },
   "spec": "doc/plan.rst",

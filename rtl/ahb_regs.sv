@@ -38,7 +38,18 @@ module ahb_regs
   localparam logic [3:0] QP = 4'd2;
   localparam logic [3:0] STATUS = 4'd8;
   localparam logic [3:0] BLOCKS = 4'd9;
+  localparam logic [3:0] ID = 4'd10;
 
+  // identification: block code, base layers' release, metal revision
+  // A release that remakes every layer sets ID_RELEASE to its own number and
+  // ID_METAL to 0x00. Each bit of the metal revision comes from its own tie
+  // cell through its own buffer (id_straps), so that a later metal revision
+  // changes it by moving tie straps alone.
+  localparam logic [15:0] ID_BLOCK = 16'h4250;
+  localparam logic [7:0] ID_RELEASE = 8'h17;
+  localparam logic [7:0] ID_METAL = 8'h00;
+
+  logic [7:0] metal_revision;
   logic take;
   logic [3:0] address_index;
   logic mapped;
@@ -90,7 +101,7 @@ module ahb_regs
         mapped = 1'b1;
         writable = 1'b1;
       end
-      STATUS, BLOCKS: begin
+      STATUS, BLOCKS, ID: begin
         mapped = 1'b1;
       end
       default: begin
@@ -284,6 +295,11 @@ module ahb_regs
     .fabric_count(block_count)
   );
 
+  // metal revision straps
+  id_straps #(.VALUE(ID_METAL)) id_straps (
+    .revision(metal_revision)
+  );
+
   // read data
   always_comb begin
     read_word = '0;
@@ -308,6 +324,9 @@ module ahb_regs
         end
         BLOCKS: begin
           read_word[15:0] = block_count;
+        end
+        ID: begin
+          read_word = {ID_BLOCK, ID_RELEASE, metal_revision};
         end
         default: begin
           read_word = lambda[phase_index[1:0]];
