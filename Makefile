@@ -2,10 +2,7 @@
 SHELL := /bin/bash
 SIGNOFF_CONFIG := signoff/bp_search.toml
 
-# Release 1.6 is release 1.5's RTL and bench with the patches of eco/ applied,
-# in copies under build/bp_search_id/src (eco/design.json names them).
-DESIGN_JSON := eco/design.json
-ID_PATCHES := eco/id_register.patch eco/id_register_tb.patch
+DESIGN_JSON := design.json
 
 include tools/flow.mk
 -include tools/sim.mk
@@ -14,12 +11,12 @@ include scripts/images.mk
 
 # GDS, merged by KLayout from the routed DEF and the cells' layouts; the SRAMs
 # are abstracts without layout. The technology file names its LEFs relative to
-# the DEF's folder, or the GDS loses its vias. gds_base holds release 1.5's,
-# for the layers that the metal-only change touches.
+# the DEF's folder, or the GDS loses its vias. The metal revision trial has a
+# GDS of its own, for the layers that its straps change.
 GDS_DIR := $(BLOCK_DIR)/gds
 GDS_FILE := $(GDS_DIR)/bp_search.gds
-GDS_BASE_DIR := $(BLOCK_DIR)/gds_base
-GDS_BASE_FILE := $(GDS_BASE_DIR)/bp_search.gds
+GDS_TRIAL_DIR := $(BLOCK_DIR)/gds_metal_eco
+GDS_TRIAL_FILE := $(GDS_TRIAL_DIR)/bp_search.gds
 GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
 	$(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeram7_256x34.lef
 GDS_CELLS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
@@ -33,25 +30,7 @@ include scripts/views.mk
 
 all: flow
 
-# patched copies of rtl/ and tb/, made again when a patch or a source changes
-.PHONY: id-sources id-synth id-eco
-id-sources: $(ID_SRC)/applied
-
-$(ID_SRC)/inputs.sha: FORCE
-	$(call stamp,$@,$(ID_PATCHES) $$(ls rtl/*.sv tb/*.sv))
-
-$(ID_SRC)/applied: $(ID_SRC)/inputs.sha
-	@rm -rf $(ID_SRC)/rtl $(ID_SRC)/tb
-	@cp -r rtl tb $(ID_SRC)/
-	@for patch in $(ID_PATCHES); do \
-		patch -s -p1 -d $(ID_SRC) --no-backup-if-mismatch < $$patch || { echo "id-sources: $$patch does not apply"; exit 1; }; \
-	done
-	@touch $@
-
-bench bench-run bench-verilator: $(ID_SRC)/applied
-
-# flow stages: release 1.5's layout, then release 1.6's metal-only change on it
-id-synth: $(ID_SYNTH_NETLIST)
+# flow stages
 synth: $(SYNTH_NETLIST)
 floorplan: $(FLOORPLAN_DB)
 place: $(PLACE_DB)
@@ -59,8 +38,7 @@ cts: $(CTS_DB)
 route: $(ROUTE_DB)
 recover: $(RECOVER_DB)
 eco: $(ECO_DB)
-id-eco: $(FINAL_DB)
-flow: id-eco
+flow: eco
 
 gds: $(GDS_FILE)
 
@@ -81,14 +59,14 @@ endef
 $(GDS_FILE): $(FINAL_DEF)
 	$(call gds_merge,$(FINAL_DEF))
 
-$(GDS_BASE_FILE): $(ECO_DEF)
-	$(call gds_merge,$(ECO_DEF))
+$(GDS_TRIAL_FILE): $(METAL_ECO_DIR)/bp_search.def
+	$(call gds_merge,$(METAL_ECO_DIR)/bp_search.def)
 
-# GDS layers that differ between release 1.5 and the metal-only change: the
-# masks that a metal revision remakes
+# GDS layers that differ between the final layout and the metal revision
+# trial: the masks that a metal revision remakes
 .PHONY: gds-layers
-gds-layers: $(GDS_FILE) $(GDS_BASE_FILE)
-	set -o pipefail; python3 scripts/gds_layers.py --layer-names $(PLATFORM_DIR)/KLayout/asap7.lyp $(GDS_BASE_FILE) $(GDS_FILE) | tee $(GDS_DIR)/layers.txt
+gds-layers: $(GDS_FILE) $(GDS_TRIAL_FILE)
+	set -o pipefail; python3 scripts/gds_layers.py --layer-names $(PLATFORM_DIR)/KLayout/asap7.lyp $(GDS_FILE) $(GDS_TRIAL_FILE) | tee $(GDS_TRIAL_DIR)/layers.txt
 
 # checks on the placed design
 early: $(PLACE_DEF)
@@ -101,22 +79,23 @@ check-floorplan: $(FINAL_DEF)
 
 # every stage hands on met timing
 flow-gate: $(FINAL_DB)
-	python3 scripts/check_flow.py --summary $(foreach dir,$(PLACE_DIR) $(CTS_DIR) $(ROUTE_DIR) $(RECOVER_DIR) $(ECO_DIR) $(FINAL_DIR),$(dir)/summary.txt) \
+	python3 scripts/check_flow.py --summary $(foreach dir,$(PLACE_DIR) $(CTS_DIR) $(ROUTE_DIR) $(RECOVER_DIR) $(FINAL_DIR),$(dir)/summary.txt) \
 		--check-setup $(FINAL_DIR)/check_setup.txt --pending signoff/pending
 
-# Worst setup and hold slack through every net that the metal-only change
+# Worst setup and hold slack through every net that the metal revision trial
 # rerouted, at SS and FF in both modes, on parasitics extracted from its DEF
 ECO_PATHS_DIR := $(BLOCK_DIR)/checks/eco_paths
+ECO_PATHS_DEF := $(METAL_ECO_DIR)/bp_search.def
 .PHONY: eco-paths
-eco-paths: $(FINAL_DEF)
+eco-paths: $(ECO_PATHS_DEF)
 	@mkdir -p $(ECO_PATHS_DIR)
-	@grep '^net ' $(FINAL_DIR)/summary.txt | cut -d' ' -f2 > $(ECO_PATHS_DIR)/nets.txt
-	@test -s $(ECO_PATHS_DIR)/nets.txt || { echo "eco-paths: no rerouted nets in $(FINAL_DIR)/summary.txt"; exit 1; }
-	@DEF=$(FINAL_DEF) SPEF=$(ECO_PATHS_DIR)/route.spef openroad -no_splash -threads 4 -exit scripts/extract_parasitics.tcl \
+	@grep '^net ' $(METAL_ECO_DIR)/summary.txt | cut -d' ' -f2 > $(ECO_PATHS_DIR)/nets.txt
+	@test -s $(ECO_PATHS_DIR)/nets.txt || { echo "eco-paths: no rerouted nets in $(METAL_ECO_DIR)/summary.txt"; exit 1; }
+	@DEF=$(ECO_PATHS_DEF) SPEF=$(ECO_PATHS_DIR)/route.spef openroad -no_splash -threads 4 -exit scripts/extract_parasitics.tcl \
 		> $(ECO_PATHS_DIR)/extract.log 2>&1 || { tail -5 $(ECO_PATHS_DIR)/extract.log; exit 1; }
 	@for run in func:$(FUNC_SDC) shift:$(SHIFT_SDC); do for corner in SS FF; do \
 		mode=$${run%%:*}; \
-		CORE_PERIOD=689.7 DEF=$(FINAL_DEF) SPEF=$(ECO_PATHS_DIR)/route.spef SDC=$${run#*:} CORNER=$$corner \
+		CORE_PERIOD=689.7 DEF=$(ECO_PATHS_DEF) SPEF=$(ECO_PATHS_DIR)/route.spef SDC=$${run#*:} CORNER=$$corner \
 		NETS=$(ECO_PATHS_DIR)/nets.txt REPORT=$(ECO_PATHS_DIR)/$${mode}_$$corner.txt \
 		openroad -no_splash -exit scripts/eco_paths.tcl > $(ECO_PATHS_DIR)/$${mode}_$$corner.log 2>&1 \
 		|| { tail -5 $(ECO_PATHS_DIR)/$${mode}_$$corner.log; exit 1; }; \
@@ -134,7 +113,7 @@ eco-paths: $(FINAL_DEF)
 metal-eco: $(METAL_ECO_DIR)/bp_search.def
 
 metal-eco-read: $(METAL_ECO_DIR)/bp_search.def
-	$(MAKE) --no-print-directory id-read ID_READ_NETLIST=$(METAL_ECO_DIR)/bp_search.v ID_WORD=42501502
+	$(MAKE) --no-print-directory id-read ID_READ_NETLIST=$(METAL_ECO_DIR)/bp_search.v ID_WORD=42501701
 
 metal-eco-check: $(METAL_ECO_DIR)/bp_search.def
 	signoff run signoff/bp_search_metal_trial.toml -D layout=metal_eco --only frozen --out build/signoff/metal_eco
@@ -150,7 +129,7 @@ metal-eco-moved: $(METAL_ECO_DIR)/bp_search.def
 	else echo "metal-eco-moved: FAIL, the frozen check did not fail on a moved cell"; exit 1; fi
 
 # model tests, then the testbench
-test: $(ID_SRC)/applied
+test:
 	python3 -m pytest -q model
 	@test -f tools/sim.mk || { echo "make test: tools/sim.mk is missing, so the testbench cannot run"; exit 1; }
 	$(MAKE) bench
@@ -160,7 +139,6 @@ ci: test
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
 	signoff run signoff/bp_search_fast.toml --only lock --out build/signoff/bp_search_fast_lock
 	$(MAKE) flow
-	$(MAKE) base-layout
 	$(MAKE) early
 	$(MAKE) equiv
 	$(MAKE) check-floorplan
@@ -169,9 +147,9 @@ ci: test
 # The testbench on a LANES = 4 build, from a build-folder copy of the package,
 # since the review's row-end and input-pacing findings differ at four lanes.
 LANES4_DIR := build/bench_lanes4
-bench-lanes4: $(ID_SRC)/applied
+bench-lanes4:
 	@mkdir -p $(LANES4_DIR)
-	sed -E 's/(localparam int LANES = )[0-9]+;/\14;/' $(ID_SRC)/rtl/bp_search_pkg.sv > $(LANES4_DIR)/bp_search_pkg.sv
+	sed -E 's/(localparam int LANES = )[0-9]+;/\14;/' rtl/bp_search_pkg.sv > $(LANES4_DIR)/bp_search_pkg.sv
 	@grep -q "LANES = 4;" $(LANES4_DIR)/bp_search_pkg.sv || { echo "LANES not found in the package"; exit 1; }
 	$(MAKE) --no-print-directory bench SIM_DIR=$(LANES4_DIR) \
 		RTL_FILES="$(LANES4_DIR)/bp_search_pkg.sv $$(python3 -c 'import json; print(" ".join(f for f in json.load(open("$(DESIGN_JSON)"))["files"] if not f.endswith("_pkg.sv")))')"
@@ -181,7 +159,7 @@ bench-lanes4: $(ID_SRC)/applied
 # searched for the checks' messages too.
 READ_POSITION_DIR ?= build/read_position
 READ_POSITION_RUNS := $(BENCH_RUNS)
-read-position: $(ID_SRC)/applied
+read-position:
 	@mkdir -p $(READ_POSITION_DIR)
 	@rm -f $(READ_POSITION_DIR)/*.log
 	@status=0; \
@@ -198,10 +176,10 @@ read-position: $(ID_SRC)/applied
 # The sign-off command at both speed grades, one run at a time, and the
 # project's own checks all run, and any one failing fails the target.
 SIGNOFF_GRADES := $(SIGNOFF_CONFIG) signoff/bp_search_fast.toml
-signoff: flow id-synth gds views
+signoff: flow gds views
 	@status=0; \
 	for config in $(SIGNOFF_GRADES); do signoff run $$config || status=1; done; \
 	$(MAKE) --no-print-directory own-checks || status=1; exit $$status
 
 clean:
-	rm -rf build/bp_search build/bp_search_id build/bp_search_lanes* build/signoff
+	rm -rf build/bp_search build/bp_search_lanes* build/signoff

@@ -1,5 +1,7 @@
-# Metal revision trial on release 1.6's layout: ID[7:0] from 0x01 to 0x02 by
-# moving two tie straps, bit 0 to its group's TIELO and bit 1 to its TIEHI
-# (the groups are eco/id_register.tcl's). The trial is not a release.
-eco_connect spare_27_nand2_0 B spare_27_low
-eco_connect spare_12_nand2_0 B spare_12_high
+# Metal revision trial on the final layout: METAL_REVISION from 0x00 to 0x01 by
+# moving bit 0's strap from its tie-low to the tie-high beside it. The trial is
+# not a release.
+set bit {registers.id_straps.strap\[0\]}
+set high_net [[[eco_find_inst "$bit.tie_high"] findITerm H] getNet]
+if {$high_net eq "NULL"} { error "metal trial: $bit.tie_high drives no net" }
+eco_connect "$bit.gate" A [$high_net getName]

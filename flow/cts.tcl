@@ -42,9 +42,12 @@ detailed_placement
 # A hook may add the tool's own limits (skew, slew) to the options.
 set tree_options {}
 run_hook before_tree
+source flow/repair_record.tcl
+set gates_placed [record_gate_places]
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -sink_clustering_buffer $clock_leaf_buffers \
     -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
     {*}$tree_options
+set gate_moves [record_gate_moves $gates_placed [record_gate_places]]
 
 # SRAM clock pins one buffer later
 # Each gate drives its SRAM pin directly, so the pins arrive about a buffer
@@ -146,14 +149,30 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 estimate_parasitics -placement
 run_hook before_tree_repair
-repair_timing -setup -skip_vt_swap
+# The tree's worst paths before repair, and the cells that each repair changes
+file delete $stage_dir/repair_changes.txt
+set tree_worst [record_worst_paths $stage_dir/tree_paths.txt 20]
+set tree_gate_worst [record_gate_enable_slack]
+set before_repair [record_snapshot]
+repair_setup_few_cells
+set after_setup [record_snapshot]
+set setup_changed [record_changes $stage_dir/repair_changes.txt $before_repair $after_setup setup]
 repair_timing -hold -hold_margin $hold_margin
+set hold_changed [record_changes $stage_dir/repair_changes.txt $after_setup [record_snapshot] hold]
 detailed_placement
 check_placement
 
 run_hook after_cts
 source flow/report.tcl
 report_stage cts
+set summary [open $stage_dir/summary.txt a]
+puts $summary [format "tree_setup_wns_ps %.1f" $tree_worst]
+puts $summary [format "tree_gate_enable_wns_ps %.1f" $tree_gate_worst]
+puts $summary [format "tree_gate_move_max_um %.1f" [lindex $gate_moves 0]]
+puts $summary "tree_gates_moved_over_20um [lindex $gate_moves 1]"
+puts $summary "repair_setup_changed $setup_changed"
+puts $summary "repair_hold_changed $hold_changed"
+close $summary
 report_clock_skew > $stage_dir/clock_skew.txt
 report_clock_latency > $stage_dir/clock_latency.txt
 write_db $stage_dir/$block.odb

@@ -81,7 +81,11 @@ foreach area $areas {
     puts [format "spares: %d x %d groups at %.1f x %.1f um in %s" $columns $grid_rows $step_x $step_y $area]
     for {set grid_y 0} {$grid_y < $grid_rows} {incr grid_y} {
         for {set grid_x 0} {$grid_x < $columns} {incr grid_x} {
-            lappend points [list [expr {$left + ($grid_x + 0.5) * $step_x}] [expr {$bottom + ($grid_y + 0.5) * $step_y}] $area]
+            # A staggered row wraps its last point to the area's left edge, so
+            # that every group still fits in a row piece of the area.
+            set offset [expr {$grid_y % 2 && $columns > 1 ? $spare_row_offset : 0.0}]
+            set column [expr {fmod($grid_x + 0.5 + $offset, $columns)}]
+            lappend points [list [expr {$left + $column * $step_x}] [expr {$bottom + ($grid_y + 0.5) * $step_y}] $area]
         }
     }
 }

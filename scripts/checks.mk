@@ -12,7 +12,7 @@ CHECK_LEFS = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)
 	$(PLATFORM_DIR)/lef/fakeram7_256x34.lef
 CHECK_SPEF = $(CHECKS_DIR)/clock_tree/route.spef
 
-OWN_CHECKS := base-layout scan-flush clock-tree vt-share floorplan-final reset-x spare-cells id-read
+OWN_CHECKS := scan-flush clock-tree vt-share floorplan-final reset-x spare-cells id-read
 
 .PHONY: own-checks $(OWN_CHECKS)
 
@@ -44,18 +44,8 @@ spare-cells:
 	@python3 scripts/spare_cells.py --config flow/bp_search.cfg --placed $(PLACE_DEF) --final $(FINAL_DEF) \
 		--netlist $(FINAL_NETLIST) --lef $(CHECK_LEFS)
 
-# Release 1.5's final layout, rebuilt from rtl/ and the flow, is the start of
-# the metal-only change; its DEF must be the one that release 1.5 signed off.
-BASE_DEF ?= $(ECO_DEF)
-BASE_DEF_SHA256 := 57d96f6c59df312397e321b1d47dbf5401a3df7a67db890df2c614f34f0e46b0
-base-layout:
-	@test -f $(BASE_DEF) || { echo "base_layout: FAIL, $(BASE_DEF) is missing"; exit 1; }
-	@hash=$$(sha256sum $(BASE_DEF) | cut -c1-64); \
-	if [ "$$hash" = "$(BASE_DEF_SHA256)" ]; then echo "base_layout: PASS, $(BASE_DEF) is release 1.5's ($${hash:0:16})"; \
-	else echo "base_layout: FAIL, $(BASE_DEF) hashes to $${hash:0:16}, release 1.5's is $(shell echo $(BASE_DEF_SHA256) | cut -c1-16)"; exit 1; fi
-
 # Reads of ID in every size and lane, a write and 0x02C, on the final netlist
-ID_WORD ?= 42501501
+ID_WORD ?= 42501700
 ID_READ_NETLIST ?= $(FINAL_NETLIST)
 id-read:
 	@python3 scripts/id_read.py --netlist $(ID_READ_NETLIST) --expect $(ID_WORD) --kit $(CHECK_KIT_MODELS) \

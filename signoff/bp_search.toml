@@ -11,13 +11,6 @@ vars = { CORE_PERIOD = "740.7" }
 name = "shift"
 sdc = ["constraints/bp_search_shift.sdc"]
 
-# Release 1.6 is release 1.5's final layout with the ID register made from
-# spare cells: every cell where release 1.5 has it, fill included.
-[frozen]
-start = "build/bp_search/eco/bp_search.def"
-keep = ["base_layers", "placement", "pins", "pin_order", "outline"]
-reason = "a metal-only change: the ID register reconnects spare cells and reroutes only the nets whose pins changed"
-
 [power]
 mode = "func"
 
@@ -32,33 +25,26 @@ figure = "power_outside_srams_mw"
 value = "power_mw - macro_power_mw"
 max = 48.21
 
-# Faults on rtl/ reach the bench through the patched copies, which
-# make id-sources writes again.
-
 # Bit 10 of the block row, held at 0 in the row count and dropped from the
 # decision beat. Only the 1,040-row frame of the long_line run reaches it.
 [[fault]]
 patch = "tests/faults/row_bit10.patch"
-build = "make id-sources"
 fails = "bench"
 
 [[fault]]
 patch = "tests/faults/beat_row_bit10.patch"
-build = "make id-sources"
 fails = "bench"
 
 # A byte lane of FRAME_ROWS written under its neighbour's strobe. Word writes
 # are unaffected, so only the byte and halfword runs see it.
 [[fault]]
 patch = "tests/faults/lane_strobe.patch"
-build = "make id-sources"
 fails = "bench"
 
-# ID's metal revision field set to 0x03 in release 1.6's RTL change. Only the
+# ID's metal revision strapped to 0x03 in place of 0x00. Only the
 # runs that read ID (id_regs, error_change, powerup, regs, lanes) see it.
 [[fault]]
 patch = "tests/faults/id_metal_revision.patch"
-build = "make id-sources"
 fails = "bench"
 
 # The read position cleared in row 0 with the tap select. Every block loads
@@ -77,7 +63,7 @@ name = "scan_chain_cut"
 build = "python3 tests/faults/damage.py scan"
 command = "make scan-flush"
 says = "scan_flush: FAIL"
-needs = ["build/bp_search/id/metal_eco/bp_search.v"]
+needs = ["build/bp_search/eco/bp_search.v"]
 release = true
 
 [[fault]]
@@ -85,7 +71,7 @@ name = "sram_clock_on_port"
 build = "python3 tests/faults/damage.py clock"
 command = "make clock-tree"
 says = "clock_tree: FAIL"
-needs = ["build/bp_search/id/metal_eco/bp_search.def"]
+needs = ["build/bp_search/eco/bp_search.def"]
 release = true
 
 [[fault]]
@@ -93,7 +79,7 @@ name = "logic_all_slvt"
 build = "python3 tests/faults/damage.py vt"
 command = "make vt-share"
 says = "vt_share: FAIL"
-needs = ["build/bp_search/id/metal_eco/bp_search.def"]
+needs = ["build/bp_search/eco/bp_search.def"]
 release = true
 
 [[fault]]
@@ -101,7 +87,7 @@ name = "decision_pin_moved_west"
 build = "python3 tests/faults/damage.py floorplan"
 command = "make floorplan-final"
 says = "floorplan_final: FAIL"
-needs = ["build/bp_search/id/metal_eco/bp_search.def"]
+needs = ["build/bp_search/eco/bp_search.def"]
 release = true
 
 [[fault]]
@@ -109,7 +95,7 @@ name = "spare_cell_moved"
 build = "python3 tests/faults/damage.py spare"
 command = "make spare-cells"
 says = "spare_cells: FAIL"
-needs = ["build/bp_search/id/metal_eco/bp_search.def"]
+needs = ["build/bp_search/eco/bp_search.def"]
 release = true
 
 [[fault]]
@@ -117,5 +103,5 @@ name = "pix_ready_unknown"
 build = "python3 tests/faults/damage.py reset"
 command = "make reset-x"
 says = "reset_x: FAIL"
-needs = ["build/bp_search/id/metal_eco/bp_search.v"]
+needs = ["build/bp_search/eco/bp_search.v"]
 release = true

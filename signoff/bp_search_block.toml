@@ -1,13 +1,10 @@
 # bp_search: what both speed grades share
 
-# Release 1.6: the patched RTL and bench under build/bp_search_id/src
-design = "eco/design.json"
-
 [vars]
-layout = "id/metal_eco"
+layout = "eco"
 
 [files]
-synth = "build/bp_search_id/synth/bp_search.v"
+synth = "build/bp_search/synth/bp_search.v"
 def = "build/bp_search/$layout/bp_search.def"
 gds = "build/bp_search/gds/bp_search.gds"
 

@@ -18,13 +18,6 @@ sdc = ["constraints/bp_search_shift.sdc"]
 figure = "period_ns"
 max = 0.6897
 
-# Release 1.6 is release 1.5's final layout with the ID register made from
-# spare cells: every cell where release 1.5 has it, fill included.
-[frozen]
-start = "build/bp_search/eco/bp_search.def"
-keep = ["base_layers", "placement", "pins", "pin_order", "outline"]
-reason = "a metal-only change: the ID register reconnects spare cells and reroutes only the nets whose pins changed"
-
 # The sustained workload runs at the grade's clock.
 [power]
 mode = "func"

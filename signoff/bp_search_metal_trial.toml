@@ -1,5 +1,5 @@
-# bp_search, metal revision trial: ID[7:0] set to 0x02 by moving tie straps on
-# release 1.6's layout. Run with -D layout=metal_eco; the trial is not a release.
+# bp_search, metal revision trial: METAL_REVISION set to 0x01 by moving a tie
+# strap on the final layout. Run with -D layout=metal_eco; the trial is not a release.
 include = ["signoff/bp_search.limits.toml", "signoff/bp_search_block.toml"]
 name = "bp_search_metal_trial"
 
@@ -15,6 +15,6 @@ sdc = ["constraints/bp_search_shift.sdc"]
 # Every cell stays where the base layout has it, fill included, so only the
 # routing layers may differ.
 [frozen]
-start = "build/bp_search/id/metal_eco/bp_search.def"
+start = "build/bp_search/eco/bp_search.def"
 keep = ["base_layers", "placement", "pins", "pin_order", "outline"]
-reason = "a metal revision: the trial moves two tie straps of the ID register and reroutes only the nets whose pins changed"
+reason = "a metal revision: the trial moves one tie strap of the ID register's metal revision and reroutes only the nets whose pins changed"

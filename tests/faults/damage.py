@@ -6,8 +6,8 @@ the project, never on the real build folder."""
 import re
 import sys
 
-DEF = "id/metal_eco/bp_search.def"
-NETLIST = "id/metal_eco/bp_search.v"
+DEF = "eco/bp_search.def"
+NETLIST = "eco/bp_search.v"
 BLOCK = "build/bp_search"
 
 
