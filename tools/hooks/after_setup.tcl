@@ -19,10 +19,11 @@ proc repair_routed {setup_margin hold_margin rules} {
         -extract_args [list -ext_model_file $rules]
 }
 
-# Setup repair behind the tree on the cells of failing paths alone, a few at a
-# time and each timed. laypnr's default sizes every cell of the block for slack
-# and area whenever ends fail, which changed 44,000 cells for one far-missed
-# gate enable in release 1.5 and 32,000 for a 14 ps miss in release 1.7.
+# Setup repair behind the tree and on global routes, on the cells of failing
+# paths alone, a few at a time and each timed. laypnr's default sizes every
+# cell of the block for slack and area whenever ends fail before detailed
+# routing: 44,000 cells for one far-missed gate enable in release 1.5, 32,000
+# for a 14 ps miss after the tree and 7,600 on global routes in release 1.7.
 proc repair_setup_few_cells {} {
     repair_timing -setup -skip_vt_swap -few_cells
 }
