@@ -105,6 +105,19 @@ eco-paths: $(ECO_PATHS_DEF)
 			$(ECO_PATHS_DIR)/$${mode}_$$corner.txt; \
 	done; done
 
+# Hold buffers on data pins by launch and capture clock branch, at FF in the
+# functional mode, on parasitics extracted from the final DEF
+HOLD_BRANCHES_DIR := $(BLOCK_DIR)/checks/hold_branches
+.PHONY: hold-branches
+hold-branches: $(FINAL_DEF)
+	@mkdir -p $(HOLD_BRANCHES_DIR)
+	@DEF=$(FINAL_DEF) SPEF=$(HOLD_BRANCHES_DIR)/route.spef openroad -no_splash -threads 4 -exit scripts/extract_parasitics.tcl \
+		> $(HOLD_BRANCHES_DIR)/extract.log 2>&1 || { tail -5 $(HOLD_BRANCHES_DIR)/extract.log; exit 1; }
+	@CORE_PERIOD=689.7 DEF=$(FINAL_DEF) SPEF=$(HOLD_BRANCHES_DIR)/route.spef SDC=$(FUNC_SDC) CORNER=FF \
+		REPORT=$(HOLD_BRANCHES_DIR)/func_FF.tsv openroad -no_splash -exit scripts/hold_branches.tcl \
+		> $(HOLD_BRANCHES_DIR)/func_FF.log 2>&1 || { tail -5 $(HOLD_BRANCHES_DIR)/func_FF.log; exit 1; }
+	set -o pipefail; python3 scripts/hold_branches.py $(HOLD_BRANCHES_DIR)/func_FF.tsv --top 15 | tee $(HOLD_BRANCHES_DIR)/summary.txt
+
 # Metal revision trial on the final layout (flow/metal_eco.tcl with
 # eco/metal_trial.tcl), sign-off's frozen check of it against the final layout,
 # and a gate-level read of its ID. metal-eco-moved moves one spare cell of the
@@ -134,6 +147,7 @@ test:
 	@test -f tools/sim.mk || { echo "make test: tools/sim.mk is missing, so the testbench cannot run"; exit 1; }
 	$(MAKE) bench
 	$(MAKE) read-position
+	$(MAKE) sram-decode
 
 ci: test
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
@@ -169,6 +183,29 @@ read-position:
 	  count=$$(grep -c 'read position' $$log); \
 	  if [ $$count -gt 0 ]; then \
 	    echo "$$log: $$count read position errors, the first:"; grep -m 1 -A 1 'read position' $$log; status=1; \
+	  fi; \
+	done; \
+	exit $$status
+
+# Every run of the testbench with the SRAM decode checks bound into the
+# line-buffer controller. A check that fires fails its run, every log must
+# show that the checks ran, and the logs are searched for their messages.
+.PHONY: sram-decode
+SRAM_DECODE_DIR ?= build/sram_decode
+SRAM_DECODE_RUNS := $(BENCH_RUNS)
+sram-decode:
+	@mkdir -p $(SRAM_DECODE_DIR)
+	@rm -f $(SRAM_DECODE_DIR)/*.log
+	@status=0; \
+	$(MAKE) --no-print-directory bench SIM_DIR=$(SRAM_DECODE_DIR) BENCH_RUNS="$(SRAM_DECODE_RUNS)" \
+		BENCH_FILES="$(BENCH_FILES) tests/checks/sram_decode_checks.sv" || status=1; \
+	for log in $(SRAM_DECODE_DIR)/*.log; do \
+	  if ! grep -q 'SRAM decode checks running' "$$log"; then \
+	    echo "$$log: the SRAM decode checks did not run"; status=1; \
+	  fi; \
+	  count=$$(grep -c 'SRAM decode error' "$$log"); \
+	  if [ $$count -gt 0 ]; then \
+	    echo "$$log: $$count SRAM decode errors, the first:"; grep -m 1 'SRAM decode error' "$$log"; status=1; \
 	  fi; \
 	done; \
 	exit $$status

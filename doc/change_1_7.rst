@@ -76,6 +76,11 @@ Flow changes
      - with C, no whole-block rework for a small miss
      - a larger miss left for routing
      - the tree stage's summary
+   * - H. The DC clock gates are barred in the layout. They need 75 to 95 ps of enable setup at SS against 44 to 55 ps for the plain gates, and load the clock with 2.7 times the pin capacitance; the tree builder had sized 255 of 258 gates, many to ICGx8DC
+     - all stages (``layout_dont_use``)
+     - gate enables about 35 ps easier behind the tree, less clock load
+     - a gate that needs the larger drive
+     - ``tree_gate_enable_wns_ps`` (r17-2: -28.1 ps from ``dec_ready`` behind an ICGx8DC)
    * - G. The post-route ECO keeps 3 ps of setup in hand, since sign-off's extraction read a ``pix_data`` input path 2.3 ps worse than the flow's own in r17-1
      - post-route ECO
      - the 1.45 GHz grade's setup not negative at sign-off
@@ -85,12 +90,14 @@ Flow changes
 Hold buffers
 ------------
 
-Release 1.6's 3,277 hold buffers on data inputs are traced by the clock branch of their launch and capture registers and the skew between them (scripts/hold_branches.tcl, runs/full_layer_baseline.rst). A fix goes into the clock stage only where the trace shows a cause, and the same script counts the buffers before and after.
+Release 1.6's 3,277 hold buffers on data inputs were traced by the clock branch of their launch and capture registers and the skew between them (scripts/hold_branches.tcl, runs/full_layer_baseline.rst). The lanes' late first-stage gates take no part. 2,043 buffers serve the SRAM inputs, which hold against the SRAM model's flat 50 ps hold time rather than against skew, and 167 serve the ``rec_data`` port, whose write-back registers sit on a late leaf; both are needed. The trace found 1,014 buffers on pins that would keep 6 ps without them in the routed block, all added by the repair behind the tree on the placement's wire estimate, so we tried that repair with no margin (r17-4). It left the count as it was (2,799 against 2,788) and added 71 um2 after routing, because the routing stage then added 417 hold buffers of its own, so the margin stays at 6 ps. Release 1.7's layouts carry about 2,790 hold buffers (2,670 on data inputs) against release 1.6's 3,420 (3,277), counted by the same script; which of the release's changes took the difference was not traced.
+
+The kit's hold delay cells (HB1xp67 to HB4xp67) fall under the ban on fractional drives, and one HB4xp67 gives about 30 ps at FF against 13 ps for a BUFx2. Allowing them for hold repair could take the SRAM chains to about a third of their cells; it is not tried in this release.
 
 Expected figures
 ----------------
 
-The first full run of release 1.7's RTL with A to E (r17-1, runs/full_layer_1_7.rst) gave these at 689.7 ps:
+The runs of release 1.7's RTL (runs/full_layer_1_7.rst) gave these at 689.7 ps. r17-1 had changes A to E, r17-2 added G and the locked straps and failed the flow gate at the tree stage (V4 in doc/design_review.rst), and r17-3 added H.
 
 .. list-table::
    :header-rows: 1
@@ -98,24 +105,35 @@ The first full run of release 1.7's RTL with A to E (r17-1, runs/full_layer_1_7.
    * - figure
      - release 1.6 (release 1.5's layout)
      - r17-1
+     - r17-3
    * - worst setup slack placed, before the repair behind the tree
      - +21.7, -267.9 ps
      - +37.2, +3.4 ps
+     - +36.3, +5.0 ps
+   * - worst gate-enable slack before the repair
+     - -267.9 ps
+     - not recorded
+     - +28.9 ps
    * - cells changed by the setup and the hold repair behind the tree
      - 43,915 and 3,086
      - 320 and 3,116
+     - 305 and 3,055
    * - cells and cell area after the tree
      - 91,784, 15,132.6 um2
      - 90,731, 14,949.5 um2
+     - 91,233, 14,946.8 um2
    * - cells and cell area, final
      - 92,978, 15,230.7 um2
      - 91,354, 15,007.2 um2
+     - 91,810, 14,998.0 um2
    * - setup, hold handed on by the last stage
      - +0.0, +8.2 ps
      - +1.9, +7.7 ps
-   * - hold buffers on data inputs
-     - 3,277
-     - 2,652
+     - +9.0, +6.7 ps
+   * - hold buffers, on data inputs
+     - 3,420, 3,277
+     - 2,788, 2,652
+     - 2,788, 2,673
 
 About 220 um2 less cell area should take roughly 0.3 mW off the power outside the SRAMs at both grades, from 47.70 and 51.13 mW, with the same clock tree. r17-1's sign-off power at 1.45 GHz was 92.08 mW in all; its setup missed by 0.4 ps on a ``pix_data`` input path (change G). The ID logic and the straps add about 30 cells. SLVT share, tree slew and IR drop should stay near release 1.6's; the release record gives them at both grades.
 

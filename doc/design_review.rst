@@ -381,3 +381,69 @@ Before the netlist changed, the requirements, the interface specification and th
      - The interface specification states the plan's point. No RTL changes; every release since 1.0 behaves so. The run checks both sides of that point.
      - bench ``line_half_enable``
 
+
+Release 1.7 review
+------------------
+
+Before the RTL freeze, the requirements, the specification, the interface specification and the change plan (doc/change_1_7.rst) were reviewed apart from the plan's writing, with the RTL, the flow scripts and the baseline record at hand. Checked and found to hold: with the line buffer's RTL unchanged, no SRAM access differs from release 1.6's, since an ID write ends with ERROR and changes nothing and ``hresetn`` does not reach the core's image; the straps add no flip-flop, so scan insertion and shift are unchanged; equivalence sees the same constants on both sides; the four-state reset check sees constant tie outputs; the straps' open tie outputs are like those of every spare group, which LVS passed in release 1.6; leakage recovery swaps SLVT cells alone, and the straps are LVT and dont_touch; the model's ``id_word`` gives 0x4250_1700.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 36 24
+
+   * - id
+     - failing case
+     - fix
+     - covered by
+   * - V1
+     - With the spare grid's odd rows offset by half the pitch, the last group of such a row lands on the core's right edge, where no row piece holds its 7.45 um, and the placement stops.
+     - A staggered row wraps its last group to the area's left edge, and the one-column areas beside the SRAM row stay unstaggered.
+     - ``make flow VARIANT=spares_staggered``, the spare check on that build
+   * - V2
+     - The testbench, the interface specification and the metal revision trial still carried release 1.6's ID (0x4250_1501, spare groups 27 and 12), so the ID runs, ``make id-read`` and ``make metal-eco-read`` would fail.
+     - The bench takes the expected ID from the design file, the interface specification gives 0x4250_1700 for release 1.7 and 0x4250_17NN for its metal revisions, and the trial moves bit 0's strap to its own tie-high.
+     - sign-off ``bench`` and ``gatesim``, ``make id-read``, ``make metal-eco-read``, fault ``id_metal_revision.patch``
+   * - V3
+     - The plan's figures and the hook's comment named runs that had no record, and the baseline's hold section was empty. The plan also blamed the spread on the gates alone, while a 14 ps miss made the old repair change 32,026 cells.
+     - runs/full_layer_1_7.rst and the run table record every run and trial; the plan names two causes, the gates' places and the repair's whole-block rework.
+     - documents
+   * - V4
+     - Placement times the gates with ideal clocks while the tree brings their clocks 65 to 110 ps early, so an enable repaired to the placement margin can still miss behind the tree, and the few-cell repair cannot buffer it. r17-2 showed it: ``dec_ready`` into an output buffer gate missed by 28.1 ps, behind an ICGx8DC that needs 87 ps of setup.
+     - The DC clock gates are barred in the layout (75 to 95 ps of setup against 44 to 55 ps), and every clock stage reports the worst gate-enable slack before repair.
+     - ``tree_gate_enable_wns_ps`` in each clock stage summary (r17-3: +28.9 ps)
+   * - V5
+     - Gates are free again once the placer's second pass is done, and nothing bounds how far the tree builder then moves them.
+     - Each clock stage reports the farthest gate move and the gates moved by more than 20 um; the gate-enable slack before repair is the measure that counts.
+     - clock stage summary (r17-3: 21.9 um, 3 gates)
+   * - V6
+     - The plan rejected an early enable because it would put the path on the ``rec_valid`` port budget and still cross the row, but an arm register beside each gate can be fed from registers alone and leaves only ``beat_valid`` and the reset to cross.
+     - The plan gives the arm registers, why they keep every access, and the real reason to keep the RTL: the placer would still put the gates by their enables. They stay the fallback.
+     - documents
+   * - V7
+     - An SRAM decode check that recomputes the decode from the controller's own registers moves with them, so it cannot catch an access moved together with ``pending`` or ``beat``, and sign-off's bench does not bind it.
+     - The plan says what the check sees and what it does not. The line buffer's RTL is release 1.6's byte for byte, which the release record shows against f261b9b, and the check fails on a planted decode fault.
+     - ``make sram-decode`` in ``make test``, fault ``sram_decode.patch``
+   * - V8
+     - The tree stage's hook dropped release 1.5's price of area without the plan saying so.
+     - The plan lists it (F); the routing stage has set the default price for itself since release 1.5.
+     - documents, route stage summaries
+   * - V9
+     - METAL_REVISION strapped to 0x01 in the RTL is no change that a later full-layer release would make, and it reads the same word as the metal revision trial.
+     - The first repeatability build sets BASE_RELEASE to 0x18, the next full-layer release's change. Both builds are judged by sign-off's layout, timing and power checks at both grades and by the own layout checks; the function checks do not apply to the first, whose ID differs from the RTL's by design.
+     - ``make flow VARIANT=release18``, runs/full_layer_1_7.rst
+   * - V10
+     - The straps' ties were left to the legalizer beside their buffer and not locked, so nothing bounded a strap move, and a netlist whose straps reach no output would still count 24 cells.
+     - Each tie abuts its buffer, all three are locked once legal, and the placement stops if a tie stands more than 2 um away. The gate-level ID read shows each bit on ``ahb_hrdata``, and the trial shows a strap move change it.
+     - placement check, ``make id-read``, ``make metal-eco-read``
+   * - V11
+     - The plan gave no power, SLVT or tree figures for the new layout, while the power goals leave 0.51 and 0.65 mW.
+     - The release record gives them at both grades for the release layout and both repeatability builds.
+     - sign-off ``power``, own Vt and clock checks
+   * - V12
+     - Moving gates changes which flip-flops share a leaf, so hold at FF between gate groups, at the SRAM pins and on long scan steps may move.
+     - Hold buffers are counted by chain end and traced by clock branch before and after, by the same scripts.
+     - scripts/hold_trace.py, scripts/hold_branches.tcl
+   * - V13
+     - The plan's enable of slot 0's write gate left out its ``|| !rst_n`` term, and eco/'s release 1.6 files would stay on main unused.
+     - The plan gives the whole enable; eco/ keeps only the metal revision trial, and release 1.6 builds from f261b9b.
+     - documents

@@ -6,7 +6,7 @@ run_hook before_global_route
 foreach {layer adjustment} $route_adjustments { set_global_routing_layer_adjustment $layer $adjustment }
 global_route -congestion_report_file $stage_dir/congestion.txt
 estimate_parasitics -global_routing
-repair_timing -setup -skip_vt_swap
+repair_setup_few_cells
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -congestion_report_file $stage_dir/congestion.txt

@@ -130,8 +130,10 @@ proc shorten_order {cells} {
 # One chain's cells in groups by clock gate. For a chain the next gate is the
 # one with a flip-flop nearest to where the last gate ended, and inside a gate
 # the cells go nearest first from there, shortened. For the whole core, where
-# only the gates' sequence matters, the gates follow by their centres.
-proc chain_by_gate {cells gate_of x y {shorten 1}} {
+# only the gates' sequence matters, the gates follow by their centres. A chain
+# that ended wherever its last gate lay put up to 130 um of wire on its scan
+# output's functional path, which missed by 82 ps at placement (release18).
+proc chain_by_gate {cells gate_of x y {shorten 1} {end {}}} {
     set groups {}
     foreach cell $cells {
         dict lappend groups [dict get $gate_of [lindex $cell 0]] $cell
@@ -156,7 +158,14 @@ proc chain_by_gate {cells gate_of x y {shorten 1}} {
         }
         return $order
     }
+    # With an end place the chain grows from both ends in turn, the far end
+    # backwards, so that it also finishes near its scan output.
+    set ends [list [list $x $y]]
+    if {[llength $end]} { lappend ends $end }
+    set tails [lrepeat [llength $ends] {}]
+    set side 0
     while {[dict size $groups]} {
+        lassign [lindex $ends $side] x y
         set best ""
         set best_distance -1
         dict for {gate members} $groups {
@@ -168,12 +177,18 @@ proc chain_by_gate {cells gate_of x y {shorten 1}} {
                 }
             }
         }
+        set tail [lindex $tails $side]
         foreach cell [shorten_order [nearest_order [dict get $groups $best] $x $y]] {
-            lappend order [lindex $cell 0]
+            lappend tail [lindex $cell 0]
             lassign $cell inst x y
         }
+        lset tails $side $tail
+        lset ends $side [list $x $y]
         dict unset groups $best
+        set side [expr {($side + 1) % [llength $ends]}]
     }
+    set order [lindex $tails 0]
+    if {[llength $ends] > 1} { lappend order {*}[lreverse [lindex $tails 1]] }
     return $order
 }
 
@@ -282,7 +297,8 @@ proc with_sync_rule {chains} {
 proc gate_chains {members} {
     set chains {}
     dict for {chain insts} $members {
-        dict set chains $chain [chain_by_gate [with_places $insts] $::gate_of {*}[pin_location "scan_in\[$chain\]"]]
+        dict set chains $chain [chain_by_gate [with_places $insts] $::gate_of {*}[pin_location "scan_in\[$chain\]"] \
+            1 [pin_location "scan_out\[$chain\]"]]
     }
     set chains [with_sync_rule $chains]
     dict for {chain order} $chains {
