@@ -1,8 +1,8 @@
-.. Written by make view-figures (scripts/view_figures.py) from the views of the release 1.6 layout. Do not edit.
+.. Written by make view-figures (scripts/view_figures.py) from the views of the release 1.7 layout. Do not edit.
 
 .. start pins
 
-.. list-table:: Signal pins of the abstract, release 1.6 layout (position in um along the edge from the south-west corner)
+.. list-table:: Signal pins of the abstract, release 1.7 layout (position in um along the edge from the south-west corner)
    :header-rows: 1
    :widths: 8 6 12 44 6 12
 
@@ -61,7 +61,7 @@ The outline is 223.344 x 139.59 um. Of the 258 signal pins, 69 on the west, 66 o
 
 .. start supplies
 
-.. list-table:: Supply pins of the abstract, release 1.6 layout (um)
+.. list-table:: Supply pins of the abstract, release 1.7 layout (um)
    :header-rows: 1
 
    * - net
@@ -100,11 +100,11 @@ The abstract obstructs LVTN, LVTP, SLVTN, SLVTP, M1, M2, M3, M4, M5, M6, M7, M8,
 
 Figures are read from the timing models with ideal clock pins, as the hand-off constraints have them, and 4 fF on each output beside the pin's own capacitance. A setup is read at the transition that the budgets' driver (BUFx2_ASAP7_75t_R) gives into the pin's capacitance, and a hold at that transition or an ideal one, whichever asks more. Each figure is the larger of rise and fall and the worst over the ports of its row. A margin counts the budget from the corner's budget reference (in the clock arrival table) and takes off the constraints' clock uncertainty (22 ps setup, 8 ps hold), which the models leave out. A setup margin also takes off the driver's delay into the whole pin capacitance, and a hold margin counts no driver delay, so both are bounds, which flat timing of the hand-off constraints meets or betters. The setup and hold figures already contain the block's derates. The clock-to-output delays and the driver's delay are nominal, since a timing tool derates a cell's delays itself, so the margins apply the constraints' cell derates to them (0.95 early, 1.05 late).
 
-For example, the tightest pixel input setup at SS is that of ``pix_valid``, fall edge. The driver takes 23.5 ps into the pin (24.7 ps derated) with a 11.3 ps transition, at which the model asks for 111.8 ps of setup. Then 111.8 + 24.7 + 223.7 + 22 = 382.2 ps lies 58.5 ps inside 740.7 - 300 = 440.7 ps.
+For example, the tightest pixel input setup at SS is that of ``pix_valid``, fall edge. The driver takes 25.4 ps into the pin (26.6 ps derated) with a 14.0 ps transition, at which the model asks for 108.3 ps of setup. Then 108.3 + 26.6 + 218.3 + 22 = 375.3 ps lies 65.4 ps inside 740.7 - 300 = 440.7 ps.
 
 No port's path passes through an SRAM pin (traced in the netlist), so no port figure rests on the SRAM's typical view.
 
-.. list-table:: Pixel input, release 1.6 layout (ps, margin in parentheses)
+.. list-table:: Pixel input, release 1.7 layout (ps, margin in parentheses)
    :header-rows: 1
 
    * - ports
@@ -118,39 +118,39 @@ No port's path passes through an SRAM pin (traced in the netlist), so no port fi
      - ``clk_core``
      - 300 / 0
      - setup
-     - 111.8 (+58.5)
-     - 61.3 (+166.8)
-     - 34.1 (+225.0)
+     - 111.9 (+65.4)
+     - 62.0 (+170.7)
+     - 35.9 (+226.3)
    * -
      -
      -
      - hold
-     - 189.9 (+25.8)
-     - 146.1 (+20.5)
-     - 125.2 (+15.1)
+     - 191.3 (+19.0)
+     - 147.1 (+15.1)
+     - 126.9 (+9.7)
    * - ``pix_ready``
      - ``clk_core``
      - 300 / 0
      - clock-to-output, max
-     - 521.8 (+94.5)
-     - 387.8 (+186.1)
-     - 313.0 (+238.3)
+     - 507.8 (+103.8)
+     - 380.7 (+189.2)
+     - 308.1 (+239.8)
    * -
      -
      -
      - clock-to-output, min
-     - 448.7 (+194.6)
-     - 333.4 (+134.1)
-     - 268.5 (+98.8)
+     - 420.0 (+172.7)
+     - 319.0 (+124.9)
+     - 259.1 (+93.5)
    * -
      -
      -
      - from ``rst_core_n``, max
-     - 165.4
-     - 118.0
-     - 89.5
+     - 153.6
+     - 111.9
+     - 87.2
 
-.. list-table:: Write-back, release 1.6 layout (ps, margin in parentheses)
+.. list-table:: Write-back, release 1.7 layout (ps, margin in parentheses)
    :header-rows: 1
 
    * - ports
@@ -164,18 +164,18 @@ No port's path passes through an SRAM pin (traced in the netlist), so no port fi
      - ``clk_core``
      - 370 / 0
      - setup
-     - 4.2 (+99.3)
-     - -17.4 (+176.7)
-     - -25.8 (+215.1)
+     - 19.5 (+90.5)
+     - -3.7 (+168.1)
+     - -16.5 (+209.5)
    * -
      -
      -
      - hold
-     - 135.2 (+80.5)
-     - 118.5 (+48.1)
-     - 111.0 (+29.3)
+     - 158.4 (+51.9)
+     - 131.3 (+30.9)
+     - 118.4 (+18.2)
 
-.. list-table:: Decision output, release 1.6 layout (ps, margin in parentheses)
+.. list-table:: Decision output, release 1.7 layout (ps, margin in parentheses)
    :header-rows: 1
 
    * - ports
@@ -189,39 +189,39 @@ No port's path passes through an SRAM pin (traced in the netlist), so no port fi
      - ``clk_core``
      - 335 / 0
      - setup
-     - 66.6 (+61.5)
-     - 34.6 (+153.8)
-     - 12.4 (+208.2)
+     - 70.2 (+67.9)
+     - 33.1 (+162.6)
+     - 14.6 (+211.8)
    * -
      -
      -
      - hold
-     - 152.4 (+63.3)
-     - 126.3 (+40.3)
-     - 113.6 (+26.7)
+     - 136.3 (+74.0)
+     - 114.0 (+48.2)
+     - 106.1 (+30.5)
    * - ``dec_valid``, ``dec_data[63:0]``
      - ``clk_core``
      - 335 / 0
      - clock-to-output, max
-     - 403.4 (+183.9)
-     - 299.0 (+244.3)
-     - 242.3 (+277.5)
+     - 472.6 (+105.8)
+     - 349.3 (+187.1)
+     - 283.5 (+230.6)
    * -
      -
      -
      - clock-to-output, min
-     - 317.8 (+70.2)
-     - 240.5 (+45.9)
-     - 196.9 (+30.7)
+     - 324.1 (+81.6)
+     - 245.9 (+55.4)
+     - 201.3 (+38.7)
    * -
      -
      -
      - from ``rst_core_n`` to ``dec_valid``, max
-     - 119.5
-     - 84.0
-     - 62.9
+     - 122.5
+     - 83.6
+     - 62.0
 
-.. list-table:: AHB-Lite, release 1.6 layout (ps, margin in parentheses)
+.. list-table:: AHB-Lite, release 1.7 layout (ps, margin in parentheses)
    :header-rows: 1
 
    * - ports
@@ -235,16 +235,16 @@ No port's path passes through an SRAM pin (traced in the netlist), so no port fi
      - ``hclk``
      - 1250 / 0
      - setup
-     - 221.9 (+921.4)
-     - 148.3 (+1015.9)
-     - 108.5 (+1067.0)
+     - 254.6 (+883.1)
+     - 171.2 (+989.1)
+     - 124.8 (+1047.8)
    * -
      -
      -
      - hold
-     - 22.1 (+32.9)
-     - 21.4 (+19.5)
-     - 21.6 (+11.8)
+     - 26.8 (+33.9)
+     - 25.8 (+19.0)
+     - 24.2 (+12.0)
    * - ``ahb_htrans[0]``
      -
      -
@@ -256,18 +256,18 @@ No port's path passes through an SRAM pin (traced in the netlist), so no port fi
      - ``hclk``
      - 1250 / 0
      - clock-to-output, max
-     - 601.7 (+659.2)
-     - 418.7 (+837.2)
-     - 318.5 (+935.0)
+     - 525.1 (+745.3)
+     - 375.5 (+886.5)
+     - 290.3 (+967.4)
    * -
      -
      -
      - clock-to-output, min
-     - 164.3 (+85.1)
-     - 119.8 (+56.9)
-     - 94.3 (+40.2)
+     - 172.0 (+86.7)
+     - 125.1 (+58.0)
+     - 98.1 (+41.0)
 
-.. list-table:: Resets, release 1.6 layout (ps, margin in parentheses)
+.. list-table:: Resets, release 1.7 layout (ps, margin in parentheses)
    :header-rows: 1
 
    * - ports
@@ -281,25 +281,25 @@ No port's path passes through an SRAM pin (traced in the netlist), so no port fi
      - ``hclk``
      - 1250 / 0
      - setup
-     - 234.4 (+902.4)
-     - 162.1 (+998.6)
-     - 123.6 (+1049.8)
+     - 236.9 (+895.4)
+     - 163.2 (+994.4)
+     - 123.9 (+1047.3)
    * -
      -
      -
      - hold
-     - -12.5 (+67.5)
-     - -5.7 (+46.6)
-     - -1.2 (+34.6)
+     - 13.6 (+47.1)
+     - 16.1 (+28.7)
+     - 16.7 (+19.5)
    * - ``rst_core_n``
      - ``clk_core``
      - maximum delay 740.7 from the pin
      - setup
-     - -123.8
-     - -106.8
-     - -97.5
+     - -100.2
+     - -91.4
+     - -86.7
 
-.. list-table:: Scan, release 1.6 layout (ps, margin in parentheses)
+.. list-table:: Scan, release 1.7 layout (ps, margin in parentheses)
    :header-rows: 1
 
    * - ports
@@ -320,64 +320,64 @@ No port's path passes through an SRAM pin (traced in the netlist), so no port fi
      - ``hclk``
      - 1250 / 0
      - setup
-     - 44.7 (+1095.4)
-     - 27.0 (+1136.0)
-     - 17.2 (+1158.3)
+     - 32.4 (+1102.4)
+     - 18.8 (+1140.6)
+     - 11.2 (+1161.5)
    * -
      -
      -
      - hold
-     - 4.5 (+50.5)
-     - 9.6 (+31.3)
-     - 11.3 (+22.1)
+     - 13.6 (+47.1)
+     - 17.1 (+27.7)
+     - 17.3 (+18.9)
    * - ``scan_in[15:1]``
      - ``clk_core``
      - 300 / 0
      - setup
-     - -5.6 (+180.1)
-     - -25.3 (+255.3)
-     - -35.8 (+295.0)
+     - -25.0 (+205.0)
+     - -34.2 (+268.7)
+     - -42.5 (+305.8)
    * -
      -
      -
      - hold
-     - 149.7 (+66.0)
-     - 123.6 (+43.0)
-     - 112.1 (+28.2)
+     - 162.0 (+48.3)
+     - 128.7 (+33.5)
+     - 112.1 (+24.5)
    * - ``scan_out[0]``
      - ``hclk``
      - 1250 / 0
      - clock-to-output, max
-     - 201.9 (+1079.0)
-     - 145.7 (+1123.9)
-     - 113.9 (+1149.8)
+     - 209.5 (+1076.7)
+     - 150.9 (+1122.4)
+     - 117.2 (+1149.2)
    * -
      -
      -
      - clock-to-output, min
-     - 192.0 (+111.4)
-     - 139.0 (+75.1)
-     - 108.8 (+54.0)
+     - 200.5 (+113.7)
+     - 144.5 (+76.5)
+     - 112.4 (+54.6)
    * - ``scan_out[15:1]``
      - ``clk_core``
      - 300 / 0
      - clock-to-output, max
-     - 502.4 (+114.8)
-     - 373.7 (+200.9)
-     - 301.3 (+250.6)
+     - 492.5 (+119.9)
+     - 362.4 (+208.4)
+     - 287.6 (+261.3)
    * -
      -
      -
      - clock-to-output, min
-     - 346.6 (+97.5)
-     - 261.5 (+65.8)
-     - 213.9 (+46.9)
+     - 321.0 (+78.7)
+     - 241.9 (+51.6)
+     - 197.7 (+35.2)
 
 .. end timing
 
 .. start insertion
 
-.. list-table:: Clock arrival at the block's clock pins, release 1.6 layout (ps from the clock port)
+.. list-table:: Clock arrival at the block's clock pins, release 1.7 layout (ps from the clock port)
    :header-rows: 1
 
    * - clock
@@ -391,51 +391,51 @@ No port's path passes through an SRAM pin (traced in the netlist), so no port fi
    * - ``clk_core``
      - SS
      - 16221
-     - 223.7
-     - 206.4 (estimate)
-     - 223.8 (estimate)
-     - 241.1 (estimate)
-     - 256.9 (estimate)
+     - 218.3
+     - 201.9 (estimate)
+     - 211.4 (estimate)
+     - 234.8 (estimate)
+     - 251.9 (estimate)
    * - ``clk_core``
      - TT
      - 16221
-     - 174.6
-     - 161.3 (estimate)
-     - 175.2 (estimate)
-     - 187.8 (estimate)
-     - 198.9 (estimate)
+     - 170.2
+     - 157.7 (estimate)
+     - 168.2 (estimate)
+     - 182.8 (estimate)
+     - 197.4 (estimate)
    * - ``clk_core``
      - FF
      - 16221
-     - 148.3
-     - 137.3 (estimate)
-     - 147.3 (estimate)
-     - 159.3 (estimate)
-     - 169.7 (estimate)
+     - 144.6
+     - 134.2 (estimate)
+     - 141.8 (estimate)
+     - 155.1 (estimate)
+     - 170.5 (estimate)
    * - ``hclk``
      - SS
      - 398
-     - 63.0
-     - 57.6
-     - 66.7
-     - 68.4
-     - 70.2
+     - 68.7
+     - 63.2
+     - 72.6
+     - 74.2
+     - 75.5
    * - ``hclk``
      - TT
      - 398
-     - 48.9
-     - 45.0
-     - 51.5
-     - 52.9
-     - 54.4
+     - 52.8
+     - 48.8
+     - 55.5
+     - 56.8
+     - 57.9
    * - ``hclk``
      - FF
      - 398
-     - 41.4
-     - 38.3
-     - 43.2
-     - 44.6
-     - 46.0
+     - 44.2
+     - 41.0
+     - 46.1
+     - 47.4
+     - 48.4
 
 The ``clk_core`` tree reaches 16 SRAM clock pins (traced in the netlist). Its early and late figures count them and are estimates, because the SRAM has a typical view only. The budget reference counts registers alone.
 
@@ -471,7 +471,7 @@ The ``clk_core`` tree reaches 16 SRAM clock pins (traced in the netlist). Its ea
 
 .. start checks
 
-.. list-table:: Hand-off constraints read with the routed netlist and SPEF, release 1.6 layout (worst slack, ps)
+.. list-table:: Hand-off constraints read with the routed netlist and SPEF, release 1.7 layout (worst slack, ps)
    :header-rows: 1
 
    * - mode
@@ -480,42 +480,42 @@ The ``clk_core`` tree reaches 16 SRAM clock pins (traced in the netlist). Its ea
      - hold
    * - func
      - SS
-     - +51.1
-     - +32.6
+     - +54.4
+     - +33.2
    * - func
      - TT
-     - +168.5
-     - +18.0
+     - +175.4
+     - +18.8
    * - func
      - FF
-     - +218.4
-     - +10.8
+     - +216.3
+     - +11.0
    * - fast_func
      - SS
-     - +0.1
-     - +32.6
+     - +3.4
+     - +33.2
    * - fast_func
      - TT
-     - +117.5
-     - +18.0
+     - +126.1
+     - +18.8
    * - fast_func
      - FF
-     - +167.4
-     - +10.8
+     - +168.6
+     - +11.0
    * - shift
      - SS
-     - +628.2
-     - +32.6
+     - +626.3
+     - +33.8
    * - shift
      - TT
-     - +664.3
-     - +18.0
+     - +663.0
+     - +18.8
    * - shift
      - FF
-     - +683.5
-     - +10.8
+     - +682.6
+     - +11.7
 
-The netlist has 1460 cell outputs that drive nothing (1228 left unconnected and 232 on nets without a load). They have no parasitics, so a timing session counts them as unannotated drivers.
+The netlist has 1560 cell outputs that drive nothing (1311 left unconnected and 249 on nets without a load). They have no parasitics, so a timing session counts them as unannotated drivers.
 
 .. end checks
 

@@ -36,10 +36,3 @@ doc/layout_units.png runs/unit_placement.rst &: $(FINAL_DEF) $(IMAGE_NETLIST) sc
 		--target images $(if $(UNIT_POWER),--power $(UNIT_POWER))
 	cp $(IMAGES_DIR)/layout_units.png doc/layout_units.png
 	cp $(IMAGES_DIR)/unit_placement.rst runs/unit_placement.rst
-
-# the metal-only change of release 1.6: used spares and rerouted nets
-images: doc/metal_change_1_6.png
-doc/metal_change_1_6.png: $(FINAL_DEF) $(FINAL_DIR)/summary.txt $(BLOCK_DIR)/views/bp_search_spares.csv scripts/metal_change_picture.py
-	python3 scripts/metal_change_picture.py --def $(FINAL_DEF) --summary $(FINAL_DIR)/summary.txt \
-		--spares $(BLOCK_DIR)/views/bp_search_spares.csv --lef $(IMAGE_LEFS) --work $(IMAGES_DIR) -o $@
-

@@ -113,7 +113,7 @@ views-commit: $(HANDOFF_DIR)/bp_search.lef $(HANDOFF_LIBS)
 	cp $(HANDOFF_DIR)/bp_search.lef $(HANDOFF_LIBS) $(HANDOFF_DIR)/bp_search_spares.csv $(VIEW_DIR)/
 
 # figures of the hand-off views for the integration notes
-VIEW_FIGURES_RUN ?= release 1.6 layout
+VIEW_FIGURES_RUN ?= release 1.7 layout
 VIEW_FIGURES_FILE ?= doc/view_figures.rst
 VIEW_FIGURES_TARGET ?= view-figures
 VIEW_DRIVER_LIB = $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_$1_nldm_220122.lib.gz
@@ -151,7 +151,7 @@ $(foreach corner,$(CORNERS),$(foreach mode,$(MODES),$(eval $(call clock_slack,$(
 # committed copies of both releases
 .PHONY: view-changes
 view-changes: doc/view_changes_1_2.rst doc/view_changes_1_3.rst doc/view_changes_1_4.rst doc/view_changes_1_5.rst \
-	doc/view_changes_1_6.rst
+	doc/view_changes_1_6.rst doc/view_changes_1_7.rst
 doc/view_changes_1_2.rst: views/release_1_1/bp_search.lef views/release_1_2/bp_search.lef $(wildcard views/release_1_1/bp_search_*.lib) \
 		$(wildcard views/release_1_2/bp_search_*.lib) scripts/view_compare.py
 	python3 scripts/view_compare.py --lef views/release_1_1/bp_search.lef views/release_1_2/bp_search.lef \
@@ -176,8 +176,14 @@ doc/view_changes_1_5.rst: views/release_1_4/bp_search.lef views/release_1_5/bp_s
 		$(foreach corner,ss tt ff,--lib $(call upper,$(corner)) views/release_1_4/bp_search_$(corner).lib views/release_1_5/bp_search_$(corner).lib) \
 		--names "release 1.4" "release 1.5" --target view-changes -o $@
 
-doc/view_changes_1_6.rst: views/release_1_5/bp_search.lef views/bp_search.lef $(wildcard views/release_1_5/bp_search_*.lib) \
-		$(wildcard views/bp_search_*.lib) scripts/view_compare.py
-	python3 scripts/view_compare.py --lef views/release_1_5/bp_search.lef views/bp_search.lef \
-		$(foreach corner,ss tt ff,--lib $(call upper,$(corner)) views/release_1_5/bp_search_$(corner).lib views/bp_search_$(corner).lib) \
+doc/view_changes_1_6.rst: views/release_1_5/bp_search.lef views/release_1_6/bp_search.lef $(wildcard views/release_1_5/bp_search_*.lib) \
+		$(wildcard views/release_1_6/bp_search_*.lib) scripts/view_compare.py
+	python3 scripts/view_compare.py --lef views/release_1_5/bp_search.lef views/release_1_6/bp_search.lef \
+		$(foreach corner,ss tt ff,--lib $(call upper,$(corner)) views/release_1_5/bp_search_$(corner).lib views/release_1_6/bp_search_$(corner).lib) \
 		--names "release 1.5" "release 1.6" --target view-changes -o $@
+
+doc/view_changes_1_7.rst: views/release_1_6/bp_search.lef views/bp_search.lef $(wildcard views/release_1_6/bp_search_*.lib) \
+		$(wildcard views/bp_search_*.lib) scripts/view_compare.py
+	python3 scripts/view_compare.py --lef views/release_1_6/bp_search.lef views/bp_search.lef \
+		$(foreach corner,ss tt ff,--lib $(call upper,$(corner)) views/release_1_6/bp_search_$(corner).lib views/bp_search_$(corner).lib) \
+		--names "release 1.6" "release 1.7" --target view-changes -o $@
