@@ -3,7 +3,7 @@ Integration notes
 
 bp_search is a flat ASAP7 hard macro, 223.344 x 139.59 um, with a core clock, a fabric clock, an AHB-Lite register file and sixteen scan chains. It takes the current pixels of one DSI pipe, reads the reconstructed block row above from its own line buffer of sixteen SRAMs, and returns two decision beats a block. This page gives what the chip has to provide around the macro and what the hand-off views contain. The ports and registers are specified in doc/interface.rst.
 
-The tables taken from the views are written by ``make view-figures`` (scripts/view_figures.py) into doc/view_figures.rst and included here. They come from the views of release 1.6's layout (id-1), with the functional constraints of the 1.35 GHz grade. Figures that rest on the SRAM's typical-only view are marked as estimates.
+The tables taken from the views are written by ``make view-figures`` (scripts/view_figures.py) into doc/view_figures.rst and included here. They come from the views of release 1.7's layout (r17-6), with the functional constraints of the 1.35 GHz grade. Figures that rest on the SRAM's typical-only view are marked as estimates.
 
 Two instances
 -------------
@@ -254,11 +254,11 @@ What the views leave out
 Spare cells and metal-only changes
 ----------------------------------
 
-From release 1.5 the macro carries 90 spare groups of 16 cells for fixes in metal alone: two NAND2x1, two NOR2x1, two INVx2, two BUFx2, one XOR2x2, one AOI22x1, one OAI22x1, one AO22x1 and two SDFHx1 each, with a TIEHIx1 and a TIELOx1 of their own. They stand on a grid about 16 um apart below the SRAM row and beside its ends, so every cell of the macro lies within 20 um of a group. views/bp_search_spares.csv, also in the hand-off folder, lists every spare cell with its cell type, place, orientation, group and state: free, or used by a metal-only change, with the net on each of its pins. Release 1.6 uses 54 of them in nine groups near the register file (section Releases 1.1 to 1.6). The spare inputs are tied (NAND and and-or inputs high, the rest low) and their outputs are open. The spare flip-flops have their clock, scan enable, scan and data inputs tied low, hold an unknown state and are on no scan chain. A fix that uses a spare flip-flop must connect its clock to a clock net of the tree, and its scan enable to ``scan_en`` if it joins a chain.
+From release 1.5 the macro carries 90 spare groups of 16 cells for fixes in metal alone: two NAND2x1, two NOR2x1, two INVx2, two BUFx2, one XOR2x2, one AOI22x1, one OAI22x1, one AO22x1 and two SDFHx1 each, with a TIEHIx1 and a TIELOx1 of their own. They stand on a grid about 16 um apart below the SRAM row and beside its ends, so every cell of the macro lies within 20 um of a group. views/bp_search_spares.csv, also in the hand-off folder, lists every spare cell with its cell type, place, orientation, group and state: free, or used by a metal-only change, with the net on each of its pins. Release 1.6 used 54 of them in nine groups near the register file (section Releases 1.1 to 1.7); in release 1.7 all are free again. The spare inputs are tied (NAND and and-or inputs high, the rest low) and their outputs are open. The spare flip-flops have their clock, scan enable, scan and data inputs tied low, hold an unknown state and are on no scan chain. A fix that uses a spare flip-flop must connect its clock to a clock net of the tree, and its scan enable to ``scan_en`` if it joins a chain.
 
-A metal-only change is a short Tcl file of pin connections, routed on a final layout by flow/metal_eco.tcl: it names spare cells or picks the nearest unused one of a cell type, moves pins between nets, removes the wires of the nets whose pins changed, and routes those nets alone. No cell is added, removed, resized or moved, and the stage stops if the cells or their places differ from the base layout. Sign-off's frozen check then compares the new layout with the base one. Release 1.6 is such a change on release 1.5 (eco/id_register.tcl, ``make id-eco``), and ``make metal-eco`` runs a further one on release 1.6 (eco/metal_trial.tcl, or ``METAL_ECO_CHANGE=FILE``, checked by signoff/bp_search_metal_trial.toml with ``-D layout=metal_eco``). The new layout has new masks for the metal and via layers only: M1 to M7 and V1 to V6 for release 1.6. Its timing views must be written again, since the routed nets change.
+A metal-only change is a short Tcl file of pin connections, routed on a final layout by flow/metal_eco.tcl: it names spare cells or picks the nearest unused one of a cell type, moves pins between nets, removes the wires of the nets whose pins changed, and routes those nets alone. No cell is added, removed, resized or moved, and the stage stops if the cells or their places differ from the base layout. Sign-off's frozen check then compares the new layout with the base one. Release 1.6 was such a change on release 1.5 (built from its commit f261b9b), and ``make metal-eco`` runs one on the final layout (eco/metal_trial.tcl, or ``METAL_ECO_CHANGE=FILE``, checked by signoff/bp_search_metal_trial.toml with ``-D layout=metal_eco``). The new layout has new masks for the metal and via layers that its nets touch, and its timing views must be written again, since the routed nets change.
 
-A later metal revision of release 1.5 changes ID's METAL_REVISION by moving tie straps: each bit of ID[7:0] is the output of its group's NAND2 ``spare_G_nand2_0``, whose B input is strapped to ``spare_G_low`` for 0 and ``spare_G_high`` for 1, for bits 0 to 7 in groups 27, 12, 26, 41, 11, 40, 25 and 39. Revision 0x02 moves the straps of bits 0 and 1 and reroutes four tie nets (runs/metal_eco_1_6.rst).
+A metal revision of release 1.7 changes ID's METAL_REVISION by moving tie straps. Each bit i is the output of ``registers.id_straps.strap[i].gate`` (BUFx2), whose A input is strapped to the net of ``strap[i].tie_low`` (TIELOx1) for 0 or of ``strap[i].tie_high`` (TIEHIx1) for 1. The two ties abut the buffer, left and right, and all three are locked. Revision 0x01 moves the strap of bit 0 and reroutes its two tie nets, which changes M1 to M3, V1 and V2 (runs/full_layer_1_7.rst).
 
 Speed grades
 ------------
@@ -275,15 +275,15 @@ From release 1.4 one macro serves two speed grades. The views are the same for b
    * - 1.35 GHz
      - 740.7 ps
      - ``bp_search_func_ss.sdc``, ``_tt``, ``_ff``
-     - 88.2 mW, 47.7 mW
+     - 86.6 mW, 46.2 mW
    * - 1.45 GHz
      - 689.7 ps
      - ``bp_search_fast_func_ss.sdc``, ``_tt``, ``_ff``
-     - 92.1 mW, 51.1 mW
+     - 90.3 mW, 49.4 mW
 
 The port budgets are the same in ps at both grades, so at 1.45 GHz the chip's paths to and from the macro have 51 ps less of the cycle. The timing models do not depend on the period, and the margins in section Port timing are given at 1.35 GHz: at 1.45 GHz each setup margin is 51 ps smaller and each hold margin the same. The write-back deadline and the reset lengths count in cycles (11 ns of ``rst_core_n`` at 1.45 GHz).
 
-Releases 1.1 to 1.6
+Releases 1.1 to 1.7
 -------------------
 
 Release 1.1 added byte and halfword AHB transfers to release 1.0 as a functional ECO (commit 8ce04bb). It kept the abstract, and its AHB arcs moved by up to 49 ps. Release 1.2 has release 1.1's function in a new placement and route that draws less power. For the integrator both are drop-in replacements for release 1.0: the outline, every pin's place, layer and shape, the supply pins and the obstructions are the same (views/bp_search.lef is unchanged since release 1.0, and sign-off compares the built abstract with it), so a floorplan and power grid built for release 1.0 take release 1.2 unchanged. views/release_1_1 keeps release 1.1's committed views for comparison.
@@ -340,4 +340,15 @@ What changed in release 1.6:
 - Power at TT on the sustained workload is 88.18 mW at 1.35 GHz, 47.70 mW of it outside the SRAMs, and 92.07 mW at 1.45 GHz, 51.13 mW outside them (estimates), as in release 1.5. The scan chains, their order and the clock tree are release 1.5's, but the read mux and the address check changed, so tester patterns must be simulated again for their expected values.
 
 .. include:: view_changes_1_6.rst
+
+Release 1.7 remakes every layer with release 1.6's function (RTL freeze 8a02a67, doc/change_1_7.rst), with the same outline, pins, abstract, port budgets and speed grades, so it is a drop-in replacement for releases 1.0 to 1.6. views/release_1_6 keeps release 1.6's committed views for comparison.
+
+What changed in release 1.7:
+
+- ID at 0x028 reads 0x4250_1700 (BASE_RELEASE 0x17, METAL_REVISION 0x00); a driver tells release 1.7 from release 1.6 (0x4250_1501) by it. No other register, field, reset value or port changed.
+- Every layer is new: the placement, the clock tree, the scan chains and their order, and the routing. Tester patterns must be generated again from the new chain list.
+- The spare cells are all free, on the same grid as release 1.5's, and views/bp_search_spares.csv lists them anew.
+- Power at TT on the sustained workload is 86.62 mW at 1.35 GHz, 46.16 mW of it outside the SRAMs, and 90.34 mW at 1.45 GHz, 49.42 mW outside them (estimates). The timing models are new; the abstract is unchanged byte for byte.
+
+.. include:: view_changes_1_7.rst
 

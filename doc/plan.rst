@@ -143,9 +143,9 @@ Below the SRAMs lie the window band (window slice s under SRAM pair s), then the
 
 Power grid. M1 and M2 carry the rails. Straps run on M5 (0.12 um every 5.4 um), M6 (0.288 um every 5.4 um), M7 (0.544 um every 10.8 um), M8 (1.6 um every 10.8 um) and M9 (1.6 um every 21.6 um). M8 and M9 carry only power, and the M9 straps are the block's supply pins. The SRAMs' M4 supply stripes are strapped on M5 every 2.16 um. Via arrays between M6 and M7 and between M8 and M9 use a wider cut pitch (0.078 and 0.114 um), because the default arrays break the via spacing rules. Signals route on M2 to M7, clocks on M4 to M7. The static drop limit is 3% of the rail at TT (21 mV at 0.7 V), with each SRAM counted at 2 mW, an estimate because the SRAM has a typical view only.
 
-Clock tree. The ``clk_core`` tree rises from the middle of the south edge and is built over the flip-flops and clock gates, with clock wires estimated on M5 and the skew bounded in the builder. The leaf buffers, about four in five of the tree's cells, are LVT, and the levels above them are SLVT: LVT buffers draw about a fifth less internal power, but an all-LVT tree left up to 63 ps of slew at the inputs of the leaf buffers. Every gated net gets its own root buffer, a BUFx16f. Each SRAM is clocked through its own gate, which is placed just below the SRAM's clock pin before the tree is built, and the builder balances the gate's net like any other gated net, so the SRAM clock pins fall inside the flip-flops' spread of arrivals (the clock stage stops if one does not, or if its slew passes 45 ps). The gate drives its SRAM pin directly, while registers sit one or two buffers further down their gated nets, so from release 1.4 a BUFx12f between each gate and its pin brings the SRAM pins toward the registers' mean (in release 1.3 they arrived at about 200 ps against up to 256 ps at SS, which made most of its 55.1 ps of skew). The lanes' first-stage gates are clocked through one BUFx6f each, so the column sums, the block's deepest logic, capture later and need less repair. Stage 1 after them has room for it. Before release 1.2 the SRAM pins hung directly on the register tree through buffers tapped by arrival (runs/clock_sram_balance.rst), because the builder gave bare SRAM pins a macro tree of their own. The caps are 380 ps of insertion and 60 ps of skew over every flip-flop and SRAM clock pin, and 60 ps of slew at every pin of the tree, at every corner and mode. The tree aims at 50 ps of slew at every pin, 10 ps under that limit: once it is built, a tree buffer whose loads see more than 50 ps at the placement's wire estimate is sized up one step, at most three times, and the own clock check measures the routed figure. A rule of at most 45 um between tree cells met the aim too but cost 1.4 mW (runs/eco_base_1_5.rst). Hold is repaired behind the tree to 6 ps, the post-route ECO's margin. Flip-flops are never SLVT (they are about a fifth of the cells). After routing, a leakage recovery stage moves every other cell from SLVT to LVT where setup at SS keeps 10 ps and hold at FF keeps 6 ps, and checks scan shift at both corners, so SLVT is left to the clock tree's upper levels, the SRAM gates and the tightest paths.
+Clock tree. The ``clk_core`` tree rises from the middle of the south edge and is built over the flip-flops and clock gates, with clock wires estimated on M5 and the skew bounded in the builder. The leaf buffers, about four in five of the tree's cells, are LVT, and the levels above them are SLVT: LVT buffers draw about a fifth less internal power, but an all-LVT tree left up to 63 ps of slew at the inputs of the leaf buffers. Every gated net gets its own root buffer, a BUFx16f. Each SRAM is clocked through its own gate, which is placed just below the SRAM's clock pin before the tree is built, and the builder balances the gate's net like any other gated net, so the SRAM clock pins fall inside the flip-flops' spread of arrivals (the clock stage stops if one does not, or if its slew passes 45 ps). The gate drives its SRAM pin directly, while registers sit one or two buffers further down their gated nets, so from release 1.4 a BUFx12f between each gate and its pin brings the SRAM pins toward the registers' mean (in release 1.3 they arrived at about 200 ps against up to 256 ps at SS, which made most of its 55.1 ps of skew). The lanes' first-stage gates are clocked through one BUFx6f each, so the column sums, the block's deepest logic, capture later and need less repair. Stage 1 after them has room for it. Before release 1.2 the SRAM pins hung directly on the register tree through buffers tapped by arrival (runs/clock_sram_balance.rst), because the builder gave bare SRAM pins a macro tree of their own. The caps are 380 ps of insertion and 60 ps of skew over every flip-flop and SRAM clock pin, and 60 ps of slew at every pin of the tree, at every corner and mode. The tree aims at 50 ps of slew at every pin, 10 ps under that limit: once it is built, a tree buffer whose loads see more than 50 ps at the placement's wire estimate is sized up one step, at most three times, and the own clock check measures the routed figure. A rule of at most 45 um between tree cells met the aim too but cost 1.4 mW (runs/eco_base_1_5.rst). Clock gates are placed at their loads. The placer leaves clock nets out, so it puts a gate beside the logic of its enable, and the tree builder then moves it to its registers and leaves the enable wire behind; in release 1.5 that left the enable of SRAM slot 0's write gate 250 um long and 268 ps late. From release 1.7, once the timing-driven placement is done, every gate moves to the centre of its registers (an SRAM gate just below its SRAM's clock pin) and stays fixed while the placer places the rest again around it. The placement repairs setup 25 ps above the clock, about what the tree then costs the lanes' paths, and the repair behind the tree and on global routes changes the cells of failing paths alone, a few at a time. The DC clock gates are barred: they need 75 to 95 ps of enable setup at SS against 44 to 55 ps for the plain ones. Hold is repaired behind the tree to 6 ps, the post-route ECO's margin. Flip-flops are never SLVT (they are about a fifth of the cells). After routing, a leakage recovery stage moves every other cell from SLVT to LVT where setup at SS keeps 10 ps and hold at FF keeps 6 ps, and checks scan shift at both corners, so SLVT is left to the clock tree's upper levels, the SRAM gates and the tightest paths.
 
-Scan chains. Every flip-flop is swapped for its scan twin after the floorplan. For the placer the flip-flops are chained by location after a first global placement, as in release 1.4, so the scan nets only tie neighbours together. Once the timing-driven placement is done, the chains are made anew by clock gate: chain 0 holds the 398 ``hclk`` flip-flops, and the ``clk_core`` gates are put in one sequence, nearest first from the south-west corner, which is cut into chains 1 to 15 of 1,079 or 1,080 flip-flops. So no chain mixes clocks, each gate's flip-flops follow each other within a chain, and at most one gate is split between two chains. Within a chain the next gate is the one with a flip-flop nearest to where the last gate ended, and inside a gate the order runs nearest first and is then shortened by reversing stretches of it. A step of at most 40 um from one gate's flip-flops to the next goes through a lockup latch (DLLx1, open while its clock is low), which is placed behind the tree beside the launching flip-flop, on that flip-flop's own gated net. Two flip-flops behind different gates part early in the tree, and the 5% timing derate on the unshared part of their clock paths made such a step need hold repair unless its capture clock came about 8 ps early (release 1.4 put 7,937 hold buffers on those steps). Through the latch the bit is held for half a cycle. A longer step holds by its own wire, and through a latch it would have only half a cycle in the functional mode, where the scan inputs are still timed. Steps within one gate part at most a leaf buffer apart and need almost no repair. No chain ends on a synchronizer's first stage, nor on the first stage of the core reset pipeline. ``scan_en`` gets a buffer tree and is the test enable of every clock gate. ASAP7's scan flip-flop has only an inverted output, so a chain may invert. The chain list, every flip-flop in order with its gate, is written with the hand-off views.
+Scan chains. Every flip-flop is swapped for its scan twin after the floorplan. For the placer the flip-flops are chained by location after a first global placement, as in release 1.4, so the scan nets only tie neighbours together. Once the timing-driven placement is done, the chains are made anew by clock gate: chain 0 holds the 398 ``hclk`` flip-flops, and the ``clk_core`` gates are put in one sequence, nearest first from the south-west corner, which is cut into chains 1 to 15 of 1,079 or 1,080 flip-flops. So no chain mixes clocks, each gate's flip-flops follow each other within a chain, and at most one gate is split between two chains. Within a chain the next gate is the one with a flip-flop nearest to where the chain has got to, and inside a gate the order runs nearest first and is then shortened by reversing stretches of it. From release 1.7 a chain grows from its scan input and from its scan output in turn, so it ends near its output pin, whose functional path has a 300 ps budget. A step of at most 40 um from one gate's flip-flops to the next goes through a lockup latch (DLLx1, open while its clock is low), which is placed behind the tree beside the launching flip-flop, on that flip-flop's own gated net. Two flip-flops behind different gates part early in the tree, and the 5% timing derate on the unshared part of their clock paths made such a step need hold repair unless its capture clock came about 8 ps early (release 1.4 put 7,937 hold buffers on those steps). Through the latch the bit is held for half a cycle. A longer step holds by its own wire, and through a latch it would have only half a cycle in the functional mode, where the scan inputs are still timed. Steps within one gate part at most a leaf buffer apart and need almost no repair. No chain ends on a synchronizer's first stage, nor on the first stage of the core reset pipeline. ``scan_en`` gets a buffer tree and is the test enable of every clock gate. ASAP7's scan flip-flop has only an inverted output, so a chain may invert. The chain list, every flip-flop in order with its gate, is written with the hand-off views.
 
 Spare cells. For a later fix in metal alone, spare groups stand on a grid over the standard-cell area: 14 by 6 groups 15.9 x 15.8 um apart below the SRAM row, and three in each of the two areas beside the row's ends, so every standard cell lies within 20 um (Manhattan) of a group's centre. A group holds two NAND2x1, two NOR2x1, two INVx2, two BUFx2, one XOR2x2, one AOI22x1, one OAI22x1, one AO22x1 and two SDFHx1 (the registers' own type), in one row next to its own TIEHIx1 and TIELOx1. The NAND and and-or inputs are tied high and the rest low, and every output is open. The spare flip-flops' clock, scan enable, scan and data inputs are tied low, so they draw no clock power, and they join no chain, since a chain needs a live clock. The groups are made, fixed and marked dont_touch before global placement, so no later stage moves, sizes or removes them, and they take 181 um2, about 1.2% of the cells. The spare list (name, cell, place, orientation, group) is written from the final layout with the hand-off views and committed as views/bp_search_spares.csv. How a change uses them is in the integration notes.
 
@@ -259,7 +259,7 @@ Sizes and margins
 RTL freeze
 ----------
 
-The RTL was first frozen at commit d0c011b, after the first full pass through scan, clock tree, routing, GDS and sign-off. The outline is fixed with it: die 223.344 x 139.59 um (31,176.6 um2), core 222.264 x 138.51 um (30,785.8 um2), aspect 1.600, and 63.00% starting utilization of the core counting standard cells and SRAMs. The locked limits hold the outline as a goal on the die area, 31,170 to 31,180 um2. Release 1.1 changed the register file by an ECO, and release 1.2 took that change into rtl/. Release 1.2's RTL freeze is commit ccc9383, which added the SRAM clock gates and the gates on the position queue and the configuration image (doc/change_1_2.rst). Release 1.3's RTL freeze is commit d806990, which made the window a ring of group slots and moved the lanes' first register stage to the column sums (doc/change_1_3.rst). Release 1.4's RTL freeze is commit b19a060, which opens the fill-buffer clock gates on ``pix_ready`` alone so that ``pix_valid`` reaches no gate enable (doc/change_1_4.rst). Release 1.5 keeps that RTL and changes the layout alone (doc/change_1_5.rst). Release 1.6's RTL freeze is commit 54994b9: eco/id_register.patch on rtl/ adds the read-only ID register at 0x028, asked for so that the encoder's driver can tell silicon revisions apart (doc/change_1_6.rst). rtl/ stays release 1.5's, because release 1.6 is made in metal on release 1.5's layout. A later RTL change needs a reason from a report, a review finding or a failing test.
+The RTL was first frozen at commit d0c011b, after the first full pass through scan, clock tree, routing, GDS and sign-off. The outline is fixed with it: die 223.344 x 139.59 um (31,176.6 um2), core 222.264 x 138.51 um (30,785.8 um2), aspect 1.600, and 63.00% starting utilization of the core counting standard cells and SRAMs. The locked limits hold the outline as a goal on the die area, 31,170 to 31,180 um2. Release 1.1 changed the register file by an ECO, and release 1.2 took that change into rtl/. Release 1.2's RTL freeze is commit ccc9383, which added the SRAM clock gates and the gates on the position queue and the configuration image (doc/change_1_2.rst). Release 1.3's RTL freeze is commit d806990, which made the window a ring of group slots and moved the lanes' first register stage to the column sums (doc/change_1_3.rst). Release 1.4's RTL freeze is commit b19a060, which opens the fill-buffer clock gates on ``pix_ready`` alone so that ``pix_valid`` reaches no gate enable (doc/change_1_4.rst). Release 1.5 keeps that RTL and changes the layout alone (doc/change_1_5.rst). Release 1.6's RTL freeze is commit 54994b9: eco/id_register.patch on rtl/ adds the read-only ID register at 0x028, asked for so that the encoder's driver can tell silicon revisions apart (doc/change_1_6.rst). rtl/ stays release 1.5's, because release 1.6 is made in metal on release 1.5's layout. Release 1.7's RTL freeze is commit 8a02a67, asked for by the release 1.7 request: it takes release 1.6's ID register into rtl/ with BASE_RELEASE 0x17 and METAL_REVISION 0x00, each revision bit from its own tie cell through its own buffer (rtl/id_straps.sv), and leaves every other module as it was. A later RTL change needs a reason from a report, a review finding or a failing test.
 
 Speed grades
 ------------
@@ -583,4 +583,11 @@ The RTL and bench changes stand as patches in eco/, applied by make to copies in
 The picture shows the corner of the layout that the change touches (x 175 to 223 um, y 0 to 44 um): cells in grey, the used groups' spares in dark grey and the used ones in red, and the 87 rerouted nets in blue. The register file and its output buffers fill the lower right, and each ID bit's net runs out to its group and back.
 
 Each bit of ID[7:0] comes from its own group's tie cell through that group's NAND2. A later metal revision changes a bit by moving that NAND2's input between the group's TIEHI and TIELO nets, and ``make metal-eco`` with eco/metal_trial.tcl shows it for 0x02 (two straps moved, four nets rerouted). The bits of ID[31:8] are fixed by the gates used, so a full-layer release sets them in the RTL.
+
+Release 1.7
+-----------
+
+Release 1.7 remakes every layer (doc/change_1_7.rst, the review's V1 to V13 in doc/design_review.rst, runs/full_layer_baseline.rst and runs/full_layer_1_7.rst). ID at 0x028 reads 0x4250_1700, and the register's RTL is release 1.6's with the new values. The bits of METAL_REVISION come from rtl/id_straps.sv: for each bit a BUFx2 whose input is strapped to a TIELOx1 for 0 or a TIEHIx1 for 1, both ties of the bit its own. Synthesis keeps all 24 cells, although the unused tie of each bit drives nothing, and the placement marks them dont_touch, puts the tie-low just left of the buffer and the tie-high just right, locks them once legal and stops if a tie stands more than 2 um away. A metal revision of release 1.7 moves a bit's strap from one tie to the other, which reroutes two short nets on the lowest layers (eco/metal_trial.tcl gives 0x4250_1701 with M1 to M3, V1 and V2 changed).
+
+The worst path behind release 1.5's tree, the enable of SRAM slot 0's write gate, came from the gate's place, not from its decode: the placer put the gate by the beat decode at the east edge and the tree builder moved it 250 um to its registers. With the gates at their loads (Clock tree, above) the line buffer's RTL stays release 1.6's byte for byte, so each SRAM's enable, write enable, address and data are release 1.6's cycle for cycle, with the same gating. ``make sram-decode`` binds checks of release 1.6's decode at every SRAM's pins into every RTL bench run.
 
