@@ -559,6 +559,8 @@ Every run also checks the following: the AHB rules visible at the port, ``pix_re
      - sustained
      - Each write-back ending exactly ``16 * LINE_BLOCKS - 170`` cycles after its decision, then three times as late. Results must be exact in both. The bench prints the worst latency for both and holds the first to the latency bound. It ends with twelve one-row frames whose write-back is held back until the last decision has left. No block reads the row above, so the input must stay at full rate with every block within the latency bound.
 
+Sign-off takes at most twelve runs, so later scenarios follow earlier ones inside the same simulation, each plusargs entry naming them in order (design.json): ``frame_change,line_half,rows_half``, ``regs,lanes,cfg_lanes,id_regs,error_change``, ``powerup,reset_core``, ``powerup_slow,reset_fabric`` and ``deadline,line_half_enable,line_exact``. ``id_regs`` reads ID in every size and lane and writes it in every size, ``error_change`` changes the address in an ERROR's second cycle, and the two power-up scenarios start from an unknown state with the resets at exactly their minimum. ``line_half`` and ``rows_half`` start frames between two byte writes of LINE_BLOCKS and FRAME_ROWS, and ``line_exact`` puts the second byte write of LINE_BLOCKS in the last core cycle that the frame's first search start still takes and in the first one that it does not. The crossing's latency is not given in core cycles, so the bench finds that cycle by a sweep of 24 placements and fails unless the switch happens at exactly one; the sweep holds one phase of ``hclk`` against ``clk_core``. From release 1.7 every run holds ``hresetn`` at power-up for the interface's minimum, and the bench takes the expected ID from the design file's bench setting (``EXPECTED_ID``), so a wrong constant or strap in the RTL fails the ID reads.
+
 Two planted faults in ``tests/faults`` hold bit 10 at 0, one in the sequencer's row count and one in the row field as the decision buffer packs it. Only the tall frame of ``long_line`` reaches that bit, and it fails on both (runs/row_bit10.rst).
 
 Known gaps. One control mutant survives: with the reset term of the running-best load enable inverted, the best registers load in idle cycles instead of during reset. The running best has no reset, every block's first candidate overwrites it, and in an idle cycle the tree output still holds the last candidate, whose cost is never below the running best, so no port shows the change. Rows of 1,024 and above are tested only at 16 blocks a row, because a frame of that height at the longest line would take over 4 million core cycles. The configuration crossing's wait for the old acknowledge is reached only with ``clk_core`` slower than ``hclk``, which the second pass of ``qp_change`` covers.

@@ -56,6 +56,16 @@ patch = "tests/faults/read_position.patch"
 command = "make read-position"
 says = "read position errors"
 
+# SRAM 9's ce raised while a write-back beat comes in and the SRAM is idle.
+# Its clock gate follows the real enable, so the SRAM sees no edge then, the
+# decisions stay exact, and only the SRAM decode checks of make sram-decode
+# see it.
+[[fault]]
+name = "sram_ce_idle"
+patch = "tests/faults/sram_decode.patch"
+command = "make sram-decode"
+says = "SRAM decode error"
+
 # Bad inputs for the project's own checks, planted in the copy's final layout
 # or netlist by tests/faults/damage.py; each check must fail on its own.
 [[fault]]
