@@ -22,8 +22,16 @@ BENCH_RUNS ?= $(or $(if $(wildcard $(DESIGN_JSON)),$(shell python3 -c 'import js
   print(" ".join(re.search(r"\+test=(\S+)", r)[1] + ":" + (re.search(r"\+seed=(\d+)", r) or [0, "1"])[1] for r in runs))')), \
   $(BENCH_RUNS_DEFAULT))
 
+# Bench macros from the design file's bench defines, NAME=VALUE strings, the
+# same for both simulators. The bench does not build without EXPECTED_ID.
+BENCH_DEFINES ?= $(if $(wildcard $(DESIGN_JSON)),$(shell python3 -c 'import json, shlex, sys; \
+  defines = (json.load(open("$(DESIGN_JSON)")).get("bench") or {}).get("defines") or []; \
+  valid = isinstance(defines, list) and all(isinstance(d, str) and d for d in defines); \
+  print(" ".join(shlex.quote("+define+" + d) for d in defines)) if valid \
+  else sys.exit("$(DESIGN_JSON): bench defines must be a list of NAME=VALUE strings")'))
+
 POPPY_SIM = poppy sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --timescale 1ns/1ps \
-            --top $(BENCH_TOP) $(RTL_FILES) $(SIM_MODELS) $(BENCH_FILES)
+            $(BENCH_DEFINES) --top $(BENCH_TOP) $(RTL_FILES) $(SIM_MODELS) $(BENCH_FILES)
 
 VERILATOR_BIN = $(SIM_DIR)/verilator/$(BENCH_TOP)
 
@@ -54,9 +62,11 @@ bench-run:
 	[ "$$(tail -n 1 $(SIM_DIR)/$(TEST).log)" = "BENCH PASS" ]
 
 # the bench as the sign-off flow builds it, with every run timed
+# The bench's tasks come out as one C++ file of about 30 MB, which takes about
+# 45 minutes to compile here; sign-off's own build of the bench is far quicker.
 bench-verilator:
 	@mkdir -p $(SIM_DIR)/verilator
-	verilator --binary --timing -Wno-fatal --timescale 1ns/1ps -j $(SIM_THREADS) --top-module $(BENCH_TOP) \
+	verilator --binary --timing -Wno-fatal --timescale 1ns/1ps -j $(SIM_THREADS) $(BENCH_DEFINES) --top-module $(BENCH_TOP) \
 	  -Mdir $(SIM_DIR)/verilator -o $(BENCH_TOP) $(RTL_FILES) $(SIM_MODELS) $(BENCH_FILES) > $(SIM_DIR)/verilator/build.log 2>&1
 	@failed=""; \
 	for run in $(BENCH_RUNS); do \
