@@ -447,3 +447,7 @@ Before the RTL freeze, the requirements, the specification, the interface specif
      - The plan's enable of slot 0's write gate left out its ``|| !rst_n`` term, and eco/'s release 1.6 files would stay on main unused.
      - The plan gives the whole enable; eco/ keeps only the metal revision trial, and release 1.6 builds from f261b9b.
      - documents
+   * - V14
+     - Found by the new bench, not the review. The interface specification asked for ``hresetn`` to stay low "until 4 hclk cycles after the core reset has acted" at power-up, without saying whether the edge on which the core reset acts counts.
+     - The specification counts 4 ``hclk`` rising edges at or after that edge, as the bench holds it in every run; the RTL is unchanged.
+     - bench ``powerup``, ``powerup_slow`` and every run's power-up

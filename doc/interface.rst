@@ -30,7 +30,7 @@ Clocks and resets
 Minimum reset lengths:
 
 - ``rst_core_n`` must stay low for at least 16 ``clk_core`` cycles and at least 4 ``hclk`` cycles, which is 12 ns at 1.35 GHz and 11 ns at 1.45 GHz with ``hclk`` at 400 MHz. The 16 cycles cover the two-stage reset pipeline and every pipeline and handshake in the core; the 4 ``hclk`` cycles let the fabric side of the configuration crossing see the core in reset.
-- ``hresetn`` must stay low for at least 4 ``hclk`` cycles. That flushes the two-stage synchronizers that bring the core's acknowledge and ready levels into the fabric side, which have no reset. At power-up, when every flip-flop starts unknown, ``hresetn`` must also stay low until 4 ``hclk`` cycles after the core reset has acted (3 ``clk_core`` cycles after ``rst_core_n`` falls), so that those synchronizers hold known values when it ends.
+- ``hresetn`` must stay low for at least 4 ``hclk`` cycles. That flushes the two-stage synchronizers that bring the core's acknowledge and ready levels into the fabric side, which have no reset. At power-up, when every flip-flop starts unknown, ``hresetn`` must also stay low for 4 ``hclk`` rising edges at or after the edge on which the core reset acts (the third ``clk_core`` rising edge after ``rst_core_n`` falls), so that those synchronizers hold known values when it ends.
 
 The two resets may be asserted alone or together, in any order.
 

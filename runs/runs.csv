@@ -104,3 +104,26 @@ signoff-1.6-fast,c03ba22,sign-off release 1.6 at 1.45 GHz (recorded; SIGNOFF PAS
 faults-1.6,ed044b7,sign-off faults alone at 1.35 GHz (5 of 5 planted faults caught once rtl/ patches rebuild the patched copies),54.3,0.0,8.5,0,0,92978,15230.7
 signoff-1.6-clean,f261b9b,make signoff release 1.6 at both grades (clean checkout; SIGNOFF PASS twice; frozen 5 of 5; own checks pass; base and ID DEF hashes rebuilt; 53 min),3.3,0.0,8.5,0,0,92978,15230.7
 release-1.6,f261b9b,sign-off --release release 1.6 at both grades (clean checkout; SIGNOFF PASS twice; 11 of 11 faults caught),3.3,0.0,8.5,0,0,92978,15230.7
+baseline-1.7,not kept,clock tree on release 1.5's placement with the repair records (DEF identical to release 1.5's stage; -267.9 ps before repair at slot 0's write gate; 43,915 and 3,086 cells changed),3.0,0.0,6.0,,,91784,15132.6
+r17-0,not kept,clock tree (gates at their loads; release 1.5's repair; -13.7 ps before repair; 51,517 cells changed),7.6,0.0,6.1,,,94905,15429.9
+t17-A,not kept,clock tree on r17-0's placement (whole-block repair at the default price; 32,026 cells changed),3.1,0.0,6.2,,,91200,14894.9
+t17-B,not kept,clock tree on r17-0's placement (few-cell repair; 834 cells changed; stage hands on a miss),-1.7,,6.2,,,89796,14784.3
+t17-C,not kept,clock tree on r17-0's placement (few-cell repair at 5% area per 1% period; 822 cells),-1.7,,,,,89789,14784.6
+t17-D,not kept,clock tree on r17-0's placement (few-cell repair at 10% area per 1% period; 836 cells),-2.8,,,,,89782,14784.7
+t17-F,not kept,clock tree on r17-0's placement (whole-block repair without buffer removal; 16,090 cells),4.4,0.0,,,,91098,15115.9
+t17-G,not kept,clock tree on r17-0's placement (few-cell then whole-block repair; 7,453 cells),3.8,0.0,,,,91002,14892.4
+t17-K15,not kept,clock tree (placement repaired 15 ps above the clock; few-cell repair; -7.6 ps before repair; 551 cells),5.0,0.0,,,,90463,14893.1
+t17-K25,not kept,clock tree (placement repaired 25 ps above the clock; few-cell repair; +3.4 ps before repair; 320 cells),8.3,0.0,,,,90731,14949.5
+r17-1,not kept,ECO at 689.7 ps (gates at loads; 25 ps placement margin; few-cell repair behind the tree; sign-off at 1.45 GHz -0.4 ps on pix_data[14]),1.9,0.0,7.7,0,0,91354,15007.2
+r17-2,not kept,ECO at 689.7 ps (straps locked; ECO 3 ps margin; a gate enable behind an ICGx8DC -28.1 ps before repair; tree stage -13.6 ps fails the flow gate),0.8,0.0,8.7,0,0,93449,15199.8
+r17-3,1b52229,ECO at 689.7 ps (DC clock gates barred; +5.0 ps before repair; 305 and 3,055 cells changed; sign-off 1.45 GHz +11.1 ps 90.46 mW; 1.35 GHz 86.74 mW),9.0,0.0,6.7,0,0,91810,14998.0
+release18-a,not kept,ECO at 689.7 ps (BASE_RELEASE 0x18 on r17-3's flow; scan_out[15] -81.6 ps at placement; tree stage -31.5 ps fails the flow gate),3.7,0.0,9.2,0,0,96747,15544.9
+staggered-a,not kept,ECO at 689.7 ps (spare grid staggered on r17-3's flow),3.0,0.0,9.2,0,0,91841,14954.0
+r17-4,not kept,ECO at 689.7 ps (chains grown from both ends; hold repair behind the tree without margin; 2,799 hold buffers),3.3,0.0,7.1,0,0,91787,15069.2
+r17-5,not kept,ECO at 689.7 ps (chains grown from both ends; the routing stage's repair sized 7,626 cells on global routes),3.3,0.0,10.5,0,0,92081,15088.9
+r17-6,c58ceb7,ECO at 689.7 ps (few-cell repair on global routes; release 1.7 layout; +1.7 ps before the tree's repair; 117 and 3,279 cells changed; DEF 504987adb0875483),3.4,0.0,9.7,0,0,92163,14989.8
+release18,c58ceb7,ECO at 689.7 ps (repeatability build: BASE_RELEASE 0x18; +182.0 um2; 46.87 mW outside the SRAMs at 1.35 GHz),3.2,0.0,8.9,0,0,94344,15171.8
+spares-staggered,c58ceb7,ECO at 689.7 ps (repeatability build: spare grid's odd rows offset by half its pitch; -43.1 um2; 45.41 mW outside the SRAMs at 1.35 GHz),6.6,0.0,7.4,0,0,91615,14946.7
+t17-E1,not kept,ECO at 689.7 ps (placement repair without rebuilt logic; the release18 build left the tree at -6.6 ps and stopped in leakage recovery),3.3,0.0,8.8,0,0,92308,14934.2
+t17-E2,not kept,clock tree (placement margin 15 ps; the release18 build left the tree stage at -8.8 ps; placements 14240.0 and 14372.8 um2),3.3,0.0,,,,,14758.4
+trial-1.7,not kept,metal revision trial on r17-6 (METAL_REVISION 0x01 by one strap; 2 nets; frozen check 5 of 5; reads 0x4250_1701; M1 to M3 and V1 to V2 differ),3.4,0.0,9.7,,0,92163,14989.8
