@@ -127,3 +127,5 @@ spares-staggered,c58ceb7,ECO at 689.7 ps (repeatability build: spare grid's odd 
 t17-E1,not kept,ECO at 689.7 ps (placement repair without rebuilt logic; the release18 build left the tree at -6.6 ps and stopped in leakage recovery),3.3,0.0,8.8,0,0,92308,14934.2
 t17-E2,not kept,clock tree (placement margin 15 ps; the release18 build left the tree stage at -8.8 ps; placements 14240.0 and 14372.8 um2),3.3,0.0,,,,,14758.4
 trial-1.7,not kept,metal revision trial on r17-6 (METAL_REVISION 0x01 by one strap; 2 nets; frozen check 5 of 5; reads 0x4250_1701; M1 to M3 and V1 to V2 differ),3.4,0.0,9.7,,0,92163,14989.8
+signoff-1.7,839e7aa,sign-off release 1.7 at 1.35 GHz (recorded; SIGNOFF PASS; r17-6; 86.62 and 46.16 mW; mutants 30 of 30 and 20 of 20),56.9,0.0,7.0,0,0,92163,14989.8
+signoff-1.7-fast,839e7aa,sign-off release 1.7 at 1.45 GHz (recorded; SIGNOFF PASS; r17-6; 90.34 and 49.42 mW),5.9,0.0,7.0,0,0,92163,14989.8
