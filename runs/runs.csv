@@ -129,3 +129,6 @@ t17-E2,not kept,clock tree (placement margin 15 ps; the release18 build left the
 trial-1.7,not kept,metal revision trial on r17-6 (METAL_REVISION 0x01 by one strap; 2 nets; frozen check 5 of 5; reads 0x4250_1701; M1 to M3 and V1 to V2 differ),3.4,0.0,9.7,,0,92163,14989.8
 signoff-1.7,839e7aa,sign-off release 1.7 at 1.35 GHz (recorded; SIGNOFF PASS; r17-6; 86.62 and 46.16 mW; mutants 30 of 30 and 20 of 20),56.9,0.0,7.0,0,0,92163,14989.8
 signoff-1.7-fast,839e7aa,sign-off release 1.7 at 1.45 GHz (recorded; SIGNOFF PASS; r17-6; 90.34 and 49.42 mW),5.9,0.0,7.0,0,0,92163,14989.8
+signoff-1.7-clean,a5f6901,make signoff release 1.7 at both grades (clean checkout; SIGNOFF PASS twice; own checks pass; DEF hash rebuilt; 62 min),5.9,0.0,7.0,0,0,92163,14989.8
+release-1.7,a5f6901,sign-off --release release 1.7 at both grades (clean checkout; SIGNOFF PASS twice; 12 of 12 faults caught),5.9,0.0,7.0,0,0,92163,14989.8
+ci-1.7,a5f6901,.ci/run on a clean checkout with an empty HOME (passed; 11 min),3.4,0.0,9.7,0,0,92163,14989.8

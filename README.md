@@ -6,7 +6,7 @@ bp_search is the block-prediction vector search engine of a VDC-M display encode
 
 The routed block of release 1.7 (r17-6), signal wires in colour and the power grid hidden. doc/plan.rst (section Floorplan and clocking) shows the same layout with its cells coloured by unit, the spare cells in black, and says where each unit lies.
 
-Status: **release 1.7, signed off at 1.35 GHz and at 1.45 GHz in the recorded runs of its layout r17-6 (signoff-1.7 and signoff-1.7-fast in runs/runs.csv).** Release 1.7 is a full-layer release: release 1.6's ID register is in rtl/ and reads 0x4250_1700, each bit of its metal revision comes from its own tie cell through its own buffer, and the flow places every clock gate at its loads and repairs behind the tree cell by cell, so the repair behind the tree changes about 3,400 cells where release 1.5's changed about 47,000. Releases 1.0 (commit e3c7940), 1.1 (commit 8ce04bb), 1.3 (commit fbd70da), 1.4 (commit 1aefe65), 1.5 (commit 33facef) and 1.6 (commit f261b9b) are signed off, release 1.2 (commit 4f08e37) is not, and all stay buildable from their commits (Building, below).
+Status: **release 1.7 (commit a5f6901), signed off at 1.35 GHz and at 1.45 GHz.** On a clean checkout of a5f6901 beside the locked limits, `make signoff` rebuilt the layout with the recorded hash of r17-6 and gave SIGNOFF PASS with both configurations (31 and 30 passed, record 21 of 21 each) and every own check passing, in 62 minutes; `signoff run --release` gave SIGNOFF PASS with each configuration, all twelve planted faults caught (runs/release_1_7.rst, rows signoff-1.7-clean and release-1.7 of runs/runs.csv). Release 1.7 is a full-layer release: release 1.6's ID register is in rtl/ and reads 0x4250_1700, each bit of its metal revision comes from its own tie cell through its own buffer, and the flow places every clock gate at its loads and repairs behind the tree cell by cell, so the repair behind the tree changes about 3,400 cells where release 1.5's changed about 47,000. Releases 1.0 (commit e3c7940), 1.1 (commit 8ce04bb), 1.3 (commit fbd70da), 1.4 (commit 1aefe65), 1.5 (commit 33facef) and 1.6 (commit f261b9b) are signed off, release 1.2 (commit 4f08e37) is not, and all stay buildable from their commits (Building, below).
 
 ## Targets and results
 
@@ -85,7 +85,10 @@ Release 1.7 remakes every layer from release 1.6's function with the ID register
 | SLVT share | 16.46% | 16.69% | same | same |
 | IR drop (estimate) | 0.71% | 0.65% | 0.76% | 0.70% |
 | cells, cell area, signal wire | 92,978, 15,230.7 um2, 710.7 mm | 92,163, 14,989.8 um2, 729.3 mm | same | same |
-| hold buffers, on data inputs | 3,420, 3,277 | 3,177, 3,008 | same | same |
+| shift mode setup at SS, hold at FF | +585.1, +8.5 ps | +580.9, +7.6 ps | same | same |
+| running-best loop (flow, 689.7 ps) | | | +52.4 ps | +44.1 ps |
+| hold buffers: all, data, scan inputs, SRAM pins, mixed | 3,420, 3,277, 114, 16, 13 | 3,177, 3,008, 116, 16, 37 | same | same |
+| spare cells free, farthest cell from a group | 1,386 of 1,440, 15.8 um | 1,440 of 1,440, 15.9 um | same | same |
 
 ## Release 1.6
 
