@@ -42,7 +42,7 @@ The figures equal the recorded runs' (runs/signoff.csv, record 21 of 21 at both 
 ``signoff run --release``
 -------------------------
 
-In the same clone, ``signoff run signoff/bp_search.toml --release`` gave SIGNOFF PASS in 28 minutes, with all twelve planted faults caught: the three bench faults (row bit 10 in the sequencer and in the decision beat, a byte lane of FRAME_ROWS), the METAL_REVISION fault, the read-position and SRAM decode checkers' faults, and the six faults of the own checks (a cut scan chain, an SRAM clock on a port, every cell SLVT, a decision pin moved west, a spare cell moved one site, an unknown ``pix_ready`` after reset). ``signoff run signoff/bp_search_fast.toml --release`` gave SIGNOFF PASS in 19 minutes (its configuration plants no faults).
+In the same clone, ``signoff run signoff/bp_search.toml --release`` gave SIGNOFF PASS in 28 minutes, with all twelve planted faults caught: the three bench faults (row bit 10 in the sequencer and in the decision beat, a byte lane of FRAME_ROWS), the METAL_REVISION fault, the read-position and SRAM decode checkers' faults, and the six faults of the own checks (a cut scan chain, an SRAM clock on a port, every cell SLVT, a decision pin moved west, a spare cell moved one site, an unknown ``pix_ready`` after reset). ``signoff run signoff/bp_search_fast.toml --release`` gave SIGNOFF PASS in 18 minutes (its configuration plants no faults).
 
 ::
 
