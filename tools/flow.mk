@@ -7,17 +7,20 @@ export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 export FLOW_HOOKS := $(CURDIR)/tools/hooks
 
 # A LANES other than the package's own builds from a copy of the package. A
-# VARIANT builds in a folder of its own: release18 from a copy of the register
-# file with BASE_RELEASE 0x18, spares_staggered with the spare grid's odd rows
-# offset by half its pitch (flow/bp_search.cfg).
-VARIANTS := release18 spares_staggered
+# LAYOUT other than the release's builds in a folder of its own from its own
+# design file and settings (Makefile). A VARIANT builds in a folder of its
+# own: spares_staggered with the spare grid's odd rows offset by half its
+# pitch (flow/bp_search.cfg), hold_buffers without the compact layout's hold
+# cells (flow/bp_search_compact.cfg).
+VARIANTS := spares_staggered hold_buffers
 ifneq ($(VARIANT),)
 ifeq ($(filter $(VARIANT),$(VARIANTS)),)
 $(error VARIANT=$(VARIANT) is none of $(VARIANTS))
 endif
 endif
 export VARIANT
-BLOCK_DIR := build/bp_search$(if $(LANES),_lanes$(LANES))$(if $(VARIANT),_$(VARIANT))
+export LAYOUT
+BLOCK_DIR := build/bp_search$(if $(LAYOUT),_$(LAYOUT))$(if $(LANES),_lanes$(LANES))$(if $(VARIANT),_$(VARIANT))
 SYNTH_DIR := $(BLOCK_DIR)/synth
 FLOORPLAN_DIR := $(BLOCK_DIR)/floorplan
 PLACE_DIR := $(BLOCK_DIR)/place
@@ -48,13 +51,13 @@ LAST_NETLIST := $(FINAL_NETLIST)
 SHIFT_SDC := constraints/bp_search_shift.sdc
 FUNC_SDC := constraints/bp_search_func.sdc
 
-STAGE_SCRIPTS := flow/setup.tcl flow/report.tcl flow/bp_search.cfg $(FUNC_SDC) $(wildcard tools/hooks/*.tcl)
+STAGE_SCRIPTS := flow/setup.tcl flow/report.tcl flow/settings.tcl flow/bp_search.cfg $(LAYOUT_CFG) $(FUNC_SDC) $(wildcard tools/hooks/*.tcl)
 
 # $(call stamp,FILE,INPUTS): FILE lists the inputs' hashes and is rewritten
 # only when one of them changes, so a stage reruns on content, not on dates.
 define stamp
 	@mkdir -p $(dir $1)
-	@{ sha256sum $2; echo "$(LANES) $(VARIANT)"; } > $1.new
+	@{ sha256sum $2; echo "$(LANES) $(VARIANT)$(if $(LAYOUT), $(LAYOUT))"; } > $1.new
 	@cmp -s $1.new $1 && rm -f $1.new || mv $1.new $1
 endef
 
@@ -69,26 +72,24 @@ endef
 FORCE:
 
 
-# file list
+# file list and macro definitions, from the layout's design file
 $(SYNTH_DIR)/files.txt: FORCE
-	@test -f design.json || { echo "design.json is missing: no file list to synthesize"; exit 1; }
+	@test -f $(DESIGN_JSON) || { echo "$(DESIGN_JSON) is missing: no file list to synthesize"; exit 1; }
 	@mkdir -p $(@D)
-	@python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))' > $@.new
+	@python3 -c 'import json; print("\n".join(json.load(open("$(DESIGN_JSON)"))["files"]))' > $@.new
+	@python3 -c 'import json; print("\n".join(json.load(open("$(DESIGN_JSON)")).get("defines") or []))' > $(SYNTH_DIR)/defines.txt.new
 	@if [ -n "$(LANES)" ]; then \
 		sed -E 's/(localparam int LANES = )[0-9]+;/\1$(LANES);/' rtl/bp_search_pkg.sv > $(SYNTH_DIR)/bp_search_pkg.sv; \
 		grep -q "LANES = $(LANES);" $(SYNTH_DIR)/bp_search_pkg.sv || { echo "LANES not found in the package"; exit 1; }; \
 		sed -i 's|^rtl/bp_search_pkg.sv$$|$(SYNTH_DIR)/bp_search_pkg.sv|' $@.new; \
 	fi
-	@if [ "$(VARIANT)" = release18 ]; then \
-		sed -E "s/(localparam logic \[7:0\] ID_RELEASE = )8'h17;/\18'h18;/" rtl/ahb_regs.sv > $(SYNTH_DIR)/ahb_regs.sv; \
-		grep -q "ID_RELEASE = 8'h18;" $(SYNTH_DIR)/ahb_regs.sv || { echo "ID_RELEASE = 8'h17 not found in the register file"; exit 1; }; \
-		sed -i 's|^rtl/ahb_regs.sv$$|$(SYNTH_DIR)/ahb_regs.sv|' $@.new; \
-	fi
+	@cmp -s $(SYNTH_DIR)/defines.txt.new $(SYNTH_DIR)/defines.txt && rm -f $(SYNTH_DIR)/defines.txt.new \
+		|| mv $(SYNTH_DIR)/defines.txt.new $(SYNTH_DIR)/defines.txt
 	@cmp -s $@.new $@ && rm -f $@.new || mv $@.new $@
 
 # synthesis
 $(SYNTH_DIR)/inputs.sha: $(SYNTH_DIR)/files.txt FORCE
-	$(call stamp,$@,$(SYNTH_DIR)/files.txt $$(cat $(SYNTH_DIR)/files.txt) tools/synth.tcl flow/bp_search.cfg $(FUNC_SDC))
+	$(call stamp,$@,$(SYNTH_DIR)/files.txt $(SYNTH_DIR)/defines.txt $$(cat $(SYNTH_DIR)/files.txt) tools/synth.tcl flow/settings.tcl flow/bp_search.cfg $(LAYOUT_CFG) $(FUNC_SDC))
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
 	@echo "gatesyn: $(SYNTH_DIR)"
@@ -180,6 +181,7 @@ $(EQUIV_DIR)/pass: $(LAST_NETLIST) $(SYNTH_NETLIST)
 	@rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/inputs/hints
 	@cp -r $(SYNTH_DIR)/hints/. $(EQUIV_DIR)/inputs/hints/
 	@$(GATESYN) ref --top bp_search $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out \
+		$$(sed 's/^/-D /' $(SYNTH_DIR)/defines.txt) \
 		-o $(EQUIV_DIR)/inputs/reference.v $$(cat $(SYNTH_DIR)/files.txt) > $(EQUIV_DIR)/ref.log 2>&1 \
 		|| { tail -20 $(EQUIV_DIR)/ref.log; exit 1; }
 	@python3 tools/drop_port.py scan_out < $(LAST_NETLIST) > $(EQUIV_DIR)/inputs/netlist.v

@@ -30,8 +30,15 @@ BENCH_DEFINES ?= $(if $(wildcard $(DESIGN_JSON)),$(shell python3 -c 'import json
   print(" ".join(shlex.quote("+define+" + d) for d in defines)) if valid \
   else sys.exit("$(DESIGN_JSON): bench defines must be a list of NAME=VALUE strings")'))
 
+# RTL macros from the design file's own defines, such as a layout's release number
+RTL_DEFINES ?= $(if $(wildcard $(DESIGN_JSON)),$(shell python3 -c 'import json, shlex, sys; \
+  defines = json.load(open("$(DESIGN_JSON)")).get("defines") or []; \
+  valid = isinstance(defines, list) and all(isinstance(d, str) and d for d in defines); \
+  print(" ".join(shlex.quote("+define+" + d) for d in defines)) if valid \
+  else sys.exit("$(DESIGN_JSON): defines must be a list of NAME=VALUE strings")'))
+
 POPPY_SIM = poppy sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --timescale 1ns/1ps \
-            $(BENCH_DEFINES) --top $(BENCH_TOP) $(RTL_FILES) $(SIM_MODELS) $(BENCH_FILES)
+            $(RTL_DEFINES) $(BENCH_DEFINES) --top $(BENCH_TOP) $(RTL_FILES) $(SIM_MODELS) $(BENCH_FILES)
 
 VERILATOR_BIN = $(SIM_DIR)/verilator/$(BENCH_TOP)
 
@@ -66,7 +73,7 @@ bench-run:
 # 45 minutes to compile here; sign-off's own build of the bench is far quicker.
 bench-verilator:
 	@mkdir -p $(SIM_DIR)/verilator
-	verilator --binary --timing -Wno-fatal --timescale 1ns/1ps -j $(SIM_THREADS) $(BENCH_DEFINES) --top-module $(BENCH_TOP) \
+	verilator --binary --timing -Wno-fatal --timescale 1ns/1ps -j $(SIM_THREADS) $(RTL_DEFINES) $(BENCH_DEFINES) --top-module $(BENCH_TOP) \
 	  -Mdir $(SIM_DIR)/verilator -o $(BENCH_TOP) $(RTL_FILES) $(SIM_MODELS) $(BENCH_FILES) > $(SIM_DIR)/verilator/build.log 2>&1
 	@failed=""; \
 	for run in $(BENCH_RUNS); do \

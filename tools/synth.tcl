@@ -1,6 +1,6 @@
 # gatesyn script: gatesyn tools/synth.tcl OUT_DIR FILE_LIST SDC
 lassign $argv out_dir file_list sdc_file
-source flow/bp_search.cfg
+source flow/settings.tcl
 set_thread_count $threads
 
 # libraries, slow corner; the macro comes last so that the cells set the units
@@ -40,7 +40,13 @@ set_tie_cells -per_port -low [list $tie_low L]
 set channel [open $file_list]
 set sources [split [string trim [read $channel]] "\n"]
 close $channel
-read_rtl -top bp_search {*}$sources
+set defines {}
+set channel [open [file join $out_dir defines.txt]]
+foreach define [split [string trim [read $channel]] "\n"] {
+    if {$define ne ""} { lappend defines -define $define }
+}
+close $channel
+read_rtl -top bp_search {*}$defines {*}$sources
 
 # constraints
 set ::env(CORE_PERIOD) $core_period
