@@ -289,7 +289,7 @@ Registers
      - ID
      - RO
      - [7:0] METAL_REVISION, [15:8] BASE_RELEASE, [31:16] BLOCK_CODE
-     - 0x4250_1700 (constant)
+     - 0x4250_1700 (release 1.7), 0x4250_1800 (compact derivative), constant
 
 Unlisted bits read as zero and ignore writes. Register fields:
 
@@ -304,7 +304,7 @@ Unlisted bits read as zero and ignore writes. Register fields:
 - WB_DROP: a write-back beat was dropped since the core last saw ENABLE clear or was reset.
 - PARITY_ERR: a window read found a parity error since the core last saw ENABLE clear or was reset.
 - BLOCKS: blocks whose second decision beat has left since the last core reset. While the core is in reset or not yet configured, the register holds its last value, and after a fabric reset it reads 0 until CORE_READY is seen again. It counts in ``clk_core`` and crosses in Gray code, so a read may be a few blocks behind.
-- ID: reads 0x4250_1700 in release 1.7 (0x4250_1501 in release 1.6). BLOCK_CODE is 0x4250 in every release. BASE_RELEASE is the release of the layout whose base layers the silicon carries, as two BCD digits (0x15 for release 1.5). METAL_REVISION counts the metal-only revisions of that base, from 0x01 for the first. A later metal revision of release 1.5's base raises METAL_REVISION alone. A release that remakes every layer sets BASE_RELEASE to its own number and METAL_REVISION to 0x00.
+- ID: reads 0x4250_1700 in release 1.7, 0x4250_1800 in release 1.8's compact derivative (0x4250_1501 in release 1.6). BLOCK_CODE is 0x4250 in every release. BASE_RELEASE is the release of the layout whose base layers the silicon carries, as two BCD digits (0x15 for release 1.5). METAL_REVISION counts the metal-only revisions of that base, from 0x01 for the first. A later metal revision of release 1.5's base raises METAL_REVISION alone. A release that remakes every layer sets BASE_RELEASE to its own number and METAL_REVISION to 0x00.
 
 Release identification
 ----------------------
@@ -326,6 +326,10 @@ A driver tells releases apart with one word read of 0x028. Releases 1.0 to 1.5 a
      - 0x4250_1700
    * - a metal revision of release 1.7
      - 0x4250_17NN
+   * - 1.8, compact derivative
+     - 0x4250_1800
+   * - a metal revision of the compact derivative
+     - 0x4250_18NN
 
 Configuration crossing
 ----------------------

@@ -42,11 +42,16 @@ module ahb_regs
 
   // identification: block code, base layers' release, metal revision
   // A release that remakes every layer sets ID_RELEASE to its own number and
-  // ID_METAL to 0x00. Each bit of the metal revision comes from its own tie
-  // cell through its own buffer (id_straps), so that a later metal revision
-  // changes it by moving tie straps alone.
+  // ID_METAL to 0x00. A layout of its own, such as the compact derivative,
+  // gives its release number by the BP_SEARCH_RELEASE define of its design
+  // file. Each bit of the metal revision comes from its own tie cell through
+  // its own buffer (id_straps), so that a later metal revision changes it by
+  // moving tie straps alone.
+`ifndef BP_SEARCH_RELEASE
+`define BP_SEARCH_RELEASE 8'h17
+`endif
   localparam logic [15:0] ID_BLOCK = 16'h4250;
-  localparam logic [7:0] ID_RELEASE = 8'h17;
+  localparam logic [7:0] ID_RELEASE = `BP_SEARCH_RELEASE;
   localparam logic [7:0] ID_METAL = 8'h00;
 
   logic [7:0] metal_revision;
