@@ -157,7 +157,7 @@ set before_repair [record_snapshot]
 repair_setup_few_cells
 set after_setup [record_snapshot]
 set setup_changed [record_changes $stage_dir/repair_changes.txt $before_repair $after_setup setup]
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 set hold_changed [record_changes $stage_dir/repair_changes.txt $after_setup [record_snapshot] hold]
 detailed_placement
 check_placement

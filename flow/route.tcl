@@ -7,7 +7,7 @@ foreach {layer adjustment} $route_adjustments { set_global_routing_layer_adjustm
 global_route -congestion_report_file $stage_dir/congestion.txt
 estimate_parasitics -global_routing
 repair_setup_few_cells
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 global_route -congestion_report_file $stage_dir/congestion.txt
 

@@ -1,5 +1,5 @@
 # Libraries, technology and design of one flow stage
-source flow/bp_search.cfg
+source flow/settings.tcl
 set block bp_search
 set stage_dir $::env(STAGE_DIR)
 file mkdir $stage_dir
@@ -52,6 +52,14 @@ set ::env(CORE_PERIOD) $core_period
 read_sdc $::env(SDC)
 if {[info exists ::clock_tree_built]} { set_propagated_clock [all_clocks] }
 set_dont_use $layout_dont_use
+
+# Hold repair, with the settings' hold cells open to it alone
+proc repair_hold {margin} {
+    global hold_cells
+    if {[info exists hold_cells]} { unset_dont_use $hold_cells }
+    repair_timing -hold -hold_margin $margin
+    if {[info exists hold_cells]} { set_dont_use $hold_cells }
+}
 
 # wires
 source $platform_dir/setRC.tcl

@@ -19,9 +19,10 @@ foreach inst [$block_db getInsts] {
     set sram_left [expr {min($sram_left, [ord::dbu_to_microns [$box xMin]] - $sram_halo)}]
     set sram_right [expr {max($sram_right, [ord::dbu_to_microns [$box xMax]] + $sram_halo)}]
 }
+# A piece narrower than row_min_width has no rows, as in the compact outline.
 set areas [list [list $core_left $core_bottom $core_right $cells_top]]
-if {$sram_left > $core_left} { lappend areas [list $core_left $cells_top $sram_left $core_top] }
-if {$sram_right < $core_right} { lappend areas [list $sram_right $cells_top $core_right $core_top] }
+if {$sram_left - $core_left >= $row_min_width} { lappend areas [list $core_left $cells_top $sram_left $core_top] }
+if {$core_right - $sram_right >= $row_min_width} { lappend areas [list $sram_right $cells_top $core_right $core_top] }
 
 # the cells of a group, in the order they stand in the row
 set group_cells {}
