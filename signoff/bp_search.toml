@@ -1,5 +1,5 @@
 # bp_search, 1.35 GHz grade: the specification's clock
-include = ["signoff/bp_search.limits.toml", "signoff/bp_search_block.toml"]
+include = ["signoff/bp_search.limits.toml", "signoff/bp_search_block.toml", "signoff/bp_search_layout.toml"]
 
 # modes, the first is the main one
 [[mode]]

@@ -1,12 +1,4 @@
-# bp_search: what both speed grades share
-
-[vars]
-layout = "eco"
-
-[files]
-synth = "build/bp_search/synth/bp_search.v"
-def = "build/bp_search/$layout/bp_search.def"
-gds = "build/bp_search/gds/bp_search.gds"
+# bp_search: what every layout and speed grade shares
 
 # port budgets that the limits leave to the specification: the fabric reset and
 # the scan ports in functional mode, and every port in scan shift
@@ -79,16 +71,3 @@ reason = "the configuration image is held from one hclk cycle before the request
 [[goal]]
 figure = "cell_area_um2"
 max = 15634
-
-# hand-off views, written by make views
-[[rebuilt]]
-committed = "views/bp_search.lef"
-built = "build/bp_search/views/bp_search.lef"
-
-[[rebuilt]]
-committed = "views/bp_search_*.lib"
-built = "build/bp_search/views/bp_search_*.lib"
-
-[[rebuilt]]
-committed = "views/bp_search_spares.csv"
-built = "build/bp_search/views/bp_search_spares.csv"

@@ -1,5 +1,5 @@
 # bp_search, 1.45 GHz grade: the same layout and limits at a 689.7 ps clk_core
-include = ["signoff/bp_search.limits.toml", "signoff/bp_search_block.toml"]
+include = ["signoff/bp_search.limits.toml", "signoff/bp_search_block.toml", "signoff/bp_search_layout.toml"]
 name = "bp_search_fast"
 
 # modes, the first is the main one

@@ -1,6 +1,6 @@
 # bp_search, metal revision trial: METAL_REVISION set to 0x01 by moving a tie
 # strap on the final layout. Run with -D layout=metal_eco; the trial is not a release.
-include = ["signoff/bp_search.limits.toml", "signoff/bp_search_block.toml"]
+include = ["signoff/bp_search.limits.toml", "signoff/bp_search_block.toml", "signoff/bp_search_layout.toml"]
 name = "bp_search_metal_trial"
 
 [[mode]]
