@@ -1,8 +1,18 @@
 # bp_search: tests, flow and sign-off
 SHELL := /bin/bash
-SIGNOFF_CONFIG := signoff/bp_search.toml
 
-DESIGN_JSON := design.json
+# Layouts: release 1.7's outline by default, and LAYOUT=compact for the
+# derivative at 90% of its area, with its own design file (its ID) and the
+# settings that differ from the release's.
+LAYOUTS := compact
+ifneq ($(LAYOUT),)
+ifeq ($(filter $(LAYOUT),$(LAYOUTS)),)
+$(error LAYOUT=$(LAYOUT) is none of $(LAYOUTS))
+endif
+endif
+DESIGN_JSON := $(if $(LAYOUT),designs/bp_search_$(LAYOUT).json,design.json)
+LAYOUT_CFG := $(if $(LAYOUT),flow/bp_search_$(LAYOUT).cfg)
+SIGNOFF_CONFIG := $(if $(LAYOUT),signoff/bp_search_$(LAYOUT).toml,signoff/bp_search.toml)
 
 include tools/flow.mk
 -include tools/sim.mk
@@ -73,9 +83,20 @@ early: $(PLACE_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DEF) --out $(BLOCK_DIR)/early
 
 check-floorplan: $(FINAL_DEF)
-	python3 scripts/check_floorplan.py --config flow/bp_search.cfg \
+	python3 scripts/check_floorplan.py --config flow/bp_search.cfg $(LAYOUT_CFG) \
 		--floorplan $(FLOORPLAN_DIR)/bp_search.def --placed $(FINAL_DEF) \
 		--chains $(PLACE_DIR)/scan_chains.txt
+
+# Release 1.7's layout rebuilds with the DEF that its sign-off runs judged; a
+# change that moves it needs a reason from a report, and then a new sign-off.
+RELEASE_DEF_HASH := 504987adb0875483
+.PHONY: release-hash
+release-hash:
+	@test -z "$(LAYOUT)" || { echo "release-hash: for the release layout alone"; exit 1; }
+	@test -s $(FINAL_DEF) || { echo "release-hash: FAIL, no $(FINAL_DEF)"; exit 1; }
+	@hash=$$(sha256sum $(FINAL_DEF) | cut -c1-16); \
+	if [ "$$hash" = "$(RELEASE_DEF_HASH)" ]; then echo "release-hash: PASS, $(FINAL_DEF) is $$hash"; \
+	else echo "release-hash: FAIL, $(FINAL_DEF) is $$hash, release 1.7's is $(RELEASE_DEF_HASH)"; exit 1; fi
 
 # every stage hands on met timing
 flow-gate: $(FINAL_DB)
@@ -125,17 +146,20 @@ hold-branches: $(FINAL_DEF)
 .PHONY: metal-eco metal-eco-check metal-eco-moved metal-eco-read
 metal-eco: $(METAL_ECO_DIR)/bp_search.def
 
+# The trial straps METAL_REVISION to 0x01, so ID reads one above the layout's own word.
 metal-eco-read: $(METAL_ECO_DIR)/bp_search.def
-	$(MAKE) --no-print-directory id-read ID_READ_NETLIST=$(METAL_ECO_DIR)/bp_search.v ID_WORD=42501701
+	$(MAKE) --no-print-directory id-read ID_READ_NETLIST=$(METAL_ECO_DIR)/bp_search.v ID_WORD=$(patsubst %00,%01,$(ID_WORD))
 
+METAL_TRIAL_CONFIG := signoff/bp_search$(if $(LAYOUT),_$(LAYOUT))_metal_trial.toml
+METAL_TRIAL_OUT := build/signoff/$(basename $(notdir $(METAL_TRIAL_CONFIG)))
 metal-eco-check: $(METAL_ECO_DIR)/bp_search.def
-	signoff run signoff/bp_search_metal_trial.toml -D layout=metal_eco --only frozen --out build/signoff/metal_eco
+	signoff run $(METAL_TRIAL_CONFIG) -D layout=metal_eco --only frozen --out $(METAL_TRIAL_OUT)
 
 metal-eco-moved: $(METAL_ECO_DIR)/bp_search.def
 	@mkdir -p $(BLOCK_DIR)/metal_moved
 	cp $(METAL_ECO_DIR)/bp_search.def $(BLOCK_DIR)/metal_moved/bp_search.def
 	python3 tests/faults/damage.py spare $(BLOCK_DIR)/metal_moved/bp_search.def
-	@signoff run signoff/bp_search_metal_trial.toml -D layout=metal_moved --only frozen --out build/signoff/metal_moved \
+	@signoff run $(METAL_TRIAL_CONFIG) -D layout=metal_moved --only frozen --out $(METAL_TRIAL_OUT)_moved \
 		> $(BLOCK_DIR)/metal_moved/signoff.txt 2>&1; status=$$?; grep -E "frozen|fail|SIGNOFF" $(BLOCK_DIR)/metal_moved/signoff.txt; \
 	if [ $$status -eq 1 ] && grep -q "FAIL  frozen" $(BLOCK_DIR)/metal_moved/signoff.txt; then \
 		echo "metal-eco-moved: the frozen check fails on the moved cell, as it must"; \
@@ -149,14 +173,17 @@ test:
 	$(MAKE) read-position
 	$(MAKE) sram-decode
 
+# CI: the tests, the sign-off command's quick groups on both design files, and
+# both layouts through routing with their equivalence, early and floorplan checks
 ci: test
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
 	signoff run signoff/bp_search_fast.toml --only lock --out build/signoff/bp_search_fast_lock
-	$(MAKE) flow
-	$(MAKE) early
-	$(MAKE) equiv
-	$(MAKE) check-floorplan
-	$(MAKE) flow-gate
+	signoff run signoff/bp_search_compact.toml --only lock,design,bench --out build/signoff/bp_search_compact_ci
+	signoff run signoff/bp_search_compact_fast.toml --only lock --out build/signoff/bp_search_compact_fast_lock
+	for layout in "" $(LAYOUTS); do \
+		$(MAKE) --no-print-directory LAYOUT=$$layout flow early equiv check-floorplan flow-gate || exit 1; \
+	done
+	$(MAKE) --no-print-directory release-hash
 
 # The testbench on a LANES = 4 build, from a build-folder copy of the package,
 # since the review's row-end and input-pacing findings differ at four lanes.
@@ -210,13 +237,20 @@ sram-decode:
 	done; \
 	exit $$status
 
-# The sign-off command at both speed grades, one run at a time, and the
-# project's own checks all run, and any one failing fails the target.
-SIGNOFF_GRADES := $(SIGNOFF_CONFIG) signoff/bp_search_fast.toml
-signoff: flow gds views
+# Both layouts are built first, then the sign-off command runs on every
+# configuration, one run at a time, and the project's own checks on each
+# layout; any one failing fails the target.
+SIGNOFF_CONFIGS := signoff/bp_search.toml signoff/bp_search_fast.toml signoff/bp_search_compact.toml \
+	signoff/bp_search_compact_fast.toml
+signoff:
+	@for layout in "" $(LAYOUTS); do \
+		$(MAKE) --no-print-directory LAYOUT=$$layout flow gds views || exit 1; \
+	done
 	@status=0; \
-	for config in $(SIGNOFF_GRADES); do signoff run $$config || status=1; done; \
-	$(MAKE) --no-print-directory own-checks || status=1; exit $$status
+	for config in $(SIGNOFF_CONFIGS); do signoff run $$config || status=1; done; \
+	for layout in "" $(LAYOUTS); do $(MAKE) --no-print-directory LAYOUT=$$layout own-checks || status=1; done; \
+	$(MAKE) --no-print-directory release-hash || status=1; \
+	exit $$status
 
 clean:
-	rm -rf build/bp_search build/bp_search_lanes* build/signoff
+	rm -rf build/bp_search build/bp_search_* build/signoff

@@ -11,6 +11,7 @@ from collections import defaultdict
 
 UTILIZATION_TOLERANCE = 0.015
 ASPECT_TOLERANCE = 0.01
+GRID_TOLERANCE_UM = 0.001
 CLOCK_PIN_TOLERANCE_UM = 2.0
 SRAM_PIN_REACH_UM = 6.0
 NORTH_EDGE_TOLERANCE_UM = 0.3
@@ -27,12 +28,24 @@ class CheckError(Exception):
 
 # settings
 
-def read_settings(path):
-    """The flow's `set NAME VALUE` lines, by name; every other line must be a comment or blank."""
-    if not os.path.isfile(path):
-        raise CheckError(f"{path}: missing")
+def read_settings(paths):
+    """The flow's `set NAME VALUE` lines, by name, from one file or several in order, a later file
+    overriding an earlier one; every other line must be a comment or blank."""
+    if isinstance(paths, str):
+        paths = [paths]
     settings = {}
     sections = []
+    for path in paths:
+        read_settings_file(path, settings, sections)
+    missing = [section for section in SECTIONS if section not in sections]
+    if missing:
+        raise CheckError(f"{', '.join(paths)}: sections missing: {', '.join(missing)}")
+    return settings
+
+
+def read_settings_file(path, settings, sections):
+    if not os.path.isfile(path):
+        raise CheckError(f"{path}: missing")
     pending = None
     for number, line in enumerate(open(path), 1):
         if pending is not None:
@@ -60,10 +73,6 @@ def read_settings(path):
         settings[name] = value.strip()
     if pending is not None:
         raise CheckError(f"{path}:{pending[2]}: '{pending[0]}' has unbalanced braces")
-    missing = [section for section in SECTIONS if section not in sections]
-    if missing:
-        raise CheckError(f"{path}: sections missing: {', '.join(missing)}")
-    return settings
 
 
 def setting(settings, name):
@@ -123,7 +132,50 @@ def read_lef(path, masters):
                 macro = None
 
 
+def read_site(paths, name):
+    """Width and height of the named site, from the first of the LEFs that defines it."""
+    for path in paths:
+        if not os.path.isfile(path):
+            raise CheckError(f"{path}: missing")
+        inside = False
+        for line in open(path):
+            tokens = line.split()
+            if tokens[:2] == ["SITE", name]:
+                inside = True
+            elif inside and tokens[:1] == ["SIZE"]:
+                return float(tokens[1]), float(tokens[3])
+            elif inside and tokens[:2] == ["END", name]:
+                break
+    raise CheckError(f"no LEF defines site {name}")
+
+
+def read_abstract(path):
+    """Size and signal pins (name: layer and box in um) of the released abstract."""
+    if not os.path.isfile(path):
+        raise CheckError(f"{path}: missing")
+    text = open(path).read()
+    size = re.search(r"^\s*SIZE (\S+) BY (\S+) ;", text, re.MULTILINE)
+    if not size:
+        raise CheckError(f"{path}: no SIZE")
+    pins = {}
+    for name, body in re.findall(r"^\s*PIN (\S+)\n(.*?)^\s*END \1\n", text, re.MULTILINE | re.DOTALL):
+        if re.search(r"USE (POWER|GROUND)", body):
+            continue
+        shape = re.search(r"LAYER (\S+) ;\s+RECT\s+(\S+) (\S+) (\S+) (\S+) ;", body)
+        if not shape:
+            raise CheckError(f"{path}: no shape for pin {name}")
+        pins[name] = (shape.group(1), tuple(float(value) for value in shape.groups()[1:]))
+    if not pins:
+        raise CheckError(f"{path}: no signal pins")
+    return (float(size.group(1)), float(size.group(2))), pins
+
+
 # DEF
+
+# a pin shape's corner turned by the pin's orientation
+TURNS = {"N": lambda x, y: (x, y), "S": lambda x, y: (-x, -y), "W": lambda x, y: (-y, x), "E": lambda x, y: (y, -x),
+         "FN": lambda x, y: (-x, y), "FS": lambda x, y: (x, -y), "FW": lambda x, y: (-y, -x), "FE": lambda x, y: (y, x)}
+
 
 class Def:
     def __init__(self, path):
@@ -206,11 +258,20 @@ class Def:
         place = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\w+)", text)
         use = re.search(r"\+ USE (\w+)", text)
         direction = re.search(r"\+ DIRECTION (\w+)", text)
+        shape = re.search(r"\+ LAYER \S+ \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
+        box = None
+        if shape and place and place.group(3) in TURNS:
+            corners = [TURNS[place.group(3)](int(x), int(y)) for x, y in (shape.groups()[:2], shape.groups()[2:])]
+            x, y = int(place.group(1)), int(place.group(2))
+            box = tuple(self.scale(value) for value in (
+                x + min(cx for cx, _ in corners), y + min(cy for _, cy in corners),
+                x + max(cx for cx, _ in corners), y + max(cy for _, cy in corners)))
         self.pins[name] = {
             "direction": direction.group(1) if direction else None,
             "net": net.group(1) if net else None,
             "layer": layer.group(1) if layer else None,
             "place": (self.scale(place.group(1)), self.scale(place.group(2))) if place else None,
+            "box": box,
             "use": use.group(1) if use else "SIGNAL",
         }
 
@@ -239,12 +300,9 @@ class Report:
         (self.passes if condition else self.failures).append(text)
 
 
-def check_outline(settings, floorplan, masters, report):
+def check_outline(settings, floorplan, masters, site_width, report):
     x0, y0, x1, y1 = floorplan.die
     width, height = x1 - x0, y1 - y0
-    aspect = number(settings, "aspect_ratio")
-    report.check(abs(width / height - aspect) <= aspect * ASPECT_TOLERANCE,
-                 f"die {width:.2f} x {height:.2f} um, aspect {width / height:.3f} (target {aspect})")
     margin = number(settings, "core_margin")
     core_area = (width - 2 * margin) * (height - 2 * margin)
     area = 0.0
@@ -256,6 +314,28 @@ def check_outline(settings, floorplan, masters, report):
             continue
         area += master["size"][0] * master["size"][1]
     utilization = area / core_area
+
+    # A derivative outline keeps the release's height and has a width and area
+    # limit in place of the aspect and starting utilization.
+    if "outline_max_area" in settings:
+        release_height = number(settings, "die_height")
+        max_width = number(settings, "outline_max_width")
+        max_area = number(settings, "outline_max_area")
+        sites = (width - 2 * margin) / site_width
+        on_grid = abs(sites - round(sites)) * site_width <= GRID_TOLERANCE_UM
+        report.check(abs(height - release_height) <= GRID_TOLERANCE_UM,
+                     f"die {height:.3f} um high (the release's {release_height:.3f})")
+        report.check(width <= max_width + GRID_TOLERANCE_UM and on_grid,
+                     f"die {width:.3f} um wide, at most {max_width:.3f}, {sites:.2f} sites of {site_width} um "
+                     f"between {margin} um margins")
+        report.check(width * height <= max_area,
+                     f"die area {width * height:.1f} um2, at most {max_area:.1f} "
+                     f"(starting utilization {100 * utilization:.1f}%, for the record)")
+        return margin
+
+    aspect = number(settings, "aspect_ratio")
+    report.check(abs(width / height - aspect) <= aspect * ASPECT_TOLERANCE,
+                 f"die {width:.2f} x {height:.2f} um, aspect {width / height:.3f} (target {aspect})")
     target = number(settings, "target_utilization")
     report.check(abs(utilization - target) <= UTILIZATION_TOLERANCE,
                  f"starting utilization {100 * utilization:.1f}% of the core, cells and SRAMs (target {100 * target:.0f}%)")
@@ -355,6 +435,74 @@ def check_pins(settings, placed, report):
     top_layer = f"M{max(int(layer[1:]) for layer in SIGNAL_LAYERS) + 2}"
     report.check(supplies and all(pin["layer"] == top_layer for pin in supplies),
                  f"supply pins on {top_layer} ({len(supplies)} found)")
+
+
+def check_abstract_pins(settings, placed, report):
+    (abstract_width, abstract_height), abstract = read_abstract(setting(settings, "released_abstract"))
+    x0, y0, x1, y1 = placed.die
+    report.check(abs(abstract_height - (y1 - y0)) <= GRID_TOLERANCE_UM,
+                 f"released abstract {abstract_height} um high, as the die")
+    signal_pins = {unescape(name): pin for name, pin in placed.pins.items() if pin["use"] not in ("POWER", "GROUND")}
+    missing = sorted(set(abstract) - set(signal_pins))
+    extra = sorted(set(signal_pins) - set(abstract))
+    report.check(not missing and not extra, f"the {len(abstract)} signal pins of the released abstract, and no other"
+                 + (f" (missing {', '.join(missing[:3])})" if missing else "")
+                 + (f" (not in it {', '.join(extra[:3])})" if extra else ""))
+
+    def centre(box):
+        return (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
+
+    def near(a, b):
+        return abs(a - b) <= GRID_TOLERANCE_UM
+
+    # The side comes from the abstract. West pins stay where they are, east
+    # pins keep their height and their distance from the east edge, and south
+    # pins keep their order. A die as wide as the abstract keeps every place.
+    sides = defaultdict(list)
+    for name, (layer, box) in abstract.items():
+        if box[0] <= GRID_TOLERANCE_UM:
+            sides["west"].append(name)
+        elif box[2] >= abstract_width - GRID_TOLERANCE_UM:
+            sides["east"].append(name)
+        elif box[1] <= GRID_TOLERANCE_UM:
+            sides["south"].append(name)
+        else:
+            sides["none"].append(name)
+    report.check(not sides["none"], f"every pin of the released abstract on its west, east or south edge"
+                 + (f": {sides['none'][0]} is not" if sides["none"] else ""))
+    full_width = near(x1 - x0, abstract_width)
+    for side in ("west", "east", "south"):
+        names = sorted(name for name in sides[side] if name in signal_pins)
+        wrong = []
+        for name in names:
+            layer, (ax0, ay0, ax1, ay1) = abstract[name]
+            pin = signal_pins[name]
+            if pin["box"] is None or pin["layer"] != layer:
+                wrong.append(name)
+                continue
+            bx0, by0, bx1, by1 = pin["box"]
+            same_size = near(bx1 - bx0, ax1 - ax0) and near(by1 - by0, ay1 - ay0)
+            if side == "west":
+                in_place = near(bx0, x0 + ax0) and near(by0, y0 + ay0)
+            elif side == "east":
+                in_place = near(x1 - bx1, abstract_width - ax1) and near(by0, y0 + ay0)
+            else:
+                in_place = near(by0, y0 + ay0) and (not full_width or near(bx0, x0 + ax0))
+            if not same_size or not in_place:
+                wrong.append(name)
+        rule = {"west": "at the abstract's places",
+                "east": "at the abstract's heights and distance from the east edge",
+                "south": "at the abstract's places" if full_width else "at the abstract's distance from the south edge"}
+        report.check(names and not wrong, f"{len(names)} {side} pins {rule[side]}, on the same layer and size"
+                     + (f" ({len(wrong)} not, the first {wrong[0]})" if wrong else ""))
+
+    south = [name for name in sides["south"] if name in signal_pins and signal_pins[name]["box"] is not None]
+    abstract_order = sorted(south, key=lambda name: centre(abstract[name][1])[0])
+    placed_order = sorted(south, key=lambda name: centre(signal_pins[name]["box"])[0])
+    first = next((index for index, (a, b) in enumerate(zip(abstract_order, placed_order)) if a != b), None)
+    report.check(south and first is None, f"{len(south)} south pins in the abstract's order from west to east"
+                 + (f" (position {first}: {placed_order[first]} where the abstract has {abstract_order[first]})"
+                    if first is not None else ""))
 
 
 def check_layers(settings, placed, report):
@@ -504,7 +652,8 @@ def check_chains(settings, placed, masters, chains_file, report):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--config", required=True, help="flow settings")
+    parser.add_argument("--config", nargs="+", action="extend", required=True,
+                        help="flow settings, the release's first and then a layout's own, which override it")
     parser.add_argument("--floorplan", required=True, help="DEF after the floorplan, for the starting utilization")
     parser.add_argument("--placed", required=True, help="placed (or routed) DEF")
     parser.add_argument("--chains", required=True, help="chain list written by the stitching step")
@@ -516,15 +665,19 @@ def main():
         lef_dir = os.path.join(setting(settings, "platform_dir"), "lef")
         masters = {}
         read_lef(os.path.join(lef_dir, TECH_LEF), masters)
-        for flavour in (setting(settings, "vt_base"), setting(settings, "vt_fast")):
-            read_lef(os.path.join(lef_dir, f"asap7sc7p5t_28_{flavour}_1x_220121a.lef"), masters)
+        cell_lefs = [os.path.join(lef_dir, f"asap7sc7p5t_28_{flavour}_1x_220121a.lef")
+                     for flavour in (setting(settings, "vt_base"), setting(settings, "vt_fast"))]
+        for path in cell_lefs:
+            read_lef(path, masters)
         read_lef(os.path.join(lef_dir, setting(settings, "sram_cell") + ".lef"), masters)
         floorplan = Def(arguments.floorplan)
         placed = Def(arguments.placed)
-        margin = check_outline(settings, floorplan, masters, report)
+        site_width, _ = read_site(cell_lefs, setting(settings, "site"))
+        margin = check_outline(settings, floorplan, masters, site_width, report)
         keepouts = check_srams(settings, placed, masters, margin, report)
         check_keepouts(settings, placed, masters, keepouts, report)
         check_pins(settings, placed, report)
+        check_abstract_pins(settings, placed, report)
         check_layers(settings, placed, report)
         check_chains(settings, placed, masters, arguments.chains, report)
     except (CheckError, OSError, ValueError, IndexError, KeyError) as error:

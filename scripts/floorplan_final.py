@@ -3,12 +3,15 @@
 
 import argparse
 import fnmatch
+import os
 import re
 import sys
 
-ASPECT = 1.6
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from check_floorplan import CheckError, number, read_settings, read_site, setting  # noqa: E402
+
 ASPECT_TOLERANCE = 0.01
-STARTING_UTILIZATION = 63.0
+GRID_TOLERANCE_UM = 0.001
 EDGE_REACH_UM = 0.05
 # clk_core may sit this share of the die width away from the middle of the south edge
 CLOCK_PIN_OFFSET = 0.01
@@ -37,21 +40,13 @@ def read_lef_sizes(paths):
 
 
 def read_def(path):
-    """Die, row box, component masters and signal pins (name: box in um) of a DEF."""
+    """Die, component masters and signal pins (name: box in um) of a DEF."""
     text = open(path).read()
     end = text.find("\nNETS ")
     text = text if end < 0 else text[:end]
     units = int(re.search(r"^UNITS DISTANCE MICRONS (\d+)", text, re.MULTILINE).group(1))
     die = [int(value) / units for value in re.search(r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)",
                                                      text, re.MULTILINE).groups()]
-    rows = [(int(x), int(y), int(count), int(step)) for x, y, count, step in
-            re.findall(r"^ROW \S+ \S+ (\d+) (\d+) \w+ DO (\d+) BY 1 STEP (\d+) 0", text, re.MULTILINE)]
-    if not rows:
-        raise ValueError(f"{path}: no rows")
-    heights = sorted({y for _, y, _, _ in rows})
-    row_height = min(upper - lower for lower, upper in zip(heights, heights[1:]))
-    core = [min(x for x, _, _, _ in rows) / units, heights[0] / units,
-            max(x + count * step for x, _, count, step in rows) / units, (heights[-1] + row_height) / units]
 
     section = re.search(r"^COMPONENTS (\d+) ;(.*?)^END COMPONENTS", text, re.MULTILINE | re.DOTALL)
     masters = re.findall(r"^\s*- \S+ (\S+)", section.group(2), re.MULTILINE)
@@ -77,39 +72,78 @@ def read_def(path):
         pins[name.group(1).replace("\\", "")] = (
             (x + min(cx for cx, _ in corners)) / units, (y + min(cy for _, cy in corners)) / units,
             (x + max(cx for cx, _ in corners)) / units, (y + max(cy for _, cy in corners)) / units)
-    return die, core, masters, pins
+    return die, masters, pins
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--config", nargs="+", action="extend", required=True,
+                        help="flow settings, the release's first and then a layout's own, which override it")
     parser.add_argument("--def", dest="layout", required=True, help="final DEF")
     parser.add_argument("--lef", nargs="+", required=True, help="cell and SRAM LEFs")
     arguments = parser.parse_args()
 
     try:
+        settings = read_settings(arguments.config)
+        margin = number(settings, "core_margin")
+        site_width, _ = read_site(arguments.lef, setting(settings, "site"))
+        derivative = "outline_max_area" in settings
+        if derivative:
+            release_height = number(settings, "die_height")
+            max_width = number(settings, "outline_max_width")
+            max_area = number(settings, "outline_max_area")
+        else:
+            target_aspect = number(settings, "aspect_ratio")
+            starting = 100 * number(settings, "target_utilization")
         sizes = read_lef_sizes(arguments.lef)
-        die, core, masters, pins = read_def(arguments.layout)
+        die, masters, pins = read_def(arguments.layout)
         missing = sorted({master for master in masters if master not in sizes})
         if missing:
             raise ValueError(f"no LEF size for {', '.join(missing[:3])}")
-    except (OSError, ValueError, AttributeError) as error:
+    except (CheckError, OSError, ValueError, AttributeError) as error:
         print(f"floorplan_final: FAIL, {error}")
         return 1
     failures = []
 
-    # utilization as the placement check counts it: cells, taps and macros over the core
+    # Utilization as the placement check counts it: cells, taps and macros over
+    # the core. The core is taken from the die and its margin, because a die
+    # too narrow for rows beside the SRAMs has none above the logic.
     placed = sum(sizes[master] for master in masters if not master.startswith(FILL))
-    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    core_area = (die[2] - die[0] - 2 * margin) * (die[3] - die[1] - 2 * margin)
     utilization = 100 * placed / core_area
-    print(f"utilization {utilization:.2f}% of the {core_area:.1f} um2 core (starting figure {STARTING_UTILIZATION:g}%)")
+    print(f"utilization {utilization:.2f}% of the {core_area:.1f} um2 core"
+          + ("" if derivative else f" (starting figure {starting:g}%)"))
 
     # outline
     width, height = die[2] - die[0], die[3] - die[1]
-    aspect = width / height
-    aspect_ok = abs(aspect / ASPECT - 1) <= ASPECT_TOLERANCE
-    print(f"die {width:.3f} x {height:.3f} um, aspect {aspect:.3f} (target {ASPECT}){'' if aspect_ok else ': FAIL'}")
-    if not aspect_ok:
-        failures.append(f"aspect {aspect:.3f}")
+    if derivative:
+        sites = (width - 2 * margin) / site_width
+        height_ok = abs(height - release_height) <= GRID_TOLERANCE_UM
+        on_grid = abs(sites - round(sites)) * site_width <= GRID_TOLERANCE_UM
+        width_ok = width <= max_width + GRID_TOLERANCE_UM and on_grid
+        area_ok = width * height <= max_area
+        print(f"die height {height:.3f} um (the release's {release_height:.3f}){'' if height_ok else ': FAIL'}")
+        print(f"die width {width:.3f} um, at most {max_width:.3f}, {sites:.2f} sites of {site_width} um "
+              f"between {margin} um margins{'' if width_ok else ': FAIL'}")
+        print(f"die area {width * height:.1f} um2, at most {max_area:.1f}{'' if area_ok else ': FAIL'}")
+        if not height_ok:
+            failures.append(f"height {height:.3f} um")
+        if not width_ok:
+            failures.append(f"width {width:.3f} um")
+        if not area_ok:
+            failures.append(f"area {width * height:.1f} um2")
+        outline = (f"die {width:.3f} x {height:.3f} um, {width * height:.1f} um2 (limits {release_height} um high, "
+                   f"at most {max_width} um wide and {max_area} um2)")
+        record = f"utilization {utilization:.1f}%"
+    else:
+        aspect = width / height
+        aspect_ok = abs(aspect / target_aspect - 1) <= ASPECT_TOLERANCE
+        print(f"die {width:.3f} x {height:.3f} um, aspect {aspect:.3f} (target {target_aspect})"
+              f"{'' if aspect_ok else ': FAIL'}")
+        if not aspect_ok:
+            failures.append(f"aspect {aspect:.3f}")
+        outline = f"aspect {aspect:.3f} (limit {target_aspect} within 1%)"
+        record = f"utilization {utilization:.1f}% (starting {starting:g}%, for the record)"
 
     # pin edges
     touches = {"west": lambda box: box[0] <= die[0] + EDGE_REACH_UM,
@@ -142,8 +176,7 @@ def main():
     verdict = "PASS" if not failures else "FAIL"
     detail = f": {', '.join(failures)}" if failures else ""
     on_edge = len(pins) - misplaced - len(unclaimed)
-    print(f"floorplan_final: {verdict}, aspect {aspect:.3f} (limit {ASPECT} within 1%), {on_edge} of {len(pins)} pins "
-          f"on their edges, utilization {utilization:.1f}% (starting {STARTING_UTILIZATION:g}%, for the record){detail}")
+    print(f"floorplan_final: {verdict}, {outline}, {on_edge} of {len(pins)} pins on their edges, {record}{detail}")
     return 0 if not failures else 1
 
 

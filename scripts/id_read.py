@@ -3,6 +3,7 @@
 
 import argparse
 import os
+import re
 import shlex
 import subprocess
 import sys
@@ -44,7 +45,10 @@ def main():
     parser.add_argument("--timeout", type=int, default=900)
     arguments = parser.parse_args()
 
-    word = f"{int(arguments.expect, 16):08x}"
+    if not re.fullmatch(r"[0-9A-Fa-f]{8}", arguments.expect):
+        print(f"id_read: FAIL, the expected ID '{arguments.expect}' is not a word of eight hex digits")
+        return 1
+    word = arguments.expect.lower()
     os.makedirs(arguments.work, exist_ok=True)
     models = os.path.join(arguments.work, "cells.v")
     try:

@@ -2,7 +2,9 @@
 """Four-state reset run of the RTL and the final netlist: no control output may be unknown after reset."""
 
 import argparse
+import json
 import os
+import re
 import shlex
 import subprocess
 import sys
@@ -42,6 +44,7 @@ def simulate(name, simulator, sources, cycles, work, timeout):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--rtl", nargs="+", required=True, help="RTL files and their models")
+    parser.add_argument("--design", help="design file, whose NAME=VALUE defines the RTL run takes")
     parser.add_argument("--netlist", required=True, help="final netlist")
     parser.add_argument("--kit", required=True, help="folder of the kit's Verilog cell models")
     parser.add_argument("--sram", required=True, help="SRAM model")
@@ -60,9 +63,35 @@ def main():
         print(f"reset_x: FAIL, {error}")
         return 1
 
+    # The design file's macros go into a header ahead of the RTL, so that the
+    # run needs no simulator option for them.
+    rtl = arguments.rtl
+    defines = []
+    if arguments.design:
+        try:
+            defines = json.load(open(arguments.design)).get("defines") or []
+        except (OSError, ValueError, AttributeError) as error:
+            print(f"reset_x: FAIL, {arguments.design}: {error}")
+            return 1
+    if not isinstance(defines, list):
+        print(f"reset_x: FAIL, the defines of {arguments.design} are not a list")
+        return 1
+    lines = []
+    for define in defines:
+        name, equals, value = define.partition("=") if isinstance(define, str) else ("", "", "")
+        if not re.fullmatch(r"[A-Za-z_]\w*", name) or (equals and not value.strip()):
+            print(f"reset_x: FAIL, cannot read the define {define!r} of {arguments.design}")
+            return 1
+        lines.append(f"`define {name} {value}".rstrip())
+    if lines:
+        header = os.path.join(arguments.work, "defines.svh")
+        open(header, "w").write("\n".join(lines) + "\n")
+        rtl = [header] + rtl
+        print(f"rtl: {', '.join(defines)} from {arguments.design}")
+
     failures = []
     worst = 0
-    for name, sources in (("rtl", arguments.rtl), ("netlist", [arguments.netlist, models, arguments.sram])):
+    for name, sources in (("rtl", rtl), ("netlist", [arguments.netlist, models, arguments.sram])):
         counts = simulate(name, arguments.simulator, sources + [arguments.testbench], arguments.cycles,
                           arguments.work, arguments.timeout)
         if isinstance(counts, str):

@@ -33,7 +33,8 @@ GROUP = re.compile(r"^spare_(\d+)_(\w+?)(_\d+)?$")
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--config", required=True)
+    parser.add_argument("--config", nargs="+", action="extend", required=True,
+                        help="flow settings, the release's first and then a layout's own, which override it")
     parser.add_argument("--placed", required=True, help="DEF of the placement stage, where the spares were made")
     parser.add_argument("--final", required=True, help="final DEF")
     parser.add_argument("--lef", nargs="+", required=True)

@@ -55,9 +55,9 @@ $(HANDOFF_DIR)/bp_search.spef: $(VIEWS) scripts/spef_compare.py
 	@cp $(BLOCK_DIR)/views_ss/bp_search.spef $@
 
 # spare cells and scan chains of the final layout, as tables
-$(HANDOFF_DIR)/bp_search_spares.csv: $(FINAL_DEF) $(PLACE_DEF) scripts/spare_cells.py flow/bp_search.cfg
+$(HANDOFF_DIR)/bp_search_spares.csv: $(FINAL_DEF) $(PLACE_DEF) scripts/spare_cells.py flow/bp_search.cfg $(LAYOUT_CFG)
 	@mkdir -p $(@D)
-	@python3 scripts/spare_cells.py --config flow/bp_search.cfg --placed $(PLACE_DEF) --final $(FINAL_DEF) \
+	@python3 scripts/spare_cells.py --config flow/bp_search.cfg $(LAYOUT_CFG) --placed $(PLACE_DEF) --final $(FINAL_DEF) \
 		--lef $(CHECK_LEFS) --list $@ > $(@D)/spare_cells.txt || { tail -5 $(@D)/spare_cells.txt; exit 1; }
 
 $(HANDOFF_DIR)/bp_search_scan_chains.tsv: $(FINAL_NETLIST) scripts/scan_chain_list.py
@@ -107,14 +107,14 @@ $(foreach corner,$(CORNERS),$(foreach mode,$(MODES),$(eval $(call handoff_check,
 views-check: $(HANDOFF_CHECKS)
 
 # renew the committed copies from the last build, in the folder of their release
-VIEW_DIR ?= views
+VIEW_DIR ?= views$(if $(LAYOUT),/$(LAYOUT))
 views-commit: $(HANDOFF_DIR)/bp_search.lef $(HANDOFF_LIBS)
 	@mkdir -p $(VIEW_DIR)
 	cp $(HANDOFF_DIR)/bp_search.lef $(HANDOFF_LIBS) $(HANDOFF_DIR)/bp_search_spares.csv $(VIEW_DIR)/
 
 # figures of the hand-off views for the integration notes
-VIEW_FIGURES_RUN ?= release 1.7 layout
-VIEW_FIGURES_FILE ?= doc/view_figures.rst
+VIEW_FIGURES_RUN ?= $(if $(LAYOUT),compact derivative,release 1.7 layout)
+VIEW_FIGURES_FILE ?= doc/$(if $(LAYOUT),$(LAYOUT)/)view_figures.rst
 VIEW_FIGURES_TARGET ?= view-figures
 VIEW_DRIVER_LIB = $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_$1_nldm_220122.lib.gz
 
@@ -151,7 +151,7 @@ $(foreach corner,$(CORNERS),$(foreach mode,$(MODES),$(eval $(call clock_slack,$(
 # committed copies of both releases
 .PHONY: view-changes
 view-changes: doc/view_changes_1_2.rst doc/view_changes_1_3.rst doc/view_changes_1_4.rst doc/view_changes_1_5.rst \
-	doc/view_changes_1_6.rst doc/view_changes_1_7.rst
+	doc/view_changes_1_6.rst doc/view_changes_1_7.rst doc/compact/view_changes.rst
 doc/view_changes_1_2.rst: views/release_1_1/bp_search.lef views/release_1_2/bp_search.lef $(wildcard views/release_1_1/bp_search_*.lib) \
 		$(wildcard views/release_1_2/bp_search_*.lib) scripts/view_compare.py
 	python3 scripts/view_compare.py --lef views/release_1_1/bp_search.lef views/release_1_2/bp_search.lef \
@@ -187,3 +187,11 @@ doc/view_changes_1_7.rst: views/release_1_6/bp_search.lef views/bp_search.lef $(
 	python3 scripts/view_compare.py --lef views/release_1_6/bp_search.lef views/bp_search.lef \
 		$(foreach corner,ss tt ff,--lib $(call upper,$(corner)) views/release_1_6/bp_search_$(corner).lib views/bp_search_$(corner).lib) \
 		--names "release 1.6" "release 1.7" --target view-changes -o $@
+
+# the compact derivative against release 1.7, for an integrator who swaps one for the other
+doc/compact/view_changes.rst: views/bp_search.lef views/compact/bp_search.lef $(wildcard views/bp_search_*.lib) \
+		$(wildcard views/compact/bp_search_*.lib) scripts/view_compare.py
+	@mkdir -p $(@D)
+	python3 scripts/view_compare.py --lef views/bp_search.lef views/compact/bp_search.lef \
+		$(foreach corner,ss tt ff,--lib $(call upper,$(corner)) views/bp_search_$(corner).lib views/compact/bp_search_$(corner).lib) \
+		--names "release 1.7" "compact derivative" --target view-changes -o $@
