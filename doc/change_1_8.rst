@@ -90,12 +90,12 @@ The lane array and the spine carry 79 to 83%, the densest part of the block, and
 Power grid and IR drop
 ----------------------
 
-The grid is release 1.7's, laid by pitch from the core's edges, so it loses four M5 and M6 straps, two M7 and M8 straps and one M9 strap with the width. The current falls with the cells, so the drop per strap stays about the same. The sign-off drop check measures it at each trial (runs/compact_1_8.rst).
+The grid is release 1.7's, laid by pitch from the core's edges, so it loses four M5 and M6 straps, two M7 and M8 straps and one M9 strap with the width (eleven M9 straps become ten). The cells and their power hardly change, so about the same current flows through 90% of the grid, and the drop rises in proportion or a little more: sign-off read 0.80% (5.6 mV) on c2 against release 1.7's 0.65%, an estimate on the SRAM's typical view, well under the 3% limit.
 
 Clock tree
 ----------
 
-The tree is release 1.7's: BUFx16f roots, SLVT upper levels, LVT leaves, gates at their loads, a BUFx12f before each SRAM clock pin, the lanes' first-stage gates one buffer late. In trial c1 the back end's ungated registers stood closer to the root than in release 1.7, and the tree had 45.0 ps of skew behind the builder (bound 40 ps) and 55.2 ps routed at SS, against the 60 ps limit (release 1.7: 38.9 ps). The derivative bounds the builder at 30 ps. Release 1.7's routed tree slew was 56.8 ps against the 50 ps aim, 6.8 ps above its estimate at placement, so the derivative sizes tree buffers up to a 45 ps aim at the estimate.
+The tree is release 1.7's: BUFx16f roots, SLVT upper levels, LVT leaves, gates at their loads, a BUFx12f before each SRAM clock pin, the lanes' first-stage gates one buffer late. In trial c1 the back end's ungated registers stood closer to the root than in release 1.7, and the tree had 45.0 ps of skew behind the builder (bound 40 ps) and 55.2 ps routed at SS, against the 60 ps limit (release 1.7: 38.9 ps). The derivative bounds the builder at 30 ps. Release 1.7's routed tree slew was 56.8 ps against the 50 ps aim, 6.8 ps above its estimate at placement, so the derivative sizes tree buffers up to a 45 ps aim at the estimate. Where a BUFx24 still misses, the wire to its loads is what is slow: the roots under the lane gates drive leaf buffers spread over 130 um of the lane array. A twin buffer on the same input, taking the far half of the loads, was tried (c4) and put the slow wire in front of the two buffers instead, so the 50 ps aim is not met.
 
 Spare grid
 ----------
@@ -105,7 +105,12 @@ The spare grid is laid over the standard-cell area by the same rule, at most 17 
 Hold cells
 ----------
 
-In release 1.7 the hold repair padded data inputs with 3,008 buffers, most of them in chains of two or three BUFx2 in front of the SRAMs' inputs, whose model has a flat 50 ps hold time. The kit's hold cells, HB1xp67 to HB4xp67, give the delay of a buffer chain in one cell. The settings of the derivative open them to the hold repair behind the tree and on global routes, and bar them everywhere else (``hold_cells``, and ``repair_hold`` in flow/setup.tcl). The repair of routed wires keeps them barred. In trial c2 the hold repair behind the tree changed 1,296 cells against 3,164 in c1, the hold buffers fell from 3,116 to 1,873 (1,682 of them hold cells), and the cells fell by 1,250 and 129.8 um2. A build without them (VARIANT=hold_buffers) keeps the comparison repeatable.
+In release 1.7 the hold repair padded data inputs with 3,008 buffers, most of them in chains of two or three BUFx2 in front of the SRAMs' inputs, whose model has a flat 50 ps hold time. The kit's hold cells, HB1xp67 to HB4xp67, give the delay of a buffer chain in one cell. The settings of the derivative open them to the hold repair behind the tree and on global routes, and bar them everywhere else (``hold_cells``, and ``repair_hold`` in flow/setup.tcl). The repair of routed wires keeps them barred. The repair uses them wherever it pads, so they also land on the ``rec_data`` port buffers and on a few ``pix_data`` and ``dec_ready`` paths, not only in front of the SRAMs. In trial c2 the hold repair behind the tree changed 1,296 cells against 3,164 in c1, the hold buffers fell from 3,116 to 1,873 (1,682 of them hold cells), and the cells fell by 1,250 and 129.8 um2. Sign-off's power check gave 85.672 mW for c2 and 85.650 mW for c1, so they cost 0.02 mW. A build without them (VARIANT=hold_buffers) keeps the comparison repeatable.
+
+Leakage recovery
+----------------
+
+With the skew bound of 30 ps, routing hands the derivative on with about 13 ps at 689.7 ps (c3). Leakage recovery may then give slack down to its 10 ps margin, and its 40 ps round took the worst path there. Every later round then left some path a hundredth of a ps under the floor that undoing its own cells did not restore, so each round was undone whole, and SLVT stayed at 21.95% of the cells. The derivative's recovery keeps 5 ps, still above the ECO's 3 ps, and every round keeps swaps (c6: 14.33%).
 
 ID
 --
@@ -134,15 +139,20 @@ Costs and gains
      - measured by sign-off
      - c2 against c1
    * - tree bound 30 ps, slew aim 45 ps
-     - hold easier, setup on the lanes a few ps
-     - a few tree buffers
-     - a few tenths of a mW of clock power
-     - c3
+     - skew 55.2 to 30.5 ps routed, routed setup +3.1 to +13.1 ps at 689.7 ps
+     - 14,777.0 to 14,782.9 um2 final
+     - about the same clock power
+     - c3 against c2
+   * - recovery margin 5 ps
+     - 5 ps less at 689.7 ps after recovery
+     - none
+     - less leakage (SLVT 21.95% to 14.33%)
+     - c6 against c3
 
 Risks
 -----
 
 - Routing. The lane array at 80 to 83% is where release 1.7's horizontal layers were fullest. Trial c1 routed clean, but a change that adds cells there can overflow.
-- Leakage recovery. In c2 the recovery kept nothing from its 25 ps round on, and SLVT rose from 17.4% to 21.7% of the cells (limit 25%). Its floor is half a ps under the routed slack, and the hold cells left the routed slack 0.8 ps lower.
+- Leakage recovery. Its rounds stop keeping swaps once the worst path sits on the floor, which the 5 ps margin only moves.
 - The 1.45 GHz grade. The derivative hands on the same +3 ps as release 1.7 from its flow, but sign-off's extraction of a denser block may read it lower.
 - Skew. A tighter bound costs clock buffers and power, and the early back end is also where the decision outputs leave.

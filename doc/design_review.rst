@@ -430,7 +430,7 @@ Before the RTL freeze, the requirements, the specification, the interface specif
    * - V9
      - METAL_REVISION strapped to 0x01 in the RTL is no change that a later full-layer release would make, and it reads the same word as the metal revision trial.
      - The first repeatability build sets BASE_RELEASE to 0x18, the next full-layer release's change. Both builds are judged by sign-off's layout, timing and power checks at both grades and by the own layout checks; the function checks do not apply to the first, whose ID differs from the RTL's by design.
-     - ``make flow VARIANT=release18``, runs/full_layer_1_7.rst
+     - the release18 build (from commit a5f6901), runs/full_layer_1_7.rst
    * - V10
      - The straps' ties were left to the legalizer beside their buffer and not locked, so nothing bounded a strap move, and a netlist whose straps reach no output would still count 24 cells.
      - Each tie abuts its buffer, all three are locked once legal, and the placement stops if a tie stands more than 2 um away. The gate-level ID read shows each bit on ``ahb_hrdata``, and the trial shows a strap move change it.
@@ -451,3 +451,59 @@ Before the RTL freeze, the requirements, the specification, the interface specif
      - Found by the new bench, not the review. The interface specification asked for ``hresetn`` to stay low "until 4 hclk cycles after the core reset has acted" at power-up, without saying whether the edge on which the core reset acts counts.
      - The specification counts 4 ``hclk`` rising edges at or after that edge, as the bench holds it in every run; the RTL is unchanged.
      - bench ``powerup``, ``powerup_slow`` and every run's power-up
+
+Release 1.8 review
+------------------
+
+Before the derivative's floorplan was fixed, the requirements, the specification, the interface specification and the change plan (doc/change_1_8.rst) were reviewed apart from the plan's writing, with the settings, the flow scripts and the trial builds c1 to c3 at hand. Checked and found to hold: the outline's arithmetic (3,702 sites, 28,055.9 um2, 90.0%); the SRAM row at the new width, whose ends leave 2.5 um beside the halo and so no rows, with the ``rec_data`` pins reaching their port buffers 35 to 45 um down the west strip in routed c2 without a violation; the window band's paths (slot gate enables +9.9 ps, window to window +12.5 ps at 689.7 ps in c2, against +35.8 and +44.8 ps in release 1.7), the broadcast spine into the lanes (+3.3 ps against +3.4 ps) and the running-best loop (+52.3 ps in c2, +69.8 ps in c3); the pin move (466 tracks, a scale of 0.8931, no spacing error, ``clk_core`` at 99.708 um); AHB paths with over 780 ps of slack, scan output hold +43.5 ps at FF and a port skew of 24.6 ps; insertion at 262 ps against 380 ps; the grid's strap losses (four M5 and M6, two M7 and M8, one M9); the spare grid (72 groups, farthest cell about 17.7 um, 0.98% of the cell area); hold in both modes at SS and FF; and the define through synthesis, the sign-off RTL comparison, the bench, gate-level simulation and the ID read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 8 32 32 24
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - W1
+     - medium
+     - The hold cells may cost more than they save: c2 ended at 21.76% SLVT against c1's 17.41%, with 149 uW more leakage at SS, and the cells went onto ``rec_data`` port buffers and ``pix_data`` and ``dec_ready`` paths, not only onto SRAM inputs.
+     - Sign-off's power check on c1 and c2 gave 85.650 and 85.672 mW, so the hold cells cost 0.02 mW for 129.8 um2 less. The higher SLVT share came from leakage recovery, whose floor sat at the 10 ps margin, and with a 5 ps margin c6 ends at 14.33% with the hold cells. They stay wherever the hold repair puts them, which the plan now says.
+     - runs/compact_1_8.rst (c1, c2, c6), sign-off ``power``, own Vt check
+   * - W2
+     - medium
+     - The derivative's metal revision trial had no sign-off configuration, so ``make LAYOUT=compact metal-eco-check`` failed on a missing file, and release 1.7's would freeze against the wrong layout and read the wrong ID.
+     - signoff/bp_search_compact_metal_trial.toml, with the derivative's design file and a frozen start at its final DEF.
+     - ``make LAYOUT=compact metal-eco metal-eco-read metal-eco-check metal-eco-moved``
+   * - W3
+     - medium
+     - The interface specification gave ID as 0x4250_1700 alone, so a bench written from it fails ``id_regs`` on the derivative.
+     - The register table and the release identification table list 0x4250_1800 and its metal revisions.
+     - bench ``id_regs`` on both design files
+   * - W4
+     - medium
+     - The plan had no hand-off views for the derivative, whose east and south pins moved, and its sign-off failed ``rebuilt``.
+     - views/compact holds the derivative's LEF, Liberty at three corners and spare list, with ``[[rebuilt]]`` entries.
+     - sign-off ``rebuilt``
+   * - W5
+     - medium
+     - The 45 ps slew aim cannot reach the loads of BUFx24 roots under lane gates, which saw 47 to 57 ps at the estimate in c3 with no larger size.
+     - A twin for each such buffer was tried (c4) and failed the clock check, so the aim is listed as missed. c3's routed worst is 58.2 ps, under the 60 ps limit.
+     - own clock check, runs/compact_1_8.rst (c3, c4)
+   * - W6
+     - medium
+     - The 30 ps skew bound was unmeasured, while c2 read 58.6 ps in sign-off against the 60 ps limit.
+     - Measured on c3 and the final layout.
+     - own clock check, sign-off ``clock_skew_ns``
+   * - W7
+     - low
+     - Release 1.7's DEF hash had been shown only with the flow scripts from before the derivative's changes.
+     - Release 1.7's layout is rebuilt with the final scripts, and ``make release-hash`` compares its DEF in CI and in ``make signoff``.
+     - ``make release-hash``
+   * - W8
+     - low
+     - The plan said the IR drop would stay about the same, but the same current in 90% of the area raised it from 0.65% to 0.80% in c2.
+     - The plan gives the measured drop.
+     - sign-off ``ir``
+
