@@ -56,9 +56,10 @@ set_dont_use $layout_dont_use
 # Hold repair, with the settings' hold cells open to it alone
 proc repair_hold {margin} {
     global hold_cells
-    if {[info exists hold_cells]} { unset_dont_use $hold_cells }
+    set open [expr {[info exists hold_cells] && [llength $hold_cells]}]
+    if {$open} { unset_dont_use $hold_cells }
     repair_timing -hold -hold_margin $margin
-    if {[info exists hold_cells]} { set_dont_use $hold_cells }
+    if {$open} { set_dont_use $hold_cells }
 }
 
 # wires
