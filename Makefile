@@ -239,7 +239,9 @@ sram-decode:
 
 # Both layouts are built first, then the sign-off command runs on every
 # configuration, one run at a time, and the project's own checks on each
-# layout; any one failing fails the target.
+# layout; any one failing fails the target. SIGNOFF_FLAGS=--release makes
+# every run a release run.
+SIGNOFF_FLAGS ?=
 SIGNOFF_CONFIGS := signoff/bp_search.toml signoff/bp_search_fast.toml signoff/bp_search_compact.toml \
 	signoff/bp_search_compact_fast.toml
 signoff:
@@ -247,7 +249,7 @@ signoff:
 		$(MAKE) --no-print-directory LAYOUT=$$layout flow gds views || exit 1; \
 	done
 	@status=0; \
-	for config in $(SIGNOFF_CONFIGS); do signoff run $$config || status=1; done; \
+	for config in $(SIGNOFF_CONFIGS); do signoff run $$config $(SIGNOFF_FLAGS) || status=1; done; \
 	for layout in "" $(LAYOUTS); do $(MAKE) --no-print-directory LAYOUT=$$layout own-checks || status=1; done; \
 	$(MAKE) --no-print-directory release-hash || status=1; \
 	exit $$status

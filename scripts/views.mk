@@ -124,6 +124,7 @@ view-figures: $(VIEW_FIGURES_FILE)
 # clock_arrival.txt is written beside each corner's bp_search.lib, so the rule waits on that
 $(VIEW_FIGURES_FILE): $(HANDOFF_LIBS) $(HANDOFF_DIR)/bp_search.lef $(HANDOFF_DIR)/bp_search.v $(HANDOFF_CHECKS) \
 		$(foreach corner,$(CORNERS),$(BLOCK_DIR)/views_$(corner)/bp_search.lib) $(FUNC_SDC) scripts/view_figures.py
+	@mkdir -p $(@D)
 	CORE_PERIOD=740.7 python3 scripts/view_figures.py \
 		--lib $(foreach corner,$(CORNERS),$(call upper,$(corner))=$(HANDOFF_DIR)/bp_search_$(corner).lib) \
 		--arrivals $(foreach corner,$(CORNERS),$(call upper,$(corner))=$(BLOCK_DIR)/views_$(corner)/clock_arrival.txt) \
