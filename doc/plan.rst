@@ -593,3 +593,71 @@ Release 1.7 remakes every layer (doc/change_1_7.rst, the review's V1 to V13 in d
 
 The worst path behind release 1.5's tree, the enable of SRAM slot 0's write gate, came from the gate's place, not from its decode: the placer put the gate by the beat decode at the east edge and the tree builder moved it 250 um to its registers. With the gates at their loads (Clock tree, above) the line buffer's RTL stays release 1.6's byte for byte, so each SRAM's enable, write enable, address and data are release 1.6's cycle for cycle, with the same gating. ``make sram-decode`` binds checks of release 1.6's decode at every SRAM's pins into every RTL bench run.
 
+
+Compact derivative
+------------------
+
+Release 1.8 adds a second layout of the same design for a narrower slot in the chip: release 1.7's RTL, SRAMs, pins and port budgets in 200.988 x 139.59 um, 90.0% of release 1.7's area (doc/change_1_8.rst, the review's W1 to W8 in doc/design_review.rst, runs/compact_1_8.rst). It keeps the height, so its west and east pins meet the neighbouring blocks where release 1.7's do. Its design file, designs/bp_search_compact.json, sets ``BP_SEARCH_RELEASE`` to 8'h18, so ID reads 0x4250_1800, and flow/bp_search_compact.cfg holds the settings that differ from release 1.7's, each with its reason. ``make LAYOUT=compact flow`` builds it in build/bp_search_compact.
+
+The outline comes from the requirement alone: at release 1.7's height, 28,059 um2 allows 201.0 um, which on the site grid is 3,702 sites of 0.054 um between 0.54 um margins. The SRAM row keeps its length, 190.9 um, so everything the width loses comes out of the standard cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.7
+     - derivative
+   * - die
+     - 223.344 x 139.59 um, 31,176.6 um2
+     - 200.988 x 139.59 um, 28,055.9 um2
+   * - core
+     - 222.264 x 138.51 um, 30,785.8 um2
+     - 199.908 x 138.51 um, 27,689.3 um2
+   * - standard-cell rows
+     - 22,206.5 um2
+     - 18,891.3 um2 (none beside the SRAM row)
+   * - cells and SRAMs over the core, floorplan
+     - 63.2%
+     - 70.4%
+   * - cells over the rows, placed
+     - 65.2%
+     - 76.1%
+   * - cells and SRAMs over the core, routed
+     - 68.2%
+     - 75.1%
+
+The columns beside the SRAM row's ends shrink from 15.7 um to 4.5 um, which leaves 2.5 um beside the 2 um halo and so no rows. The window slices and line-buffer control that release 1.7 put there move under the row, and the spare grid has no groups there. Everything else keeps release 1.7's plan: the window band under the SRAM row, the lanes with the broadcast spine spread over them, the cost trees, running bests, pair merge and decision output in the east beside the ``dec_*`` pins, the register file in the south-east corner with the AHB pins, and the position queue in a 44.8 x 12 um region at the new east edge. The placement aims at 80% density (release 1.7: 70%).
+
+Density of the first build's placement by region, in % of the rows in each region (runs/compact_1_8.rst has the bins):
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - x and y (um)
+     - density
+   * - window band and line-buffer control, under the SRAMs
+     - 0 to 201, 80 to 95
+     - 67 to 78%
+   * - lane array and broadcast spine
+     - 45 to 135, 20 to 80
+     - 79 to 83%
+   * - west end of the lanes and the pixel buffer
+     - 0 to 45, 0 to 80
+     - 68 to 79%
+   * - cost trees, running bests, pair merge, decision output
+     - 135 to 201, 0 to 40
+     - 74 to 80%
+   * - position queue region and its neighbours
+     - 155 to 201, 40 to 60
+     - 29 to 76%
+
+The routed layout of the derivative holds 75.1% of its core in cells and SRAMs, about 79% of its rows, against 68.2% in release 1.7, and it routed without a violation and with 648.5 mm of signal wire (release 1.7: 729.3 mm), since every unit stands closer to the others.
+
+Pins. West pins stay where release 1.7's abstract has them, and east pins keep their heights on the new east edge. The south pins keep release 1.7's order. The AHB group, which holds ``hclk``, ``hresetn``, ``scan_in[0]``, ``scan_out[0]`` and ``scan_out[15]`` among the AHB pins, keeps its 0.096 um spacing and its distance from the east edge, next to the register file, and the scan pins, ``clk_core``, ``scan_en`` and ``rst_core_n`` to its west close up to 0.893 of their x, two M5 tracks apart at least. ``clk_core`` lands at 99.7 um, by the middle of the new south edge.
+
+Clock tree. The back end's ungated registers stand closer to the root in the narrower outline, and with release 1.7's 40 ps bound the tree read 55.2 ps of skew routed against the 60 ps limit. The derivative bounds the builder at 30 ps, which costs about 0.7 mW of clock power and reads 30.5 ps routed at SS. It sizes tree buffers to a 45 ps slew aim at the placement's estimate, since the routed tree reads up to 7 ps more. The BUFx24 roots under the lane gates drive leaf buffers across the lane array and still see up to 58.2 ps routed, which misses the 50 ps aim and meets the 60 ps limit.
+
+Hold cells. The kit's hold cells (HB1xp67 to HB4xp67) are open to the hold repair behind the tree and on global routes, and barred everywhere else. They take the place of the chains of buffers in front of the SRAM inputs, which the SRAM's flat 50 ps hold time needs, and of some on the ``rec_data``, ``pix_data`` and ``dec_ready`` paths. With the same settings and without them (``VARIANT=hold_buffers``) the layout has 1,640 more cells and 158.1 um2 more area.
+
+Leakage recovery keeps 5 ps of setup at 689.7 ps in the derivative, still above the ECO's 3 ps. With release 1.7's 10 ps its rounds from 30 ps down were undone whole, because routing hands the derivative on with about 13 ps.
