@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-bp_search is a flat ASAP7 hard macro, 223.344 x 139.59 um, with a core clock, a fabric clock, an AHB-Lite register file and sixteen scan chains. It takes the current pixels of one DSI pipe, reads the reconstructed block row above from its own line buffer of sixteen SRAMs, and returns two decision beats a block. This page gives what the chip has to provide around the macro and what the hand-off views contain. The ports and registers are specified in doc/interface.rst.
+bp_search is a flat ASAP7 hard macro, 223.344 x 139.59 um in release 1.7's layout and 200.988 x 139.59 um in the compact derivative (section Compact derivative), with a core clock, a fabric clock, an AHB-Lite register file and sixteen scan chains. It takes the current pixels of one DSI pipe, reads the reconstructed block row above from its own line buffer of sixteen SRAMs, and returns two decision beats a block. This page gives what the chip has to provide around the macro and what the hand-off views contain. The ports and registers are specified in doc/interface.rst.
 
 The tables taken from the views are written by ``make view-figures`` (scripts/view_figures.py) into doc/view_figures.rst and included here. They come from the views of release 1.7's layout (r17-6), with the functional constraints of the 1.35 GHz grade. Figures that rest on the SRAM's typical-only view are marked as estimates.
 
@@ -282,6 +282,38 @@ From release 1.4 one macro serves two speed grades. The views are the same for b
      - 90.3 mW, 49.4 mW
 
 The port budgets are the same in ps at both grades, so at 1.45 GHz the chip's paths to and from the macro have 51 ps less of the cycle. The timing models do not depend on the period, and the margins in section Port timing are given at 1.35 GHz: at 1.45 GHz each setup margin is 51 ps smaller and each hold margin the same. The write-back deadline and the reset lengths count in cycles (11 ns of ``rst_core_n`` at 1.45 GHz).
+
+Compact derivative
+------------------
+
+Release 1.8 adds a second layout of the same macro for a narrower slot: the compact derivative, 200.988 x 139.59 um (28,055.9 um2, 90.0% of release 1.7's area). Its function, ports, port budgets, clocks, resets, scan chains and SRAMs are release 1.7's, and both speed grades keep their constraints. A chip takes either layout in a slot. The macro is named ``bp_search`` in both, so one chip cannot place both.
+
+What an integrator changes when the derivative replaces release 1.7:
+
+- Outline. The macro is 22.356 um narrower and as high. Its west edge, west pins and height are release 1.7's, so the east neighbour moves west by the difference or the channel east of the macro widens.
+- Pins. West pins are where they were. East pins (``dec_*``) keep their heights and layer (M4) on the new east edge. The south pins keep their order and layer (M5): the AHB group with ``hclk``, ``hresetn``, ``scan_in[0]``, ``scan_out[0]`` and ``scan_out[15]`` moves west by 22.368 um and keeps its spacing, and the scan pins, ``scan_en``, ``rst_core_n`` and ``clk_core`` west of it close up to 0.893 of their x, so ``clk_core`` is at 99.7 um. The chip's routes to the south pins must be drawn again from views/compact/bp_search.lef.
+- Supplies. The grid is release 1.7's laid over the narrower core, so the M9 supply pins are ten straps instead of eleven, 21.6 um apart as before. The static drop inside the macro is 0.78% at 1.35 GHz (estimate, 2 mW for each SRAM), against 0.65% in release 1.7.
+- Timing. Every arc of the timing models is new. The budgets are met at every corner, and the clock's budget reference at SS is 199.6 ps, against 218.3 ps in release 1.7 (doc/compact/view_figures.rst gives every table of this page for the derivative). The chip's tree must balance the instance on the derivative's reference.
+- ID. The ID register reads 0x4250_1800, so a driver that tells releases apart sees the derivative (doc/interface.rst, Release identification). A metal revision of it reads 0x4250_18NN, and the spare grid and the strap cells serve it as in release 1.7 (72 spare groups, views/compact/bp_search_spares.csv).
+- Views. ``make LAYOUT=compact views`` writes the derivative's GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, the SDC of each mode and grade at each corner, the spare list and the chain list into build/bp_search_compact/views. views/compact holds the committed LEF, Liberty and spare list, which sign-off compares with the built ones.
+
+.. list-table:: The compact derivative at both grades, at TT on the sustained workload (estimates)
+   :header-rows: 1
+
+   * - grade
+     - ``clk_core``
+     - setup at SS
+     - power, total and outside the SRAMs
+   * - 1.35 GHz
+     - 740.7 ps
+     - +57.6 ps
+     - 85.4 mW, 45.0 mW
+   * - 1.45 GHz
+     - 689.7 ps
+     - +6.6 ps
+     - 89.1 mW, 48.2 mW
+
+.. include:: compact/view_changes.rst
 
 Releases 1.1 to 1.7
 -------------------

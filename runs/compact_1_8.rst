@@ -108,6 +108,22 @@ Runs
      - 90,109, 14,789.1
      - +3.1, +7.1, 14.12%
      -
+   * - c6 (final)
+     - c3, leakage recovery margin 5 ps
+     - +31.6
+     - -3.4
+     - 381 and 1,240
+     - 90,092, 14,782.9
+     - +5.0, +7.4, 14.33%
+     - 1,756 (1,682)
+   * - c6 without hold cells
+     - c6 built with ``VARIANT=hold_buffers``
+     - +31.6
+     - -3.4
+     - 381 and 3,502
+     - 91,732, 14,941.0
+     - +5.0, +8.0, 16.44%
+     - 3,396
 
 c1 and c2. The hold cells took the hold repair behind the tree from 3,164 changed cells to 1,296, the hold buffers from 3,116 to 1,873, and the cells by 1,250 and 129.8 um2. Sign-off's power check on both layouts gave 85.650 mW (c1) and 85.672 mW (c2), with leakage 2.329 and 2.357 mW, so the hold cells cost 0.02 mW and save 0.9% of the cell area. The hold cells are not confined to the SRAM inputs: the repair put them wherever it padded, on the ``rec_data`` port buffers and on some ``pix_data`` and ``dec_ready`` paths too.
 
@@ -116,3 +132,82 @@ c2 failed the own floorplan check: three AHB pins within 1 um of the old east co
 c3 bounds the builder at 30 ps: it left 22.5 ps, and the own clock check read 30.5 ps routed, latency 238.5 ps. The tree slew aim of 45 ps at the placement's estimate left 58.2 ps routed at ``clkbuf_1_0_0__017152_/A``: four BUFx24 roots under lane gates saw 47 to 57 ps at the estimate and had no larger size.
 
 c4 gave each such BUFx24 a twin on the same input, with the far half of its loads. The slew at the twin's loads fell to 27 to 34 ps at the estimate, but each lane gate then drove two BUFx24 up to 70 um apart, and the routed tree read 108.7 ps at ``clkbuf_0__017179_/A``, 65.6 ps of skew and 278.8 ps of latency, failing the own clock check. The twin was taken out again, and the tree slew aim is listed as missed.
+
+c6. With the skew bound, routing handed c3 on with +13.1 ps at 689.7 ps, and leakage recovery's 40 ps round took the worst path down to its 10 ps margin. From then on each round left some path a hundredth of a ps under the floor that undoing its own cells did not win back, so the 30, 25, 20 and 15 ps rounds were undone whole (recovery log of c3: "above 30 ps, 3966 tried, 0 kept LVT after 9 passes"). With a 5 ps margin every round keeps swaps (c6: 10,780 at 40 ps, 3,212 at 30 ps, 1,069 at 25 ps, 1,221 at 20 ps, 1,073 at 15 ps), and SLVT falls from 21.95% to 14.33%. The routed layouts of c3 and c6 are the same (DEF hash e370af8dba998afe after routing). The final layout (DEF hash f18688989a139b89) was built twice, in its own folder and in build/bp_search_compact, with the same result, and release 1.7's layout, rebuilt with the final scripts, kept its hash 504987adb0875483.
+
+Hold cells
+----------
+
+c6 and its build without hold cells differ in the hold cells alone. The hold cells save 1,640 cells and 158.1 um2 and lower the SLVT share, since leakage recovery has more setup slack to give.
+
+.. list-table::
+   :header-rows: 1
+
+   * - hold buffers by chain end (scripts/hold_trace.py)
+     - without hold cells
+     - with hold cells
+   * - all
+     - 3,396
+     - 1,756 (1,682 hold cells)
+   * - on data pins alone
+     - 3,277
+     - 784
+   * - on scan inputs
+     - 99
+     - 79
+   * - on SRAM pins alone
+     - 20
+     - 17
+   * - on chains that end on pins of several kinds
+     - 0
+     - 876
+
+By clock branch (``make hold-branches``, at FF in the functional mode), the build without hold cells has 2,481 of its 3,277 data hold buffers on the 672 pins from the line buffer's slot registers to the SRAM gates' domain, which the SRAM's flat 50 ps hold time needs. With hold cells that group has 6 buffers on data pins alone, because a hold cell now sits where the slot register's net forks to the SRAM pin and the next register, and those chains count as shared. The largest groups left are the fill buffers into the current-block gate (334) and the lanes' first stage into the second (116), as in release 1.7.
+
+Sign-off
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - c2 at 1.35 GHz
+     - c6 at 1.35 GHz
+     - c6 at 1.45 GHz
+   * - verdict
+     - FAIL (no views, no record yet)
+     - PASS, 29 passed, recorded
+     - PASS, 29 passed, recorded
+   * - setup at SS, TT, FF
+     - +59.2, +162.8, +213.1 ps
+     - +57.6, +153.1, +200.9 ps
+     - +6.6, +102.1, +149.9 ps
+   * - hold at FF, SS
+     - +8.1, +28.3 ps
+     - +7.0, +26.2 ps
+     - same
+   * - skew (sign-off's figure), latency at SS
+     - 58.6, 225.5 ps
+     - 39.4, 212.9 ps
+     - same
+   * - power, outside the SRAMs, clock
+     - 85.67, 45.22, 6.77 mW
+     - 85.45, 45.00, 7.43 mW
+     - 89.09, 48.18, 7.96 mW
+   * - leakage
+     - 2.36 mW
+     - 2.30 mW
+     - 2.30 mW
+   * - IR drop
+     - 0.80%
+     - 0.78%
+     - 0.84%
+   * - cell area, signal wire
+     - 14,777.0 um2, 665.4 mm
+     - 14,782.9 um2, 648.5 mm
+     - same
+
+Sign-off gives the derivative's utilisation as 110.3%, since it takes the rows' bounding box, which ends under the SRAM row, for the core. The own floorplan check counts over the die less its margins (75.3%), and the flow over the core (75.1%).
+
+Not checked: the derivative was not built twice with a small change, so its repeatability is unmeasured; the tree slew aim of 50 ps is missed (58.2 ps routed).
+

@@ -132,3 +132,11 @@ signoff-1.7-fast,839e7aa,sign-off release 1.7 at 1.45 GHz (recorded; SIGNOFF PAS
 signoff-1.7-clean,a5f6901,make signoff release 1.7 at both grades (clean checkout; SIGNOFF PASS twice; own checks pass; DEF hash rebuilt; 62 min),5.9,0.0,7.0,0,0,92163,14989.8
 release-1.7,a5f6901,sign-off --release release 1.7 at both grades (clean checkout; SIGNOFF PASS twice; 12 of 12 faults caught),5.9,0.0,7.0,0,0,92163,14989.8
 ci-1.7,a5f6901,.ci/run on a clean checkout with an empty HOME (passed; 11 min),3.4,0.0,9.7,0,0,92163,14989.8
+c1,not kept,ECO at 689.7 ps (compact outline 200.988 um; release 1.7's settings with the pins; density 0.80; placed +33.1 ps; tree -1.0 ps before repair; 8 gcell edges over adjusted capacity with free tracks),3.3,0.0,9.1,0,0,91567,14906.8
+c2,not kept,ECO at 689.7 ps (c1 with the hold cells; 1296 hold cells changed against 3164; south pins out of order; sign-off at 1.35 GHz skew 58.6 ps),3.1,0.0,8.9,0,0,90317,14777.0
+c3,not kept,ECO at 689.7 ps (skew bound 30 ps; slew aim 45 ps; south pins in order; skew 30.5 ps routed; recovery rounds from 30 ps undone whole; SLVT 21.95%),10.0,0.0,7.4,0,0,90092,14782.9
+c4,not kept,ECO at 689.7 ps (BUFx24 tree buffers given twins; own clock check fails: slew 108.7 ps and skew 65.6 ps),3.1,0.0,7.1,0,0,90109,14789.1
+c6,compact layout,ECO at 689.7 ps (recovery margin 5 ps; SLVT 14.33%; release 1.8 compact derivative; DEF f18688989a139b89),5.0,0.0,7.4,0,0,90092,14782.9
+c6-hold-buffers,not kept,ECO at 689.7 ps (c6 without the hold cells; 3396 hold buffers; 1640 cells and 158.1 um2 more),5.0,0.0,8.0,0,0,91732,14941.0
+signoff-1.8-compact,recorded,sign-off compact derivative at 1.35 GHz (c6; SIGNOFF PASS; 85.45 and 45.00 mW; skew 39.4 ps; IR 0.78%),57.6,0.0,7.0,0,0,90092,14782.9
+signoff-1.8-compact-fast,recorded,sign-off compact derivative at 1.45 GHz (c6; SIGNOFF PASS; 89.09 and 48.18 mW; IR 0.84%),6.6,0.0,7.0,0,0,90092,14782.9

@@ -37,6 +37,25 @@ bp_search_compact,setup_slack_ns,0.0576
 bp_search_compact,synth_cells,79446
 bp_search_compact,timed_endpoints,68956
 bp_search_compact,wire_length_um,648544
+bp_search_compact_fast,bench_block_cycles,16
+bp_search_compact_fast,bench_lanes,8
+bp_search_compact_fast,bench_latency_cycles,28
+bp_search_compact_fast,block_throughput,128
+bp_search_compact_fast,cell_area_um2,14782.9
+bp_search_compact_fast,core_area_um2,18891.3
+bp_search_compact_fast,decision_latency,12
+bp_search_compact_fast,die_area_um2,28055.9
+bp_search_compact_fast,excepted_endpoints,712
+bp_search_compact_fast,exceptions,14
+bp_search_compact_fast,hold_slack_ns,0.006972
+bp_search_compact_fast,max_delays_ns,11.4304
+bp_search_compact_fast,period_ns,0.6897
+bp_search_compact_fast,power_mw,89.087
+bp_search_compact_fast,power_outside_srams_mw,48.1772
+bp_search_compact_fast,setup_slack_ns,0.0066
+bp_search_compact_fast,synth_cells,79446
+bp_search_compact_fast,timed_endpoints,68956
+bp_search_compact_fast,wire_length_um,648544
 bp_search_fast,bench_block_cycles,16
 bp_search_fast,bench_lanes,8
 bp_search_fast,bench_latency_cycles,28

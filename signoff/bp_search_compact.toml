@@ -16,9 +16,12 @@ sdc = ["constraints/bp_search_shift.sdc"]
 [power]
 mode = "func"
 
-# The outline: release 1.7's height and at most 90% of its 31,176.6 um2.
+# The outline: release 1.7's height and at most 90% of its 31,176.6 um2. The
+# trials fixed the width at 200.988 um (28,055.9 um2), and the minimum holds it
+# there, 10 um2 below.
 [[goal]]
 figure = "die_area_um2"
+min = 28045.9
 max = 28059
 
 # power at TT on the sustained workload, the release layout's goals

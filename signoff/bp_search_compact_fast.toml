@@ -20,8 +20,10 @@ sdc = ["constraints/bp_search_shift.sdc"]
 figure = "period_ns"
 max = 0.6897
 
+# the outline, as at 1.35 GHz
 [[goal]]
 figure = "die_area_um2"
+min = 28045.9
 max = 28059
 
 # The sustained workload runs at the grade's clock.
