@@ -181,7 +181,7 @@ $(EQUIV_DIR)/pass: $(LAST_NETLIST) $(SYNTH_NETLIST)
 	@rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/inputs/hints
 	@cp -r $(SYNTH_DIR)/hints/. $(EQUIV_DIR)/inputs/hints/
 	@$(GATESYN) ref --top bp_search $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out \
-		$$(sed 's/^/-D /' $(SYNTH_DIR)/defines.txt) \
+		$$(awk 'NF { print "-D " $$0 }' $(SYNTH_DIR)/defines.txt) \
 		-o $(EQUIV_DIR)/inputs/reference.v $$(cat $(SYNTH_DIR)/files.txt) > $(EQUIV_DIR)/ref.log 2>&1 \
 		|| { tail -20 $(EQUIV_DIR)/ref.log; exit 1; }
 	@python3 tools/drop_port.py scan_out < $(LAST_NETLIST) > $(EQUIV_DIR)/inputs/netlist.v
