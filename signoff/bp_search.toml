@@ -67,7 +67,10 @@ command = "make sram-decode"
 says = "SRAM decode error"
 
 # Bad inputs for the project's own checks, planted in the copy's final layout
-# or netlist by tests/faults/damage.py; each check must fail on its own.
+# or netlist by tests/faults/damage.py; each check must fail on its own. With
+# two layouts built the project is over 3 GB, so a copy holds a large built
+# file only if a fault needs it: the spare check also reads the placement
+# and the netlist.
 [[fault]]
 name = "scan_chain_cut"
 build = "python3 tests/faults/damage.py scan"
@@ -105,7 +108,7 @@ name = "spare_cell_moved"
 build = "python3 tests/faults/damage.py spare"
 command = "make spare-cells"
 says = "spare_cells: FAIL"
-needs = ["build/bp_search/eco/bp_search.def"]
+needs = ["build/bp_search/eco/bp_search.def", "build/bp_search/eco/bp_search.v", "build/bp_search/place/bp_search.def"]
 release = true
 
 [[fault]]
