@@ -1,7 +1,7 @@
 Release history
 ===============
 
-bp_search has had eight releases, from release 1.0 (commit e3c7940) to release 1.7 (commit a5f6901). Every release except 1.2 is signed off, and every one still builds from its own commit (Building an earlier release, below). Here we keep what each release changed, its figures against the release before, and where its runs are recorded.
+bp_search had eight releases of one layout, from release 1.0 (commit e3c7940) to release 1.7 (commit a5f6901), before release 1.8 added the compact derivative beside release 1.7's layout (README.md, doc/change_1_8.rst, runs/compact_1_8.rst, runs/release_1_8.rst). Every release except 1.2 is signed off, and every one still builds from its own commit (Building an earlier release, below). Here we keep what each release changed, its figures against the release before, and where its runs are recorded.
 
 .. list-table::
    :header-rows: 1
@@ -11,6 +11,11 @@ bp_search has had eight releases, from release 1.0 (commit e3c7940) to release 1
      - signed off
      - what changed
      - run record
+   * - 1.8
+     - see README.md
+     - yes, at 1.35 and 1.45 GHz, with release 1.7's layout again at both grades
+     - the compact derivative at 90% of release 1.7's area (0x4250_1800), beside release 1.7's layout
+     - runs/release_1_8.rst
    * - 1.7
      - a5f6901
      - yes, at 1.35 and 1.45 GHz

@@ -211,3 +211,65 @@ Sign-off gives the derivative's utilisation as 110.3%, since it takes the rows' 
 
 Not checked: the derivative was not built twice with a small change, so its repeatability is unmeasured; the tree slew aim of 50 ps is missed (58.2 ps routed).
 
+
+Release 1.7 against the derivative
+----------------------------------
+
+Both columns come from the recorded sign-off runs at 1.35 GHz (runs/signoff.csv), the flows' own reports at 689.7 ps and the own checks, on r17-6 and c6. Power is at TT on the sustained workload, an estimate on the SRAM's typical view.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.7 (r17-6)
+     - derivative (c6)
+   * - setup at SS and FF, functional mode
+     - +56.9, +202.0 ps
+     - +57.6, +200.9 ps
+   * - hold at FF and SS, functional mode
+     - +7.0, +29.0 ps
+     - +7.0, +26.2 ps
+   * - scan shift, setup at SS and hold at FF
+     - +580.9, +7.6 ps
+     - +564.0, +7.0 ps
+   * - running-best loop at 689.7 ps
+     - +44.1 ps
+     - +69.8 ps
+   * - tree's slack before repair, cells changed for setup and hold
+     - +1.7 ps, 117 and 3,279
+     - -3.4 ps, 381 and 1,240
+   * - insertion, skew, tree slew at SS (own check)
+     - 260.5, 38.9, 56.8 ps
+     - 238.5, 30.5, 58.2 ps
+   * - power, outside the SRAMs
+     - 86.62, 46.16 mW
+     - 85.45, 45.00 mW
+   * - clock, sequential, combinational outside the SRAMs
+     - 7.17, 13.60, 25.39 mW
+     - 7.43, 13.72, 23.85 mW
+   * - leakage
+     - not recorded
+     - 2.30 mW
+   * - cells, cell area
+     - 92,163, 14,989.8 um2
+     - 90,092, 14,782.9 um2
+   * - cells and SRAMs over the core, floorplan and routed
+     - 63.2%, 68.2%
+     - 70.4%, 75.1%
+   * - hold buffers (hold cells)
+     - 3,177
+     - 1,756 (1,682)
+   * - spare groups, share of the cells, farthest cell
+     - 90, 1.21%, 15.9 um
+     - 72, 0.98%, 16.3 um
+   * - signal wire
+     - 729.3 mm
+     - 648.5 mm
+   * - SLVT share
+     - 16.69%
+     - 14.33%
+   * - static IR drop
+     - 0.65%
+     - 0.78%
+
+Power by unit (runs/unit_placement.rst and runs/unit_placement_compact.rst) moves little: the lanes 23.57 to 23.07 mW, the spine 7.21 to 6.75 mW, the window band 3.21 to 2.99 mW, the clock tree 6.62 to 6.90 mW. The line-buffer control falls from 4,967 cells and 664.9 um2 to 3,441 cells and 540.2 um2, where the hold cells took the place of the buffer chains in front of the SRAM inputs, and the clock tree grows from 1,475 to 1,650 cells under the tighter skew bound.

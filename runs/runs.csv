@@ -140,3 +140,6 @@ c6,compact layout,ECO at 689.7 ps (recovery margin 5 ps; SLVT 14.33%; release 1.
 c6-hold-buffers,not kept,ECO at 689.7 ps (c6 without the hold cells; 3396 hold buffers; 1640 cells and 158.1 um2 more),5.0,0.0,8.0,0,0,91732,14941.0
 signoff-1.8-compact,recorded,sign-off compact derivative at 1.35 GHz (c6; SIGNOFF PASS; 85.45 and 45.00 mW; skew 39.4 ps; IR 0.78%),57.6,0.0,7.0,0,0,90092,14782.9
 signoff-1.8-compact-fast,recorded,sign-off compact derivative at 1.45 GHz (c6; SIGNOFF PASS; 89.09 and 48.18 mW; IR 0.84%),6.6,0.0,7.0,0,0,90092,14782.9
+signoff-1.8-release,b0bec45,make signoff SIGNOFF_FLAGS=--release on a clean checkout (both layouts rebuilt with their DEF hashes; bp_search_fast and both compact configurations SIGNOFF PASS; bp_search failed the spare_cell_moved fault alone: the copy lacked the placement DEF; own checks pass on both; 111 min),5.9,0.0,7.0,0,0,92163,14989.8
+ci-1.8,b0bec45,.ci/run on a clean checkout with an empty HOME (passed; both layouts; 16 min; ccda96c had failed at make equiv),5.0,0.0,7.4,0,0,90092,14782.9
+release-1.8,53a6b89,sign-off --release release 1.7's layout at 1.35 GHz after the fault's needs were mended (clean checkout; SIGNOFF PASS; 12 of 12 faults caught; 26 min),56.9,0.0,7.0,0,0,92163,14989.8

@@ -12,10 +12,10 @@ The main branch builds two layouts of the same RTL, each with its own settings a
 
 | layout | outline | ID | status |
 |---|---|---|---|
-| release 1.7 (`make flow`) | 223.344 x 139.59 um, 31,176.6 um2 | 0x4250_1700 | released at commit a5f6901; rebuilt on main with the same DEF (hash 504987adb0875483), signed off at 1.35 and 1.45 GHz |
-| compact derivative, release 1.8 (`make LAYOUT=compact flow`) | 200.988 x 139.59 um, 28,055.9 um2 (90.0%) | 0x4250_1800 | release 1.8, signed off at 1.35 and 1.45 GHz by the recorded runs of its final layout (c6, DEF hash f18688989a139b89) |
+| release 1.7 (`make flow`) | 223.344 x 139.59 um, 31,176.6 um2 | 0x4250_1700 | released at commit a5f6901; rebuilt on main with the same DEF (hash 504987adb0875483) and signed off again at 1.35 and 1.45 GHz with release 1.8's release runs |
+| compact derivative, release 1.8 (`make LAYOUT=compact flow`) | 200.988 x 139.59 um, 28,055.9 um2 (90.0%) | 0x4250_1800 | **release 1.8, commit 53a6b89**, signed off at 1.35 and 1.45 GHz (layout c6, DEF hash f18688989a139b89) |
 
-Releases 1.0 to 1.7, their commits and how each one builds are in doc/release_history.rst.
+On a clean checkout beside the locked limits, `make signoff SIGNOFF_FLAGS=--release` rebuilt both layouts with their recorded DEF hashes and ran all four configurations as release runs, the own checks on both layouts and the hash check; with release 1.7's planted-fault list mended at 53a6b89, every configuration gives SIGNOFF PASS (runs/release_1_8.rst). Releases 1.0 to 1.7, their commits and how each one builds are in doc/release_history.rst.
 
 ## Targets and results
 
