@@ -65,3 +65,5 @@ Local CI
 --------
 
 ``.ci/run`` on a clean clone of b0bec45 with an empty HOME passed in 16 minutes: the tests, the quick sign-off groups on both design files, both layouts through routing with their early, equivalence, floorplan and flow checks, and release 1.7's DEF hash. The first attempt, on ccda96c, failed at release 1.7's ``make equiv``: the empty define list of its design file gave the equivalence reference a bare ``-D``, which took the next option as its name (fixed in b0bec45).
+
+On the record commit 614f2e5, ``.ci/run`` on a clean clone with an empty HOME passed again, in 16 minutes.

@@ -143,3 +143,4 @@ signoff-1.8-compact-fast,recorded,sign-off compact derivative at 1.45 GHz (c6; S
 signoff-1.8-release,b0bec45,make signoff SIGNOFF_FLAGS=--release on a clean checkout (both layouts rebuilt with their DEF hashes; bp_search_fast and both compact configurations SIGNOFF PASS; bp_search failed the spare_cell_moved fault alone: the copy lacked the placement DEF; own checks pass on both; 111 min),5.9,0.0,7.0,0,0,92163,14989.8
 ci-1.8,b0bec45,.ci/run on a clean checkout with an empty HOME (passed; both layouts; 16 min; ccda96c had failed at make equiv),5.0,0.0,7.4,0,0,90092,14782.9
 release-1.8,53a6b89,sign-off --release release 1.7's layout at 1.35 GHz after the fault's needs were mended (clean checkout; SIGNOFF PASS; 12 of 12 faults caught; 26 min),56.9,0.0,7.0,0,0,92163,14989.8
+ci-1.8-record,614f2e5,.ci/run on a clean checkout with an empty HOME (passed; both layouts; 16 min),5.0,0.0,7.4,0,0,90092,14782.9
