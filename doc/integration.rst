@@ -60,7 +60,7 @@ Every flip-flop is a scan flip-flop without an asynchronous reset, so both reset
 
 #. Start ``clk_core`` and ``hclk``.
 #. Assert ``rst_core_n`` and ``hresetn``, in either order. The pipe's pixel source and reconstruction neighbour are reset with ``rst_core_n``.
-#. Hold ``rst_core_n`` low for at least 16 ``clk_core`` cycles and at least 4 ``hclk`` cycles (12 ns at the nominal clocks). Hold ``hresetn`` low for at least 4 ``hclk`` cycles, and at power-up until 4 ``hclk`` cycles after the core reset has acted, which is 3 ``clk_core`` cycles after ``rst_core_n`` falls.
+#. Hold ``rst_core_n`` low for at least 16 ``clk_core`` cycles and at least 4 ``hclk`` cycles (12 ns at the nominal clocks). Hold ``hresetn`` low for at least 4 ``hclk`` cycles and at least 4 ``clk_core`` cycles (10 ns at the nominal clocks), so that the core answers and drops a configuration request that the reset abandons, and at power-up until 4 ``hclk`` cycles after the core reset has acted, which is 3 ``clk_core`` cycles after ``rst_core_n`` falls.
 #. Release both, in either order.
 #. Write FRAME, QP and LAMBDA0 to LAMBDA3, then set CTRL.ENABLE. The first AHB transfer after ``hresetn`` rises is served. The pixel source then starts with the first pixel of a frame, which the macro takes once ``pix_ready`` is high.
 
@@ -78,7 +78,7 @@ Every flip-flop is a scan flip-flop without an asynchronous reset, so both reset
      - The AHB port takes no transfer and ``ahb_hreadyout`` is high.
      - The register file holds its reset values. The core keeps running on its last configuration until the next register write.
 
-Either reset may also be asserted alone, at any time, with the same minimum length.
+Either reset may also be asserted alone, at any time, with the same minimum length: ``rst_core_n`` for 16 ``clk_core`` and 4 ``hclk`` cycles, ``hresetn`` for 4 ``hclk`` and 4 ``clk_core`` cycles.
 
 Port timing
 -----------
@@ -124,9 +124,9 @@ The timing models count every time from the edge at the macro's clock pin. An in
 Write-back rule
 ---------------
 
-The reconstruction neighbour sends the reconstructed pixels of every decided block, 16 beats a block in the pixel input's order, blocks in the order of their decisions, at up to one beat a cycle with any gaps. The write-back has no ready. For full throughput and the latency bound, the last beat of each block must arrive within ``16 * LINE_BLOCKS - 170`` cycles of that block's second decision beat, which is 86 cycles at 16 blocks a row. A later write-back is never lost: the search waits at a block boundary and every decision stays exact.
+The reconstruction neighbour sends the reconstructed pixels of every decided block, 16 beats a block in the pixel input's order, blocks in the order of their decisions, at up to one beat a cycle with any gaps. The write-back has no ready. For full throughput and the latency bound, the last beat of each block must arrive within ``16 * LINE_BLOCKS - 170`` cycles of that block's second decision beat, which is 86 cycles at 16 blocks a row, counted from the edge that transfers the second decision beat to the edge that takes the block's last write-back beat. A later write-back is never lost: the search waits at a block boundary and every decision stays exact.
 
-A beat is dropped, and STATUS.WB_DROP set, when no decided block waits for it: after a core reset, before the block's second decision beat has left, or in the same cycle as that beat's transfer (a beat in the next cycle is taken). The macro holds the positions of 256 decided blocks, so a neighbour that stops writing back stalls the pixel input after 256 blocks.
+A beat is dropped, and STATUS.WB_DROP set if the core holds ENABLE set, when no decided block waits for it: after a core reset, before the block's second decision beat has left, or in the same cycle as that beat's transfer (a beat in the next cycle is taken). No new search starts while 256 blocks are between their search start and the end of their write-back, so a neighbour that stops writing back stalls the pixel input after 256 blocks at the latest, and in a frame of more than one row at the last block of its first row.
 
 Pins
 ----

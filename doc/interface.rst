@@ -30,7 +30,7 @@ Clocks and resets
 Minimum reset lengths:
 
 - ``rst_core_n`` must stay low for at least 16 ``clk_core`` cycles and at least 4 ``hclk`` cycles, which is 12 ns at 1.35 GHz and 11 ns at 1.45 GHz with ``hclk`` at 400 MHz. The 16 cycles cover the two-stage reset pipeline and every pipeline and handshake in the core; the 4 ``hclk`` cycles let the fabric side of the configuration crossing see the core in reset.
-- ``hresetn`` must stay low for at least 4 ``hclk`` cycles. That flushes the two-stage synchronizers that bring the core's acknowledge and ready levels into the fabric side, which have no reset. At power-up, when every flip-flop starts unknown, ``hresetn`` must also stay low for 4 ``hclk`` rising edges at or after the edge on which the core reset acts (the third ``clk_core`` rising edge after ``rst_core_n`` falls), so that those synchronizers hold known values when it ends.
+- ``hresetn`` must stay low for at least 4 ``hclk`` cycles and at least 4 ``clk_core`` cycles, which is 10 ns with ``hclk`` at 400 MHz and ``clk_core`` at 400 MHz or faster. The 4 ``hclk`` cycles flush the two-stage synchronizers that bring the core's acknowledge and ready levels into the fabric side, which have no reset; the 4 ``clk_core`` cycles let the core answer and drop a configuration request that the reset abandons before the fabric side runs again. At power-up, when every flip-flop starts unknown, ``hresetn`` must also stay low for 4 ``hclk`` rising edges at or after the edge on which the core reset acts (the third ``clk_core`` rising edge after ``rst_core_n`` falls), so that those synchronizers hold known values when it ends.
 
 The two resets may be asserted alone or together, in any order.
 
@@ -53,11 +53,11 @@ Pixel input
      - in
      - pixel ``{Y[32:22], Co[21:11], Cg[10:0]}``, each component an unsigned 11-bit code
 
-A transfer happens at a rising edge of ``clk_core`` at which ``pix_valid`` and ``pix_ready`` are both high. ``pix_data`` and ``pix_valid`` must be held until the transfer. A block is 16 pixels: line 0 columns 0 to 7, then line 1 columns 0 to 7. Blocks arrive left to right along a block row of LINE_BLOCKS blocks, rows top to bottom, FRAME_ROWS rows a frame, and frames follow each other without a gap while CTRL.ENABLE is set.
+A transfer happens at a rising edge of ``clk_core`` at which ``pix_valid`` and ``pix_ready`` are both high. ``pix_data`` and ``pix_valid`` must be held until the transfer, except when ENABLE is cleared (below). A block is 16 pixels: line 0 columns 0 to 7, then line 1 columns 0 to 7. Blocks arrive left to right along a block row of LINE_BLOCKS blocks, rows top to bottom, FRAME_ROWS rows a frame, and frames follow each other without a gap while CTRL.ENABLE is set.
 
-``pix_ready`` is low while ``rst_core_n`` is low (combinationally from the pin), while the core holds no configuration or has ENABLE clear, and while the block cannot yet be searched. It falls only at block boundaries apart from those three cases. The block may hold ``pix_ready`` low between blocks for any number of cycles (decision back pressure, a late write-back). With ``dec_ready`` high and the write-back within its deadline, the block accepts one pixel every cycle without a break, across row and frame changes.
+``pix_ready`` is low while ``rst_core_n`` is low (combinationally from the pin), while the core holds no configuration or has ENABLE clear, and while the block cannot yet be searched. It falls only at block boundaries apart from those three cases. The block may hold ``pix_ready`` low between blocks for any number of cycles (decision back pressure, a late write-back). With ``dec_ready`` high and the write-back within its deadline, the block accepts one block every ``128 / LANES`` cycles, across row and frame changes, which at LANES = 8 is one pixel every cycle without a break.
 
-The pixel source must be reset with ``rst_core_n`` and, after that reset or after ENABLE is set again, start with the first pixel of a frame. The port carries no frame or block marker, so a source that continues in mid-frame shifts every later block with no error reported.
+The pixel source must be reset with ``rst_core_n`` and, after that reset or after ENABLE is set again, start with the first pixel of a frame. After a write that clears ENABLE, the source may withdraw its pixel, and it offers the first pixel of the new frame only once CFG_BUSY has read 0 behind that write. The port carries no frame or block marker, so a source that continues in mid-frame shifts every later block with no error reported.
 
 Reconstructed write-back
 ------------------------
@@ -75,11 +75,11 @@ Reconstructed write-back
      - in
      - reconstructed pixel, in the same format as ``pix_data``
 
-The write-back carries the reconstructed pixels of every decided block, 16 beats a block in the pixel input's order, blocks in the order of their decisions. Beats may come at any rate up to one a cycle, with any gaps. The block keeps a queue of the positions of the blocks whose decision has left (second beat transferred), and each group of 16 beats takes the head position. The queue holds the positions of 256 blocks. While 256 decided blocks wait for their write-back, no new search starts, so a neighbour that stops writing back stalls the pixel input after 256 blocks.
+The write-back carries the reconstructed pixels of every decided block, 16 beats a block in the pixel input's order, blocks in the order of their decisions. Beats may come at any rate up to one a cycle, with any gaps. The block keeps a queue of the positions of the blocks whose decision has left (second beat transferred), and each group of 16 beats takes the head position. The queue holds the positions of 256 blocks. While 256 blocks are between their search start and the end of their write-back, no new search starts, so a neighbour that stops writing back stalls the pixel input after 256 blocks at the latest, and in a frame of more than one row at the last block of its first row.
 
-A beat is dropped, and STATUS.WB_DROP set, when it arrives while the position queue is empty: after a core reset, or before the decision of its block has left. A first beat in the same cycle as the transfer of its block's second decision beat is dropped too; one in the next cycle is taken. Beats are also dropped while ``rst_core_n`` is low. The reconstruction neighbour must be reset with ``rst_core_n``, since a partly sent block before a core reset is otherwise taken as the first beats of the next one.
+A beat is dropped, and STATUS.WB_DROP set if the core holds ENABLE set, when it arrives while the position queue is empty: after a core reset, or before the decision of its block has left. A first beat in the same cycle as the transfer of its block's second decision beat is dropped too; one in the next cycle is taken. Beats are also dropped while ``rst_core_n`` is low. The reconstruction neighbour must be reset with ``rst_core_n``, since a partly sent block before a core reset is otherwise taken as the first beats of the next one.
 
-Deadline. Full throughput and the latency bound hold when the last beat of each block's write-back arrives within ``16 * LINE_BLOCKS - 170`` cycles of that block's second decision beat (86 cycles at 16 blocks a row). A later write-back is never lost: the search waits at a block boundary until the pixels it needs are written, and every decision stays exact.
+Deadline. Full throughput and the latency bound hold when the last beat of each block's write-back arrives within ``16 * LINE_BLOCKS - 170`` cycles of that block's second decision beat (86 cycles at 16 blocks a row), counted from the edge that transfers the second decision beat to the edge that takes the block's last write-back beat. A later write-back is never lost: the search waits at a block boundary until the pixels it needs are written, and every decision stays exact.
 
 Decision output
 ---------------
@@ -299,11 +299,12 @@ Unlisted bits read as zero and ignore writes. Register fields:
 - FRAME_ROWS: block rows a frame, 1 to 2047. Zero is taken as 1. FRAME reads back the values as written, before these limits.
 - LINE_BLOCKS and FRAME_ROWS take effect at the next frame start in the core, which is the search start of the frame's first block, once its 16 pixels have been accepted. A value that reaches the core after ENABLE was seen but before that search start still applies to the frame. QP and the lambda table are read when a block's search starts, and that block keeps them to its decision.
 - QP: index into the lambda table. The block's lambda is LAMBDA[QP].
-- CFG_BUSY: a written value has not yet reached the core. It rises at the end of the write's data phase, and falls once the core holds the newest configuration.
-- CORE_READY: the core is out of reset and holds a configuration, seen through a synchronizer. Reset value 0.
-- WB_DROP: a write-back beat was dropped since the core last saw ENABLE clear or was reset.
-- PARITY_ERR: a window read found a parity error since the core last saw ENABLE clear or was reset.
-- BLOCKS: blocks whose second decision beat has left since the last core reset. While the core is in reset or not yet configured, the register holds its last value, and after a fabric reset it reads 0 until CORE_READY is seen again. It counts in ``clk_core`` and crosses in Gray code, so a read may be a few blocks behind.
+- CFG_BUSY: a written value has not yet reached the core. It rises at the end of the write's data phase, and falls once the core holds the newest configuration. A core reset alone does not raise CFG_BUSY; CORE_READY shows when the core holds the image again.
+- CORE_READY: the core is out of reset and holds a configuration, seen through a synchronizer. It has no reset value: a fabric reset alone leaves it showing the core, and after power-up it reads 0 until the core holds a configuration.
+- WB_DROP: a write-back beat was dropped while the core held ENABLE set, since the core last saw ENABLE clear or was reset. It is 0 while the core is in reset or holds ENABLE clear.
+- PARITY_ERR: a window read found a parity error while the core held ENABLE set, since the core last saw ENABLE clear or was reset. It is 0 while the core is in reset or holds ENABLE clear.
+- BLOCKS: blocks whose second decision beat has left since the last core reset. While the core is in reset or not yet configured, the register holds its last value, and after a fabric reset it reads 0 until CORE_READY is seen again. It counts in ``clk_core`` and crosses in Gray code.
+- Delay of STATUS and BLOCKS: a read shows the count, WB_DROP, PARITY_ERR and CORE_READY as they stood in the core at most 3 ``clk_core`` cycles plus 5 ``hclk`` cycles before the end of its data phase.
 - ID: reads 0x4250_1700 in release 1.7, 0x4250_1800 in release 1.8's compact derivative (0x4250_1501 in release 1.6). BLOCK_CODE is 0x4250 in every release. BASE_RELEASE is the release of the layout whose base layers the silicon carries, as two BCD digits (0x15 for release 1.5). METAL_REVISION counts the metal-only revisions of that base, from 0x01 for the first. A later metal revision of release 1.5's base raises METAL_REVISION alone. A release that remakes every layer sets BASE_RELEASE to its own number and METAL_REVISION to 0x00.
 
 Release identification
@@ -334,14 +335,14 @@ A driver tells releases apart with one word read of 0x028. Releases 1.0 to 1.5 a
 Configuration crossing
 ----------------------
 
-The register file sends its whole configuration image (CTRL, FRAME, QP, LAMBDA) to the core by a four-phase request and acknowledge handshake. The image register on the fabric side is loaded one ``hclk`` cycle before the request rises and is held until the acknowledge has been seen low again; it has no reset. The core takes the image when it sees the request high and its own acknowledge low, including a request that is already high when its reset ends. The fabric side starts a transfer whenever the register file has changed since the last one, and also whenever it sees the core not ready, so a core reset alone is followed by the newest image without any register write. A fabric reset alone clears the register file and the handshake control only: the core keeps running on its last configuration until the next register write sends the new image.
+The register file sends its whole configuration image (CTRL, FRAME, QP, LAMBDA) to the core by a four-phase request and acknowledge handshake. The image register on the fabric side is loaded one ``hclk`` cycle before the request rises and is held until the acknowledge has been seen low again; it has no reset. The core takes the image when it sees the request high and its own acknowledge low, including a request that is already high when its reset ends. The fabric side starts a transfer whenever the register file has changed since the last one, and also whenever it sees the core not ready, so a core reset alone is followed by the newest image without any register write. A fabric reset alone clears the register file and the handshake control only: the core keeps running on its last configuration until the next register write sends the new image. A transfer under way when ``hresetn`` falls may or may not reach the core.
 
 Writes that come faster than the crossing merge, and the core receives only the newest image, with one exception: once a write has cleared ENABLE, the outgoing image keeps ENABLE at 0 until one transfer has carried it to the core, and a later 1 goes in the next transfer. So a clear and a set of ENABLE in quick succession always restart the frame.
 
 Line buffer parity
 ------------------
 
-Each write-back beat is stored with even parity over its 33 bits. While PAR_INJECT is set in the core, the parity of every stored beat is inverted; the value that counts is the one the core holds when the first beat of a 16-beat write-back block is accepted, and it applies to all 16 beats of that block. Parity is checked on the window reads of valid groups in rows 1 and later (never-written words at row 0 and past the line end are not checked). A mismatch in any of the 16 words of a group sets STATUS.PARITY_ERR and the ``parity_err`` bit of both beats of the block that the read loaded: the first block of a row for groups 0 to 8 of the row above, and block g - 8 for group g.
+Each write-back beat is stored with even parity over its 33 bits. While PAR_INJECT is set in the core, the parity of every stored beat is inverted; the value that counts is the one the core holds when the first beat of a 16-beat write-back block is accepted, and it applies to all 16 beats of that block. Parity is checked on the window reads of valid groups in rows 1 and later (never-written words at row 0 and past the line end are not checked). A mismatch in any of the 16 words of a group sets STATUS.PARITY_ERR (if the core holds ENABLE set) and the ``parity_err`` bit of both beats of the block that the read loaded: the first block of a row for groups 0 to 8 of the row above, and block g - 8 for group g.
 
 Where requests meet
 -------------------
@@ -349,8 +350,8 @@ Where requests meet
 - Configuration write against a frame start: the core takes LINE_BLOCKS and FRAME_ROWS from the image that it holds at the search start of the frame's first block, so a field that two byte writes change may start a frame half-written (section Transfer sizes and byte lanes).
 - Configuration write against a block start: a block searched after CFG_BUSY has fallen uses the new QP and lambda. A block whose search starts while CFG_BUSY is high may use either; the two beats of one block always use the same values.
 - Write-back against a window read of the same SRAM: a window read takes all 16 SRAMs in one cycle, and a beat that wants the same SRAM waits in that SRAM's pending-write register. The window always reads the row above, because a word is read for the next row before that row's write-back reaches it.
-- Early write-back: dropped and flagged (above). Late write-back: the search waits at a block boundary and stays exact.
-- Parity error: flagged in the decision and in STATUS; the decision's cost uses the stored pixel as read.
+- Early write-back: dropped, and flagged if the core holds ENABLE set (above). Late write-back: the search waits at a block boundary and stays exact.
+- Parity error: flagged in the decision, and in STATUS if the core holds ENABLE set; the decision's cost uses the stored pixel as read.
 - AHB access that is unmapped, misaligned for its size, larger than a word, or writes a read-only register: ERROR, no effect. A byte or halfword write in the data phase of which a configuration transfer is under way changes only its lanes and leaves CFG_BUSY high until a later transfer has carried it.
 - Decision back pressure: the block stops taking pixels at a block boundary once the decision buffer has no room for another block's two beats.
 

@@ -78,7 +78,7 @@ Clocks, resets and crossings
 
 Every flip-flop is a scan flip-flop, and ASAP7 has no scan flip-flop with an asynchronous reset, so both domains reset synchronously and each clock must run during its reset. ``hresetn`` is the fabric domain's synchronous reset directly, so the first AHB transfer after its release is served. ``rst_core_n`` reaches the core through a two-stage register pipeline, and its raw level also gates ``pix_ready`` and ``dec_valid`` so that no port offers or takes a transfer while the pin is low. That gate is a path from an asynchronous input, bounded by a maximum-delay constraint. A decision beat that the core retires in the two cycles before its reset arrives is lost with the rest of the core's state, which the reset clears anyway.
 
-The configuration crosses by a four-phase request and acknowledge, carrying the whole image (154 bits). The fabric-side image register has no reset and is loaded one cycle before the request rises, so an ``hresetn`` edge near the clock cannot tear the image. Its synchronizers have no reset either: after ``hresetn`` the fabric side must not mistake a stale acknowledge or ready level for a new one and resend reset values to a running core. The core takes any request that it sees high while its acknowledge is low, including one that is already high when its reset ends, so a core reset during a transfer cannot hang the crossing. Status comes back through two-stage synchronizers, and the block count in Gray code, held on the fabric side while the core is not ready.
+The configuration crosses by a four-phase request and acknowledge, carrying the whole image (154 bits). The fabric-side image register has no reset and is loaded one cycle before the request rises, so an ``hresetn`` edge near the clock cannot tear the image. Its synchronizers have no reset either: after ``hresetn`` the fabric side must not mistake a stale acknowledge or ready level for a new one and resend reset values to a running core. So ``hresetn``'s minimum has a term in each clock: 4 ``hclk`` cycles flush the synchronizers, and 4 ``clk_core`` cycles let the core answer and drop a request that the reset abandons before the fabric side runs again. The core takes any request that it sees high while its acknowledge is low, including one that is already high when its reset ends, so a core reset during a transfer cannot hang the crossing. Status comes back through two-stage synchronizers, and the block count in Gray code, held on the fabric side while the core is not ready.
 
 The window, the fill buffers, the current-block register, the lane pipeline, the position queue, the core side of the configuration image and every SRAM are clock gated through ``clk_gate``, whose test enable is ``scan_en``. The gates in front of registers with a reset are open during reset, so those registers are cleared. The SRAM, queue and image gates are not, since nothing behind them has a reset: each SRAM's gate is enabled exactly when the SRAM is read or written (``ce``), a queue group's gate by a push into its 32 entries, and the image gate by the crossing's capture. The SRAM gates save most of the block's power, because the SRAM's clock pin draws its full energy on every edge whatever ``ce`` holds.
 
@@ -87,9 +87,9 @@ Line-buffer control details
 
 These rules were settled while the line-buffer controller and sequencer were built, and the testbench holds them at the ports.
 
-- Position queue. Successive decisions either continue along the row (column + 1) or restart at column 0, so each of the 256 entries holds only a restart bit, and the reader rebuilds the column. Searches wait while 256 blocks are outstanding, so the queue never overflows; a neighbour that never writes back stalls the input after 256 blocks. A first beat that arrives in the same cycle as its decision's transfer finds no entry and is dropped; a beat in the cycle after is taken.
+- Position queue. Successive decisions either continue along the row (column + 1) or restart at column 0, so each of the 256 entries holds only a restart bit, and the reader rebuilds the column. Searches wait while 256 blocks are between their search start and the end of their write-back, so the queue never overflows; a neighbour that never writes back stalls the input after 256 blocks at the latest, and in a frame of more than one row at the last block of its first row. A first beat that arrives in the same cycle as its decision's transfer finds no entry and is dropped; a beat in the cycle after is taken.
 - Scoreboard. One count of blocks started and not yet written into the SRAMs (a block counts as written once its last beat reaches SRAM 15). A block that reads the row above starts only when that count is at most ``LINE_BLOCKS - 9``. This stays exact across ENABLE changes and geometry changes.
-- Reads. Each window read is issued exactly two cycles before the window write that takes it, never ahead of a boundary that is not yet certain, so a repeated read is never needed. Row 0 and a frame's last row issue no reads and never wait on the write-back.
+- Reads. Each window read is issued exactly two cycles before the window write that takes it, never ahead of a boundary that is not yet certain, so a repeated read is never needed. Row 0 issues no reads and never waits on the write-back, and the write-back of a frame's last row is never read.
 - Parity. The stored word is the pixel in bits 32:0 and its parity in bit 33. Errors from the row-end reads go to the next started block if it is column 0 of row 1 or later, and are lost for an abandoned frame. The block's ``parity_err`` settles one cycle after ``cand_first``.
 - Frame start. A frame starts with the first block taken after reset or after ENABLE was seen clear, or with the block after a frame end. LINE_BLOCKS and FRAME_ROWS are read at the frame's first search start, and QP and lambda when the block's first candidate cycle is loaded, three cycles after its search start. When LINE_BLOCKS falls between frames (200 to 16, say), the old frame's write-back still arrives in order, so the deadline of the new frame's first rows counts with the new, shorter LINE_BLOCKS.
 - Pacing at LANES = 4. ``pix_ready`` rises 15 cycles after the search start edge, so the next block's first pixel is taken ``128 / L - 16`` cycles after its predecessor's search start.
@@ -551,7 +551,7 @@ Every run also checks the following: the AHB rules visible at the port, ``pix_re
      - ``rst_core_n`` alone for 16 cycles in mid-traffic, asserted in each core cycle of a configuration transfer and of the transfer after a core reset. ``pix_ready`` and ``dec_valid`` must be low while the pin is low, BLOCKS must hold its count, and a pixel and an AHB transfer come in the first cycle after the release. The core must get its configuration back without a write.
    * - ``reset_fabric``
      - sustained
-     - ``hresetn`` alone for 4 cycles (its minimum) in mid-traffic, in each hclk cycle of a configuration transfer. The core must keep deciding on its last configuration. Half of the rounds clear ENABLE in the first transfer after the reset, so a configuration transfer lost in the crossing shows as a frame that goes on. A write tried during the reset must be ignored, and the transfer in the first cycle after it must read the reset values.
+     - ``hresetn`` alone for 4 hclk cycles in mid-traffic, which at the bench's clocks is its minimum (4 ``hclk`` and 4 ``clk_core`` cycles), in each hclk cycle of a configuration transfer. The core must keep deciding on its last configuration. Half of the rounds clear ENABLE in the first transfer after the reset, so a configuration transfer lost in the crossing shows as a frame that goes on. A write tried during the reset must be ignored, and the transfer in the first cycle after it must read the reset values.
    * - ``reset_both``
      - short
      - Both resets together, each one first, and one inside the other, with and without a transfer in flight. BLOCKS must read 0 or the held count, and no pixel may be taken until ENABLE is written again.
