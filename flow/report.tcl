@@ -53,20 +53,27 @@ proc report_stage {name} {
     puts $summary [format "slvt_pct %.2f" [expr {100.0 * [dict get $counts slvt] / max(1, [dict get $counts cells])}]]
 
     # constraints
-    # Endpoints that only a set_max_delay times (the raw reset's first stage)
-    # count as unconstrained to check_setup but not to sign-off, nor does an
-    # input that nothing reads, which is the structure check's business.
+    # check_setup lists an input port only when nothing reads it
+    # (ahb_htrans[0], the structure check's business), and the raw reset's
+    # first stage, which only a set_max_delay times and sign-off counts as
+    # timed; neither counts here. An output port that it lists has no output
+    # delay and counts, even where the reset's set_max_delay reaches it. The
+    # summary names the first ten.
     check_setup -verbose > $stage_dir/check_setup.txt
     with_output_to_variable text { check_setup -verbose -unconstrained_endpoints }
-    set untimed 0
+    set untimed {}
     foreach line [split $text "\n"] {
         if {![string match "  *" $line]} continue
         set name [string trim $line]
-        if {[llength [get_ports -quiet $name]]} continue
+        set port [get_ports -quiet $name]
+        if {[llength $port]} {
+            if {[get_property $port direction] ne "input"} { lappend untimed $name }
+            continue
+        }
         set pin [get_pins -quiet $name]
-        if {![llength $pin] || ![llength [find_timing_paths -to $pin -path_delay max]]} { incr untimed }
+        if {![llength $pin] || ![llength [find_timing_paths -to $pin -path_delay max]]} { lappend untimed $name }
     }
-    puts $summary "unconstrained_endpoints $untimed"
+    puts $summary [string trimright "unconstrained_endpoints [llength $untimed] [join [lrange $untimed 0 9] { }]"]
     report_check_types -max_slew -max_capacitance -max_fanout -violators > $stage_dir/limits.txt
 
     # timing

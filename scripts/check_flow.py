@@ -68,7 +68,10 @@ def main():
         sys.exit(f"check_flow: {arguments.summary[-1]} has no count of unconstrained endpoints")
     untimed = int(figures["unconstrained_endpoints"][0])
     if untimed:
-        failures.append(f"{untimed} unconstrained endpoints (list in {arguments.check_setup})")
+        names = figures["unconstrained_endpoints"][1:]
+        if len(names) != min(untimed, 10):
+            sys.exit(f"check_flow: {arguments.summary[-1]} names {len(names)} of {untimed} unconstrained endpoints")
+        failures.append(f"{untimed} unconstrained endpoints: {' '.join(names)}{' ...' if untimed > 10 else ''}")
 
     # Hold is judged from the clock tree on, since the placement's ideal clocks
     # say nothing of it.
