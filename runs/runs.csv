@@ -144,3 +144,6 @@ signoff-1.8-release,b0bec45,make signoff SIGNOFF_FLAGS=--release on a clean chec
 ci-1.8,b0bec45,.ci/run on a clean checkout with an empty HOME (passed; both layouts; 16 min; ccda96c had failed at make equiv),5.0,0.0,7.4,0,0,90092,14782.9
 release-1.8,53a6b89,sign-off --release release 1.7's layout at 1.35 GHz after the fault's needs were mended (clean checkout; SIGNOFF PASS; 12 of 12 faults caught; 26 min),56.9,0.0,7.0,0,0,92163,14989.8
 ci-1.8-record,614f2e5,.ci/run on a clean checkout with an empty HOME (passed; both layouts; 16 min),5.0,0.0,7.4,0,0,90092,14782.9
+gate-no-dec-valid-budget,041e7d3,make flow flow-gate on a working copy without dec_valid's output delays (release 1.7's layout; gate FAIL naming dec_valid as intended),3.3,0.0,10.6,0,0,,
+ci-gate-outputs,041e7d3,.ci/run on a clean checkout with an empty HOME (passed; both layouts; flow gate PASS on both; 15 min),5.0,0.0,7.4,0,0,90092,14782.9
+signoff-gate-outputs,041e7d3,make signoff (both layouts rebuilt from an empty build folder; four configurations SIGNOFF PASS; own checks PASS; release hash PASS),56.9,0.0,7.0,0,0,92163,14989.8
